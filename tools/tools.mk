@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------------------
+# tools.mk   Tool invocations for synthesis, layout and equivalence
+# ------------------------------------------------------------------------------
+
+# Synthesis: gatesyn, slow corner, by the script in this folder
+SYNTH_VERSION  = gatesyn --version
+SYNTH_RUN      = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_SUMMARY  = grep -E "FLOW-040"
+
+# Layout: laypnr runs the flow's OpenROAD scripts
+PNR_VERSION    = laypnr --version
+PNR_RUN        = laypnr -exit
+
+# Equivalence: gatesyn writes the reference, eqcheck proves the netlist
+EQ_VERSION     = eqcheck --version
+EQ_REFERENCE   = gatesyn ref --top $(DESIGN) -G WAYS=$(WAYS) --threads $(THREADS)
+EQ_RUN         = eqcheck --config
+EQ_JOB         = tools/eqcheck_job.sh
+
+# Simulation: poppy, for the testbench include
+SIM_VERSION    = poppy --version
+
+# Slow-corner Liberty for the reference and the proof, macros last
+EQ_LIB_DIR     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS        = $(foreach vt,L R SL,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                   $(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   $(foreach group,SIMPLE AO OA,$(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_211120.lib.gz)) \
+                 $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
