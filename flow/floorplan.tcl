@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl   Outline, macros, pins, taps and rows
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_layouts
+read_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design brecon_rxd
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set row_height 0.27
+set site_width 0.054
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Pins lie on the west edge at R0, so MY turns them east.
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc place_column {column x y orient} {
+    foreach inst $column {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set y [expr {$y + [lindex [macro_size $inst] 1]}]
+    }
+}
+
+# Facing pairs from left to right: the left column faces east, the right one
+# west, across a shared channel.
+proc place_pairs {columns x y} {
+    foreach {left right} $columns {
+        place_column $left $x $y MY
+        set x [expr {$x + [lindex [macro_size [lindex $left 0]] 0] + $::macro_channel}]
+        if {$right eq ""} break
+        place_column $right $x $y R0
+        set x [expr {$x + [lindex [macro_size [lindex $right 0]] 0] + $::macro_gap}]
+    }
+}
+
+proc row_width {columns} {
+    set width 0.0
+    set index 0
+    foreach column $columns {
+        set width [expr {$width + [lindex [macro_size [lindex $column 0]] 0]}]
+        set width [expr {$width + ($index % 2 == 0 ? $::macro_channel : $::macro_gap)}]
+        incr index
+    }
+    expr {$width - ($index % 2 == 0 ? $::macro_gap : $::macro_channel)}
+}
+
+# Latency buffer macros are the buffer master on the clk_core tree; the other
+# copies of that master are undo records and join the lookup macros.
+set buffer_insts {}
+set lookup_insts [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    if {$master eq $buffer_macro && [clock_root $inst] eq $buffer_clock} {
+        lappend buffer_insts $inst
+    } elseif {$master in $lookup_macros} {
+        dict lappend lookup_insts $master $inst
+    } else {
+        error "floorplan: macro [$inst getName] of $master has no place in the plan"
+    }
+}
+set buffer_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffer_insts]
+
+# Lookup columns as tall as the flow cache, stacking copies of one master.
+set band_height 0.0
+foreach master $lookup_macros {
+    if {![dict exists $lookup_insts $master]} continue
+    set band_height [expr {max($band_height, [lindex [macro_size [lindex [dict get $lookup_insts $master] 0]] 1])}]
+}
+set lookup_columns {}
+foreach master $lookup_macros {
+    if {![dict exists $lookup_insts $master]} continue
+    set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $lookup_insts $master]]
+    set column {}
+    set height 0.0
+    foreach inst $insts {
+        set size [lindex [macro_size $inst] 1]
+        if {$height + $size > $band_height + 1e-3} {
+            lappend lookup_columns $column
+            set column {}
+            set height 0.0
+        }
+        lappend column $inst
+        set height [expr {$height + $size}]
+    }
+    lappend lookup_columns $column
+}
+
+set buffer_columns [lmap inst $buffer_insts { list $inst }]
+set buffer_height  [lindex [macro_size [lindex $buffer_insts 0]] 1]
+
+set middle_band [expr {$core_height - $band_height - $buffer_height}]
+puts [format "floorplan: lookup band %.2f um, buffer row %.2f um, middle band %.2f um" $band_height $buffer_height $middle_band]
+if {$middle_band < $macro_channel} {
+    error "floorplan: core height $core_height leaves no datapath band between the macro rows"
+}
+
+set lookup_x [expr {$core_x0 + ($core_width - [row_width $lookup_columns]) / 2}]
+set buffer_x [expr {$core_x0 + ($core_width - [row_width $buffer_columns]) / 2}]
+place_pairs $lookup_columns $lookup_x $core_y0
+# Macros snap to the 48 nm pin grid, so the buffer row's origin is taken
+# down to it to stay inside the core.
+set buffer_y [expr {floor(($core_y1 - $buffer_height) / 0.048) * 0.048}]
+place_pairs $buffer_columns $buffer_x $buffer_y
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# ------------------------------------------------------------------------------
+# Taps and rows
+# ------------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc ports_like {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    return $names
+}
+
+set corner_start [expr {$die_x1 - 12.0}]
+set half_width   [expr {$die_x1 / 2}]
+
+set_io_pin_constraint -pin_names [ports_like {mac_*}] -region left:*
+set_io_pin_constraint -pin_names [ports_like {dec_*}] -region right:*
+set_io_pin_constraint -pin_names [ports_like {reg_* clk_reg}] -region top:$half_width-$corner_start
+set_io_pin_constraint -pin_names [ports_like {clk_core scan_clk rst_* scan_mode scan_en}] -region top:$corner_start-[expr {$die_x1 - 1.0}]
+set_io_pin_constraint -pin_names [ports_like {scan_in* scan_out*}] -region bottom:*
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 1.0
+
+# ------------------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------------------
+
+write_db $build_dir/1_floorplan.odb

@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------------------
+# place.tcl   Global placement, scan stitching, legalization and repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage $build_dir/3_pdn.odb
+
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+set_dont_use $lvt_only_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# AND with scan_mode, placed beside the instance it serves, so that scan_in
+# and scan_out carry nothing in func.
+proc scan_gate {name input output near} {
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    set gate [odb::dbInst_create [ord::get_db_block] $master $name]
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect [port_net scan_mode]
+    [$gate findITerm Y] connect $output
+    set box [$near getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    return $gate
+}
+
+# Flops by clock tree, each list in columns 10 um wide, serpentine in y.
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend domains [clock_root $inst] $inst
+}
+set total [tcl::mathop::+ {*}[lmap {root insts} $domains { llength $insts }]]
+set chains_left $scan_chains
+set domain_chains [dict create]
+foreach {root insts} [lsort -stride 2 -index 0 $domains] {
+    set share [expr {max(1, round(double($scan_chains) * [llength $insts] / $total))}]
+    dict set domain_chains $root $share
+}
+set excess [expr {[tcl::mathop::+ {*}[dict values $domain_chains]] - $scan_chains}]
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_chains] 0]
+dict incr domain_chains $largest [expr {-$excess}]
+
+set dbu [$block getDbUnitsPerMicron]
+set column_width [expr {10 * $dbu}]
+set chain 0
+dict for {root count} $domain_chains {
+    set ordered {}
+    foreach inst [dict get $domains $root] {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $column_width}]
+        lappend ordered [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+
+    set length [expr {int(ceil(double([llength $ordered]) / $count))}]
+    for {set part 0} {$part < $count} {incr part} {
+        set flops [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+
+        # A chain never ends on a flop fed straight from a port, which is a
+        # synchronizer's first stage.
+        set last [lindex $flops end]
+        if {[llength $flops] > 1 && [[[$last findITerm D] getNet] getBTerms] ne ""} {
+            set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+        }
+
+        set link [odb::dbNet_create $block scan_link_${chain}_head]
+        scan_gate scan_in_gate_$chain [port_net "scan_in\[$chain\]"] $link [lindex $flops 0]
+        foreach flop $flops {
+            [$flop findITerm SI] connect $link
+            set link [net_of [$flop findITerm QN] scan_link_${chain}_[$flop getId]]
+        }
+
+        set out_net [port_net "scan_out\[$chain\]"]
+        foreach iterm [$out_net getITerms] {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        }
+        scan_gate scan_out_gate_$chain $link $out_net [lindex $flops end]
+        puts "scan: chain $chain on $root, [llength $flops] flops"
+        incr chain
+    }
+}
+
+global_connect
+
+write_db $build_dir/4_global.odb
+write_def $build_dir/4_global.def
+write_verilog $build_dir/4_global.v
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} { exit }
+
+# ------------------------------------------------------------------------------
+# Legalization and repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------------------------
+# Reports and save
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -format end -group_path_count 3
+}
+report_design_area
+
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+write_verilog $build_dir/5_place.v

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------------------
+# settings.tcl   Stage settings and library loading for brecon_rxd
+# ------------------------------------------------------------------------------
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set threads   $::env(THREADS)
+
+set_thread_count $threads
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set core_utilization 0.53
+set core_aspect      0.5
+set core_margin      2.16
+set site_name        asap7sc7p5t
+
+# Macro keep-outs: the halo stays free of rows, the channel between facing pin
+# edges holds the logic that talks to both macros, and back-to-back columns
+# sit one gap apart.
+set macro_halo    1.08
+set macro_channel 10.0
+set macro_gap     2.16
+
+set lookup_macros  {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set buffer_macro   fakeregfile_64x64
+set buffer_clock   u_mux_core
+
+set tap_cell     TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_flop      SDFHx1_ASAP7_75t_L
+set scan_chains    16
+set flow_scan_free 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Signals stay within M1 to M7. The router starts on M2, above the cell pins
+# and rails.
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set place_density    0.62
+set hold_margin      10
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* ICG* SDF*}
+
+# Flops stay LVT through repair.
+set lvt_only_cells   {DFF*_R DFF*_SL}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+proc read_libraries {} {
+    set lib_dir $::platform/lib/NLDM
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {L R SL} {
+            foreach {group date} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date
+            }
+        }
+        foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
+proc read_layouts {} {
+    set lef_dir $::platform/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+        read_lef $lef_dir/$macro.lef
+    }
+}
+
+proc load_stage {database} {
+    read_libraries
+    read_db $database
+    read_sdc $::env(FUNC_SDC)
+    source $::platform/setRC.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Clock tracing
+# ------------------------------------------------------------------------------
+
+# Name of the scan clock mux (u_mux_core, u_mux_div2, u_mux_div4) that clocks
+# an instance, found by walking back from its clock pin through buffers and
+# clock gates; empty for registers clocked ahead of the muxes (the dividers).
+proc clock_root {inst} {
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+        if {[[$candidate getMTerm] getSigType] eq "CLOCK"} { set iterm $candidate; break }
+    }
+    for {set depth 0} {$iterm ne "" && $depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst]; break }
+        }
+        if {$driver eq ""} { return "" }
+        if {[regexp {u_clocks.(u_mux_[a-z0-9]+)} [$driver getName] -> mux]} { return $mux }
+        set iterm ""
+        foreach candidate [$driver getITerms] {
+            if {![$candidate isInputSignal]} continue
+            if {$iterm eq "" || [[$candidate getMTerm] getSigType] eq "CLOCK"} { set iterm $candidate }
+        }
+    }
+    return ""
+}
