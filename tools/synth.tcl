@@ -50,6 +50,10 @@ read_rtl -top brecon_rxd -parameter WAYS=$ways {*}$rtl
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The estimate leaves out the constraints' 5% derate and the SRAMs' 10%, so
+# it is told of them and aims 7% short of the period.
+set_layout_estimate -figures {derate 0.06 aim 0.93}
+
 # Instantiated clock gates stay, even where their enable is always on.
 set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
 
