@@ -10,6 +10,7 @@ SYNTH_SUMMARY  = grep -E "FLOW-040"
 # Layout: laypnr runs the flow's OpenROAD scripts
 PNR_VERSION    = laypnr --version
 PNR_RUN        = laypnr -exit
+PDN_SUMMARY    = grep -E "PSM-0040"
 
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist
 EQ_VERSION     = eqcheck --version
