@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 DESIGN    := brecon_rxd
-BUILD     := build/$(DESIGN)
+BUILD     ?= build/$(DESIGN)
 THREADS   ?= 8
 WAYS      ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -26,8 +26,9 @@ export FLOW_HOME THREADS WAYS
 export BUILD_DIR := $(PNR_DIR)
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan place flow-ci early eqcheck check-floorplan \
-        check-floorplan-cases versions clean FORCE
+.PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
+        check-floorplan-cases versions clean FORCE \
+        cts route finish layout picture check-layout check-layout-cases
 .DELETE_ON_ERROR:
 
 all: place
@@ -63,6 +64,15 @@ $(STAMPS)/global: $(PNR_DIR)/3_pdn.odb FORCE
 $(STAMPS)/place: $(PNR_DIR)/3_pdn.odb FORCE
 	$(call stamp,,$(PNR_DIR)/3_pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
 
+$(STAMPS)/cts: $(PNR_DIR)/5_place.def FORCE
+	$(call stamp,,$(PNR_DIR)/5_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
+
+$(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
+	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
+
+$(STAMPS)/finish: $(PNR_DIR)/7_route.def FORCE
+	$(call stamp,,$(PNR_DIR)/7_route.odb flow/finish.tcl flow/picture.tcl $(FLOW_SETTINGS))
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -93,7 +103,7 @@ $(PNR_DIR)/2_scan.odb: $(STAMPS)/scan
 
 $(PNR_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_RUN) flow/pdn.tcl > $(PNR_DIR)/3_pdn.log 2>&1 || { tail -20 $(PNR_DIR)/3_pdn.log; exit 1; }
-	@grep -E "PSM-0040" $(PNR_DIR)/3_pdn.log
+	@$(PDN_SUMMARY) $(PNR_DIR)/3_pdn.log
 
 $(PNR_DIR)/4_global.def: $(STAMPS)/global
 	PLACE_STOP=global $(PNR_RUN) flow/place.tcl > $(PNR_DIR)/4_global.log 2>&1 \
@@ -104,6 +114,44 @@ place: $(PNR_DIR)/5_place.def
 
 $(PNR_DIR)/5_place.def: $(STAMPS)/place
 	$(PNR_RUN) flow/place.tcl > $(PNR_DIR)/5_place.log 2>&1 || { tail -20 $(PNR_DIR)/5_place.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+
+# Open tools for the merge and the picture
+PYTHON_EXE  ?= python3
+GDS_MERGE   := $(PYTHON_EXE)
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -exit
+
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+PICTURE   := $(PNR_DIR)/layout.png
+
+cts: $(PNR_DIR)/6_cts.def
+route: $(PNR_DIR)/7_route.def
+finish: $(FINAL_GDS)
+layout: finish picture
+
+$(PNR_DIR)/6_cts.def: $(STAMPS)/cts
+	$(PNR_RUN) flow/cts.tcl > $(PNR_DIR)/6_cts.log 2>&1 || { tail -20 $(PNR_DIR)/6_cts.log; exit 1; }
+	@grep -E "^cts:" $(PNR_DIR)/6_cts.log
+
+$(PNR_DIR)/7_route.def: $(STAMPS)/route
+	$(PNR_RUN) flow/route.tcl > $(PNR_DIR)/7_route.log 2>&1 || { tail -20 $(PNR_DIR)/7_route.log; exit 1; }
+	@grep -E "^route:" $(PNR_DIR)/7_route.log
+
+$(FINAL_GDS): $(STAMPS)/finish
+	$(PNR_RUN) flow/finish.tcl > $(PNR_DIR)/8_finish.log 2>&1 || { tail -20 $(PNR_DIR)/8_finish.log; exit 1; }
+	$(GDS_MERGE) flow/merge_gds.py $(FINAL_DEF) $(FINAL_GDS) > $(PNR_DIR)/8_gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/8_gds.log; exit 1; }
+	@grep -E "^finish:|^merge_gds:" $(PNR_DIR)/8_finish.log $(PNR_DIR)/8_gds.log
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -124,27 +172,69 @@ CHECK_STAGE ?= place
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) checks/floorplan_check.tcl
 
-# A DEF with one lookup macro turned away from its channel must fail on
-# orientation. The case holds macros and pins alone, so its utilization
-# fails as well.
-check-floorplan-cases:
-	@mkdir -p $(BUILD)
-	@CHECK_DEF=tests/cases/macro_flipped.def CHECK_STAGE=global \
-	    $(PNR_RUN) checks/floorplan_check.tcl > $(BUILD)/macro_flipped.log 2>&1; \
-	if grep -q "^FAIL orientation" $(BUILD)/macro_flipped.log; then \
-	    grep "^FAIL orientation" $(BUILD)/macro_flipped.log; echo "check-floorplan-cases: macro_flipped.def failed as expected"; \
+# A case is a bad copy of a database that the case's script writes at test
+# time; its check must fail on the named item.
+CASES := $(BUILD)/cases
+define expect_failure
+	@$(1) > $(CASES)/$(2).log 2>&1; \
+	if grep -q "^FAIL $(3)" $(CASES)/$(2).log; then \
+	    grep "^FAIL $(3)" $(CASES)/$(2).log; echo "$(2): failed as expected"; \
 	else \
-	    cat $(BUILD)/macro_flipped.log; echo "check-floorplan-cases: macro_flipped.def did not fail on orientation"; exit 1; \
+	    tail -20 $(CASES)/$(2).log; echo "$(2): did not fail on $(3)"; exit 1; \
 	fi
+endef
+
+# The placed DEF with one lookup macro turned away from its channel must
+# fail on orientation.
+CASE_PLACED_DEF ?= $(PNR_DIR)/4_global.def
+check-floorplan-cases: $(CASE_PLACED_DEF)
+	@mkdir -p $(CASES)
+	CASE_DEF=$(CASE_PLACED_DEF) CASE_OUT=$(CASES)/macro_flipped.def \
+	    $(PNR_RUN) tests/cases/macro_flipped.tcl > $(CASES)/macro_flipped_make.log 2>&1 \
+	    || { tail -20 $(CASES)/macro_flipped_make.log; exit 1; }
+	$(call expect_failure,CHECK_DEF=$(CASES)/macro_flipped.def CHECK_STAGE=global \
+	    $(PNR_RUN) checks/floorplan_check.tcl,macro_flipped,orientation)
 
 # The proof runs in the resolved build folder, since build/ is a link.
 EQ_DIR     = $(shell realpath -m $(BUILD))/equivalence
 EQ_NETLIST ?= $(PNR_DIR)/4_global.v
-eqcheck: $(PNR_DIR)/4_global.def
+equivalence: $(PNR_DIR)/4_global.def
 	@mkdir -p $(EQ_DIR)/in
 	$(EQ_REFERENCE) $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(EQ_DIR)/in/reference.v $(RTL_FILES)
 	$(EQ_JOB) $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
 	cd $(EQ_DIR) && $(EQ_RUN) job.yaml
+
+# Clock tree, threshold share and clock-pair slack on the clock tree or
+# routed database; the report of clock pairs goes beside it.
+CHECK_DB      ?= $(PNR_DIR)/final.odb
+CLOCK_PAIRS   := $(dir $(CHECK_DB))clock_pairs.rpt
+check-layout:
+	@status=0; \
+	CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/clock_tree.tcl > $(CLOCK_PAIRS:pairs.rpt=tree.log) 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|info)" $(CLOCK_PAIRS:pairs.rpt=tree.log); \
+	CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/vt_share.tcl > $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log) 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)" $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log); \
+	for corner in slow fast; do \
+	    CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT=$(CLOCK_PAIRS).$$corner \
+	        $(PNR_RUN) checks/clock_pairs.tcl > $(CLOCK_PAIRS).$$corner.log 2>&1 || status=1; \
+	    grep -E "^(corner|slow|fast|PASS|FAIL)" $(CLOCK_PAIRS).$$corner.log; \
+	done; cat $(CLOCK_PAIRS).slow $(CLOCK_PAIRS).fast > $(CLOCK_PAIRS); exit $$status
+
+# A tap held back by eight buffers must fail on skew, and an all-SLVT copy
+# on the threshold share.
+CASE_CTS_DB ?= $(PNR_DIR)/6_cts.odb
+check-layout-cases:
+	@mkdir -p $(CASES)
+	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/tap_delayed.odb \
+	    $(PNR_RUN) tests/cases/tap_delayed.tcl > $(CASES)/tap_delayed_make.log 2>&1 \
+	    || { tail -20 $(CASES)/tap_delayed_make.log; exit 1; }
+	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb $(PNR_RUN) checks/clock_tree.tcl,tap_delayed,skew)
+	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb CHECK_CORNER=fast CHECK_REPORT=$(CASES)/tap_delayed_pairs.rpt \
+	    $(PNR_RUN) checks/clock_pairs.tcl,tap_delayed_pairs,clock_pairs)
+	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/slvt_heavy.odb \
+	    $(PNR_RUN) tests/cases/slvt_heavy.tcl > $(CASES)/slvt_heavy_make.log 2>&1 \
+	    || { tail -20 $(CASES)/slvt_heavy_make.log; exit 1; }
+	$(call expect_failure,CHECK_DB=$(CASES)/slvt_heavy.odb $(PNR_RUN) checks/vt_share.tcl,slvt_heavy,vt_share)
 
 # ------------------------------------------------------------------------------
 # Integrator hooks

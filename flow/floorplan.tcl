@@ -60,10 +60,12 @@ proc macro_size {inst} {
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+# Stacked macros keep a gap, since their M4 pins reach the top and bottom
+# edges and abutted pins break the spacing rule.
 proc place_column {column x y orient} {
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-        set y [expr {$y + [lindex [macro_size $inst] 1]}]
+        set y [expr {$y + [lindex [macro_size $inst] 1] + $::macro_stack_gap}]
     }
 }
 
@@ -121,7 +123,7 @@ foreach master $lookup_macros {
     set height 0.0
     foreach inst $insts {
         set size [lindex [macro_size $inst] 1]
-        if {$height + $size > $band_height + 1e-3} {
+        if {$height + $size > $band_height + $macro_stack_gap * [llength $column] + 1e-3} {
             lappend lookup_columns $column
             set column {}
             set height 0.0

@@ -23,6 +23,7 @@ set site_name        asap7sc7p5t
 set macro_halo    1.08
 set macro_channel 10.0
 set macro_gap     2.16
+set macro_stack_gap 0.96
 
 set lookup_macros  {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set buffer_macro   fakeregfile_64x64
@@ -63,13 +64,50 @@ set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* D
 set lvt_only_cells   {DFF*_R DFF*_SL}
 
 # ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Fill matches the threshold of its neighbours, so every flavour is offered.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Trunk and H-tree nets reach no register and keep to the upper layers.
+# Clock buffers are SLVT, because LVT trees came out about 40 ps longer
+# than the insertion limit of clk_core.
+set trunk_layers     M6-M7
+set trunk_buffer     BUFx24_ASAP7_75t_SL
+set htree_buffer     BUFx16f_ASAP7_75t_SL
+set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_skew        40
+set leaf_slew        55
+set divider_flop     DFFHQNx3_ASAP7_75t_L
+set divider_inverter INVx4_ASAP7_75t_SL
+set divider_buffer   BUFx4_ASAP7_75t_L
+
+# SRAM clock pins lead the flops of their clock by about their hold time.
+set sram_lead         50
+set sram_buffer       BUFx4_ASAP7_75t_SL
+set sram_buffer_delay 18
+
+# ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 
-proc read_libraries {} {
+# A check that judges one corner at a time loads that corner alone, since
+# with both loaded a divided clock takes the slow latency to its divider.
+proc read_libraries {{corners {slow fast}}} {
     set lib_dir $::platform/lib/NLDM
-    define_corners slow fast
+    define_corners {*}$corners
     foreach {corner tag} {slow SS fast FF} {
+        if {$corner ni $corners} continue
         foreach vt {L R SL} {
             foreach {group date} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
                 read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date
@@ -111,7 +149,7 @@ proc clock_root {inst} {
     foreach candidate [$inst getITerms] {
         if {[[$candidate getMTerm] getSigType] eq "CLOCK"} { set iterm $candidate; break }
     }
-    for {set depth 0} {$iterm ne "" && $depth < 16} {incr depth} {
+    for {set depth 0} {$iterm ne "" && $depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
         set driver ""

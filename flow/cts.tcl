@@ -1,0 +1,388 @@
+# ------------------------------------------------------------------------------
+# cts.tcl   Clock trunk, H-tree, leaf trees and post-tree repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage $build_dir/5_place.odb
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use $dont_use_cells
+set_dont_use $lvt_only_cells
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+
+proc mux_cell {mux} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "u_clocks.$mux.*" [$inst getName]] && [string match AO22* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    error "cts: no AND-OR cell in u_clocks.$mux"
+}
+
+proc clock_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set core_mux [mux_cell u_mux_core]
+set div2_mux [mux_cell u_mux_div2]
+set div4_mux [mux_cell u_mux_div4]
+set core_root [[$core_mux findITerm Y] getNet]
+set div2_root [[$div2_mux findITerm Y] getNet]
+set div4_root [[$div4_mux findITerm Y] getNet]
+
+# Divider registers drive the functional input of their mux through an
+# inverter, since the flops have only QN.
+set dividers {}
+foreach mux [list $div2_mux $div4_mux] {
+    set driver [driver_of [[$mux findITerm A1] getNet]]
+    while {$driver ne "" && ![[$driver getMaster] isSequential]} {
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    lappend dividers $driver
+}
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_w  [um [$core dx]]
+
+# The crossing band lies between the top of the lookup macros and the foot
+# of the latency-buffer row.
+set band_low  0.0
+set band_high 1e9
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend srams $inst
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $buffer_macro && [clock_root $inst] eq $buffer_clock} {
+        set band_high [expr {min($band_high, [um [$box yMin]])}]
+    } else {
+        set band_low [expr {max($band_low, [um [$box yMax]])}]
+    }
+}
+set band_y [expr {($band_low + $band_high) / 2}]
+set band_x [expr {$core_x0 + $core_w / 2}]
+puts [format "cts: crossing band %.2f to %.2f um, trunk end at %.2f %.2f" $band_low $band_high $band_x $band_y]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The SRAMs are taken off the trees here and hung back on the register tree
+# once it is built, so that the tree builder makes no macro tree for them.
+set sram_clocks [dict create]
+foreach inst $srams {
+    dict set sram_clocks [$inst getName] [list $inst [clock_root $inst]]
+    foreach pin [clock_pins $inst] { $pin disconnect }
+}
+
+# ------------------------------------------------------------------------------
+# Trunk and H-tree cells
+# ------------------------------------------------------------------------------
+
+set row_height 0.27
+set site_width 0.054
+
+proc place_cell {master name x y} {
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set x [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]
+    set y [expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height}]
+    $cell setLocation [dbu $x] [dbu $y]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc move_cell {inst x y} {
+    set x [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]
+    set y [expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+# Buffer at (x, y) driven from net, driving a new net of the given name.
+set tree_cells {}
+proc tree_buffer {master name net x y} {
+    set cell [place_cell $master ${name}_buf $x $y]
+    [$cell findITerm A] connect $net
+    set out [odb::dbNet_create [ord::get_db_block] $name]
+    $out setSigType CLOCK
+    [$cell findITerm Y] connect $out
+    lappend ::tree_cells $cell
+    return $out
+}
+
+# Entry buffer beside the mux at the corner, and the trunk to the band.
+lassign [$core_mux getLocation] mux_x mux_y
+set trunk [tree_buffer $trunk_buffer clk_core_trunk $core_root [um $mux_x] [um $mux_y]]
+set hroot [tree_buffer $trunk_buffer clk_core_hroot $trunk $band_x $band_y]
+
+set ndr_layers [string map {- :} $trunk_layers]
+create_ndr -name clock_trunk -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+assign_ndr -ndr clock_trunk -net clk_core_trunk
+
+# H-tree: the trunk end drives the four taps at the ends of an H whose bar
+# runs along the band, so every tap lies the same length of wire from it.
+# The uprights stay inside the band, clear of the macro rows.
+set arm  [expr {$core_w / 4}]
+set rise [expr {0.35 * ($band_high - $band_low)}]
+set taps {}
+foreach side {0 1} {
+    set x [expr {$band_x + ($side ? $arm : -$arm)}]
+    foreach level {0 1} {
+        set y [expr {$band_y + ($level ? $rise : -$rise)}]
+        lappend taps [list [tree_buffer $htree_buffer clk_core_tap_${side}_$level $hroot $x $y] $x $y]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Sinks to taps
+# ------------------------------------------------------------------------------
+
+# The dividers stay at the corner on the mux output, ahead of the trunk,
+# so the divided clocks leave about one divider delay after clk_core. Each
+# divided clock leaves through an inverter of its own, and the divider
+# logic gets a buffer, so that the register drives two cells beside it.
+set early_cells {}
+foreach divider $dividers mux [list $div2_mux $div4_mux] {
+    move_cell $divider [um $mux_x] [expr {[um $mux_y] - 2 * $row_height}]
+    move_cell $mux     [um $mux_x] [expr {[um $mux_y] - 4 * $row_height}]
+    $divider swapMaster [$db findMaster $divider_flop]
+    lappend early_cells $divider
+
+    set output [[$divider findITerm QN] getNet]
+    set isolation [place_cell $divider_buffer [$divider getName]_data_buf [um $mux_x] [expr {[um $mux_y] - 2 * $row_height}]]
+    set data_net [odb::dbNet_create $block [$divider getName]_data]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $data_net
+    }
+    [$isolation findITerm A] connect $output
+    [$isolation findITerm Y] connect $data_net
+
+    set inverter [place_cell $divider_inverter [$mux getName]_clock_inv [um $mux_x] [expr {[um $mux_y] - 4 * $row_height}]]
+    [$inverter findITerm A] connect $output
+    set pin [$mux findITerm A1]
+    $pin disconnect
+    set net [odb::dbNet_create $block [$mux getName]_clock]
+    [$inverter findITerm Y] connect $net
+    $pin connect $net
+    lappend tree_cells $inverter
+}
+
+# Each divided clock runs to the band on a trunk of its own, beside the
+# clk_core trunk.
+foreach name {clk_div2 clk_div4} root_var {div2_root div4_root} {
+    set root [set $root_var]
+    set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set driver_box [[driver_of $root] getBBox]
+    set entry [tree_buffer $trunk_buffer ${name}_trunk $root [um [$driver_box xMin]] [um [$driver_box yMin]]]
+    set band  [tree_buffer $trunk_buffer ${name}_band $entry $band_x [expr {$band_y + ($name eq "clk_div2" ? 1 : -1) * 2 * $row_height}]]
+    assign_ndr -ndr clock_trunk -net [$entry getName]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $band
+    }
+    set $root_var $band
+}
+
+# Every other sink of clk_core goes to a tap nearby, with no tap taking
+# over a tenth more than its share, so that the leaf trees come out about
+# as deep. Sinks with the most to lose choose first.
+set sinks {}
+foreach iterm [$core_root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [lsearch -exact [concat $tree_cells $early_cells] $inst] >= 0} continue
+    lassign [$inst getLocation] x y
+    set distances [lmap tap $taps {
+        lassign $tap net tx ty
+        expr {abs([um $x] - $tx) + abs([um $y] - $ty)}
+    }]
+    set order [lsort -real -indices $distances]
+    set regret [expr {[lindex $distances [lindex $order 1]] - [lindex $distances [lindex $order 0]]}]
+    lappend sinks [list $iterm $order $regret]
+}
+set capacity [expr {int(ceil(1.1 * [llength $sinks] / [llength $taps]))}]
+set counts [lrepeat [llength $taps] 0]
+foreach sink [lsort -real -decreasing -index 2 $sinks] {
+    lassign $sink iterm order
+    foreach index $order {
+        if {[lindex $counts $index] < $capacity} break
+    }
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+    $iterm disconnect
+    $iterm connect [lindex $taps $index 0]
+}
+puts "cts: sinks by tap $counts"
+
+detailed_placement
+foreach cell $tree_cells { $cell setPlacementStatus FIRM }
+set_dont_touch [lmap cell $tree_cells { $cell getName }]
+set_dont_touch {clk_core_trunk clk_core_hroot clk_div2_trunk clk_div4_trunk}
+
+# ------------------------------------------------------------------------------
+# Leaf trees
+# ------------------------------------------------------------------------------
+
+# The tree builder works below the taps and the divided roots. Nets behind
+# clock gates get a tree only when listed, so every gated net is named.
+proc gated_nets {net {depth 0}} {
+    set nets {}
+    if {$depth > 4} { return $nets }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        lappend nets [$gated getName] {*}[gated_nets $gated [expr {$depth + 1}]]
+    }
+    return $nets
+}
+
+set gated {}
+set roots {}
+foreach root [concat [lmap tap $taps { lindex $tap 0 }] [list $div2_root $div4_root]] {
+    lappend roots [$root getName]
+    lappend gated {*}[gated_nets $root]
+}
+puts "cts: [llength $taps] taps, [llength $gated] gated nets"
+
+# Trees behind the clock gates come first. The second pass counts their
+# latency when it balances the taps and divided roots above them.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers -root_buf $htree_buffer \
+    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew
+clock_tree_synthesis -clk_nets $roots -buf_list $clock_buffers -root_buf $htree_buffer \
+    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew
+
+# ------------------------------------------------------------------------------
+# SRAMs on the register tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+proc net_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        if {[regexp {u_clocks.(u_mux_[a-z0-9]+)} [$driver getName] -> mux]} { return $mux }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $master]} { return "" }
+        set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+# Mean late arrival at the flops of a clock, slow corner.
+proc mean_arrival {clock} {
+    set arrivals [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        get_property $pin arrival_max_rise
+    }]
+    expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+}
+
+# Each SRAM clock pin hangs, through its own buffer, on the tree net of its
+# clock whose driver is near and reaches it about sram_lead before the flops.
+set targets [dict create]
+foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
+    dict set targets $root [expr {[mean_arrival $clock] - $sram_lead}]
+    puts [format "cts: %s flops at %.1f ps on average" $clock [expr {[dict get $targets $root] + $sram_lead}]]
+}
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set root [net_root $net]
+    if {$root eq ""} continue
+    lappend candidates [list $inst $root [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+}
+dict for {name entry} $sram_clocks {
+    lassign $entry sram root
+    set pins [clock_pins $sram]
+    set box [[lindex $pins 0] getBBox]
+    set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set target [dict get $targets $root]
+    set best ""
+    set best_cost 1e12
+    foreach candidate $candidates {
+        lassign $candidate driver driver_root arrival
+        if {$driver_root ne $root} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs([um $dx] - $px) + abs([um $dy] - $py)}]
+        # Wire to the SRAM's own buffer adds about a picosecond for each um.
+        set cost [expr {abs($arrival + $sram_buffer_delay + $distance - $target) + 0.2 * $distance}]
+        if {$cost < $best_cost} { set best $driver; set best_cost $cost }
+    }
+    set clock_name [string map {. _ [ _ ] _ \\ {}} $name]_clk
+    set cell [place_cell $sram_buffer ${clock_name}_buf $px $py]
+    [$cell findITerm A] connect [[$best findITerm Y] getNet]
+    set net [odb::dbNet_create $block $clock_name]
+    [$cell findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_latency
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports and save
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -format end -group_path_count 3
+}
+report_design_area
+
+write_db $build_dir/6_cts.odb
+write_def $build_dir/6_cts.def

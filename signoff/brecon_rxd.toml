@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------------------
+# brecon_rxd.toml   Sign-off configuration of the closed-flat block
+# ------------------------------------------------------------------------------
+
+include = "signoff/brecon_rxd.limits.toml"
+design  = "design.json"
+patience = 3
+
+# The build folder follows the Makefile's BUILD (signoff run ... -D build=DIR).
+[vars]
+build = "build/brecon_rxd"
+
+[files]
+synth = "$build/synth/synth.v"
+def   = "$build/pnr/final.def"
+gds   = "$build/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's register-file models have other ports, and its RAM models OR each
+# write into the word, so the project's own models stand for all four.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+modes  = ["func"]
+reason = "each reset input is asynchronous and reaches only the two-flop synchronizers of rxd_clocks"
