@@ -1,0 +1,776 @@
+==============================
+Brecon-RXD specification
+==============================
+
+1 Overview
+==========
+
+Brecon-RXD receives the 512-bit stream of one 400GbE port from the MAC, recognises VXLAN and Geneve frames, looks each
+flow up in a set-associative flow cache, applies its counters and token-bucket meter, strips the outer headers and sends
+the inner frame east with its queue, flow, tenant, class and color. Frames pass cut-through at a fixed latency of 22
+clk_core cycles. A frame whose tail shows a bad outer FCS, a bad inner checksum or a wrong length leaves with dec_err set,
+and every table update that it made is reverted. The block is built in ASAP7 and closed flat at 1.0625 GHz. The top
+module is ``brecon_rxd`` with the parameter ``WAYS`` (3 to 5, default 4), which sets the number of flow-cache ways and of
+per-way counter SRAMs.
+
+The integration of the block into the chip is described in the Brecon-RXD integration notes.
+
+1.1 Block diagram
+-----------------
+
+The data path runs west to east in clk_core. The lookup runs in clk_div2 beside it, and the register port in clk_div4.
+
+::
+
+    mac_ --> rxd_ingress --> latency buffer (8 x 64x64) --> rxd_shifter --> dec_
+    (west)      |  rxd_parser, rxd_fcs, rxd_csum                 ^            (east)
+                |  request A (E3), B (E5), verdict (E(T+12))     | result (E18)
+                v                                                |
+             rxd_lookup --> rxd_action --> rxd_commit -----------+
+             tenant table,  meters,        undo records
+             flow cache,    queue pick          |
+             pending-insert table               v
+                   |          rxd_counters (clk_core, per-way SRAMs)
+                   v
+               rxd_learn --> rxd_regs --> reg_ (north, clk_reg)
+
+1.2 Units
+---------
+
+Each unit is one module in its own file. The following table gives the clock and function of each.
+
+========================  ================  ====================================================================
+unit                      clock             function
+========================  ================  ====================================================================
+rxd_clocks                clk_core          dividers, scan clock muxes, forwarded clk_reg, reset synchronizers
+rxd_ingress               clk_core          input register, frame tracking, seq, latency-buffer write
+rxd_parser                clk_core          outer and inner headers from the first three beats, class, byte count
+rxd_fcs                   clk_core          CRC-32 of the outer frame, 512 bits a cycle
+rxd_csum                  clk_core          inner IPv4 header checksum, inner TCP and UDP checksum
+rxd_lookup                clk_div2          tenant table, hash, flow-cache compare, victim, pending inserts
+rxd_action                clk_div2          meter read-modify-write, queue pick, counter requests
+rxd_counters              clk_core          per-way counter read-modify-write in two slots
+rxd_commit                clk_div2          undo records, verdicts in seq order, reverts
+rxd_learn                 clk_div2          learn queue, released to software after commit
+rxd_regs                  clk_div4          register port and table access through the owning units
+rxd_core_regs             clk_core          CONFIG, EXC_QUEUE and the clk_core statistics
+rxd_shifter               clk_core          latency-buffer read, header strip, metadata and error flag
+========================  ================  ====================================================================
+
+The top ``brecon_rxd`` instantiates ``rxd_clocks`` (u_clocks), ``rxd_datapath`` (u_datapath, every clk_core unit of the
+data path, the latency buffer and the seq-indexed result table) and ``rxd_tables`` (u_tables, every lookup unit, the
+registers and their SRAMs). SRAMs, clock gates, clock muxes and synchronizers are instantiated only through the wrappers
+``rxd_ram_256x128``, ``rxd_ram_256x64``, ``rxd_rf_128x64``, ``rxd_rf_64x64``, ``rxd_clock_gate``, ``rxd_clock_mux`` and
+``rxd_sync``.
+
+1.3 Ports
+---------
+
+The ports fall into the groups below. Every port, its timing and every register are given in the Brecon-RXD interface
+document, section 1 and section 5.
+
+==========  ========================  ==================  ==============================================================
+group       edge                      clock               ports
+==========  ========================  ==================  ==============================================================
+mac\_       west                      clk_core            mac_valid, mac_sop, mac_eop, mac_err, mac_empty[5:0],
+                                                          mac_data[511:0]
+dec\_       east                      clk_core            dec_valid, dec_sop, dec_eop, dec_err, dec_empty[5:0],
+                                                          dec_data[511:0], dec_queue[7:0], dec_flow[11:0],
+                                                          dec_tenant[11:0], dec_class[3:0], dec_color[1:0]
+reg\_       north, east half          clk_reg at the pin  reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0], reg_ack,
+                                                          reg_rdata[31:0], reg_irq
+clocks      northeast corner, north                       clk_core and scan_clk in, clk_reg out
+rst\_       northeast corner          asynchronous        rst_core_n, rst_div2_n, rst_div4_n
+scan\_      north and south           scan_clk            scan_mode, scan_en, scan_in[15:0], scan_out[15:0]
+==========  ========================  ==================  ==============================================================
+
+2 Frame format
+==============
+
+Byte i of a beat is data[8i+7:8i], and byte 0 is first on the wire. Header fields are big-endian across consecutive
+bytes. A frame on mac\_ carries its 4-byte FCS and is 64 to 9,600 bytes long. A frame shorter than 64 bytes is a runt.
+mac_empty gives the unused bytes at the top of the eop beat and is 0 on other beats, and mac_err is sampled on the eop
+beat only. Frames may follow each other with no idle cycle, and a 1-beat frame has sop and eop in the same beat.
+
+The MAC starts at most 24 frames in any 64 clk_core cycles (the input envelope). This is the 400G rate of minimum-size
+encapsulated frames (114 bytes, 373 Mpps or 22.5 frames in 64 cycles) with a small burst allowance. There is no
+back-pressure on the east side.
+
+dec\_ uses the same conventions. The metadata (dec_queue, dec_flow, dec_tenant, dec_class, dec_color) is valid on the sop
+beat and zero on other beats, dec_err is valid on the eop beat and zero on other beats, and every dec\_ output is zero
+while dec_valid is low.
+
+3 Frame classes
+===============
+
+Every frame leaves with one class in dec_class. The table gives the classes, what is sent east and whether a lookup is
+made.
+
+====  ==================================================  ==============================  =======================
+code  class                                               east output                     lookup
+====  ==================================================  ==============================  =======================
+0     VXLAN, looked up                                    inner frame                     yes
+1     Geneve, looked up                                   inner frame                     yes
+8     plain (not IPv4/IPv6 UDP to the VXLAN or Geneve     whole outer frame with FCS      no
+      port)
+9     malformed or unsupported outer header               unchanged                       no
+10    fragmented outer or inner IPv4                      unchanged                       inner only: request,
+                                                                                          no updates
+11    inner header unsupported                            unchanged                       request, no updates
+12    unknown VNI                                         unchanged                       request, no updates
+13    tables not ready                                    unchanged                       no updates
+====  ==================================================  ==============================  =======================
+
+Exception frames (8 to 13) get dec_queue = EXC_QUEUE, dec_flow = 12'h7FF, dec_tenant = 0 and dec_color = 0. Class 13
+is given while the initialisation pass runs, while the clk_div2 domain is in reset, or when the result of a frame that
+sent a request has not arrived when the shifter needs it.
+
+4 Parser rules
+==============
+
+4.1 Outer headers
+-----------------
+
+The outer header is parsed as follows:
+
+* destination and source MAC (12 bytes), then up to two VLAN tags (TPID 0x8100 or 0x88A8), then the ethertype. A third
+  tag makes the frame plain.
+* Ethertype 0x0800 is IPv4. IHL other than 5 is class 9. Protocol 17 with MF set or a non-zero offset is class 10.
+  A protocol other than 17 is plain.
+* Ethertype 0x86DD is IPv6 with a 40-byte header. Next header 17 is UDP, and any other value is plain.
+* Any other ethertype is plain.
+* A UDP destination port equal to CONFIG.vxlan_port is VXLAN. Otherwise a port equal to CONFIG.geneve_port is Geneve.
+  Otherwise the frame is plain.
+* VXLAN (8 bytes) must have the I flag (0x08 in byte 0), else class 9.
+* Geneve must have version 0 and protocol type 0x6558, else class 9. An option length over 8 (32 bytes) is class 11.
+  Options are skipped.
+* The VNI is bytes 4 to 6 of the tunnel header. The inner Ethernet header starts at the L4 offset plus 16 plus four
+  times the Geneve option length (0 for VXLAN).
+
+4.2 Inner headers
+-----------------
+
+The inner header holds the MACs, at most one VLAN tag (0x8100 or 0x88A8) and ethertype 0x0800 or 0x86DD, else class 11.
+Inner IPv4 with IHL other than 5 is class 11, and with MF set or a non-zero offset class 10. The protocol (IPv4) or next
+header (IPv6) is the 5-tuple protocol. Ports are read for TCP (6) and UDP (17) and are 0 for any other protocol. A frame
+whose eop comes before the last header byte that a rule needs is class 9.
+
+The inner L2 offset (the bytes stripped) is 50 to 110, the inner L3 offset 64 to 128 and the inner L4 offset 84 to 168.
+The ports end by byte 171, so every supported 5-tuple lies in the first three beats.
+
+5 Pipeline and latency
+======================
+
+5.1 Fixed latency
+-----------------
+
+Edges are counted from E0, the clk_core edge that samples the sop beat into the input register. Outer beat j is written
+to the latency buffer at E(j+1), at address (beat counter mod 64). Output beat j of the frame, inner or unchanged, is
+loaded into the output register at E(22+j) and sampled by the receiver at E(23+j). The latency is therefore L = 22
+cycles for every frame of every class, measured as (receiver sample edge) - E0 - 1, against the requirement of at most
+26.
+
+5.2 Lookup timing
+-----------------
+
+The request crosses to clk_div2 in two parts, each held for exactly two clk_core cycles, so that each is sampled by
+exactly one clk_div2 edge and the two parts land on consecutive clk_div2 edges. At phase 1 the clk_div2 edges fall on odd
+Ek, which is the worse case. The table gives the edge of each step at both phases.
+
+===============================================================  ==========  ==========
+step                                                             phase 1     phase 0
+===============================================================  ==========  ==========
+sop sampled                                                      E0          E0
+part A (seq, VNI, bytes, kind) registered in clk_core            E3          E3
+VNI captured by clk_div2                                         E5          E4
+part B (seq, fold, lookup, class) registered in clk_core         E5          E5
+tenant-table address latched, hash captured                      E7          E6
+tenant compare registered                                        E9          E8
+flow-cache address latched by every way                          E11         E10
+hit stage registered (digest, pending-insert compare, victim)    E13         E12
+meter read latched                                               E15         E14
+meter write, color, queue and result registered                  E17         E16
+result sampled by clk_core                                       E18         E17
+result used by the shifter                                       E21         E21
+first output beat loaded                                         E22         E22
+===============================================================  ==========  ==========
+
+The shifter has one cycle in hand at phase 1 and two at phase 0. The result returns with its seq and is kept in a
+64-entry table by seq. A result that has not arrived by E21 gives class 13.
+
+5.3 Request and result
+----------------------
+
+A frame sends a request when its outer headers make it VXLAN or Geneve, it is not class 9 or 10 on outer rules, and it
+is at least 2 beats long. It is then given the next 6-bit seq at E3 and a place in the commit order, which it keeps
+whatever is found later (an unknown VNI or a late exception). The table gives the fields of the request and the result.
+
+==========  =========================  ===============================================================================
+message     registered                 fields
+==========  =========================  ===============================================================================
+part A      clk_core, E3 to E5         valid, seq[5:0], vni[23:0], bytes[13:0], kind (0 VXLAN, 1 Geneve)
+part B      clk_core, E5 to E7         valid, seq[5:0], fold[63:0], lookup, class (10 or 11 when lookup = 0)
+result      clk_div2, E17 (phase 1)    valid, seq[5:0], class (0, 1, 10, 11, 12), hit, way[2:0], set[7:0],
+                                       tenant[11:0], queue[7:0], color[1:0]
+verdict     clk_core, E(T+12)          valid, seq[5:0], bad
+==========  =========================  ===============================================================================
+
+bytes is the outer L3 offset plus the outer IPv4 total length (or 40 plus the IPv6 payload length) plus 4, the frame length
+that the outer IP length implies. Counters and meters use it. lookup is 1 while the inner headers are supported, and a
+frame with lookup = 0 makes no updates and takes its exception class. Every valid is held for exactly two clk_core
+cycles, so each message is sampled by exactly one edge of the other clock.
+
+5.4 Verdict
+-----------
+
+The verdict of every frame is registered in clk_core at exactly E(T+12), where T is the index of the eop beat. A frame
+that sent a request also sends its verdict to commit (valid held two cycles, seq, bad). The verdict is bad when the FCS
+is wrong or mac_err is set. For classes 0 and 1 it is also bad on a wrong inner IPv4 header checksum, a wrong TCP or UDP
+checksum (a UDP checksum of 0 is not checked) or a length error. A length error is a frame length that differs from the
+request's byte count, or an inner IP end beyond the frame's last byte before the FCS. dec_err on the last output beat is
+the verdict for the frame's final class.
+
+5.5 Suppression bound
+---------------------
+
+No update is ever suppressed. The shortest frame that sends a request has 2 beats (T = 1), so the earliest verdict is
+registered at E13 and sampled by clk_div2 at E14 (phase 0) or E15 (phase 1). The counter request and the insert are
+decided at the hit stage (E12 or E13) and the meter is read at E14 or E15, so every update is decided before or at the
+edge that first sees the earliest verdict. Each update is therefore made, recorded in the undo record and reverted on a
+bad verdict. The suppression bound is zero beats for the counter, the insert and the meter alike.
+
+6 Hash, digest and queue
+========================
+
+The key is five 64-bit words. k0 and k1 are the high and low halves of the inner source address, k2 and k3 those of the
+destination address, and k4 = {16'h0, ipver[7:0], proto[7:0], sport[15:0], dport[15:0]} with ipver 4 or 6. An IPv4
+address is {96'b0, addr}. The lookup uses the following values:
+
+* fold = k0 ^ rotl(k1, 13) ^ rotl(k2, 26) ^ rotl(k3, 39) ^ rotl(k4, 52), with rotl a 64-bit rotate left.
+* set = XOR of the eight bytes of fold, XOR tenant[7:0].
+* digest = {tenant[11:0], fold[63:0]} (76 bits).
+* qsel = fold[39:32] ^ fold[47:40], and queue = (queue base + (qsel & ((1 << queue log2) - 1))) mod 256.
+* tenant-table index = vni[7:0] ^ vni[15:8] ^ vni[23:16]. Way 0 wins when both ways match.
+
+7 Memories
+==========
+
+7.1 Macros
+----------
+
+The block holds 20 + 2 x WAYS SRAMs (28 at WAYS = 4). The table gives each memory, its macro and its clock.
+
+===================  ====================  ===========  ===========
+memory               macro                 count        clock
+===================  ====================  ===========  ===========
+flow cache           fakeram_256x128       WAYS         clk_div2
+per-way counters     fakeram_256x64        WAYS         clk_core
+tenant table         fakeram_256x64        2            clk_div2
+meters               fakeregfile_128x64    2            clk_div2
+undo records         fakeregfile_64x64     2            clk_div2
+latency buffer       fakeregfile_64x64     8            clk_core
+===================  ====================  ===========  ===========
+
+No SRAM is reset. A fakeram gives its read data after the edge that latched the read and holds it until the next read.
+A fakeregfile registers its read data on rclk, and a read of the address written at the same edge returns the old word.
+
+7.2 Fields
+----------
+
+The table gives the fields of each word.
+
+==========================  =====  ==========================================================================
+memory                      word   fields
+==========================  =====  ==========================================================================
+tenant table, 2 x 256       64     [63] valid, [62:39] vni, [38:27] tenant, [26:11] default action,
+                                   [10:3] queue base, [2:0] queue log2
+flow cache, WAYS x 256      128    [127] valid, [126:92] zero, [91:80] tenant, [79:16] fold, [15:0] action
+counters, WAYS x 256        64     [63:40] packets, [39:0] bytes, both wrap
+meters, 2 banks x 128       64     [63:52] rate (bytes per tick), [51:40] burst (64-byte units),
+                                   [39:24] stamp (ticks), [23:0] tokens (bytes)
+undo records, 64 x 128      128    flags (counter made, meter taken, pending-insert user), way, set,
+                                   meter, bytes, pending-insert index
+latency buffer, 8 x 64      64     one 64-bit lane of a beat
+==========================  =====  ==========================================================================
+
+Meter m is held in bank m[0] at row m[7:1]. In the action index, bit 15 enables the meter and bits 7:0 give the meter
+number. The other bits are stored and returned but unused.
+
+8 Lookup, insert and action
+===========================
+
+8.1 Hit stage
+-------------
+
+A frame with lookup = 1 and a tenant match is decided at the hit stage in the first of these cases that applies:
+
+1. Pending hit. An active pending-insert entry has the frame's set and digest. The frame takes the entry's way and
+   action, becomes the entry's latest user and increments the counter (INC). Its flags are counter made and
+   pending-insert user.
+2. Line hit. A line is valid, its digest equals the frame's, and its (set, way) is not held by a pending-insert entry.
+   The frame increments the counter. When two ways match, the lowest way is taken.
+3. Miss. A victim is chosen, and the insert is accepted only if a victim exists, an entry is free and a learn record can
+   be reserved. An accepted insert allocates the entry (owner and latest user = seq, old line = the victim line as read
+   by this lookup), reserves a learn record and issues RESTART, which sets the counter to one packet and the frame's bytes
+   and saves the old counter by entry index. Otherwise the insert is dropped, INSERT_DROPS counts it, and the frame makes
+   no counter update. A missing frame takes the tenant's default action, and the new line is
+   {1, 35'b0, tenant, fold, default action}.
+
+A line is held while a pending-insert entry names its (set, way). The victim is the lowest way whose line is invalid and
+neither held nor in flight, or else the way at the round-robin pointer or the next one after it that is neither held nor
+in flight. The pointer is one for the block and moves to the way after the chosen one. A way is also not a victim while a
+DEC, a RESTORE or a flow-cache write for its (set, way) is still queued (section 19.3).
+
+A frame whose digest equals the old line of a live pending-insert entry is an insert drop. Its flow was displaced by an
+insert that may still be reverted, and a second copy of the flow would otherwise be made (section 19.3).
+
+A frame that reaches the hit stage while the slot-B queue of rxd_counters holds 8 or more requests makes no counter
+update and no insert (section 10). It takes the action of its line or the tenant's default action, is metered, leaves
+with dec_flow = 12'h7FF and is counted in INSERT_DROPS.
+
+The hit stage sets dec_flow = {hit, way[2:0], set[7:0]} with hit = 1 for pending and line hits. An accepted insert gives
+hit 0 with the new line's way and set, and a dropped insert gives 12'h7FF. dec_tenant is the tenant.
+
+8.2 Pending-insert and in-flight tables
+---------------------------------------
+
+The pending-insert table in rxd_lookup has 8 entries of registers. Each holds valid, written, confirmed, set, way, tenant,
+fold, action, latest user seq, old line and the index of its learn record. rxd_counters keeps one saved counter per entry index in clk_core registers.
+
+The in-flight table has 16 entries indexed by seq[3:0]. Each holds valid, set and way for a frame whose counter update was
+made and that has not committed. At most 12 frames are in flight, because commit follows E17 and a lookup comes at most
+every second clk_core cycle.
+
+An entry stays valid until its insert write is made or cancelled. A reverting entry also stays valid, holding its line,
+until its revert write and its RESTORE have been made. While it reverts it takes no new users, so a frame of its flow
+misses.
+
+8.3 Flow-cache slots
+--------------------
+
+Every flow-cache way has one access per clk_div2 cycle. A frame's lookup always takes it. The free slots go to revert
+writes first, then register accesses, then insert writes. Revert writes and insert writes are each served oldest first.
+
+Under the input envelope at most 24 lookups fall in any 32 clk_div2 cycles, so at least 8 slots in 32 are free. At most 8
+flow-cache writes are queued at any time, because each entry has at most one write outstanding and a reverting entry is
+not reused before its revert write. A revert write waits behind at most 7 others and is made within 8 free slots, which is
+at most 32 clk_div2 cycles. A register access waits behind at most 8 revert writes, so it is made within 9 free slots,
+which the envelope gives within 64 clk_div2 cycles. An insert write waits behind at most 7 older inserts and the 7
+revert writes that those entries can add, 14 requests in all, and so is made within the 16 free slots of 64 clk_div2
+cycles while at most one register table access falls in that time. Heavier table traffic only lengthens the time an entry
+is held, which can raise INSERT_DROPS.
+
+8.4 Meters
+----------
+
+For a frame whose action has bit 15 set, the meter is read and written in one clk_div2 cycle. The tick counter (16 bits)
+advances every 64 clk_div2 cycles and is cleared by rst_div2_n. The update is computed as follows:
+
+* elapsed = (now - stamp) mod 2^16
+* fill = min(tokens + elapsed x rate, burst x 64)
+* green if fill >= bytes: tokens = fill - bytes, color 1, flag meter taken
+* red otherwise: tokens = fill, color 2
+* stamp = now
+
+A read that meets a write to the same meter at the same edge takes the written value. This bypass also covers the
+revert's read and write. A frame with action bit 15 clear gets color 0. A dropped insert is still metered with the
+tenant's default action.
+
+9 Commit and revert
+===================
+
+Commit takes frames strictly in seq order, at most one per clk_div2 cycle, once the frame's verdict has arrived and its
+undo record has been written (E17 plus one cycle). A frame with lookup = 0 or an unknown VNI commits with no flags. For a
+bad verdict the flagged updates are reverted as deltas:
+
+* counter made: DEC(set, way, 1 packet, bytes). Later frames' increments stay.
+* meter taken: tokens = min(tokens + bytes, burst x 64), stamp unchanged. Colors already sent are not changed.
+
+For a pending-insert user, good or bad, the entry is then updated. A good verdict sets confirmed, and the first one
+releases the learn record. When the committing frame is the entry's latest user, the entry ends:
+
+* Confirmed: the line stays. The entry is freed, or once its insert write is made if it is still waiting.
+* Not confirmed and written: the old line is written back (a revert write), RESTORE puts the saved counter back, and the
+  learn record is discarded. The entry is freed when both have been made.
+* Not confirmed and not written: the insert write is cancelled, RESTORE is still made, and the learn record is discarded.
+  The entry is freed when RESTORE has been made.
+
+An insert write made at the edge of the commit counts as written. A pending hit registered at the edge at which an entry
+would end (the commit of its latest user, or the insert write of a confirmed entry) makes the hitting frame the latest
+user, so the entry does not end. Every frame clears its in-flight entry at commit, and
+REVERTS counts the frames reverted.
+
+A reverted insert therefore clears or restores its line only when no good frame used it (DR-3), and a displaced valid flow
+comes back with its counter when every user was bad (SR-1).
+
+10 Counters
+===========
+
+rxd_counters runs in clk_core and takes two requests per clk_div2 cycle. Slot A carries INC and RESTART from rxd_action.
+Slot B carries DEC and RESTORE from rxd_commit and register reads and writes from rxd_regs. A read-modify-write of one
+way's SRAM takes both clk_core cycles of a clk_div2 cycle, the read in the first and the write in the second. Slot A
+always runs. Slot B runs when slot A does not use the same way, and otherwise waits. Requests run in arrival order within
+each slot. A register counter read returns the 64-bit line from before or after a concurrent update, never a torn one.
+
+Slot B has a queue of 32 requests. One way's SRAM makes one read-modify-write per clk_div2 cycle, so a stream of bad
+frames on one way asks for an INC and a DEC per frame, up to 48 updates in 32 cycles against 32. The hit stage therefore
+stops counter updates while the queue holds 8 or more requests (section 8.1). Slot A then falls idle and slot B drains.
+Above the threshold at most 12 DECs of frames in flight, 8 RESTOREs and one register access can still arrive, so the
+queue never holds more than 29 requests.
+
+11 Learn records
+================
+
+rxd_learn is a 16-entry queue in clk_div2. Records are reserved in hit-stage order and are then released (a good commit)
+or discarded (every user bad). Software pops only released records from the head. A discarded head is skipped, and a
+reserved head blocks later records until it resolves. A record holds way, set, tenant and fold. The pending-insert entry
+keeps the index of its record, and the release and discard name the record by that index. A release can precede the
+insert write, so a table read of the line named by a new record can still return the old line for up to 64 clk_div2
+cycles.
+
+12 Statistics
+=============
+
+The clk_core statistics (FRAMES_IN, FRAMES_LOOKUP, FRAMES_EXCEPTION, ERR_FCS, ERR_IP_CSUM, ERR_L4_CSUM, ERR_LENGTH) count
+at the frame's last output beat and are cleared by a clk_core reset. The clk_div2 statistics (HITS, MISSES, INSERTS,
+INSERT_DROPS, REVERTS, UNKNOWN_VNI) are cleared by a clk_div2 reset. All are 32 bits and wrap.
+
+13 Resets
+=========
+
+13.1 Synchronizers and power-on
+-------------------------------
+
+Each raw reset is synchronized into clk_core by two flops. Power-on (por) is the state in which all three synchronized
+resets are asserted. The divider counter is cleared only during por and counts otherwise, so a lone reset never stops a
+clock. A stretch counter holds every domain in reset for 32 clk_core cycles after por ends. The domain resets are
+rst_core (clk_core), rst_div2 and rst_div4 (their own clocks, each also held by the stretch). They are synchronous and
+active high, and each lasts at least 8 clk_core cycles.
+
+A domain in reset accepts nothing and sends nothing at its ports, and the other domains keep running. Each domain reset
+sets its STATUS bit, which raises reg_irq while enabled.
+
+13.2 Each domain alone
+----------------------
+
+The outcome of a lone reset of each domain is given in the table.
+
+===========  ==============================================================================================
+reset        outcome
+===========  ==============================================================================================
+rst_core_n   Frames in flight are lost, no partial frame is sent, and output resumes with the first frame whose
+             sop comes after the reset ends. clk_div2 drops its frames in flight (commit queue, pending inserts,
+             learn reservations), and the initialisation pass then runs. The clk_core statistics clear, and
+             CONFIG and EXC_QUEUE return to their reset values.
+rst_div2_n   Frames during the reset and until the pass ends get class 13. The pass runs once all three domains
+             are out of reset. The clk_div2 statistics clear. The tenant table and meters keep their contents.
+rst_div4_n   Register accesses in flight are discarded by the epoch, learn records stay, and frames are
+             unaffected.
+===========  ==============================================================================================
+
+13.3 Initialisation pass
+------------------------
+
+After a reset of clk_core or clk_div2, once all three domains are out of reset, a pass of 256 clk_div2 cycles clears every
+flow-cache line, every undo record and, through rxd_counters, every counter. STATUS[3] is set while it runs. The tenant
+table and the meters are configuration and are written by software after power-on.
+
+14 Clocks
+=========
+
+14.1 Clocks and targets
+-----------------------
+
+clk_core enters at the northeast corner. Two divider registers make clk_div2 and clk_div4, with rising edges on clk_core
+rising edges. Each clock then passes a clock mux that selects scan_clk when scan_mode is high, and the generated clocks
+are defined on the mux outputs. clk_reg is clk_div4 forwarded to the north edge through a buffer. The table gives the
+targets at the slow corner. Uncertainty is 3% of the period for setup and 10 ps for hold.
+
+==================  ========  =================  ================  ==================
+clock               period    setup uncertainty  hold uncertainty  insertion target
+==================  ========  =================  ================  ==================
+clk_core            941 ps    28.2 ps            10 ps             350 ps
+clk_div2            1882 ps   56.5 ps            10 ps             420 ps
+clk_div4, clk_reg   3764 ps   112.9 ps           10 ps             420 ps
+scan_clk (shift)    10 ns     300 ps             10 ps
+==================  ========  =================  ================  ==================
+
+All paths among clk_core, clk_div2 and clk_div4 are timed at the default one clk_core period, with no false path. Each
+crossing is register to register with no logic between, placed in the crossing band. No multicycle path is planned. One
+added later names its RTL phase qualifier (div2_first) in its reason and has a testbench assertion on it.
+
+14.2 Tree plan
+--------------
+
+Insertion is counted from the clk_core port. Skew is held to 80 ps within each clock and between functional clocks at
+flops that exchange data. The divider register and the mux take 110 to 130 ps at the slow corner, taken from Liberty. The
+clk_core tree is at most 300 ps after its mux (340 ps from the port), and the divided trees are about 220 ps after theirs,
+so all three arrive together at crossing flops. One wire on M6 and M7 with double width and spacing runs from the corner
+to the middle of the crossing band. From there an H-tree gives taps at equal distance, and the tree builder works below
+the taps with the gated nets included. SRAM clock pins hang on the register tree and are clocked about 50 ps early, so
+that the macros' 50 ps hold requirement needs no buffer chains. Their input paths come from flops and have setup to spare.
+
+14.3 Port registers
+-------------------
+
+The east output must meet a 470 ps output delay. The time left for the tree, the clock-to-output and the output buffer is
+941 - 470 - 28 = 443 ps. A 340 ps tree would leave 103 ps, which is too little. The dec\_ output registers and the mac\_
+input registers therefore sit on early taps of the clk_core tree at about 265 ps, which leaves 178 ps on the east side.
+The early taps are 75 ps ahead of the main taps, within the 80 ps skew limit at flops that exchange data. On the west
+side the early tap shortens any hold fix against the 40 ps minimum input delay, and setup still leaves at least 400 ps
+for the path from the pin to the input register against the 400 ps maximum. These figures are the plan's rule and are
+checked at the first clock-tree run.
+
+15 Modes, scan and clock gating
+===============================
+
+The block has two modes. In func, scan_mode is 0, the functional clocks pass the muxes, and scan_in and scan_out carry no
+path. In shift, scan_mode and scan_en are held high by case analysis and scan_clk drives all three trees. Flops are
+replaced by scan flops after the floorplan and stitched by location after the first global placement into 16 chains,
+each within one clock tree. scan_out is 0 in the RTL and is driven through an AND with scan_mode after stitching.
+
+Clock gates (rxd_clock_gate around the kit ICG) are used where a wide register bank has a rare enable, such as the
+latency-buffer read staging, the parser snapshot registers and the configuration registers. scan_en drives the test
+enable of every gate.
+
+16 Floorplan
+============
+
+16.1 Outline
+------------
+
+The outline is 2:1, long from west to east, so that the data edges are short. The table gives the area at WAYS = 4.
+
+============================================  ============
+item                                          area
+============================================  ============
+flow cache, 4 x 16.72 x 84 um                 5,618 um2
+counters and tenant, 6 x 16.72 x 42 um        4,213 um2
+meters, 2 x 8.36 x 33.6 um                    562 um2
+undo and latency buffer, 10 x 8.36 x 28 um    2,341 um2
+macros                                        12,734 um2
+standard cells, 55,500 at about 0.13 um2      7,200 um2
+placed total                                  19,934 um2
+core at 53%                                   37,600 um2
+============================================  ============
+
+A 2:1 core of 37,600 um2 is 2h x h with h = 137 um, so the core is about 274 um by 137 um. The first synthesis fixes the
+figure and sets WAYS.
+
+16.2 Placement
+--------------
+
+The flow-cache macros are 84 um tall and set the height of the lookup row along the south edge. The latency buffer is one
+row of four facing pairs against the north edge, 28 um tall. The crossing band between them is 137 - 84 - 28 = 25 um and
+carries the data path between the front end and the shifter and the crossing flops.
+
+::
+
+   north   clk_reg, reg_* (east half)                  clk_core, rst_*, scan ctl (NE corner)
+   +-------------------------------------------------------------------------------------+
+   |mac_*| ingress,     | latency buffer, 4 facing pairs, 28 um  | shifter and   | dec_* |
+   |     | parser, FCS, |----------------------------------------| output regs   |       |
+   |west | checksum     | data path and crossing band, 25 um     |               | east  |
+   |     | trees        |----------------------------------------|               |       |
+   |     | (full        | lookup macros in facing pairs, 84 um:  | (full height) |       |
+   |     |  height)     | flow cache, counters, tenant, meters,  |               |       |
+   |     |              | undo, with their logic in the channels |               |       |
+   +-------------------------------------------------------------------------------------+
+   south   scan_in, scan_out
+
+The macros stand in facing pairs with their pin edges toward a shared channel about 10 um wide that holds the way's
+logic. A pair of 16.72 um macros with its channel is 43.4 um wide, and a latency-buffer pair of 8.36 um macros is 26.7 um,
+so the four buffer pairs take about 107 um. The lookup row holds the flow-cache pairs, the counter SRAMs and tenant SRAMs
+stacked two high, and the meter and undo register files stacked in the last pair, about 176 um in all. The front end
+(about 23,000 cells) stands at full height against the west edge, about 41 um wide at 53%. The shifter and output
+registers (about 7,000 cells) stand at full height against the east edge, about 13 um wide, with the 560 dec\_ pins on
+137 um of edge. Signals cross the macros on M5 to M7. Signal routing uses M1 to M7.
+
+17 Power
+========
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that are the block's supply pins. Macros join it
+through M5 straps over their M4 pins. The static drop limit is 3% per rail, which is 18.9 mV at 0.63 V. This is the
+block's share of the chip's budget, since the drops of the levels add. The macro power used for the check is given in the
+table. The latency buffer and the undo records share one macro, so all ten 64x64 copies are taken at 3 mW, the stricter
+figure.
+
+=====================  =======  ===========  ==========
+macro                  count    power each   total
+=====================  =======  ===========  ==========
+fakeregfile_64x64      10       3.0 mW       30 mW
+fakeregfile_128x64     2        1.5 mW       3 mW
+fakeram_256x128        4        1.5 mW       6 mW
+fakeram_256x64         6        1.5 mW       9 mW
+=====================  =======  ===========  ==========
+
+18 Timing budgets and sizes
+===========================
+
+18.1 Stage budget
+-----------------
+
+A clk_core stage has 941 ps. After 28 ps of setup uncertainty, about 45 ps of clock-to-output, about 25 ps of setup and
+the 5% late derate on the remainder (about 40 ps), about 800 ps is left for logic. The SRAM clock-to-output is 218 ps in
+the typical-only view and 240 ps with its 10% derate, so a path from an SRAM read has about 580 ps. The CRC and checksum
+accumulators are one-cycle loops. The data's contribution is computed in earlier stages, so the loop holds only the
+32-bit state matrix or the end-around add.
+
+A clk_div2 stage has 1882 ps, and the meter read-modify-write uses one such stage, SRAM read included. Flops and clock
+buffers are LVT. SLVT is used only on critical paths, at most 35% of cells, and RVT where slack allows.
+
+18.2 Cell budget
+----------------
+
+The table gives the planned placed cells at WAYS = 4. The requirements estimate 50,000. The first synthesis and placement
+correct the table, and WAYS is then set to come nearest 50,000.
+
+===========================================  ==========
+unit                                         cells
+===========================================  ==========
+ingress and parser                           9,000
+FCS                                          10,000
+checksums                                    4,000
+shifter and output                           7,000
+lookup                                       5,500
+action and counters                          5,500
+commit                                       2,000
+learn                                        3,000
+registers                                    2,500
+clocks, resets, latency-buffer control       1,000
+repair and tree buffers                      6,000
+total                                        55,500
+===========================================  ==========
+
+18.3 Throughput
+---------------
+
+One lookup every clk_div2 cycle is 531.3 M/s at 1882 ps, above the 373 Mpps of minimum-size encapsulated frames at 400G.
+Shorter frames (64-byte plain frames at 595 Mpps) take no lookup slot. The workload run prints FIGURE lookup_mps and
+FIGURE latency_max_cycles.
+
+19 Protocol models
+==================
+
+19.1 Models
+-----------
+
+The lookup and commit protocol is checked by two Murphi models, run by ``make model`` outside CI. Both use one
+flow-cache set of two ways and three flows, so a valid line must be replaced, two pending-insert entries and two learn
+records. They check ownership (a counter only ever counts frames of its own flow), data (once every frame has committed
+and every queue has drained, the lines, counters and tokens equal those of a sequential run of the good frames alone),
+order (commit in seq order) and deadlock (from every state the drained state can be reached).
+
+* The message model follows three frames through the hit stage, the counter slots, the flow-cache write port, commit and
+  the learn queue. Each message path is a FIFO, and the paths are delayed independently of each other. The hit stage,
+  the pending-insert table and the learn reservation are registers shared by lookup and commit, as in the RTL. Slot A
+  runs at E15 and commit comes at E19 at the earliest, so a frame's own INC or RESTART has always run when it commits. A
+  message that its receiver does not expect in its present state is an error.
+* The pipeline model steps one clk_div2 edge at a time with every table (flow-cache set, pending-insert table, in-flight
+  table, counters with their saved copies, slot-B queue, revert writes, learn queue, meter) and only the stalls and
+  bypasses of this specification. An unbounded stream of frames passes with at most three in flight. Frames of other sets
+  take the flow-cache slot, a counter slot-A way and the meter read slot. The verdict of a frame is chosen when it
+  commits, and a commit can be held back for any number of edges.
+
+The table gives the sizes and the results of the runs with the rules of this specification.
+
+==========================  ===================================================  ============  ========  ===========
+model                       size                                                 states        time      result
+==========================  ===================================================  ============  ========  ===========
+messages                    3 frames, 3 flows, 2 ways, 2 entries, 2 learn        2,113,977     74 s      no error
+                            records, packets modulo 3
+pipeline, make model        3 frames in flight, 3 flows, 2 ways, 2 entries,      3,352,199     161 s     no error
+                            2 learn records, 1 meter, packets modulo 2
+pipeline, full              as above, with frames of lookup = 0 and frames of    21,704,972    629 s     no safety
+                            other sets                                                                   error
+==========================  ===================================================  ============  ========  ===========
+
+The times are for two verifier threads. Each model is compiled from the generated C with -O2 -mcx16.
+
+19.2 What the models leave out
+------------------------------
+
+Both models leave out byte counts, the tick and refill of the meter, the tenant table, register accesses other than as
+busy slots, more than one set and resets. The message model has no meter. The pipeline model counts packets modulo 2,
+gives every frame the same metered action with a burst of one token, and allows at most two frames in a row at the
+flow-cache read.
+
+The run of make model also leaves out frames with lookup = 0 and frames of other sets, so that it finishes within five
+minutes. The full model has both (set NO_LOOKUP_FRAMES and OTHER_SETS in the model). Its ownership, data, order and
+queue checks pass over every one of its 21,704,972 states, but its deadlock check did not finish: it was stopped after
+about ten minutes with 8.2 million states still unproved, so deadlock freedom is shown only for the smaller model.
+
+19.3 Findings
+-------------
+
+The models found the six faults below in the rules as first written. Each is fixed in this specification and is listed in
+the Brecon-RXD design review.
+
+* MC-1 (pipeline model). A reverting entry was freed at its commit while its revert write and RESTORE still waited.
+  The next miss took the same entry index and the same way. Its RESTART overwrote the saved counter before the RESTORE
+  ran, and it saved the stale line as the old line. A reverting entry now holds its line until both are made, and a way
+  with a queued DEC, RESTORE or flow-cache write is not a victim.
+* MC-2 (pipeline model). Three requests can meet at one edge. An insert write made at the edge at which the entry's last
+  user commits bad was taken as not written, so the new line stayed with the old counter. A pending hit at the edge of
+  the commit of the latest user, or at the edge of the insert write of a confirmed entry, was lost, and the hitting
+  frame later committed as a user of a freed entry. Commit now counts a write at its own edge as made, and a pending hit
+  at the edge of an entry's end keeps the entry open.
+* MC-3 (pipeline model). A frame of a flow displaced by a pending insert is neither a line hit (the line is held) nor a
+  pending hit. With a free victim it inserted its flow again, and when the displacing insert was reverted the flow was
+  cached in two ways. Such a frame is now an insert drop.
+* MC-4 (pipeline model). Under MC-3 a good frame of the displaced flow is not counted, and if the displacing insert is
+  then reverted the restored counter lacks it. This is accepted and is the one exception to the data property. It needs
+  a full set, a miss over a valid flow and a frame of that flow within the entry's life. REVERTS and INSERT_DROPS show it.
+* MC-6 (pipeline model). Slot B had no bound. Frames of one flow, every one bad, keep slot A on one way while their
+  DECs queue behind it, and the queue grows without end. Counter updates now stop while the queue holds 8 or more
+  requests (section 10).
+* MC-5 (message model). A learn release named its record by entry index. When the release was late, the entry had been
+  freed and taken by a new insert, and the release marked the new insert's record. Records are now named by their own
+  index, which the entry keeps.
+
+19.4 Decisions
+--------------
+
+The models needed these points decided, since the earlier rules left them open:
+
+* A confirmed entry whose insert write still waits keeps taking pending hits. Without this a frame of the new flow
+  missed and inserted the flow a second time.
+* An entry that reverts takes no new users. A frame of its flow misses and may insert the flow into another way.
+* When several lines match, the lowest way is the hit. The round-robin pointer moves to the way after the chosen victim.
+* A dropped insert is still metered with the tenant's default action.
+* The meter bypass covers the revert's read and write as well as the frames'.
+
+19.5 Trace of MC-1
+------------------
+
+The trace is given one clk_div2 edge a line. Way 0 holds flow A at the start, and way 1 is free.
+
+::
+
+   edge 1   frame X of flow C is read
+   edge 2   X misses and takes free way 1 with entry 0 (old line empty); frame Y of flow A is read
+   edge 3   RESTART of X runs (saved counter 0 = empty); the insert write of entry 0 is made; Y hits way 0
+   edge 4   a frame of another set is read
+   edge 5   X commits bad: DEC and RESTORE go to slot B, the revert write is queued, entry 0 is freed;
+            frame Z of flow B is read
+   edge 6   DEC runs and the revert write is made; Z misses: way 0 is in flight (Y), so way 1 is the
+            victim, with the line read before this edge (flow C) as its old line, in entry 0
+   edge 7   RESTART of Z meets the saved counter of entry 0, whose RESTORE still waits behind slot A
+
+19.6 Testbench cases from the models
+------------------------------------
+
+Each counterexample is a case of the review run:
+
+* MC-1: a bad insert into a free way, then a miss of another flow in the same set in the next lookup slot, with frames of
+  other sets keeping that way's counter slot busy. The restored line and both counters are checked.
+* MC-2: a bad 2-beat insert whose insert write is held back by lookups until the cycle of its commit, which must leave
+  the line as it was. A confirmed insert whose write is held back, with a frame of its flow at the edge of the write,
+  which must count on the new line.
+* MC-3 and MC-4: a full set, a bad frame of a new flow over flow F, then good frames of F before the bad frame commits.
+  F must be in one way only, and INSERT_DROPS must count the frames of F.
+* MC-6: a burst at the input envelope of bad frames of one flow. The slot-B queue must stay within its depth, frames
+  above the threshold must leave with dec_flow = 12'h7FF and count in INSERT_DROPS, and the counters must come back
+  exactly.
+* MC-5: a good insert that ends while a later insert of the same set allocates the same entry. Each learn record must be
+  released or discarded with its own frame.
