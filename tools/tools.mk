@@ -18,8 +18,9 @@ EQ_REFERENCE   = gatesyn ref --top $(DESIGN) -G WAYS=$(WAYS) --threads $(THREADS
 EQ_RUN         = eqcheck --config
 EQ_JOB         = tools/eqcheck_job.sh
 
-# Simulation: poppy, for the testbench include
+# Simulation: poppy, four-state, for the testbench include
 SIM_VERSION    = poppy --version
+SIM_RUN        = poppy sim -f $(1) -I $(2) --timescale 1ns/1ps --top $(3) --seed $(4) --cache $(5)
 
 # Slow-corner Liberty for the reference and the proof, macros last
 EQ_LIB_DIR     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
