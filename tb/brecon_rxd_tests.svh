@@ -1,0 +1,1347 @@
+// ----------------------------------------------------------------------------
+// brecon_rxd_tests.svh   Scenarios of the Brecon-RXD testbench
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Shared pieces
+  // ==========================================================================
+
+  task automatic sw_counter(int way, bit [7:0] set, bit [63:0] value);
+    tbl_write(1, way, set, {64'h0, value});
+    model.st.ctr_mem[way][set] = value;
+  endtask
+
+  task automatic sw_line(int way, bit [7:0] set, bit [127:0] value);
+    tbl_write(0, way, set, value);
+    model.st.flow_mem[way][set] = value;
+  endtask
+
+  task automatic sw_meter(int meter, bit [11:0] rate, bit [11:0] burst, bit [15:0] stamp, bit [23:0] tokens);
+    bit [63:0] word;
+    word = {rate, burst, stamp, tokens};
+    tbl_write(3, meter & 1, meter >> 1, {64'h0, word});
+    model.st.meter_mem[meter] = word;
+    model.meter_alt_valid[meter] = 0;
+    model.meter_stamped[meter] = 0;
+  endtask
+
+  task automatic check_two(bit [7:0] a, bit [7:0] b, string what);
+    bit [7:0] sets[$];
+    sets.push_back(a);
+    if (b != a) sets.push_back(b);
+    check_sets(sets, what);
+  endtask
+
+  function automatic int way_of(rxd_flow f);
+    for (int w = 0; w < ways; w++) begin
+      if (model.st.flow_mem[w][f.set][127] && model.st.flow_mem[w][f.set][79:16] == f.fold) return w;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_irq(bit want, string what);
+    cycles(8);
+    if (reg_irq !== want) fail($sformatf("reg_irq %b %s, expected %b", reg_irq, what, want));
+  endtask
+
+  function automatic rxd_flow pick(rxd_flow list[$]);
+    return list[rng.range(0, list.size() - 1)];
+  endfunction
+
+  // Mostly short frames, some long and a few jumbo
+  function automatic int any_length();
+    int r;
+    r = rng.range(0, 99);
+    if (r < 50) return 0;
+    if (r < 80) return rng.range(130, 400);
+    if (r < 95) return rng.range(400, 1518);
+    return rng.range(1518, 9600);
+  endfunction
+
+  function automatic opts_t any_outer(rxd_flow f);
+    opts_t o;
+    o = no_opts();
+    o.vlans = rng.range(0, 2);
+    o.outer6 = rng.chance(35);
+    if (f.kind) o.options = rng.range(0, 8);
+    return o;
+  endfunction
+
+  function automatic void mark_in_flight_lost();
+    foreach (expq[i]) expq[i].lost_ok = 1;
+    if (out_busy) out_cur.lost_ok = 1;
+  endfunction
+
+  // Requests in flight may or may not get their result
+  function automatic void mark_in_flight_maybe13(int from_edge);
+    foreach (expq[i]) if (expq[i].has_rec && expq[i].sop_edge >= from_edge) expq[i].rec.maybe13 = 1;
+  endfunction
+
+  // Waits for the driver to go idle, then starts a frame at a chosen clk_div2 phase
+  task automatic send_phase(rxd_frame f, int phase, string label);
+    int slot;
+    while (sendq.size() > 0 || tx_busy) @(negedge clk_core);
+    slot = cyc + 2;
+    if (((div4_rise - slot) & 1) != phase) slot++;
+    send_at(f, slot, 0, 0, 0, label);
+  endtask
+
+  function automatic rxd_tenant metered_tenant(bit [23:0] vni, bit [11:0] id, int meter);
+    return make_tenant(vni, id, {1'b1, 7'h0, 8'(meter)}, 8'h80 + 8'(meter), 3'd1);
+  endfunction
+
+  // Flows that share one set, enough to fill every way
+  function automatic void fill_set_flows(rxd_tenant t, int count, ref rxd_flow list[$], output bit [7:0] set);
+    rxd_flow f;
+    f = make_flow(t, 1);
+    set = f.set;
+    list.push_back(f);
+    for (int i = 1; i < count; i++) list.push_back(make_flow(t, 9, set));
+  endfunction
+
+  // Pulses a reset input on the falling edge and returns the edges of the pulse
+  task automatic pulse_reset(int which, int length, output int asserted, output int released);
+    int rises;
+    int first_rise;
+    asserted = cyc + 1;
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_div2_n = 1'b0;
+      default: rst_div4_n = 1'b0;
+    endcase
+    first_rise = div4_count;
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk_core);
+      if (which == 2 && i == 16) div4_quiet = 1;
+    end
+    rises = div4_count - first_rise;
+    case (which)
+      0: rst_core_n = 1'b1;
+      1: rst_div2_n = 1'b1;
+      default: rst_div4_n = 1'b1;
+    endcase
+    released = cyc + 1;
+    if (which == 2) begin
+      fork
+        begin
+          cycles(8);
+          div4_quiet = 0;
+        end
+      join_none
+    end
+    if (rises < length / 4 - 1) fail($sformatf("clk_reg stopped during a lone reset (%0d rising edges in %0d cycles)",
+                                               rises, length));
+  endtask
+
+  task automatic print_figures(real mps);
+    $display("FIGURE lookup_mps %0d", int'($floor(mps)));
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    rxd_flow   pool[$];
+    rxd_flow   fresh[$];
+    rxd_tenant t;
+    bit [7:0]  sets[$];
+    real       mps;
+    real       burst_mps;
+    load_tenants();
+    t = metered_tenant(24'h00_4242, 12'h707, 3);
+    load_tenant(t);
+    sw_meter(3, 12'd0, 12'd4095, 16'd0, 24'd262080);
+
+    for (int i = 0; i < 44; i++) begin
+      rxd_flow f;
+      f = make_flow(tenants[i % tenants.size()], 2);
+      f.vlan = 0;
+      if (i < 36) pool.push_back(f);
+      else fresh.push_back(f);
+    end
+    establish(pool, "workload warm-up");
+
+    // Back-to-back minimum frames, one every two cycles, above the input envelope
+    mps = 1.0e9;
+    envelope_on = 0;
+    for (int b = 0; b < 2; b++) begin
+      rate_on = 1;
+      rate_count = 0;
+      for (int i = 0; i < 300; i++) begin
+        rxd_flow f;
+        if (i % 75 == 20 && fresh.size() > 0) begin
+          f = fresh.pop_front();
+          pool.push_back(f);
+        end else begin
+          f = pick(pool);
+        end
+        send(flow_frame(f, 0), 0, "workload");
+      end
+      drain();
+      rate_on = 0;
+      burst_mps = real'(rate_count - 1) / (real'(rate_last - rate_first) * period_ns) * 1000.0;
+      $display("burst %0d: %0d lookups over %0d cycles", b, rate_count, rate_last - rate_first + 2);
+      if (rate_count != 300) fail($sformatf("burst %0d: %0d lookups seen, 300 sent", b, rate_count));
+      if (burst_mps < mps) mps = burst_mps;
+      drain_learn("workload burst", 4);
+    end
+    envelope_on = 1;
+
+    sets_of_flows(sets);
+    check_sets(sets, "workload");
+    check_meter(3, "workload");
+    check_stats("workload");
+    print_figures(mps);
+  endtask
+
+  // ==========================================================================
+  // Mixed traffic
+  // ==========================================================================
+
+  function automatic rxd_frame odd_frame(rxd_flow f, int variant, output string label);
+    opts_t o;
+    o = no_opts();
+    case (variant)
+      0: begin
+        if (f.kind == 0) o.vxlan_noi = 1;
+        else o.geneve_ver = 1;
+        label = "tunnel header bad";
+      end
+      1: begin
+        if (f.kind == 1) o.geneve_proto = 1;
+        else o.outer_ihl = 1;
+        label = "Geneve protocol or outer IHL";
+      end
+      2: begin
+        o.outer_frag = 1;
+        label = "outer fragment";
+      end
+      3: begin
+        if (f.ipv6) o.inner_arp = 1;
+        else o.inner_frag = 1;
+        label = "inner fragment or ARP";
+      end
+      4: begin
+        if (f.ipv6) o.inner_arp = 1;
+        else o.inner_ihl = 1;
+        label = "inner IHL or ARP";
+      end
+      5: begin
+        o.inner_arp = 1;
+        label = "inner ARP";
+      end
+      6: begin
+        if (f.kind == 1) o.options = 10;
+        else o.inner_arp = 1;
+        label = "Geneve options over 32 bytes";
+      end
+      7: begin
+        int il3;
+        int il4;
+        il3 = 14 + (f.vlan ? 4 : 0);
+        il4 = il3 + (f.ipv6 ? 40 : 20);
+        case (rng.range(0, 2))
+          0: o.cut_inner = 1;
+          1: o.cut_at = il3 + 2;
+          default: o.cut_at = (f.proto == 6 || f.proto == 17) ? il4 - 2 : il3 + 2;
+        endcase
+        label = "cut in the inner headers";
+      end
+      8: begin
+        o.cut = 40;
+        label = "runt tunnel";
+      end
+      9: begin
+        o.udp_port = 16'd4790;
+        label = "other UDP port";
+      end
+      default: begin
+        o.bad_fcs = 1;
+        o.cut_inner = 1;
+        label = "cut with bad FCS";
+      end
+    endcase
+    o.vlans = rng.range(0, 2);
+    if (variant != 1) o.outer6 = rng.chance(30);
+    if (variant == 1 || variant == 2) o.outer6 = 0;
+    return build.tunnel(f, o);
+  endfunction
+
+  task automatic run_mixed();
+    rxd_flow   pool[$];
+    rxd_flow   active[$];
+    rxd_tenant stranger;
+    rxd_flow   lost;
+    bit [7:0]  sets[$];
+    load_tenants();
+    stranger = new();
+    stranger.vni = 24'h0F_0F0F;
+    stranger.id = 12'h0;
+    lost = new();
+    lost.tenant = stranger;
+    lost.kind = 0;
+    lost.proto = 8'd17;
+    lost.src = 128'h0A01_0203;
+    lost.dst = 128'h0A01_0204;
+    lost.sport = 16'd999;
+    lost.dport = 16'd53;
+    lost.finish();
+
+    for (int seg = 0; seg < 3; seg++) begin
+      for (int i = 0; i < 10; i++) active.push_back(make_flow(tenants[rng.range(0, tenants.size() - 1)], 2));
+      for (int i = 0; i < 110; i++) begin
+        int r;
+        rxd_frame fr;
+        string label;
+        r = rng.range(0, 99);
+        if (r < 55) begin
+          rxd_flow f;
+          f = pick(active);
+          fr = build.tunnel(f, any_outer(f));
+          if (rng.chance(50)) begin
+            opts_t o;
+            o = any_outer(f);
+            o.length = any_length();
+            fr = build.tunnel(f, o);
+          end
+          label = $sformatf("%s set %h", f.kind ? "Geneve" : "VXLAN", f.set);
+        end else if (r < 67) begin
+          int kind;
+          kind = rng.range(0, 3);
+          fr = build.plain(kind, rng.range(64, 1518), 200, no_opts());
+          label = $sformatf("plain kind %0d", kind);
+        end else if (r < 72) begin
+          fr = build.plain(0, 64, 40, no_opts());
+          label = "padded TCP ACK";
+        end else if (r < 75) begin
+          fr = build.plain(1, rng.range(20, 63), 0, no_opts());
+          label = "runt";
+        end else if (r < 93) begin
+          fr = odd_frame(pick(active), rng.range(0, 10), label);
+        end else begin
+          opts_t o;
+          o = any_outer(lost);
+          fr = build.tunnel(lost, o);
+          label = "unknown VNI";
+        end
+        send(fr, rng.range(0, 4), label);
+      end
+      for (int i = 0; i < 3; i++) begin
+        rxd_flow f;
+        opts_t o;
+        f = pick(active);
+        o = any_outer(f);
+        o.length = (i == 0) ? 9600 : rng.range(6000, 9600);
+        send(build.tunnel(f, o), 2, "jumbo tunnel");
+      end
+      send(build.plain(0, 9600, 9000, no_opts()), 2, "jumbo plain");
+      drain();
+      drain_learn($sformatf("mixed segment %0d", seg));
+      sets_of_flows(sets);
+      check_sets(sets, $sformatf("mixed segment %0d", seg));
+      check_stats($sformatf("mixed segment %0d", seg));
+    end
+  endtask
+
+  // ==========================================================================
+  // Errors and reverts
+  // ==========================================================================
+
+  task automatic run_errors();
+    rxd_flow   pool[$];
+    rxd_flow   metered[$];
+    rxd_tenant m;
+    bit [7:0]  sets[$];
+    load_tenants();
+    m = metered_tenant(24'h00_5151, 12'h515, 9);
+    load_tenant(m);
+    sw_meter(9, 12'd0, 12'd4095, 16'd0, 24'd200000);
+    for (int i = 0; i < 14; i++) pool.push_back(make_flow(tenants[i % 6], 2));
+    for (int i = 0; i < 4; i++) metered.push_back(make_flow(m, 2));
+    establish(pool, "errors warm-up");
+    establish(metered, "errors warm-up");
+
+    for (int kind = 0; kind < 8; kind++) begin
+      for (int target = 0; target < 3; target++) begin
+        rxd_flow f;
+        opts_t o;
+        rxd_frame fr;
+        int tries;
+        tries = 0;
+        do begin
+          if (target == 0) f = pick(pool);
+          else if (target == 1) f = make_flow(tenants[rng.range(0, 5)], 2);
+          else f = pick(metered);
+          tries++;
+        end while (tries < 50 && ((kind == 2 && f.ipv6) || (kind == 3 && f.proto != 6) ||
+                                  ((kind == 4 || kind == 7) && f.proto != 17)));
+        o = no_opts();
+        o.length = rng.range(100, 900);
+        case (kind)
+          0: o.bad_fcs = 1;
+          1: o.mac_err = 1;
+          2: o.bad_ip = 1;
+          3: o.bad_l4 = 1;
+          4: o.bad_l4 = 1;
+          5: o.bad_len = 1;
+          6: o.inner_over = 1;
+          default: o.udp_zero = 1;
+        endcase
+        fr = build.tunnel(f, o);
+        send(fr, 6, $sformatf("error kind %0d target %0d", kind, target));
+        for (int k = 0; k < 3; k++) send(flow_frame(pick(pool), rng.range(0, 300)), 2, "filler");
+      end
+      cycles(40);
+    end
+    drain();
+
+    // A bad insert whose write is still waiting when it commits is cancelled
+    envelope_on = 0;
+    for (int i = 0; i < 120; i++) begin
+      rxd_flow f;
+      if (i == 40 || i == 80) begin
+        opts_t o;
+        f = make_flow(tenants[i % 6], 2);
+        f.vlan = 0;
+        o = no_opts();
+        o.bad_fcs = 1;
+        o.length = 110;
+        send(build.tunnel(f, o), 0, "bad insert at full rate");
+      end else begin
+        f = pick(pool);
+        f.vlan = 0;
+        send(flow_frame(f, 110), 0, "full rate");
+      end
+    end
+    envelope_on = 1;
+    drain();
+    sets_of_flows(sets);
+    check_sets(sets, "errors");
+    check_meter(9, "errors");
+    check_stats("errors");
+    drain_learn("errors");
+  endtask
+
+  // ==========================================================================
+  // Learning
+  // ==========================================================================
+
+  task automatic run_learn();
+    rxd_flow  list[$];
+    rxd_flow  extra[$];
+    rxd_flow  f;
+    rxd_flow  g;
+    bit [7:0] sets[$];
+    bit [31:0] data;
+    load_tenants();
+
+    // Records wait for software, in order, and raise the interrupt when enabled
+    reg_write(A_STATUS, 32'h7);
+    reg_write(A_IRQ_MASK, 32'h10);
+    for (int i = 0; i < 5; i++) list.push_back(make_flow(tenants[i], 2));
+    foreach (list[i]) send(flow_frame(list[i], 0), 3, "learn");
+    drain();
+    reg_expect(A_STATUS, 32'h10, 32'h1F, "STATUS with records waiting");
+    cycles(8);
+    if (reg_irq !== 1'b1) fail("reg_irq low with a learn record waiting and bit 4 enabled");
+    drain_learn("learn in order", 5);
+    reg_expect(A_STATUS, 32'h00, 32'h10, "STATUS after the drain");
+    cycles(8);
+    if (reg_irq !== 1'b0) fail("reg_irq high after the learn queue was drained");
+
+    // A discarded record is skipped
+    f = make_flow(tenants[0], 2);
+    g = make_flow(tenants[1], 2);
+    begin
+      opts_t o;
+      o = no_opts();
+      o.bad_fcs = 1;
+      send(build.tunnel(f, o), 4, "bad first frame");
+    end
+    send(flow_frame(g, 0), 0, "good new flow");
+    drain();
+    drain_learn("discarded head", 1);
+
+    // A reserved head holds later records until a later user confirms it
+    f = make_flow(tenants[2], 2);
+    g = make_flow(tenants[3], 2);
+    begin
+      opts_t o;
+      o = no_opts();
+      o.bad_fcs = 1;
+      o.length = 30 * 64;
+      send(build.tunnel(f, o), 4, "long bad owner");
+    end
+    send(flow_frame(g, 0), 0, "second new flow");
+    send(flow_frame(f, 0), 0, "good later user");
+    drain();
+    drain_learn("reserved head", 2);
+
+    // A full queue drops inserts, which learn again once records are popped
+    list.delete();
+    for (int i = 0; i < 16; i++) list.push_back(make_flow(tenants[i % 6], 2));
+    foreach (list[i]) send(flow_frame(list[i], 0), 4, "fill");
+    drain();
+    for (int i = 0; i < 3; i++) extra.push_back(make_flow(tenants[i], 2));
+    foreach (extra[i]) send(flow_frame(extra[i], 0), 4, "dropped insert");
+    drain();
+    reg_expect(16'h012C, 32'(model.st.stats[ST_DROPS]), 32'hFFFF_FFFF, "INSERT_DROPS with a full queue");
+    begin
+      bit [31:0] word;
+      learn_t l;
+      bit have;
+      reg_read(A_LEARN_0, word);
+      have = model.learn_pop(l);
+      if (!word[31] || !have) fail("no learn record popped from a full queue");
+    end
+    foreach (extra[i]) send(flow_frame(extra[i], 0), 4, "insert after pop");
+    drain();
+    drain_learn("after the full queue");
+
+    // Pops while hits of known flows go by
+    list.delete();
+    for (int i = 0; i < 6; i++) list.push_back(make_flow(tenants[i], 2));
+    foreach (list[i]) send(flow_frame(list[i], 0), 4, "learn");
+    drain();
+    for (int i = 0; i < 40; i++) send(flow_frame(pick(list), 0), 1, "hits during pops");
+    drain_learn("pops during hits", 6);
+    drain();
+    sets_of_flows(sets);
+    check_sets(sets, "learn");
+    check_stats("learn");
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic run_regs();
+    bit [31:0]  data;
+    bit [127:0] wide;
+    rxd_flow    f;
+    rxd_flow    g;
+    bit [15:0]  unmapped[$];
+    int         way;
+
+    // Identity and status
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(A_WAYS, 32'(ways), 32'hFFFF_FFFF, "WAYS");
+    reg_expect(A_STATUS, 32'h7, 32'h1F, "STATUS after power-on");
+    reg_expect(A_IRQ_MASK, 32'h7, 32'hFFFF_FFFF, "IRQ_MASK reset value");
+    cycles(8);
+    if (reg_irq !== 1'b1) fail("reg_irq low after power-on");
+    reg_write(A_STATUS, 32'h0);
+    reg_expect(A_STATUS, 32'h7, 32'h7, "STATUS after writing zero");
+    reg_write(A_STATUS, 32'h2);
+    reg_expect(A_STATUS, 32'h5, 32'h7, "STATUS after clearing bit 1");
+    reg_write(A_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, 32'h0, 32'h1F, "STATUS after clearing all");
+    cycles(8);
+    if (reg_irq !== 1'b0) fail("reg_irq high with STATUS clear");
+    reg_write(A_IRQ_MASK, 32'hFFFF_FFFF);
+    reg_expect(A_IRQ_MASK, 32'h1F, 32'hFFFF_FFFF, "IRQ_MASK width");
+    reg_write(A_IRQ_MASK, 32'h7);
+
+    // Configuration in clk_core
+    reg_expect(A_CONFIG, {16'd6081, 16'd4789}, 32'hFFFF_FFFF, "CONFIG reset value");
+    reg_expect(A_EXC_QUEUE, 32'h0, 32'hFFFF_FFFF, "EXC_QUEUE reset value");
+    reg_write(A_EXC_QUEUE, 32'h1A5);
+    reg_expect(A_EXC_QUEUE, 32'hA5, 32'hFFFF_FFFF, "EXC_QUEUE width");
+    model.exc_queue = 8'hA5;
+    load_tenants();
+    f = make_flow(tenants[0], 2);
+    f.kind = 0;
+    send(build.plain(0, 200, 100, no_opts()), 2, "plain with exception queue");
+    send(flow_frame(f, 0), 2, "VXLAN on the reset port");
+    drain();
+    reg_write(A_CONFIG, {16'd6082, 16'd8472});
+    model.parser.vxlan_port = 16'd8472;
+    model.parser.geneve_port = 16'd6082;
+    build.vxlan_port = 16'd4789;
+    send(flow_frame(f, 0), 2, "VXLAN on the old port");
+    build.vxlan_port = 16'd8472;
+    build.geneve_port = 16'd6082;
+    send(flow_frame(f, 0), 2, "VXLAN on the new port");
+    g = make_flow(tenants[1], 2);
+    g.kind = 1;
+    send(flow_frame(g, 0), 2, "Geneve on the new port");
+    drain();
+    reg_expect(A_CONFIG, {16'd6082, 16'd8472}, 32'hFFFF_FFFF, "CONFIG after write");
+    reg_write(A_CONFIG, {16'd6081, 16'd4789});
+    model.parser.vxlan_port = 16'd4789;
+    model.parser.geneve_port = 16'd6081;
+    build.vxlan_port = 16'd4789;
+    build.geneve_port = 16'd6081;
+
+    // Unmapped addresses read zero and ignore writes
+    unmapped = '{16'h0018, 16'h00FC, 16'h011C, 16'h0138, 16'h013C, 16'h0140, 16'h020C, 16'h0300, 16'h0404,
+                 16'h0420, 16'h1000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hDEAD_BEEF);
+      reg_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after unmapped writes");
+
+    // Table data registers
+    for (int i = 0; i < 4; i++) reg_write(A_TBL_DATA0 + 16'(4 * i), 32'h1111_1111 * (i + 1));
+    for (int i = 0; i < 4; i++) reg_expect(A_TBL_DATA0 + 16'(4 * i), 32'h1111_1111 * (i + 1), 32'hFFFF_FFFF, "TBL_DATA");
+
+    // Tenant table read back
+    foreach (tenants[i]) begin
+      tbl_read(2, tenants[i].way, tenant_index(tenants[i].vni), wide);
+      if (wide[63:0] !== tenants[i].word()) begin
+        fail($sformatf("tenant %0d reads %h, expected %h", i, wide[63:0], tenants[i].word()));
+      end
+    end
+
+    // 64-bit counters, written and counted on
+    drain();
+    way = 0;
+    for (int w = 0; w < 4; w++) if (model.st.flow_mem[w][f.set][79:16] == f.fold) way = w;
+    sw_counter(way, f.set, {24'hFFFFFC, 40'hFF_FFFF_FF00});
+    tbl_read(1, way, f.set, wide);
+    if (wide[63:0] !== {24'hFFFFFC, 40'hFF_FFFF_FF00}) fail($sformatf("counter write read back %h", wide[63:0]));
+    for (int i = 0; i < 6; i++) send(flow_frame(f, 0), 2, "count over the wrap");
+    drain();
+    tbl_read(1, way, f.set, wide);
+    if (wide[63:0] !== model.st.ctr_mem[way][f.set]) begin
+      fail($sformatf("counter after hits %h, expected %h", wide[63:0], model.st.ctr_mem[way][f.set]));
+    end
+
+    // A line written by software is hit by its flow
+    g = make_flow(tenants[2], 2);
+    sw_line(ways - 1, g.set, {1'b1, 35'h0, g.tenant.id, g.fold, 16'h0042});
+    sw_counter(ways - 1, g.set, 64'h0);
+    send(flow_frame(g, 0), 2, "hit on a software line");
+    drain();
+    check_two(f.set, g.set, "software line");
+
+    // Meter words
+    sw_meter(10, 12'hABC, 12'h123, 16'h4567, 24'h89ABCD);
+    check_meter(10, "meter write");
+    sw_meter(11, 12'h001, 12'hFFF, 16'h0000, 24'h000001);
+    check_meter(11, "meter write");
+
+    // Back-to-back accesses, the second in the cycle after the first ack
+    begin
+      bit [31:0] a;
+      bit [31:0] b;
+      reg_access(1'b1, A_EXC_QUEUE, 32'h3C, a, 1);
+      reg_access(1'b0, A_EXC_QUEUE, 32'h0, b, 1);
+      reg_access(1'b0, A_ID, 32'h0, a, 1);
+      reg_access(1'b0, A_CONFIG, 32'h0, data, 0);
+      if (b !== 32'h3C) fail($sformatf("back-to-back read of EXC_QUEUE %h", b));
+      if (a !== ID_VALUE) fail($sformatf("back-to-back read of ID %h", a));
+      if (data !== {16'd6081, 16'd4789}) fail($sformatf("back-to-back read of CONFIG %h", data));
+      model.exc_queue = 8'h3C;
+    end
+
+    // Counter reads while the counter moves are never torn
+    begin
+      rxd_frame same;
+      bit [63:0] start_count;
+      bit [23:0] packets;
+      bit [39:0] count;
+      drain();
+      start_count = model.st.ctr_mem[way][f.set];
+      same = flow_frame(f, 0);
+      for (int i = 0; i < 30; i++) begin
+        rxd_frame copy;
+        copy = new();
+        copy.data = same.data;
+        send(copy, 3, "hits during counter reads");
+      end
+      for (int i = 0; i < 10; i++) begin
+        tbl_read(1, way, f.set, wide);
+        packets = wide[63:40] - start_count[63:40];
+        count = wide[39:0] - start_count[39:0];
+        if (count != 40'(packets) * 40'(same.length())) begin
+          fail($sformatf("counter read torn: %0d packets and %0d bytes since the start", packets, count));
+        end
+      end
+      drain();
+    end
+    check_two(f.set, f.set, "counter after reads");
+    check_stats("regs");
+  endtask
+
+  // ==========================================================================
+  // Meters
+  // ==========================================================================
+
+  task automatic run_meters();
+    rxd_tenant a;
+    rxd_tenant b;
+    rxd_flow   fa;
+    rxd_flow   fa2;
+    rxd_flow   fb;
+    bit [7:0]  sets[$];
+    load_tenants();
+    a = metered_tenant(24'h00_6006, 12'h606, 6);
+    b = metered_tenant(24'h00_7007, 12'h707, 7);
+    load_tenant(a);
+    load_tenant(b);
+    fa = make_flow(a, 2);
+    fa2 = make_flow(a, 2);
+    fb = make_flow(b, 2);
+    fa.vlan = 0;
+    fa2.vlan = 0;
+    fb.vlan = 0;
+
+    // Large bucket while the flows learn, then a bucket of ten units
+    sw_meter(6, 12'd0, 12'd4095, 16'd0, 24'd200000);
+    sw_meter(7, 12'd0, 12'd4095, 16'd0, 24'd200000);
+    send(flow_frame(fa, 128), 4, "learn");
+    send(flow_frame(fa2, 128), 4, "learn");
+    send(flow_frame(fb, 128), 4, "learn");
+    drain();
+    drain_learn("meters", 3);
+    check_meter(6, "meter after learning");
+    check_meter(7, "meter after learning");
+
+    // Back-to-back frames of one flow see the tokens of the frame before
+    sw_meter(6, 12'd0, 12'd10, 16'd0, 24'd640);
+    for (int i = 0; i < 8; i++) send(flow_frame(fa, 128), 0, "back-to-back on meter 6");
+    drain();
+    check_meter(6, "meter 6 drained");
+    sw_meter(7, 12'd0, 12'd10, 16'd0, 24'd640);
+    for (int i = 0; i < 8; i++) send(flow_frame(fb, 180), 0, "back-to-back three beats on meter 7");
+    drain();
+    check_meter(7, "meter 7 drained");
+
+    // Two flows on one meter, interleaved
+    sw_meter(6, 12'd0, 12'd8, 16'd0, 24'd512);
+    for (int i = 0; i < 6; i++) send(flow_frame((i % 2) ? fa2 : fa, 128), 0, "two flows on meter 6");
+    drain();
+    check_meter(6, "meter 6 shared");
+
+    // Refill by the tick, frame by frame, read back each time
+    sw_meter(6, 12'd40, 12'd12, 16'd0, 24'd0);
+    for (int step = 0; step < 6; step++) begin
+      cycles(rng.range(100, 700));
+      send(flow_frame(fa, 128), 0, "refill");
+      drain(20);
+      check_meter(6, $sformatf("refill step %0d", step));
+    end
+    for (int i = 0; i < 5; i++) send(flow_frame(fa, 128), 0, "refill back-to-back");
+    drain();
+    check_meter(6, "refill back-to-back");
+
+    // Saturation at the burst size
+    sw_meter(7, 12'd500, 12'd3, 16'd0, 24'd0);
+    cycles(800);
+    send(flow_frame(fb, 128), 0, "saturated");
+    drain();
+    check_meter(7, "saturated");
+
+    // A bad frame gives its tokens back, capped at the burst
+    sw_meter(6, 12'd0, 12'd20, 16'd0, 24'd1000);
+    begin
+      opts_t o;
+      o = no_opts();
+      o.bad_fcs = 1;
+      o.length = 128;
+      send(build.tunnel(fa, o), 4, "bad metered frame");
+      send(flow_frame(fa2, 128), 30, "after the revert");
+    end
+    drain();
+    check_meter(6, "meter after revert");
+    sw_meter(6, 12'd0, 12'd2, 16'd0, 24'd100);
+    begin
+      opts_t o;
+      o = no_opts();
+      o.bad_fcs = 1;
+      o.length = 90;
+      send(build.tunnel(fa, o), 4, "bad red frame");
+    end
+    drain();
+    check_meter(6, "red frame revert");
+    sets_of_flows(sets);
+    check_sets(sets, "meters");
+    check_stats("meters");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Known flows with learned lines, used as background traffic
+  task automatic background(rxd_flow list[$], int count, bit plain_too);
+    for (int i = 0; i < count; i++) begin
+      if (plain_too && rng.chance(25)) send(build.plain(rng.range(0, 2), rng.range(64, 300), 40, no_opts()),
+                                           rng.range(0, 2), "plain background");
+      else send(flow_frame(pick(list), rng.chance(70) ? 0 : rng.range(130, 500)), rng.range(0, 3), "background");
+    end
+  endtask
+
+  task automatic after_pass(string what, bit loose);
+    wait_pass(what);
+    drain();
+    model.drop_in_flight();
+    model.init_pass();
+    stats_loose_div2 = loose;
+  endtask
+
+  task automatic run_reset_core();
+    int       start_count;
+    rxd_flow  list[$];
+    bit [7:0] sets[$];
+    bit [31:0] data;
+    load_tenants();
+    for (int i = 0; i < 16; i++) list.push_back(make_flow(tenants[i % 6], 2));
+    establish(list, "reset_core warm-up");
+    reg_write(A_CONFIG, {16'd6081, 16'd4789});
+    reg_write(A_EXC_QUEUE, 32'h33);
+    model.exc_queue = 8'h33;
+    reg_write(A_STATUS, 32'h7);
+
+    // Reset in mid-traffic, with inserts in flight; an EXC_QUEUE read waits through it
+    start_count = frame_count;
+    background(list, 30, 1);
+    for (int i = 0; i < 16; i++) send(flow_frame(make_flow(tenants[i % 6], 2), 0), 0, "new flow near rst_core_n");
+    background(list, 60, 1);
+    while (frame_count < start_count + 38) @(negedge clk_core);
+    fork
+      begin
+        int a;
+        int r;
+        @(negedge clk_core);
+        mark_in_flight_lost();
+        lost_from = cyc - 40;
+        lost_to = cyc + 12 + 40;
+        quiet_from = cyc + 6;
+        quiet_to = cyc + 12;
+        force13_from = cyc;
+        force13_to = cyc + 480;
+        refuse_from = cyc + 4;
+        refuse_to = cyc + 12;
+        pulse_reset(0, 12, a, r);
+        sendq.delete();
+        model.core_config_reset();
+        model.clear_core_stats();
+        resume_from = r;
+        resumed = 0;
+
+        // One-beat frames from the release on: the first one after the reset is sent
+        for (int i = 0; i < 30; i++) send(build.plain(1, 64, 0, no_opts()), 0, "after rst_core_n");
+        for (int i = 0; i < 10; i++) send(flow_frame(pick(list), 0), 4, "during the pass");
+      end
+      begin
+        cycles(2);
+        reg_read(A_EXC_QUEUE, data);
+        if (data !== 32'h0) fail($sformatf("EXC_QUEUE read through rst_core_n reads %h, expected 0", data));
+      end
+      begin
+        cycles(8);
+        reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during rst_core_n");
+        reg_expect(A_LEARN_1, 32'h0, 32'h0, "LEARN_1 during rst_core_n");
+      end
+    join
+
+    drain(20);
+    reg_expect(A_EXC_QUEUE, 32'h0, 32'hFFFF_FFFF, "EXC_QUEUE after rst_core_n");
+    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after rst_core_n");
+    check_irq(1, "after rst_core_n");
+    reg_write(A_STATUS, 32'h7);
+    check_irq(0, "after clearing STATUS");
+    after_pass("rst_core_n", 1);
+    lost_from = -1;
+    lost_to = -2;
+    quiet_from = -1;
+    quiet_to = -2;
+    force13_from = -1;
+    force13_to = -2;
+    resume_from = 32'h7FFF_FFFF;
+
+    // Flows learn again after the pass
+    sets_of_flows(sets);
+    check_sets(sets, "after rst_core_n");
+    establish(list, "relearn");
+    background(list, 60, 1);
+    drain();
+    check_sets(sets, "after rst_core_n traffic");
+    check_stats("reset_core");
+  endtask
+
+  task automatic run_reset_div2();
+    rxd_flow  list[$];
+    bit [7:0] sets[$];
+    bit [31:0] data;
+    load_tenants();
+    for (int i = 0; i < 16; i++) list.push_back(make_flow(tenants[i % 6], 2));
+    establish(list, "reset_div2 warm-up");
+    reg_write(A_STATUS, 32'h7);
+
+    background(list, 110, 1);
+    cycles(200);
+    fork
+      begin
+        int a;
+        int r;
+        @(negedge clk_core);
+        mark_in_flight_maybe13(cyc - 30);
+        maybe13_from = cyc - 30;
+        maybe13_to = cyc + 4;
+        force13_from = cyc + 5;
+        force13_to = 32'h7FFF_FFFF;
+        pulse_reset(1, 12, a, r);
+        model.set_tick_window(r, r + 40);
+      end
+      begin
+        cycles(3);
+        reg_read(16'h0134, data);
+        if (data !== 32'h0) fail($sformatf("UNKNOWN_VNI after rst_div2_n reads %h", data));
+      end
+      begin
+        cycles(6);
+        reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during rst_div2_n");
+        reg_expect(A_CONFIG, {16'd6081, 16'd4789}, 32'hFFFF_FFFF, "CONFIG during rst_div2_n");
+      end
+    join
+    drain(20);
+    reg_expect(A_STATUS, 32'h2, 32'h7, "STATUS after rst_div2_n");
+    check_irq(1, "after rst_div2_n");
+    reg_write(A_STATUS, 32'h7);
+    check_irq(0, "after clearing STATUS");
+    after_pass("rst_div2_n", 0);
+    model.clear_div2_stats();
+    model.st.learn.delete();
+    maybe13_from = -1;
+    maybe13_to = -2;
+    force13_from = -1;
+    force13_to = -2;
+
+    // Tables still hold the tenants; the flow cache starts empty
+    sets_of_flows(sets);
+    check_sets(sets, "after rst_div2_n");
+    establish(list, "relearn");
+    background(list, 60, 1);
+    drain();
+    check_sets(sets, "after rst_div2_n traffic");
+    check_stats("reset_div2");
+  endtask
+
+  task automatic run_reset_div4();
+    rxd_flow  list[$];
+    rxd_flow  fresh[$];
+    bit [7:0] sets[$];
+    bit [127:0] wide;
+    load_tenants();
+    for (int i = 0; i < 16; i++) list.push_back(make_flow(tenants[i % 6], 2));
+    establish(list, "reset_div4 warm-up");
+    for (int i = 0; i < 5; i++) fresh.push_back(make_flow(tenants[i], 2));
+    reg_write(A_STATUS, 32'h7);
+
+    // Frames go on exactly through the reset; new flows leave records behind
+    background(list, 100, 1);
+    foreach (fresh[i]) send(flow_frame(fresh[i], 0), 2, "new flow before rst_div4_n");
+    background(list, 60, 1);
+    cycles(150);
+    fork
+      begin
+        int a;
+        int r;
+        cycles(6);
+        @(negedge clk_core);
+        pulse_reset(2, 32, a, r);
+      end
+      begin
+        // Counter read in flight when the reset comes, held until acknowledged
+        tbl_read(1, 0, list[0].set, wide);
+      end
+    join
+    drain();
+    model.settle(cyc + 1000);
+    tbl_read(1, 0, list[0].set, wide);
+    if (wide[63:0] !== model.st.ctr_mem[0][list[0].set]) begin
+      fail($sformatf("counter read after rst_div4_n %h, expected %h", wide[63:0], model.st.ctr_mem[0][list[0].set]));
+    end
+    reg_expect(A_STATUS, 32'h4, 32'h7, "STATUS after rst_div4_n");
+    reg_expect(A_IRQ_MASK, 32'h7, 32'hFFFF_FFFF, "IRQ_MASK after rst_div4_n");
+    check_irq(1, "after rst_div4_n");
+    reg_write(A_STATUS, 32'h7);
+    check_irq(0, "after clearing STATUS");
+    drain_learn("records kept through rst_div4_n", 5);
+    sets_of_flows(sets);
+    check_sets(sets, "after rst_div4_n");
+    check_stats("reset_div4");
+  endtask
+
+  // ==========================================================================
+  // Design review cases, first run
+  // ==========================================================================
+
+  task automatic run_review1();
+    rxd_flow   pool[$];
+    rxd_flow   full[$];
+    rxd_flow   full2[$];
+    rxd_flow   news[$];
+    rxd_tenant m;
+    rxd_tenant stranger;
+    rxd_flow   lost;
+    bit [7:0]  sets[$];
+    bit [7:0]  full_set;
+    bit [7:0]  full_set2;
+    int        phases[2];
+    rxd_flow   mflow;
+    load_tenants();
+    m = metered_tenant(24'h00_5151, 12'h515, 9);
+    load_tenant(m);
+    sw_meter(9, 12'd0, 12'd4095, 16'd0, 24'd200000);
+    for (int i = 0; i < 10; i++) pool.push_back(make_flow(tenants[i % 6], 2));
+    for (int i = 0; i < 2; i++) pool.push_back(make_flow(m, 2));
+    establish(pool, "review warm-up");
+    mflow = pool[10];
+
+    // DR-1: alternating 2- and 3-beat frames, so that both phases occur
+    phases = '{0, 0};
+    envelope_on = 0;
+    for (int i = 0; i < 40; i++) begin
+      rxd_flow f;
+      f = pool[i % pool.size()];
+      f.vlan = 0;
+      send(flow_frame(f, (i % 2) ? 150 : 110), 0, (i % 2) ? "DR-1 3-beat" : "DR-1 2-beat");
+    end
+    envelope_on = 1;
+    drain();
+    foreach (model.recs[i]) phases[model.recs[i].phase]++;
+    if (phases[0] == 0 || phases[1] == 0) fail("DR-1: frames did not meet both clk_div2 phases");
+
+    // DR-2: bursts of 2-beat frames of new flows
+    for (int i = 0; i < 3; i++) news.push_back(make_flow(tenants[i], 2));
+    envelope_on = 0;
+    foreach (news[i]) begin
+      news[i].vlan = 0;
+      for (int k = 0; k < 4; k++) send(flow_frame(news[i], 110), 0, "DR-2 burst");
+    end
+    envelope_on = 1;
+    drain();
+    drain_learn("DR-2", 3);
+
+    // DR-3: bad first frame of a new flow, then good frames of that flow
+    for (int len = 0; len < 2; len++) begin
+      rxd_flow f;
+      opts_t o;
+      f = make_flow(tenants[3], 2);
+      f.vlan = 0;
+      o = no_opts();
+      o.bad_fcs = 1;
+      o.length = len ? 12 * 64 - 20 : 110;
+      send(build.tunnel(f, o), 4, "DR-3 bad first frame");
+      for (int k = 0; k < 3; k++) send(flow_frame(f, 110), 0, "DR-3 good frame");
+      pool.push_back(f);
+    end
+    begin
+      rxd_flow f;
+      opts_t o;
+      f = make_flow(tenants[4], 2);
+      o = no_opts();
+      o.bad_fcs = 1;
+      send(build.tunnel(f, o), 4, "DR-3 lone bad insert");
+    end
+    drain();
+    drain_learn("DR-3", 2);
+    sets_of_flows(sets);
+    check_sets(sets, "DR-3");
+
+    // DR-4: bad tails at 2, 3, 4 and 13 beats in both phases, state checked each time
+    for (int k = 0; k < 4; k++) begin
+      int beats;
+      beats = (k == 0) ? 2 : (k == 1) ? 3 : (k == 2) ? 4 : 13;
+      for (int phase = 0; phase < 2; phase++) begin
+        rxd_flow hit;
+        rxd_flow fresh;
+        opts_t o;
+        hit = mflow;
+        fresh = make_flow(m, 2);
+        o = no_opts();
+        o.bad_fcs = 1;
+        o.length = 64 * beats - 8;
+        send_phase(build.tunnel(hit, o), phase, $sformatf("DR-4 %0d beats phase %0d metered hit", beats, phase));
+        send_phase(build.tunnel(fresh, o), phase, $sformatf("DR-4 %0d beats phase %0d new flow", beats, phase));
+        drain();
+        check_two(hit.set, fresh.set, $sformatf("DR-4 %0d beats phase %0d", beats, phase));
+        check_meter(9, $sformatf("DR-4 %0d beats phase %0d", beats, phase));
+      end
+    end
+    drain_learn("DR-4", 0);
+
+    // DR-5: back-to-back 1-beat plain frames between tunnel frames
+    for (int i = 0; i < 12; i++) begin
+      send(flow_frame(pick(pool), 0), 0, "DR-5 tunnel");
+      for (int k = 0; k < 6; k++) send(build.plain(k % 3, 64, 40, no_opts()), 0, "DR-5 one beat");
+    end
+    drain();
+
+    // DR-6: padded 64-byte plain frames pass with no error
+    for (int i = 0; i < 8; i++) begin
+      send(build.plain(0, 64, 40, no_opts()), 1, "DR-6 padded ACK");
+      send(build.plain(2, 64, 8, no_opts()), 1, "DR-6 padded IPv6");
+    end
+    drain();
+
+    // Case 1: a bad 24-beat insert displaces a flow with a large count, then reverts
+    fill_set_flows(tenants[0], ways, full, full_set);
+    foreach (full[i]) full[i].vlan = 0;
+    establish(full, "case 1 fill");
+    for (int w = 0; w < ways; w++) sw_counter(w, full_set, {24'hABCD00 + 24'(w), 40'hF0_0000_0000 + 40'(w)});
+    begin
+      rxd_flow x;
+      opts_t o;
+      x = make_flow(tenants[0], 9, full_set);
+      o = no_opts();
+      o.bad_fcs = 1;
+      o.length = 24 * 64 - 8;
+      send(build.tunnel(x, o), 4, "case 1 bad 24-beat insert");
+      drain();
+      check_two(full_set, full_set, "case 1 after revert");
+      foreach (full[i]) send(flow_frame(full[i], 0), 4, "case 1 displaced flows hit again");
+      drain();
+      check_two(full_set, full_set, "case 1 hits after revert");
+      drain_learn("case 1", 0);
+    end
+
+    // Case 2: a frame hits a line just chosen as a victim, both orders
+    fill_set_flows(tenants[1], ways, full2, full_set2);
+    foreach (full2[i]) full2[i].vlan = 0;
+    establish(full2, "case 2 fill");
+    envelope_on = 0;
+    begin
+      rxd_flow x;
+      rxd_flow y;
+      int victim;
+      victim = model.st.rr;
+      x = make_flow(tenants[1], 9, full_set2);
+      x.vlan = 0;
+      send(flow_frame(full2[victim], 110), 4, "case 2 hit on the next victim");
+      send(flow_frame(x, 110), 0, "case 2 new flow");
+      drain();
+      victim = model.st.rr;
+      y = make_flow(tenants[1], 9, full_set2);
+      y.vlan = 0;
+      send(flow_frame(y, 110), 4, "case 2 new flow first");
+      for (int w = 0; w < full2.size(); w++) send(flow_frame(full2[w], 110), 0, "case 2 old flows");
+      drain();
+    end
+    envelope_on = 1;
+    check_two(full_set2, full_set2, "case 2");
+    drain_learn("case 2");
+
+    // Case 5: unknown VNI among known frames, with reverts after it
+    stranger = new();
+    stranger.vni = 24'h0E_0E0E;
+    stranger.id = 12'h0;
+    lost = new();
+    lost.tenant = stranger;
+    lost.kind = 0;
+    lost.proto = 8'd6;
+    lost.src = 128'h0A09_0909;
+    lost.dst = 128'h0A09_0908;
+    lost.sport = 16'd7;
+    lost.dport = 16'd8;
+    lost.finish();
+    for (int r = 0; r < 3; r++) begin
+      opts_t bad;
+      rxd_flow nf;
+      bad = no_opts();
+      bad.bad_fcs = 1;
+      nf = make_flow(tenants[2], 2);
+      send(build.tunnel(lost, (r == 1) ? bad : no_opts()), 2, "case 5 unknown VNI");
+      send(build.tunnel(nf, bad), 0, "case 5 bad new flow");
+      send(build.tunnel(pool[r], bad), 0, "case 5 bad hit");
+      send(flow_frame(pool[r + 3], 0), 0, "case 5 good hit");
+      send(flow_frame(nf, 0), 0, "case 5 good later user");
+    end
+    drain();
+    drain_learn("case 5", 3);
+    sets_of_flows(sets);
+    check_sets(sets, "review1");
+    check_stats("review1");
+  endtask
+
+  // ==========================================================================
+  // Design review cases, second run
+  // ==========================================================================
+
+  // Worst wait of a register access under the input envelope: 64 clk_div2
+  // cycles for a table slot (32 clk_reg cycles) and up to 8 clk_reg cycles to
+  // cross into clk_div2 and back.
+  localparam int REG_WAIT_BOUND = 40;
+
+  task automatic run_review2();
+    rxd_flow   pool[$];
+    rxd_flow   flood[$];
+    rxd_flow   dropped[$];
+    bit [7:0]  sets[$];
+    bit [127:0] wide;
+    bit [31:0] data;
+    int        a;
+    int        r;
+    load_tenants();
+    for (int i = 0; i < 12; i++) pool.push_back(make_flow(tenants[i % 6], 2));
+    establish(pool, "review2 warm-up");
+    reg_write(A_STATUS, 32'h7);
+
+    // DR-7: lone rst_div4_n with frames checked exactly
+    background(pool, 80, 1);
+    cycles(100);
+    pulse_reset(2, 16, a, r);
+    drain();
+    reg_expect(A_STATUS, 32'h4, 32'h7, "DR-7 STATUS after rst_div4_n");
+    reg_write(A_STATUS, 32'h7);
+
+    // DR-8: flood of new flows at the envelope with register reads
+    for (int i = 0; i < 72; i++) begin
+      rxd_flow f;
+      f = make_flow(tenants[i % 6], 1);
+      f.vlan = 0;
+      flood.push_back(f);
+    end
+    foreach (flood[i]) send(flow_frame(flood[i], 110), 0, "DR-8 flood");
+    reg_wait_max = 0;
+    while (sendq.size() > 0) begin
+      tbl_read(0, 0, pool[0].set, wide);
+      if (wide !== model.st.flow_mem[0][pool[0].set]) fail("DR-8: flow line read during the flood is wrong");
+      reg_read(A_ID, data);
+      tbl_read(1, 1, pool[1].set, wide);
+    end
+    $display("DR-8: worst reg_ack wait %0d clk_reg cycles, bound %0d", reg_wait_max, REG_WAIT_BOUND);
+    if (reg_wait_max > REG_WAIT_BOUND) fail($sformatf("DR-8: reg_ack waited %0d clk_reg cycles, bound %0d",
+                                                      reg_wait_max, REG_WAIT_BOUND));
+    drain();
+    drain_learn("DR-8");
+    foreach (flood[i]) send(flow_frame(flood[i], 110), 4, "DR-8 flows again");
+    drain();
+    drain_learn("DR-8 second pass");
+    sets_of_flows(sets);
+    check_sets(sets, "DR-8");
+    check_stats("DR-8");
+
+    // Case 3: a flood fills the learn queue; dropped flows learn later
+    flood.delete();
+    for (int i = 0; i < 22; i++) begin
+      rxd_flow f;
+      f = make_flow(tenants[i % 6], 1);
+      f.vlan = 0;
+      flood.push_back(f);
+    end
+    a = model.st.stats[ST_DROPS];
+    foreach (flood[i]) send(flow_frame(flood[i], 110), 0, "case 3 flood");
+    drain();
+    sets_of_flows(sets);
+    check_sets(sets, "case 3 after the flood");
+    if (model.st.stats[ST_DROPS] == a) fail("case 3: the flood dropped no insert");
+    drain_learn("case 3");
+    foreach (flood[i]) send(flow_frame(flood[i], 110), 4, "case 3 flows again");
+    drain();
+    drain_learn("case 3 relearn");
+    check_sets(sets, "case 3 relearn");
+
+    // DR-9: rst_div2_n released before rst_core_n, then the pass
+    reg_write(A_STATUS, 32'h7);
+    cycles(20);
+    rst_core_n = 1'b0;
+    rst_div2_n = 1'b0;
+    quiet_from = cyc + 4;
+    cycles(16);
+    rst_div2_n = 1'b1;
+    cycles(24);
+    rst_core_n = 1'b1;
+    quiet_to = cyc + 2;
+    cycles(30);
+    model.set_tick_window(cyc - 30, cyc + 40);
+    model.core_config_reset();
+    model.clear_core_stats();
+    force13_from = cyc;
+    force13_to = cyc + 300;
+    for (int i = 0; i < 6; i++) send(flow_frame(pool[i], 0), 6, "DR-9 during the pass");
+    drain(20);
+    after_pass("DR-9", 0);
+    model.clear_div2_stats();
+    model.st.learn.delete();
+    force13_from = -1;
+    force13_to = -2;
+    quiet_from = -1;
+    quiet_to = -2;
+    reg_expect(A_STATUS, 32'h3, 32'h7, "DR-9 STATUS");
+    check_sets(sets, "DR-9 tables cleared");
+    establish(pool, "DR-9 relearn");
+
+    // DR-9 and case 6: rst_div4_n pulses during a waiting counter read
+    background(pool, 60, 0);
+    cycles(40);
+    fork
+      tbl_read(1, 0, pool[0].set, wide);
+      begin
+        @(div4_point);
+        @(div4_point);
+        pulse_reset(2, 20, a, r);
+        cycles(24);
+        pulse_reset(2, 20, a, r);
+      end
+    join
+    drain();
+    tbl_read(1, 0, pool[0].set, wide);
+    if (wide[63:0] !== model.st.ctr_mem[0][pool[0].set]) begin
+      fail($sformatf("case 6: counter read after two rst_div4_n pulses %h, expected %h", wide[63:0],
+                     model.st.ctr_mem[0][pool[0].set]));
+    end
+    tbl_read(1, 1, pool[1].set, wide);
+    if (wide[63:0] !== model.st.ctr_mem[1][pool[1].set]) begin
+      fail($sformatf("case 6: next counter read %h, expected %h", wide[63:0], model.st.ctr_mem[1][pool[1].set]));
+    end
+
+    // Case 6: a flow-cache read held up by full-rate traffic is given up across
+    // two rst_div4_n pulses; the next table read must get its own line
+    begin
+      rxd_flow fx;
+      rxd_flow fy;
+      int wx;
+      int wy;
+      fx = pool[2];
+      fy = pool[3];
+      wx = way_of(fx);
+      wy = way_of(fy);
+      envelope_on = 0;
+      for (int i = 0; i < 260; i++) send(flow_frame(pick(pool), 110), 0, "case 6 full rate");
+      cycles(60);
+      while (reg_lock) @(div4_point);
+      reg_lock = 1;
+      @(div4_point);
+      reg_req = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = A_TBL_CMD;
+      reg_wdata = {8'h00, 1'b0, 3'(wx), 12'h0, fx.set};
+      repeat (12) begin
+        @(div4_point);
+        if (reg_ack === 1'b1) fail("case 6: flow-cache read was not held up by full-rate traffic");
+      end
+      fork
+        pulse_reset(2, 20, a, r);
+        begin
+          cycles(8);
+          @(div4_point);
+          reg_req = 1'b0;
+          reg_we = 1'b0;
+          reg_addr = 16'h0;
+          reg_wdata = 32'h0;
+        end
+      join
+      cycles(24);
+      pulse_reset(2, 20, a, r);
+      reg_lock = 0;
+      tbl_read(0, wy, fy.set, wide);
+      if (wide !== model.st.flow_mem[wy][fy.set]) begin
+        fail($sformatf("case 6: table read after two rst_div4_n pulses returned %h, expected line %h", wide,
+                       model.st.flow_mem[wy][fy.set]));
+      end
+      envelope_on = 1;
+      drain();
+    end
+
+    sets_of_flows(sets);
+    check_sets(sets, "review2");
+    check_stats("review2");
+  endtask

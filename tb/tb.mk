@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# tb.mk   Build and run every testbench run in both simulators
+# ------------------------------------------------------------------------------
+
+TB_TOP     := brecon_rxd_tb
+TB_FILES   := model/rxd_model_pkg.sv tb/rxd_tb_pkg.sv tb/brecon_rxd_tb.sv
+TB_INC     := tb
+TB_MODELS  := $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
+TB_RTL     ?= $(wildcard rtl/*.sv)
+TB_RUNS    := workload mixed errors learn regs meters reset_core reset_div2 reset_div4 review1 review2
+TB_PERIOD  ?= 0.941
+TB_BUILD   ?= build/tb
+TB_JOBS    ?= 4
+TB_SEED    ?= 1
+
+# A run passes when its last line of its own is BENCH PASS. Lines that start
+# with "- " are the simulator's closing report and are skipped.
+TB_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'
+
+include tools/tools.mk
+
+.PHONY: test tb-verilator tb-sim
+
+test: tb-verilator tb-sim
+
+# ------------------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------------------
+
+tb-verilator:
+	mkdir -p $(TB_BUILD)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -j $(TB_JOBS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
+	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(TB_BUILD)/verilator/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/verilator/V$(TB_TOP) +test=$$run +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  if $(call TB_VERDICT,$$log); then echo "PASS  $$run  $${seconds}s"; \
+	  else echo "FAIL  $$run  $${seconds}s  ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Four-state simulator
+# ------------------------------------------------------------------------------
+
+tb-sim:
+	mkdir -p $(TB_BUILD)/sim
+	printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/sim/files.f
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(TB_BUILD)/sim/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(call SIM_RUN,$(TB_BUILD)/sim/files.f,$(TB_INC),$(TB_TOP),$(TB_SEED),$(TB_BUILD)/sim/cache) \
+	    +test=$$run +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  if [ $$status -eq 0 ] && $(call TB_VERDICT,$$log); then echo "PASS  $$run  $${seconds}s"; \
+	  else echo "FAIL  $$run  $${seconds}s  ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
