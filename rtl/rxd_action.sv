@@ -173,8 +173,14 @@ module rxd_action (
     mt_ren   = 2'b00;
     mt_raddr = {maint_row, maint_row};
     if (frame_read) begin
-      mt_ren[frame_bank]             = 1'b1;
-      mt_raddr[frame_bank * 7 +: 7]  = hit_action[7:1];
+      mt_ren[frame_bank] = 1'b1;
+      // Two arms, not a part-select at bank * 7: one RTL reader sizes that
+      // product to one bit and loses the upper bank.
+      if (frame_bank) begin
+        mt_raddr[13:7] = hit_action[7:1];
+      end else begin
+        mt_raddr[6:0] = hit_action[7:1];
+      end
     end
     if (maint_return || maint_register) begin
       mt_ren[maint_bank] = 1'b1;
@@ -392,9 +398,14 @@ module rxd_action (
       mt_wen[m_bank_q] = 1'b1;
     end
     if (s6_meter_q) begin
-      mt_wen[s6_meter_index_q[0]]                = 1'b1;
-      mt_waddr[s6_meter_index_q[0] * 7 +: 7]     = s6_meter_index_q[7:1];
-      mt_wdata[s6_meter_index_q[0] * 64 +: 64]   = frame_word_next;
+      mt_wen[s6_meter_index_q[0]] = 1'b1;
+      if (s6_meter_index_q[0]) begin
+        mt_waddr[13:7]   = s6_meter_index_q[7:1];
+        mt_wdata[127:64] = frame_word_next;
+      end else begin
+        mt_waddr[6:0]    = s6_meter_index_q[7:1];
+        mt_wdata[63:0]   = frame_word_next;
+      end
     end
     if (init_config && !init_index[7]) begin
       mt_wen   = 2'b11;

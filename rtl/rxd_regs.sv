@@ -359,7 +359,12 @@ module rxd_regs #(
         A_LEARN_2:  local_word = learn_2_q;
         default: begin
           if (is_tbl_data) begin
-            local_word = tbl_data[port_addr_q[3:2]*32 +: 32];
+            case (port_addr_q[3:2])
+              2'd0:    local_word = tbl_data[31:0];
+              2'd1:    local_word = tbl_data[63:32];
+              2'd2:    local_word = tbl_data[95:64];
+              default: local_word = tbl_data[127:96];
+            endcase
           end
         end
       endcase
