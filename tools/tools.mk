@@ -22,6 +22,9 @@ EQ_JOB         = tools/eqcheck_job.sh
 SIM_VERSION    = poppy --version
 SIM_RUN        = poppy sim -f $(1) -I $(2) --timescale 1ns/1ps --top $(3) --seed $(4) --cache $(5)
 
+# Gate-level simulation: a netlist with the kit's cell models, no timing
+SIM_GATE_RUN   = $(call SIM_RUN,$(1),$(2),$(3),$(4),$(5)) -nospecify --threads $(6)
+
 # Slow-corner Liberty for the reference and the proof, macros last
 EQ_LIB_DIR     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS        = $(foreach vt,L R SL,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
