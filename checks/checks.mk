@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# checks.mk   Scan shift check on the routed netlist
+# ------------------------------------------------------------------------------
+
+SCAN_DIR        := $(BUILD)/scan
+SCAN_CELLS      := $(SCAN_DIR)/cells
+SCAN_NETLIST    ?= $(PNR_DIR)/final.v
+SCAN_PLACE_LOG  ?= $(PNR_DIR)/5_place.log
+SCAN_KIT        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_TB         := checks/scan_tb.sv
+SCAN_MARGIN     ?= 256
+SCAN_SEED       ?= 1
+SCAN_THREADS    ?= 2
+SCAN_TIMEOUT    ?= 600
+SCAN_CASE_CHAIN ?= 3
+
+.PHONY: check-scan check-scan-case
+
+# ------------------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------------------
+
+# The kit has RVT models only, so the LVT and SLVT cells get renamed copies.
+# The primitives are kept once in a file of their own, because every model
+# file repeats them. Fill, decap and tap cells get empty modules.
+#
+# Every flop output gets 50 ps. The netlist runs without timing, so clock
+# buffers and gates have no delay, and a flop deeper in the tree could
+# otherwise capture its neighbour's new value on the same edge.
+$(SCAN_CELLS)/models.stamp: checks/checks.mk
+	@rm -rf $(SCAN_CELLS) && mkdir -p $(SCAN_CELLS)
+	@test -d $(SCAN_KIT) || { echo "FAIL scan: no cell models in $(SCAN_KIT)"; exit 1; }
+	sed -n '/^primitive/,/^endprimitive/p' $(SCAN_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(SCAN_CELLS)/primitives.v
+	for vt in R L SL; do \
+	    for file in $(SCAN_KIT)/asap7sc7p5t_*_RVT_*.v; do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' \
+	            -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.05 (\2, /' $$file \
+	            > $(SCAN_CELLS)/$$(basename $$file | sed "s/RVT/$${vt}VT/"); \
+	    done; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/" $(SCAN_KIT)/empty.v > $(SCAN_CELLS)/physical_$${vt}VT.v; \
+	done
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Shift runs
+# ------------------------------------------------------------------------------
+
+# The chain lengths come from the stitch lines of the placement log.
+SCAN_LENGTHS = $$(sed -n 's/^scan: chain \([0-9]*\) on .*, \([0-9]*\) flops$$/+chain\1=\2/p' $(SCAN_PLACE_LOG))
+
+# Run name and netlist. The exit status of the run is left in $$status.
+define scan_run
+	{ ls $(SCAN_CELLS)/*.v tb/macros/*.v; echo $(2); echo $(SCAN_TB); } > $(SCAN_DIR)/$(1).f; \
+	start=$$(date +%s); \
+	timeout $(SCAN_TIMEOUT) $(call SIM_GATE_RUN,$(SCAN_DIR)/$(1).f,checks,scan_tb,$(SCAN_SEED),$(SCAN_DIR)/cache,$(SCAN_THREADS)) \
+	    +margin=$(SCAN_MARGIN) $(SCAN_LENGTHS) > $(SCAN_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E "^(info|PASS|FAIL|[0-9]+ passed)" $(SCAN_DIR)/$(1).log; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"
+endef
+
+check-scan: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
+	@$(call scan_run,shift,$(SCAN_NETLIST)); \
+	if [ $$status -ne 0 ] || ! grep -qE "^[0-9]+ passed, 0 failed$$" $(SCAN_DIR)/shift.log; then \
+	    tail -20 $(SCAN_DIR)/shift.log; echo "FAIL scan: see $(SCAN_DIR)/shift.log"; exit 1; \
+	fi
+
+# A copy of the netlist whose chain skips its first flop must fail on that
+# chain alone.
+check-scan-case: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
+	@mkdir -p $(SCAN_DIR)/cases
+	$(PYTHON_EXE) tests/cases/scan_link_skipped.py $(SCAN_NETLIST) $(SCAN_DIR)/cases/scan_link_skipped.v $(SCAN_CASE_CHAIN)
+	@$(call scan_run,scan_link_skipped,$(SCAN_DIR)/cases/scan_link_skipped.v); \
+	log=$(SCAN_DIR)/scan_link_skipped.log; \
+	if [ $$status -ne 0 ] && grep -qE "^FAIL chain +$(SCAN_CASE_CHAIN) " $$log \
+	        && [ $$(grep -c "^FAIL chain" $$log) -eq 1 ]; then \
+	    echo "scan_link_skipped: failed on chain $(SCAN_CASE_CHAIN) as expected"; \
+	else \
+	    tail -20 $$log; echo "scan_link_skipped: did not fail on chain $(SCAN_CASE_CHAIN) alone"; exit 1; \
+	fi
