@@ -24,7 +24,7 @@ ci-signoff:
 signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) check-floorplan check-layout || status=1; \
+	$(MAKE) check-floorplan check-layout check-scan check-xprop || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts
