@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module brecon_rxd #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   // Clocks and resets
   input  logic         clk_core,

@@ -7,6 +7,7 @@ module rxd_commit (
   input  logic         rst_div2,
   input  logic         flush,
   input  logic         init_running,
+  input  logic         scan_en,
 
   // Request and verdict
   input  logic         req_seen,
@@ -27,6 +28,14 @@ module rxd_commit (
   input  logic         hit_valid,
   input  logic [1:0]   hit_count_op,
   input  logic [2:0]   hit_way,
+
+  // Sets in the lookup, for the ways held by queued requests
+  input  logic [7:0]   probe_set_next,
+  input  logic [7:0]   probe_set,
+  output logic [7:0]   queue_held,
+  output logic         queue_high,
+  output logic         restore_done,
+  output logic [2:0]   restore_pit,
 
   // Counter slot B
   output logic [1:0]   slot_b_op,
@@ -103,7 +112,7 @@ module rxd_commit (
   logic [2:0]  rec_pit_index;
   logic        bad;
   logic        need_slot_b;
-  logic        slot_clash;
+  logic        queue_full;
   logic        stall;
 
   assign rec_count     = ud_rdata0[63];
@@ -116,12 +125,8 @@ module rxd_commit (
   assign rec_pit_index = ud_rdata1[62:60];
   assign bad           = bad_q[read_seq_q];
 
-  // A decrement or restore shares the clk_div2 cycle with the slot A request
-  // issued at the same edge, so it waits while both name one way. This keeps
-  // it ahead of any later restart of a line it frees.
   assign need_slot_b = bad && rec_count;
-  assign slot_clash  = need_slot_b && hit_valid && (hit_count_op != 2'd0) && (hit_way == rec_way);
-  assign stall       = slot_clash || (bad && rec_taken && ret_full);
+  assign stall       = (need_slot_b && queue_full) || (bad && rec_taken && ret_full);
 
   assign cmt_fire      = read_valid_q && !stall && !flush;
   assign cmt_seq       = read_seq_q;
@@ -192,19 +197,164 @@ module rxd_commit (
   assign ret_bytes = rec_bytes;
 
   always_ff @(posedge clk_div2) begin
-    slot_b_way   <= rec_way;
-    slot_b_set   <= rec_set;
-    slot_b_bytes <= rec_bytes;
-    slot_b_pit   <= rec_pit_index;
     if (rst_div2 || flush) begin
-      slot_b_op <= 2'd0;
       ev_revert <= 1'b0;
     end else begin
-      slot_b_op <= 2'd0;
-      if (cmt_fire && need_slot_b) begin
-        slot_b_op <= (rec_pit_user && cmt_end_bad) ? B_RESTORE : B_DEC;
-      end
       ev_revert <= cmt_fire && bad && rec_count;
+    end
+  end
+
+  // ==========================================================================
+  // Slot B queue
+  // ==========================================================================
+
+  // Above the threshold of 8 at most 12 DECs of frames in flight and 8
+  // RESTOREs can still arrive, so 32 entries never fill.
+  localparam int DEPTH = 32;
+
+  logic [DEPTH-1:0] q_valid_q;
+  logic             q_restore_q [DEPTH];
+  logic [2:0]       q_way_q [DEPTH];
+  logic [7:0]       q_set_q [DEPTH];
+  logic [13:0]      q_bytes_q [DEPTH];
+  logic [2:0]       q_pit_q [DEPTH];
+  logic [4:0]       q_head_q;
+  logic [4:0]       q_tail_q;
+  logic [5:0]       q_count_q;
+
+  logic        push;
+  logic        push_restore;
+  logic        pop;
+  logic        head_restore;
+  logic [2:0]  head_way;
+  logic [7:0]  head_set;
+  logic [13:0] head_bytes;
+  logic [2:0]  head_pit;
+
+  assign push         = cmt_fire && need_slot_b;
+  assign push_restore = rec_pit_user && cmt_end_bad;
+  assign queue_full   = q_count_q == 6'(DEPTH);
+
+  assign head_restore = q_restore_q[q_head_q];
+  assign head_way     = q_way_q[q_head_q];
+  assign head_set     = q_set_q[q_head_q];
+  assign head_bytes   = q_bytes_q[q_head_q];
+  assign head_pit     = q_pit_q[q_head_q];
+
+  // The head shares its clk_div2 cycle with the slot A request issued at the
+  // same edge, so it waits while both name one way.
+  assign pop = q_valid_q[q_head_q] && !(hit_valid && (hit_count_op != 2'd0) && (hit_way == head_way));
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2 || flush) begin
+      q_valid_q <= '0;
+      q_head_q  <= 5'd0;
+      q_tail_q  <= 5'd0;
+      q_count_q <= 6'd0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && q_tail_q == 5'(i)) begin
+          q_valid_q[i] <= 1'b1;
+        end else if (pop && q_head_q == 5'(i)) begin
+          q_valid_q[i] <= 1'b0;
+        end
+      end
+      if (push) begin
+        q_tail_q <= q_tail_q + 5'd1;
+      end
+      if (pop) begin
+        q_head_q <= q_head_q + 5'd1;
+      end
+      q_count_q <= q_count_q + {5'd0, push} - {5'd0, pop};
+    end
+  end
+
+  // Request fields, behind a clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic load;
+    logic entry_clk;
+
+    assign load = push && (q_tail_q == 5'(i));
+
+    rxd_clock_gate u_gate (
+      .clk     (clk_div2),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [28:0] word_q;
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= {push_restore, rec_way, rec_set, rec_bytes, rec_pit_index};
+    end
+
+    assign q_restore_q[i] = word_q[28];
+    assign q_way_q[i]     = word_q[27:25];
+    assign q_set_q[i]     = word_q[24:17];
+    assign q_bytes_q[i]   = word_q[16:3];
+    assign q_pit_q[i]     = word_q[2:0];
+  end
+
+  // Threshold at which the hit stage stops counter updates
+  logic [5:0] q_count_next;
+
+  assign q_count_next = q_count_q + {5'd0, push} - {5'd0, pop};
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2 || flush) begin
+      queue_high <= 1'b0;
+    end else begin
+      queue_high <= q_count_next >= 6'd8;
+    end
+  end
+
+  // Issue to rxd_counters
+  always_ff @(posedge clk_div2) begin
+    slot_b_way   <= head_way;
+    slot_b_set   <= head_set;
+    slot_b_bytes <= head_bytes;
+    slot_b_pit   <= head_pit;
+    if (rst_div2 || flush) begin
+      slot_b_op <= 2'd0;
+    end else if (pop) begin
+      slot_b_op <= head_restore ? B_RESTORE : B_DEC;
+    end else begin
+      slot_b_op <= 2'd0;
+    end
+  end
+
+  assign restore_done = pop && head_restore && !flush;
+  assign restore_pit  = head_pit;
+
+  // ==========================================================================
+  // Ways held by queued requests
+  // ==========================================================================
+
+  // Set compares are made a cycle early against the queue as it stands after
+  // the next edge. A request leaving at the hit edge runs ahead of any
+  // restart decided there, and one entering at that edge is matched late.
+  logic [DEPTH-1:0] q_match_q;
+
+  always_ff @(posedge clk_div2) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && q_tail_q == 5'(i)) begin
+        q_match_q[i] <= rec_set == probe_set_next;
+      end else begin
+        q_match_q[i] <= q_set_q[i] == probe_set_next;
+      end
+    end
+  end
+
+  always_comb begin
+    queue_held = 8'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (q_valid_q[i] && q_match_q[i] && !(pop && q_head_q == 5'(i))) begin
+        queue_held[q_way_q[i]] = 1'b1;
+      end
+    end
+    if (push && rec_set == probe_set) begin
+      queue_held[rec_way] = 1'b1;
     end
   end
 

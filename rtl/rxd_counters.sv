@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rxd_counters #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   input  logic                 clk_core_t,
   input  logic                 rst_core,

@@ -49,6 +49,7 @@ module rxd_div2_regs (
   input  logic          ev_miss,
   input  logic          ev_insert,
   input  logic          ev_insert_drop,
+  input  logic          ev_update_drop,
   input  logic          ev_revert,
   input  logic          ev_unknown_vni
 );
@@ -60,13 +61,13 @@ module rxd_div2_regs (
   // Statistics
   // ==========================================================================
 
-  logic [31:0] stat_q [6];
-  logic [5:0]  events;
+  logic [31:0] stat_q [7];
+  logic [6:0]  events;
 
-  assign events = {ev_unknown_vni, ev_revert, ev_insert_drop, ev_insert, ev_miss, ev_hit};
+  assign events = {ev_update_drop, ev_unknown_vni, ev_revert, ev_insert_drop, ev_insert, ev_miss, ev_hit};
 
   always_ff @(posedge clk_div2) begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (rst_div2) begin
         stat_q[i] <= 32'd0;
       end else if (events[i]) begin
@@ -100,7 +101,7 @@ module rxd_div2_regs (
     end
   end
 
-  // Statistics 0x120 to 0x134
+  // Statistics 0x120 to 0x138
   logic [2:0]  stat_index;
   logic [31:0] stat_word;
 
@@ -114,6 +115,7 @@ module rxd_div2_regs (
       3'd3:    stat_word = stat_q[3];
       3'd4:    stat_word = stat_q[4];
       3'd5:    stat_word = stat_q[5];
+      3'd6:    stat_word = stat_q[6];
       default: stat_word = 32'd0;
     endcase
   end

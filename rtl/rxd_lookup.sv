@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rxd_lookup #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   input  logic                  clk_div2,
   input  logic                  rst_div2,
@@ -58,6 +58,7 @@ module rxd_lookup #(
   output logic                  ev_miss,
   output logic                  ev_insert,
   output logic                  ev_insert_drop,
+  output logic                  ev_update_drop,
   output logic                  ev_unknown_vni,
 
   // Learn queue
@@ -79,6 +80,14 @@ module rxd_lookup #(
   input  logic                  cmt_pit_user,
   input  logic [2:0]            cmt_pit_index,
   output logic                  cmt_end_bad,
+
+  // Slot B queue
+  output logic [7:0]            probe_set_next,
+  output logic [7:0]            probe_set,
+  input  logic [7:0]            queue_held,
+  input  logic                  queue_high,
+  input  logic                  restore_done,
+  input  logic [2:0]            restore_pit,
 
   // Register access to the flow cache and tenant table
   input  logic                  tbl_start,
@@ -361,6 +370,9 @@ module rxd_lookup #(
   logic [PIT-1:0] pit_confirmed_q;
   logic [PIT-1:0] pit_idle_q;
   logic [PIT-1:0] pit_reverting_q;
+  logic [PIT-1:0] pit_wait_write_q;
+  logic [PIT-1:0] pit_wait_restore_q;
+  logic [PIT-1:0] pit_older_q [PIT];
   logic [5:0]     pit_latest_q [PIT];
 
   // Fields written only at allocation, behind a clock gate per entry
@@ -383,6 +395,7 @@ module rxd_lookup #(
   logic [2:0]        out_way;
   logic [2:0]        victim_way;
   logic [92:0]       victim_line;
+  logic [127:0]      line [WAYS];
   logic              reg_capture_q;
 
   // ==========================================================================
@@ -396,21 +409,40 @@ module rxd_lookup #(
   logic [PIT-1:0]    pit_set_match_next;
   logic [PIT-1:0]    pit_key_match_next;
   logic [FLIGHT-1:0] flight_match_next;
+  logic [PIT-1:0]    pit_old_match_next;
   logic [PIT-1:0]    pit_set_match_q;
   logic [PIT-1:0]    pit_key_match_q;
+  logic [PIT-1:0]    pit_old_match_q;
   logic [FLIGHT-1:0] flight_match_q;
+  logic [WAYS-1:0]   line_next_equal;
+  logic              victim_next_equal;
 
   assign next_set_equal = s4_set_q == s3_set_q;
   assign next_key_equal = next_set_equal && (s4_tenant_q == s3_tenant_q) && (s4_fold_q == s3_fold_q);
+
+  // Old line of an entry allocated at the next edge: every way is compared
+  // and the victim picks one, to keep the compare off the victim path.
+  always_comb begin
+    victim_next_equal = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      line_next_equal[w] = line[w][127] && (line[w][91:80] == s3_tenant_q) && (line[w][79:16] == s3_fold_q);
+      if (victim_way == 3'(w)) begin
+        victim_next_equal = next_set_equal && line_next_equal[w];
+      end
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < PIT; e++) begin
       logic entry_set_equal;
       logic entry_key_equal;
+      logic entry_old_equal;
       entry_set_equal = pit_set_q[e] == s3_set_q;
       entry_key_equal = entry_set_equal && (pit_tenant_q[e] == s3_tenant_q) && (pit_fold_q[e] == s3_fold_q);
+      entry_old_equal = entry_set_equal && pit_old_q[e][92] && (pit_old_q[e][91:16] == {s3_tenant_q, s3_fold_q});
       pit_set_match_next[e] = pit_alloc[e] ? next_set_equal : entry_set_equal;
       pit_key_match_next[e] = pit_alloc[e] ? next_key_equal : entry_key_equal;
+      pit_old_match_next[e] = pit_alloc[e] ? victim_next_equal : entry_old_equal;
     end
     for (int f = 0; f < FLIGHT; f++) begin
       flight_match_next[f] = flight_write[f] ? next_set_equal : (flight_set_q[f] == s3_set_q);
@@ -420,6 +452,7 @@ module rxd_lookup #(
   always_ff @(posedge clk_div2) begin
     pit_set_match_q <= pit_set_match_next;
     pit_key_match_q <= pit_key_match_next;
+    pit_old_match_q <= pit_old_match_next;
     flight_match_q  <= flight_match_next;
   end
 
@@ -427,9 +460,9 @@ module rxd_lookup #(
   // Hit stage compare
   // ==========================================================================
 
-  logic [127:0]   line [WAYS];
   logic [PIT-1:0] pit_set_match;
   logic [PIT-1:0] pit_hit;
+  logic           displaced;
   logic [WAYS-1:0] pit_held;
   logic [WAYS-1:0] flight_held;
   logic [WAYS-1:0] line_hit;
@@ -455,6 +488,9 @@ module rxd_lookup #(
     end
   end
 
+  // The frame's flow was displaced by an entry that may still revert
+  assign displaced = |(pit_valid_q & pit_old_match_q);
+
   always_comb begin
     flight_held = '0;
     for (int f = 0; f < FLIGHT; f++) begin
@@ -470,7 +506,7 @@ module rxd_lookup #(
     for (int w = 0; w < WAYS; w++) begin
       line_hit[w]  = line[w][127] && (line[w][91:80] == s4_tenant_q) && (line[w][79:16] == s4_fold_q)
                      && !pit_held[w];
-      way_open[w]  = !pit_held[w] && !flight_held[w];
+      way_open[w]  = !pit_held[w] && !flight_held[w] && !queue_held[w];
       line_free[w] = !line[w][127] && way_open[w];
     end
   end
@@ -559,17 +595,20 @@ module rxd_lookup #(
 
   // Outcome
   logic        looked_up;
+  logic        update;
   logic        take_pending;
   logic        take_line;
   logic        take_miss;
   logic        accept;
   logic [15:0] line_action;
 
+  // No counter update while the slot B queue is at its threshold
   assign looked_up    = s4_lookup && s4_lookup_q && s4_match_q;
-  assign take_pending = looked_up && pending_any;
-  assign take_line    = looked_up && !pending_any && line_any;
-  assign take_miss    = looked_up && !pending_any && !line_any;
-  assign accept       = take_miss && victim_any && pit_free_any && learn_space;
+  assign update       = looked_up && !queue_high;
+  assign take_pending = update && pending_any;
+  assign take_line    = update && !pending_any && line_any;
+  assign take_miss    = update && !pending_any && !line_any;
+  assign accept       = take_miss && !displaced && victim_any && pit_free_any && learn_space;
 
   // One multiplexer serves the victim line and register reads. A register
   // read is taken in the cycle after a free slot, when no frame is here.
@@ -615,7 +654,13 @@ module rxd_lookup #(
     end else begin
       out_class = s4_class_q;
     end
-    if (take_pending) begin
+    if (looked_up && !update) begin
+      if (pending_any) begin
+        out_action = pit_action_q[pending_index];
+      end else if (line_any) begin
+        out_action = line_action;
+      end
+    end else if (take_pending) begin
       out_way       = pit_way_q[pending_index];
       out_set       = s4_set_q;
       out_action    = pit_action_q[pending_index];
@@ -659,6 +704,7 @@ module rxd_lookup #(
       ev_miss        <= 1'b0;
       ev_insert      <= 1'b0;
       ev_insert_drop <= 1'b0;
+      ev_update_drop <= 1'b0;
       ev_unknown_vni <= 1'b0;
     end else begin
       hit_valid      <= s4_valid_q;
@@ -669,22 +715,26 @@ module rxd_lookup #(
       ev_miss        <= take_miss;
       ev_insert      <= accept;
       ev_insert_drop <= take_miss && !accept;
+      ev_update_drop <= looked_up && !update;
       ev_unknown_vni <= s4_valid_q && s4_paired_q && s4_lookup_q && !s4_match_q;
     end
   end
 
-  // Round-robin pointer steps by one at each pick it makes, kept or dropped
+  // Round-robin pointer moves past each way it picks, kept or dropped
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
       rr_q <= 3'd0;
-    end else if (take_miss && !free_any && rr_any) begin
-      if (int'(rr_q) == WAYS - 1) begin
+    end else if (take_miss && !displaced && !free_any && rr_any) begin
+      if (int'(rr_way) == WAYS - 1) begin
         rr_q <= 3'd0;
       end else begin
-        rr_q <= rr_q + 3'd1;
+        rr_q <= rr_way + 3'd1;
       end
     end
   end
+
+  assign probe_set_next = s3_set_q;
+  assign probe_set      = s4_set_q;
 
   // ==========================================================================
   // Learn reservation
@@ -713,19 +763,23 @@ module rxd_lookup #(
   logic           insert_any;
   logic [2:0]     insert_index;
 
+  // Each kind is served oldest first. An entry's age is renewed when it
+  // allocates and when it starts to revert, and it waits for one kind only.
   always_comb begin
     revert_any   = 1'b0;
     revert_index = 3'd0;
     insert_any   = 1'b0;
     insert_index = 3'd0;
-    for (int e = PIT - 1; e >= 0; e--) begin
-      revert_ready[e] = pit_valid_q[e] && pit_reverting_q[e];
+    for (int e = 0; e < PIT; e++) begin
+      revert_ready[e] = pit_valid_q[e] && pit_reverting_q[e] && pit_wait_write_q[e];
       insert_ready[e] = pit_valid_q[e] && !pit_written_q[e] && !pit_reverting_q[e];
-      if (revert_ready[e]) begin
+    end
+    for (int e = PIT - 1; e >= 0; e--) begin
+      if (revert_ready[e] && ((pit_older_q[e] & revert_ready) == '0)) begin
         revert_any   = 1'b1;
         revert_index = 3'(e);
       end
-      if (insert_ready[e]) begin
+      if (insert_ready[e] && ((pit_older_q[e] & insert_ready) == '0)) begin
         insert_any   = 1'b1;
         insert_index = 3'(e);
       end
@@ -838,11 +892,13 @@ module rxd_lookup #(
   logic [PIT-1:0] pit_pending_now;
   logic [PIT-1:0] pit_insert_now;
   logic [PIT-1:0] pit_revert_now;
+  logic [PIT-1:0] pit_restore_now;
   logic [PIT-1:0] pit_commit;
   logic [PIT-1:0] pit_ends;
   logic [PIT-1:0] pit_end_bad;
   logic [PIT-1:0] pit_confirm_next;
   logic [PIT-1:0] pit_written_next;
+  logic [PIT-1:0] pit_renew;
 
   always_comb begin
     for (int e = 0; e < PIT; e++) begin
@@ -850,11 +906,13 @@ module rxd_lookup #(
       pit_pending_now[e]  = take_pending && (pending_index == 3'(e));
       pit_insert_now[e]   = do_insert && (insert_index == 3'(e));
       pit_revert_now[e]   = do_revert && (revert_index == 3'(e));
+      pit_restore_now[e]  = restore_done && (restore_pit == 3'(e));
       pit_commit[e]       = cmt_fire && cmt_pit_user && (cmt_pit_index == 3'(e));
       pit_confirm_next[e] = pit_confirmed_q[e] || (pit_commit[e] && !cmt_bad);
       pit_written_next[e] = pit_written_q[e] || pit_insert_now[e];
       pit_ends[e]         = pit_commit[e] && (pit_latest_q[e] == cmt_seq) && !pit_pending_now[e];
       pit_end_bad[e]      = pit_ends[e] && !pit_confirm_next[e];
+      pit_renew[e]        = pit_alloc[e] || (pit_end_bad[e] && pit_written_next[e]);
     end
   end
 
@@ -864,22 +922,39 @@ module rxd_lookup #(
   assign learn_discard = cmt_fire && cmt_pit_user && pit_end_bad[cmt_pit_index];
   assign learn_index   = pit_learn_q[cmt_pit_index];
 
+  // A reverting entry holds its line until its revert write and its RESTORE
+  // have both been made, so that no new insert can take the same line or
+  // saved counter while either still waits.
   always_ff @(posedge clk_div2) begin
     for (int e = 0; e < PIT; e++) begin
       if (rst_div2 || core_reset_q) begin
-        pit_valid_q[e]     <= 1'b0;
-        pit_written_q[e]   <= 1'b0;
-        pit_confirmed_q[e] <= 1'b0;
-        pit_idle_q[e]      <= 1'b0;
-        pit_reverting_q[e] <= 1'b0;
-        pit_latest_q[e]    <= 6'd0;
+        pit_valid_q[e]        <= 1'b0;
+        pit_written_q[e]      <= 1'b0;
+        pit_confirmed_q[e]    <= 1'b0;
+        pit_idle_q[e]         <= 1'b0;
+        pit_reverting_q[e]    <= 1'b0;
+        pit_wait_write_q[e]   <= 1'b0;
+        pit_wait_restore_q[e] <= 1'b0;
+        pit_latest_q[e]       <= 6'd0;
       end else if (pit_alloc[e]) begin
-        pit_valid_q[e]     <= 1'b1;
-        pit_written_q[e]   <= 1'b0;
-        pit_confirmed_q[e] <= 1'b0;
-        pit_idle_q[e]      <= 1'b0;
-        pit_reverting_q[e] <= 1'b0;
-        pit_latest_q[e]    <= s4_seq_q;
+        pit_valid_q[e]        <= 1'b1;
+        pit_written_q[e]      <= 1'b0;
+        pit_confirmed_q[e]    <= 1'b0;
+        pit_idle_q[e]         <= 1'b0;
+        pit_reverting_q[e]    <= 1'b0;
+        pit_wait_write_q[e]   <= 1'b0;
+        pit_wait_restore_q[e] <= 1'b0;
+        pit_latest_q[e]       <= s4_seq_q;
+      end else if (pit_valid_q[e] && pit_reverting_q[e]) begin
+        if (pit_revert_now[e]) begin
+          pit_wait_write_q[e] <= 1'b0;
+        end
+        if (pit_restore_now[e]) begin
+          pit_wait_restore_q[e] <= 1'b0;
+        end
+        if ((pit_revert_now[e] || !pit_wait_write_q[e]) && (pit_restore_now[e] || !pit_wait_restore_q[e])) begin
+          pit_valid_q[e] <= 1'b0;
+        end
       end else if (pit_valid_q[e]) begin
         pit_written_q[e]   <= pit_written_next[e];
         pit_confirmed_q[e] <= pit_confirm_next[e];
@@ -888,19 +963,30 @@ module rxd_lookup #(
           pit_idle_q[e]   <= 1'b0;
         end
 
-        if (pit_revert_now[e]) begin
-          pit_valid_q[e] <= 1'b0;
+        if (pit_end_bad[e]) begin
+          pit_reverting_q[e]    <= 1'b1;
+          pit_wait_write_q[e]   <= pit_written_next[e];
+          pit_wait_restore_q[e] <= 1'b1;
         end else if (pit_ends[e]) begin
           pit_idle_q[e] <= 1'b1;
-          if (pit_confirm_next[e] && pit_written_next[e]) begin
+          if (pit_written_next[e]) begin
             pit_valid_q[e] <= 1'b0;
-          end else if (!pit_confirm_next[e] && !pit_written_next[e]) begin
-            pit_valid_q[e] <= 1'b0;
-          end else if (!pit_confirm_next[e]) begin
-            pit_reverting_q[e] <= 1'b1;
           end
         end else if (pit_idle_q[e] && pit_confirmed_q[e] && pit_insert_now[e] && !pit_pending_now[e]) begin
           pit_valid_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Request age
+  always_ff @(posedge clk_div2) begin
+    for (int e = 0; e < PIT; e++) begin
+      for (int f = 0; f < PIT; f++) begin
+        if (pit_renew[e]) begin
+          pit_older_q[e][f] <= !pit_renew[f];
+        end else if (pit_renew[f]) begin
+          pit_older_q[e][f] <= 1'b0;
         end
       end
     end

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rxd_regs #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   input  logic          clk_div4,
   input  logic          rst_div4,
@@ -152,7 +152,7 @@ module rxd_regs #(
   assign cmd_way      = port_wdata_q[22:20];
   assign cmd_way_ok   = (cmd_table < 4'd2) ? (int'(cmd_way) < WAYS) : (cmd_way < 3'd2);
   assign is_stat_core = (port_addr_q >= 16'h0100) && (port_addr_q <= 16'h0118) && (port_addr_q[1:0] == 2'b00);
-  assign is_stat_div2 = (port_addr_q >= 16'h0120) && (port_addr_q <= 16'h0134) && (port_addr_q[1:0] == 2'b00);
+  assign is_stat_div2 = (port_addr_q >= 16'h0120) && (port_addr_q <= 16'h0138) && (port_addr_q[1:0] == 2'b00);
   assign is_tbl_data  = (port_addr_q[15:4] == 12'h041) && (port_addr_q[1:0] == 2'b00);
 
   always_comb begin

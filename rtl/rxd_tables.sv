@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rxd_tables #(
-  parameter int WAYS = 4
+  parameter int WAYS = 3
 ) (
   // Clocks and resets
   input  logic         clk_core_t,
@@ -104,6 +104,7 @@ module rxd_tables #(
   logic ev_miss;
   logic ev_insert;
   logic ev_insert_drop;
+  logic ev_update_drop;
   logic ev_unknown_vni;
   logic ev_revert;
 
@@ -127,6 +128,12 @@ module rxd_tables #(
   logic        cmt_pit_user;
   logic [2:0]  cmt_pit_index;
   logic        cmt_end_bad;
+  logic [7:0]  probe_set_next;
+  logic [7:0]  probe_set;
+  logic [7:0]  queue_held;
+  logic        queue_high;
+  logic        restore_done;
+  logic [2:0]  restore_pit;
   logic        req_seen;
   logic [5:0]  req_seq;
 
@@ -274,6 +281,7 @@ module rxd_tables #(
     .ev_miss        (ev_miss),
     .ev_insert      (ev_insert),
     .ev_insert_drop (ev_insert_drop),
+    .ev_update_drop (ev_update_drop),
     .ev_unknown_vni (ev_unknown_vni),
     .learn_space    (learn_space),
     .learn_tail     (learn_tail),
@@ -291,6 +299,12 @@ module rxd_tables #(
     .cmt_pit_user   (cmt_pit_user),
     .cmt_pit_index  (cmt_pit_index),
     .cmt_end_bad    (cmt_end_bad),
+    .probe_set_next (probe_set_next),
+    .probe_set      (probe_set),
+    .queue_held     (queue_held),
+    .queue_high     (queue_high),
+    .restore_done   (restore_done),
+    .restore_pit    (restore_pit),
     .tbl_start      (lookup_start),
     .tbl_tenant     (lookup_tenant),
     .tbl_write      (table_write),
@@ -480,40 +494,47 @@ module rxd_tables #(
   // ==========================================================================
 
   rxd_commit u_commit (
-    .clk_div2      (clk_div2),
-    .rst_div2      (rst_div2),
-    .flush         (flush),
-    .init_running  (init_running),
-    .req_seen      (req_seen),
-    .req_seq       (req_seq),
-    .vrd_valid     (vrd_valid),
-    .vrd_seq       (vrd_seq),
-    .vrd_bad       (vrd_bad),
-    .ud_wen        (ud_wen),
-    .ud_waddr      (ud_waddr),
-    .ud_ren        (ud_ren),
-    .ud_raddr      (ud_raddr),
-    .ud_rdata0     (ud_rdata0),
-    .ud_rdata1     (ud_rdata1),
-    .hit_valid     (hit_valid),
-    .hit_count_op  (hit_count_op),
-    .hit_way       (hit_way),
-    .slot_b_op     (slot_b_op),
-    .slot_b_way    (slot_b_way),
-    .slot_b_set    (slot_b_set),
-    .slot_b_bytes  (slot_b_bytes),
-    .slot_b_pit    (slot_b_pit),
-    .ret_full      (ret_full),
-    .ret_push      (ret_push),
-    .ret_meter     (ret_meter),
-    .ret_bytes     (ret_bytes),
-    .cmt_fire      (cmt_fire),
-    .cmt_seq       (cmt_seq),
-    .cmt_bad       (cmt_bad),
-    .cmt_pit_user  (cmt_pit_user),
-    .cmt_pit_index (cmt_pit_index),
-    .cmt_end_bad   (cmt_end_bad),
-    .ev_revert     (ev_revert)
+    .clk_div2       (clk_div2),
+    .rst_div2       (rst_div2),
+    .flush          (flush),
+    .init_running   (init_running),
+    .scan_en        (scan_en),
+    .req_seen       (req_seen),
+    .req_seq        (req_seq),
+    .vrd_valid      (vrd_valid),
+    .vrd_seq        (vrd_seq),
+    .vrd_bad        (vrd_bad),
+    .ud_wen         (ud_wen),
+    .ud_waddr       (ud_waddr),
+    .ud_ren         (ud_ren),
+    .ud_raddr       (ud_raddr),
+    .ud_rdata0      (ud_rdata0),
+    .ud_rdata1      (ud_rdata1),
+    .hit_valid      (hit_valid),
+    .hit_count_op   (hit_count_op),
+    .hit_way        (hit_way),
+    .probe_set_next (probe_set_next),
+    .probe_set      (probe_set),
+    .queue_held     (queue_held),
+    .queue_high     (queue_high),
+    .restore_done   (restore_done),
+    .restore_pit    (restore_pit),
+    .slot_b_op      (slot_b_op),
+    .slot_b_way     (slot_b_way),
+    .slot_b_set     (slot_b_set),
+    .slot_b_bytes   (slot_b_bytes),
+    .slot_b_pit     (slot_b_pit),
+    .ret_full       (ret_full),
+    .ret_push       (ret_push),
+    .ret_meter      (ret_meter),
+    .ret_bytes      (ret_bytes),
+    .cmt_fire       (cmt_fire),
+    .cmt_seq        (cmt_seq),
+    .cmt_bad        (cmt_bad),
+    .cmt_pit_user   (cmt_pit_user),
+    .cmt_pit_index  (cmt_pit_index),
+    .cmt_end_bad    (cmt_end_bad),
+    .ev_revert      (ev_revert)
   );
 
   // ==========================================================================
@@ -650,6 +671,7 @@ module rxd_tables #(
     .ev_miss        (ev_miss),
     .ev_insert      (ev_insert),
     .ev_insert_drop (ev_insert_drop),
+    .ev_update_drop (ev_update_drop),
     .ev_revert      (ev_revert),
     .ev_unknown_vni (ev_unknown_vni)
   );
