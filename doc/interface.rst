@@ -205,9 +205,11 @@ address        name                access                 domain  fields and res
 0x0120         HITS                RO                     div2    line and pending hits with a counter update
 0x0124         MISSES              RO                     div2    misses with and without an accepted insert
 0x0128         INSERTS             RO                     div2    accepted inserts
-0x012C         INSERT_DROPS        RO                     div2    dropped inserts and frames with no counter update
+0x012C         INSERT_DROPS        RO                     div2    dropped inserts
 0x0130         REVERTS             RO                     div2    frames reverted at commit
 0x0134         UNKNOWN_VNI         RO                     div2    frames of class 12
+0x0138         UPDATE_DROPS        RO                     div2    frames with no counter update because the slot-B queue
+                                                                  was at its threshold
 0x0200         LEARN_0             RO, read pops          div2    [31] valid, [26:24] way, [23:16] set, [11:0] tenant
 0x0204         LEARN_1             RO                     div4    fold[31:0] of the last popped record
 0x0208         LEARN_2             RO                     div4    fold[63:32] of the last popped record

@@ -433,7 +433,11 @@ cycles.
 
 The clk_core statistics (FRAMES_IN, FRAMES_LOOKUP, FRAMES_EXCEPTION, ERR_FCS, ERR_IP_CSUM, ERR_L4_CSUM, ERR_LENGTH) count
 at the frame's last output beat and are cleared by a clk_core reset. The clk_div2 statistics (HITS, MISSES, INSERTS,
-INSERT_DROPS, REVERTS, UNKNOWN_VNI) are cleared by a clk_div2 reset. All are 32 bits and wrap.
+INSERT_DROPS, REVERTS, UNKNOWN_VNI, UPDATE_DROPS) are cleared by a clk_div2 reset. All are 32 bits and wrap.
+
+UPDATE_DROPS counts the frames that reach the hit stage while the slot-B queue holds 8 or more requests and therefore
+make no counter update. Such a frame is counted in no other clk_div2 statistic, so INSERT_DROPS counts only dropped
+inserts.
 
 13 Resets
 =========
