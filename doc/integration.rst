@@ -71,7 +71,7 @@ The following order must be used at power-on:
 3. Release the reset inputs in any order. Every domain stays in reset for 32 clk_core cycles after the first release.
 4. Wait for STATUS[3] to read 0. The initialisation pass takes 256 clk_div2 cycles (about 482 ns) once all three domains
    are out of reset, and clears the flow cache, the undo records and the counters.
-5. Write the tenant table and the meters, which hold random data after power-on. Then write CONFIG and EXC_QUEUE if they
+5. Write the tenant table and the meters, which the pass after power-on has cleared. Then write CONFIG and EXC_QUEUE if they
    differ from their reset values.
 6. Clear STATUS[2:0] by writing 0x7.
 

@@ -8,7 +8,7 @@ Brecon-RXD interface
 1.1 Port list
 -------------
 
-The top module is ``brecon_rxd`` with the parameter ``WAYS`` (3 to 5, default 4). Every port is a scalar or a packed
+The top module is ``brecon_rxd`` with the parameter ``WAYS`` (3 to 5, default 3). Every port is a scalar or a packed
 vector. The table gives every port with its direction, width, timing reference and die edge.
 
 ==================  ====  =====  =====================  =======================  ==========================================

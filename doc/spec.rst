@@ -10,7 +10,7 @@ flow up in a set-associative flow cache, applies its counters and token-bucket m
 the inner frame east with its queue, flow, tenant, class and color. Frames pass cut-through at a fixed latency of 22
 clk_core cycles. A frame whose tail shows a bad outer FCS, a bad inner checksum or a wrong length leaves with dec_err set,
 and every table update that it made is reverted. The block is built in ASAP7 and closed flat at 1.0625 GHz. The top
-module is ``brecon_rxd`` with the parameter ``WAYS`` (3 to 5, default 4), which sets the number of flow-cache ways and of
+module is ``brecon_rxd`` with the parameter ``WAYS`` (3 to 5, default 3), which sets the number of flow-cache ways and of
 per-way counter SRAMs.
 
 The integration of the block into the chip is described in the Brecon-RXD integration notes.
@@ -258,7 +258,7 @@ address is {96'b0, addr}. The lookup uses the following values:
 7.1 Macros
 ----------
 
-The block holds 20 + 2 x WAYS SRAMs (28 at WAYS = 4). The table gives each memory, its macro and its clock.
+The block holds 14 + 2 x WAYS SRAMs (20 at the default WAYS = 3, 22 at WAYS = 4). The table gives each memory, its macro and its clock.
 
 ===================  ====================  ===========  ===========
 memory               macro                 count        clock
@@ -477,7 +477,9 @@ rst_div4_n   Register accesses in flight are discarded by the epoch, learn recor
 
 After a reset of clk_core or clk_div2, once all three domains are out of reset, a pass of 256 clk_div2 cycles clears every
 flow-cache line, every undo record and, through rxd_counters, every counter. STATUS[3] is set while it runs. The tenant
-table and the meters are configuration and are written by software after power-on.
+table and the meters are configuration, which software writes after power-on and which a lone reset keeps. The pass
+that follows power-on (all three resets asserted together) also clears both tenant ways and both meter banks, so that
+no lookup or meter ever reads an unwritten word.
 
 14 Clocks
 =========
@@ -559,7 +561,10 @@ core at 53%                                   37,600 um2
 ============================================  ============
 
 A 2:1 core of 37,600 um2 is 2h x h with h = 137 um, so the core is about 274 um by 137 um. The first synthesis fixes the
-figure and sets WAYS.
+figure and sets WAYS. It gave 56,500 cells at WAYS = 3, 57,200 at 4 and 58,100 at 5 (runs syn-01 in the run table), so
+WAYS is 3, nearest the 50,000 estimate. With the model-checked rules of section 19 the count rose to 60,500 at WAYS = 3,
+with 20,354 um2 of cells and macros together (run syn-02). The floorplan script sizes the core from the synthesized
+area at 53%, which gave a core of 278.6 um by 139.3 um.
 
 16.2 Placement
 --------------
@@ -604,8 +609,8 @@ macro                  count    power each   total
 =====================  =======  ===========  ==========
 fakeregfile_64x64      10       3.0 mW       30 mW
 fakeregfile_128x64     2        1.5 mW       3 mW
-fakeram_256x128        4        1.5 mW       6 mW
-fakeram_256x64         6        1.5 mW       9 mW
+fakeram_256x128        3        1.5 mW       4.5 mW
+fakeram_256x64         5        1.5 mW       7.5 mW
 =====================  =======  ===========  ==========
 
 18 Timing budgets and sizes
@@ -627,7 +632,10 @@ buffers are LVT. SLVT is used only on critical paths, at most 35% of cells, and 
 ----------------
 
 The table gives the planned placed cells at WAYS = 4. The requirements estimate 50,000. The first synthesis and placement
-correct the table, and WAYS is then set to come nearest 50,000.
+correct the table, and WAYS is then set to come nearest 50,000. The synthesized counts are higher than planned: the
+pending-insert table with its saved lines, the slot-B queue, the 64-entry result table of the shifter and the wide
+statistics make the table side about 27,000 cells and the data path about 31,000 (runs syn-01 and syn-02), and hold
+repair after the tree adds about 12,000 buffers. WAYS moves the total by only about 700 cells a way, so it is set to 3.
 
 ===========================================  ==========
 unit                                         cells
