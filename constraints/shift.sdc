@@ -2,6 +2,8 @@
 # shift.sdc   Scan shift mode constraints (ps, fF)
 # ------------------------------------------------------------------------------
 
+source /opt/signoff/sdc.tcl
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -20,8 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan clock selected at every mux, and every scan flop shifting.
+# scan_clk selected at every clock mux
 set_case_analysis 1 [get_ports scan_mode]
+
+# Every scan flop shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -49,9 +53,28 @@ set_load 10 [all_outputs]
 # Tester ports
 # ------------------------------------------------------------------------------
 
-set tester_inputs  [all_inputs -no_clocks]
+# The tester drives and samples the ports against the mean arrival of
+# scan_clk at the registers, as func counts its port budgets from clk_core's.
+# The reset inputs are left out here and bounded below.
+set reset_inputs   [get_ports rst_*_n]
+set tester_inputs  {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match rst_*_n [get_name $port]]} { lappend tester_inputs $port }
+}
 set tester_outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 4000 $tester_inputs
-set_input_delay  -clock scan_clk -min 0    $tester_inputs
-set_output_delay -clock scan_clk -max 4000 $tester_outputs
-set_output_delay -clock scan_clk -min 0    $tester_outputs
+set shift_arrival  [at_mean_arrival scan_clk]
+set_input_delay  {*}$shift_arrival -max 4000 $tester_inputs
+set_input_delay  {*}$shift_arrival -min 0    $tester_inputs
+set_output_delay {*}$shift_arrival -max 4000 $tester_outputs
+set_output_delay {*}$shift_arrival -min 0    $tester_outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Reset inputs stay asynchronous in shift and reach only their two-flop
+# synchronizers, as in func, so they are bounded to one clk_core period.
+set_max_delay 941 -ignore_clock_latency -from $reset_inputs
+
+# The hold check of an asynchronous reset input is meaningless.
+set_false_path -hold -from $reset_inputs
