@@ -5,7 +5,7 @@
 DESIGN    := brecon_rxd
 BUILD     ?= build/$(DESIGN)
 THREADS   ?= 8
-WAYS      ?= 4
+WAYS      ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -65,7 +65,7 @@ $(STAMPS)/place: $(PNR_DIR)/3_pdn.odb FORCE
 	$(call stamp,,$(PNR_DIR)/3_pdn.odb flow/place.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/cts: $(PNR_DIR)/5_place.def FORCE
-	$(call stamp,,$(PNR_DIR)/5_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
+	$(call stamp,,$(PNR_DIR)/5_place.odb flow/cts.tcl flow/hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
 	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
@@ -133,9 +133,22 @@ route: $(PNR_DIR)/7_route.def
 finish: $(FINAL_GDS)
 layout: finish picture
 
+# Hold is repaired after the tree in one session for each corner and mode,
+# fast corner first: corner, mode, database in, database out.
+define hold_step
+	HOLD_CORNER=$(1) HOLD_MODE=$(2) HOLD_SDC=$(if $(filter shift,$(2)),$(SHIFT_SDC),$(FUNC_SDC)) \
+	    HOLD_IN=$(PNR_DIR)/$(3).odb HOLD_OUT=$(PNR_DIR)/$(4).odb \
+	    $(PNR_RUN) flow/hold.tcl > $(PNR_DIR)/6_hold_$(1)_$(2).log 2>&1 || { tail -20 $(PNR_DIR)/6_hold_$(1)_$(2).log; exit 1; }
+	@grep -E "^worst slack min|^hold:|RSZ-00(32|60|64)" $(PNR_DIR)/6_hold_$(1)_$(2).log | sed "s/^/hold $(1) $(2): /"
+endef
+
 $(PNR_DIR)/6_cts.def: $(STAMPS)/cts
 	$(PNR_RUN) flow/cts.tcl > $(PNR_DIR)/6_cts.log 2>&1 || { tail -20 $(PNR_DIR)/6_cts.log; exit 1; }
 	@grep -E "^cts:" $(PNR_DIR)/6_cts.log
+	$(call hold_step,fast,func,6_tree,6_hold_1)
+	$(call hold_step,fast,shift,6_hold_1,6_hold_2)
+	$(call hold_step,slow,func,6_hold_2,6_hold_3)
+	$(call hold_step,slow,shift,6_hold_3,6_cts)
 
 $(PNR_DIR)/7_route.def: $(STAMPS)/route
 	$(PNR_RUN) flow/route.tcl > $(PNR_DIR)/7_route.log 2>&1 || { tail -20 $(PNR_DIR)/7_route.log; exit 1; }
@@ -251,3 +264,10 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Own checks and sign-off
+# ------------------------------------------------------------------------------
+
+include checks/checks.mk
+include signoff/signoff.mk

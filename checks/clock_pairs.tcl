@@ -20,8 +20,12 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
+# The timer sees extracted wires only once they pass through a SPEF file.
 if {$routed} {
+    set spef [file rootname $::env(CHECK_DB)].clock_pairs_$corner.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     estimate_parasitics -placement

@@ -25,8 +25,12 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
+# The timer sees extracted wires only once they pass through a SPEF file.
 if {$routed} {
+    set spef [file rootname $::env(CHECK_DB)].clock_tree.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

@@ -225,6 +225,21 @@ proc link_loads {net {depth 0}} {
     return $loads
 }
 
+# True where a net reaches a port of the pattern, through port buffers.
+proc reaches_port {net pattern {depth 0}} {
+    if {$net eq "NULL" || $depth > 4} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] &&
+            [reaches_port [[$inst findITerm Y] getNet] $pattern [expr {$depth + 1}]]} { return 1 }
+    }
+    return 0
+}
+
 proc next_scan_flop {net} {
     foreach iterm [link_loads $net] {
         if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
@@ -255,9 +270,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [link_loads $net] {
         set output [[$iterm getInst] findITerm Y]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        foreach out_bterm [[$output getNet] getBTerms] {
-            if {[string match "scan_out*" [$out_bterm getName]]} { set reaches_out 1 }
-        }
+        if {[reaches_port [$output getNet] "scan_out*"]} { set reaches_out 1 }
     }
     if {$reaches_out && [llength $roots] == 1} {
         incr chains

@@ -45,6 +45,10 @@ proc driver_of {net} {
 set core_mux [mux_cell u_mux_core]
 set div2_mux [mux_cell u_mux_div2]
 set div4_mux [mux_cell u_mux_div4]
+# The muxes are SLVT, since their delay counts in every insertion.
+foreach mux [list $core_mux $div2_mux $div4_mux] {
+    $mux swapMaster [$db findMaster $clock_mux_cell]
+}
 set core_root [[$core_mux findITerm Y] getNet]
 set div2_root [[$div2_mux findITerm Y] getNet]
 set div4_root [[$div4_mux findITerm Y] getNet]
@@ -141,19 +145,22 @@ proc tree_buffer {master name net x y} {
 # Entry buffer beside the mux at the corner, and the trunk to the band.
 lassign [$core_mux getLocation] mux_x mux_y
 set trunk [tree_buffer $trunk_buffer clk_core_trunk $core_root [um $mux_x] [um $mux_y]]
-set hroot [tree_buffer $trunk_buffer clk_core_hroot $trunk $band_x $band_y]
 
 set ndr_layers [string map {- :} $trunk_layers]
-create_ndr -name clock_trunk -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
-assign_ndr -ndr clock_trunk -net clk_core_trunk
+create_ndr -name clock_trunk -width [list $ndr_layers *3] -spacing [list $ndr_layers *2]
 
 # H-tree: the trunk end drives the four taps at the ends of an H whose bar
 # runs along the band, so every tap lies the same length of wire from it.
-# The uprights stay inside the band, clear of the macro rows.
+# The uprights stay inside the band, clear of the macro rows. Each half of
+# the bar has a root buffer of its own at the trunk end, since one buffer
+# driving all four arms took 70 ps.
 set arm  [expr {$core_w / 4}]
 set rise [expr {0.35 * ($band_high - $band_low)}]
 set taps {}
+set trunk_nets {clk_core_trunk}
 foreach side {0 1} {
+    set hroot [tree_buffer $trunk_buffer clk_core_hroot_$side $trunk $band_x $band_y]
+    lappend trunk_nets [$hroot getName]
     set x [expr {$band_x + ($side ? $arm : -$arm)}]
     foreach level {0 1} {
         set y [expr {$band_y + ($level ? $rise : -$rise)}]
@@ -162,55 +169,147 @@ foreach side {0 1} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+
+# The tree builder pads every free branch to the depth of the deepest gated
+# one, and a gate whose registers spread over the die has a deep tree of its
+# own. Each gate is therefore copied beside every group of its registers,
+# with the copies on its enable and test enable, so that a gated branch is
+# one gate and one short net deeper than a free one.
+proc place_groups {sinks size} {
+    set count  [expr {int(ceil(double([llength $sinks]) / $size))}]
+    set strips [expr {max(1, int(round(sqrt($count))))}]
+    set width  [expr {int(ceil(double([llength $sinks]) / $strips))}]
+    set groups {}
+    set by_x [lsort -real -index 1 $sinks]
+    for {set start 0} {$start < [llength $by_x]} {incr start $width} {
+        set strip  [lsort -real -index 2 [lrange $by_x $start [expr {$start + $width - 1}]]]
+        set chunks [expr {int(ceil(double([llength $strip]) / $size))}]
+        set length [expr {int(ceil(double([llength $strip]) / $chunks))}]
+        for {set first 0} {$first < [llength $strip]} {incr first $length} {
+            lappend groups [lrange $strip $first [expr {$first + $length - 1}]]
+        }
+    }
+    return $groups
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set copies 0
+foreach gate $gates {
+    $gate swapMaster [$db findMaster $gate_cell]
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [um $x] [um $y]]
+    }
+    if {[llength $sinks] == 0} continue
+    set index 0
+    foreach group [place_groups $sinks $gate_group_size] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        if {$index == 0} {
+            move_cell $gate $x $y
+        } else {
+            set copy [place_cell $gate_cell [$gate getName]_copy$index $x $y]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gate getName]_copy${index}_clk]
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        incr index
+    }
+}
+puts "cts: [llength $gates] clock gates, $copies copies"
+
+# ------------------------------------------------------------------------------
 # Sinks to taps
 # ------------------------------------------------------------------------------
 
 # The dividers stay at the corner on the mux output, ahead of the trunk,
-# so the divided clocks leave about one divider delay after clk_core. Each
-# divided clock leaves through an inverter of its own, and the divider
-# logic gets a buffer, so that the register drives two cells beside it.
+# so the divided clocks leave about one divider delay after clk_core. That
+# delay is taken off the divided trees, so the dividers and their muxes are
+# SLVT: each divider becomes a flop with a true output that drives its mux
+# alone, and an inverter beside it gives the divider logic its complement.
 set early_cells {}
 foreach divider $dividers mux [list $div2_mux $div4_mux] {
-    move_cell $divider [um $mux_x] [expr {[um $mux_y] - 2 * $row_height}]
-    move_cell $mux     [um $mux_x] [expr {[um $mux_y] - 4 * $row_height}]
-    $divider swapMaster [$db findMaster $divider_flop]
+    set name       [$divider getName]
+    set data_in    [[$divider findITerm D] getNet]
+    set clock_in   [[$divider findITerm CLK] getNet]
+    set complement [[$divider findITerm QN] getNet]
+    odb::dbInst_destroy $divider
+    set divider [place_cell $divider_flop $name [um $mux_x] [expr {[um $mux_y] - 2 * $row_height}]]
+    [$divider findITerm D] connect $data_in
+    [$divider findITerm CLK] connect $clock_in
     lappend early_cells $divider
 
-    set output [[$divider findITerm QN] getNet]
-    set isolation [place_cell $divider_buffer [$divider getName]_data_buf [um $mux_x] [expr {[um $mux_y] - 2 * $row_height}]]
-    set data_net [odb::dbNet_create $block [$divider getName]_data]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $data_net
-    }
-    [$isolation findITerm A] connect $output
-    [$isolation findITerm Y] connect $data_net
-
-    set inverter [place_cell $divider_inverter [$mux getName]_clock_inv [um $mux_x] [expr {[um $mux_y] - 4 * $row_height}]]
-    [$inverter findITerm A] connect $output
+    move_cell $mux [um $mux_x] [expr {[um $mux_y] - 4 * $row_height}]
+    set output [odb::dbNet_create $block [$mux getName]_clock]
+    $output setSigType CLOCK
+    [$divider findITerm Q] connect $output
     set pin [$mux findITerm A1]
+    set old_input [$pin getNet]
     $pin disconnect
-    set net [odb::dbNet_create $block [$mux getName]_clock]
-    [$inverter findITerm Y] connect $net
-    $pin connect $net
-    lappend tree_cells $inverter
+    $pin connect $output
+
+    # The inverter that synthesis put between QN and the mux now drives
+    # nothing.
+    if {$old_input ne $complement && [llength [$old_input getITerms]] == 1} {
+        set stale [driver_of $old_input]
+        if {$stale ne "" && [string match INV* [[$stale getMaster] getName]]} {
+            odb::dbInst_destroy $stale
+            odb::dbNet_destroy $old_input
+        }
+    }
+
+    set inverter [place_cell $divider_inverter ${name}_data_inv [um $mux_x] [expr {[um $mux_y] - 2 * $row_height}]]
+    [$inverter findITerm A] connect $output
+    [$inverter findITerm Y] connect $complement
 }
 
-# Each divided clock runs to the band on a trunk of its own, beside the
-# clk_core trunk.
+# Each divided clock runs on a trunk of its own to the middle of its
+# registers, which lie in the macro channels, so that its tree starts near
+# them and stays shallow. A trunk longer than trunk_reach gets a repeater
+# halfway, since its wire delay grows with the square of its length.
 foreach name {clk_div2 clk_div4} root_var {div2_root div4_root} {
     set root [set $root_var]
     set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set xs [lmap iterm $loads { um [lindex [[$iterm getInst] getLocation] 0] }]
+    set ys [lmap iterm $loads { um [lindex [[$iterm getInst] getLocation] 1] }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set driver_box [[driver_of $root] getBBox]
-    set entry [tree_buffer $trunk_buffer ${name}_trunk $root [um [$driver_box xMin]] [um [$driver_box yMin]]]
-    set band  [tree_buffer $trunk_buffer ${name}_band $entry $band_x [expr {$band_y + ($name eq "clk_div2" ? 1 : -1) * 2 * $row_height}]]
-    assign_ndr -ndr clock_trunk -net [$entry getName]
+    set entry_x [um [$driver_box xMin]]
+    set entry_y [um [$driver_box yMin]]
+    set net [tree_buffer $trunk_buffer ${name}_trunk $root $entry_x $entry_y]
+    lappend trunk_nets [$net getName]
+    if {abs($x - $entry_x) + abs($y - $entry_y) > $trunk_reach} {
+        set net [tree_buffer $trunk_buffer ${name}_repeat $net [expr {($x + $entry_x) / 2}] [expr {($y + $entry_y) / 2}]]
+        lappend trunk_nets [$net getName]
+    }
+    set band [tree_buffer $trunk_buffer ${name}_band $net $x $y]
+    puts [format "cts: %s trunk to %.1f %.1f" $name $x $y]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $band
     }
     set $root_var $band
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
 }
 
 # Every other sink of clk_core goes to a tap nearby, with no tap taking
@@ -245,7 +344,7 @@ puts "cts: sinks by tap $counts"
 detailed_placement
 foreach cell $tree_cells { $cell setPlacementStatus FIRM }
 set_dont_touch [lmap cell $tree_cells { $cell getName }]
-set_dont_touch {clk_core_trunk clk_core_hroot clk_div2_trunk clk_div4_trunk}
+set_dont_touch $trunk_nets
 
 # ------------------------------------------------------------------------------
 # Leaf trees
@@ -278,9 +377,9 @@ puts "cts: [llength $taps] taps, [llength $gated] gated nets"
 # latency when it balances the taps and divided roots above them.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers -root_buf $htree_buffer \
-    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew
+    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew -sink_clustering_size $leaf_fanout
 clock_tree_synthesis -clk_nets $roots -buf_list $clock_buffers -root_buf $htree_buffer \
-    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew
+    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew -sink_clustering_size $leaf_fanout
 
 # ------------------------------------------------------------------------------
 # SRAMs on the register tree
@@ -302,6 +401,96 @@ proc net_root {net} {
     return ""
 }
 
+# ------------------------------------------------------------------------------
+# Tap balance
+# ------------------------------------------------------------------------------
+
+# The taps carry unequal loads, so their trees come out unequally deep. A
+# tap whose registers arrive early gets buffers behind it, one a round,
+# until it lies within tap_tolerance of the latest. The clk_div4 tree is
+# short and is held back the same way, to halfway between clk_core and
+# clk_div2, since its registers exchange data with both.
+proc tree_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend pins {*}[tree_clock_pins [$out getNet]]
+                }
+            }
+        } elseif {[$master isSequential]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc mean_of {pins} {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+}
+
+proc latest_of {pins} {
+    tcl::mathfunc::max 0.0 {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+}
+
+proc driven_net {name} {
+    [[[ord::get_db_block] findInst $name] findITerm Y] getNet
+}
+
+set tap_drivers [lmap tap $taps { string cat [[lindex $tap 0] getName] _buf }]
+set tap_pins [dict create]
+foreach driver [concat $tap_drivers clk_div2_band_buf clk_div4_band_buf] {
+    dict set tap_pins $driver [tree_clock_pins [driven_net $driver]]
+}
+proc tap_readings {tap_pins} {
+    estimate_parasitics -placement
+    set readings [dict create]
+    dict for {driver pins} $tap_pins {
+        dict set readings $driver [list [mean_of $pins] [latest_of $pins]]
+    }
+    return $readings
+}
+
+# Targets are fixed from the first reading, so that taps do not chase one
+# another up by a buffer delay each round. No tap is held back so far that
+# its latest register passes the latest clk_core register of that reading,
+# which sets the insertion.
+set readings [tap_readings $tap_pins]
+set means [dict map {driver reading} $readings { lindex $reading 0 }]
+set latest [tcl::mathfunc::max {*}[lmap driver $tap_drivers { dict get $means $driver }]]
+set ceiling [tcl::mathfunc::max {*}[lmap driver $tap_drivers { lindex [dict get $readings $driver] 1 }]]
+set targets [dict create]
+foreach driver $tap_drivers {
+    dict set targets $driver [expr {$latest - $tap_tolerance}]
+}
+dict set targets clk_div4_band_buf [expr {($latest + [dict get $means clk_div2_band_buf]) / 2 - $tap_tolerance}]
+for {set round 0} {$round < 8} {incr round} {
+    puts "cts: taps at [lmap driver $tap_drivers { format %.1f [dict get $means $driver] }],\
+        clk_div2 at [format %.1f [dict get $means clk_div2_band_buf]],\
+        clk_div4 at [format %.1f [dict get $means clk_div4_band_buf]] ps"
+    set late 0
+    dict for {driver target} $targets {
+        if {[dict get $means $driver] >= $target} continue
+        if {$driver in $tap_drivers && [lindex [dict get $readings $driver] 1] + 2 * $tap_tolerance > $ceiling} continue
+        set name [string range $driver 0 end-4]
+        unset_dont_touch $driver
+        insert_buffer -net [[driven_net $driver] getName] -buffer_cell $tap_delay_buffer \
+            -buffer_name ${name}_delay$round -net_name ${name}_late$round
+        set_dont_touch $driver
+        incr late
+    }
+    if {$late == 0} break
+    set readings [tap_readings $tap_pins]
+    set means [dict map {driver reading} $readings { lindex $reading 0 }]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Mean late arrival at the flops of a clock, slow corner.
 proc mean_arrival {clock} {
     set arrivals [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
@@ -321,7 +510,7 @@ set candidates {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
     set root [net_root $net]
     if {$root eq ""} continue
     lappend candidates [list $inst $root [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
@@ -362,8 +551,8 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_latency
 
+# Hold is repaired afterwards, one corner a session.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -384,5 +573,4 @@ foreach corner {slow fast} {
 }
 report_design_area
 
-write_db $build_dir/6_cts.odb
-write_def $build_dir/6_cts.def
+write_db $build_dir/6_tree.odb

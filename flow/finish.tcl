@@ -32,8 +32,10 @@ write_sdc $build_dir/final.sdc
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
+# The timer sees the extracted wires only once they pass through the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

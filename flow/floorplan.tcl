@@ -62,7 +62,17 @@ proc macro_size {inst} {
 
 # Stacked macros keep a gap, since their M4 pins reach the top and bottom
 # edges and abutted pins break the spacing rule.
+# A column that faces east is moved by under 30 nm so that the middle of its
+# signal pins (24 nm squares on the edge) lies 4 nm east of an M5 track. On
+# the track, and 13 nm off it, the router reached the pins of the meter
+# register files with wires that touched their supply pins.
 proc place_column {column x y orient} {
+    if {$orient eq "MY"} {
+        set width [lindex [macro_size [lindex $column 0]] 0]
+        set pins  [expr {$x + $width - $::macro_pin_middle}]
+        set track [expr {$::m5_offset + round(($pins - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
+        set x [expr {$x + $track + $::macro_pin_shift - $pins}]
+    }
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         set y [expr {$y + [lindex [macro_size $inst] 1] + $::macro_stack_gap}]
@@ -133,6 +143,25 @@ foreach master $lookup_macros {
     }
     lappend lookup_columns $column
 }
+
+# A master whose copies leave a short last column (five tenant and counter
+# RAMs in columns of two) would face a half-empty partner across its channel,
+# with the other half of its pins toward the back of the next pair. Short
+# columns therefore go to the east end of the row, where the last pair's
+# west-facing column takes them.
+set full_columns  {}
+set short_columns {}
+set column_depth  [dict create]
+foreach column $lookup_columns {
+    set master [[[lindex $column 0] getMaster] getName]
+    if {![dict exists $column_depth $master]} { dict set column_depth $master [llength $column] }
+    if {[llength $column] < [dict get $column_depth $master]} {
+        lappend short_columns $column
+    } else {
+        lappend full_columns $column
+    }
+}
+set lookup_columns [concat $full_columns $short_columns]
 
 set buffer_columns [lmap inst $buffer_insts { list $inst }]
 set buffer_height  [lindex [macro_size [lindex $buffer_insts 0]] 1]

@@ -122,6 +122,49 @@ write_verilog $build_dir/4_global.v
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} { exit }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+# buffer_ports passes over clock inputs, inputs under case analysis and
+# outputs that are constant in func (scan_out), so these get theirs one by
+# one. The clock inputs get a strong SLVT buffer, since its delay counts in
+# the insertion of every clock.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $loads] == 0 || [llength [lsearch -all -not -glob $loads BUF*]] == 0} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set cell [expr {$name in $clock_ports ? $clock_port_buffer : $port_buffer}]
+    insert_buffer -net [$net getName] -buffer_cell $cell \
+        -buffer_name ${name}_port_buf -net_name ${name}_port
+}
+
+# scan_mode is constant in both modes, so repair may leave its net alone,
+# though it runs from the corner to the scan gates along the south edge.
+# The gates get it through buffers of their own, one for each group of
+# eight placed among them.
+set scan_gates {}
+foreach inst [$block getInsts] {
+    if {[string match scan_*_gate_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend scan_gates [list [$inst getName] $x $y]
+    }
+}
+set scan_gates [lsort -integer -index 1 $scan_gates]
+set dbu [$block getDbUnitsPerMicron]
+for {set first 0} {$first < [llength $scan_gates]} {incr first 8} {
+    set group [lrange $scan_gates $first [expr {$first + 7}]]
+    set x [expr {double([tcl::mathop::+ {*}[lmap gate $group { lindex $gate 1 }]]) / [llength $group] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap gate $group { lindex $gate 2 }]]) / [llength $group] / $dbu}]
+    set index [expr {$first / 8}]
+    insert_buffer -buffer_cell $port_buffer -load_pins [lmap gate $group { string cat [lindex $gate 0] /B }] \
+        -location [list $x $y] -buffer_name scan_mode_south$index -net_name scan_mode_south${index}_net
+}
+
+# ------------------------------------------------------------------------------
 # Legalization and repair
 # ------------------------------------------------------------------------------
 

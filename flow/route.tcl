@@ -23,7 +23,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew is repaired again on the routes, before setup.
 global_route -start_incremental
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

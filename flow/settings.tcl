@@ -20,10 +20,16 @@ set site_name        asap7sc7p5t
 # Macro keep-outs: the halo stays free of rows, the channel between facing pin
 # edges holds the logic that talks to both macros, and back-to-back columns
 # sit one gap apart.
-set macro_halo    1.08
-set macro_channel 10.0
-set macro_gap     2.16
-set macro_stack_gap 0.96
+set macro_halo       1.08
+set macro_channel    10.0
+set macro_gap        2.16
+set macro_stack_gap  0.96
+
+# East-facing columns put the middle of their pins 4 nm east of an M5 track.
+set macro_pin_middle 0.012
+set macro_pin_shift  0.004
+set m5_offset        0.012
+set m5_pitch         0.048
 
 set lookup_macros  {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set buffer_macro   fakeregfile_64x64
@@ -57,11 +63,34 @@ set clock_layers  M4-M7
 # ------------------------------------------------------------------------------
 
 set place_density    0.62
-set hold_margin      10
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* ICG* SDF*}
 
 # Flops stay LVT through repair.
 set lvt_only_cells   {DFF*_R DFF*_SL}
+
+# Port buffers, strong and SLVT on the clock inputs
+set port_buffer       BUFx4_ASAP7_75t_R
+set clock_ports       {clk_core scan_clk}
+set clock_port_buffer BUFx16f_ASAP7_75t_SL
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+set hold_margin            10
+set hold_buffer_percent    30
+
+# In shift, the tester inputs count from the mean register arrival, which
+# the placement estimate puts early against extraction, and paths between
+# the trees gain skew from the estimate to extraction, so both are repaired
+# with wider margins. The base uncertainty is that of shift.sdc.
+set shift_port_margin      30
+set shift_tree_margin      40
+set shift_hold_uncertainty 10
+
+# clk_reg is held back in shift by buffers ahead of its port.
+set forwarded_clock        clk_reg
+set forwarded_delay_buffer BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Finish
@@ -79,23 +108,32 @@ foreach vt {L R SL} {
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Trunk and H-tree nets reach no register and keep to the upper layers.
-# Clock buffers are SLVT, because LVT trees came out about 40 ps longer
-# than the insertion limit of clk_core.
+# Clock nets keep to the upper layers after the tree is built, where the
+# extracted tree came out 8 to 10 ps shorter than on M4 to M7, and trunk
+# nets get triple width and double spacing there. Clock buffers are SLVT:
+# with SLVT the extracted clk_core tree still misses its insertion limit,
+# and LVT buffers of the same size are slower at every level.
 set trunk_layers     M6-M7
 set trunk_buffer     BUFx24_ASAP7_75t_SL
 set htree_buffer     BUFx16f_ASAP7_75t_SL
 set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_skew        40
 set leaf_slew        55
-set divider_flop     DFFHQNx3_ASAP7_75t_L
-set divider_inverter INVx4_ASAP7_75t_SL
-set divider_buffer   BUFx4_ASAP7_75t_L
+set leaf_fanout      24
+set divider_flop     DFFHQx4_ASAP7_75t_SL
+set divider_inverter INVx2_ASAP7_75t_L
+set clock_mux_cell   AO22x2_ASAP7_75t_SL
+set trunk_reach      200
+set tap_delay_buffer BUFx12f_ASAP7_75t_SL
+set tap_tolerance    10
+set gate_cell        ICGx4_ASAP7_75t_SL
+set gate_group_size  16
 
 # SRAM clock pins lead the flops of their clock by about their hold time.
+# Each pin loads 25 fF, and a register file has two.
 set sram_lead         50
-set sram_buffer       BUFx4_ASAP7_75t_SL
-set sram_buffer_delay 18
+set sram_buffer       BUFx12f_ASAP7_75t_SL
+set sram_buffer_delay 25
 
 # ------------------------------------------------------------------------------
 # Libraries
