@@ -80,7 +80,8 @@
       "+test=reset_div2",
       "+test=reset_div4",
       "+test=review1",
-      "+test=review2"
+      "+test=review2",
+      "+test=review3"
     ],
     "timescale": "1ns/1ps"
   },

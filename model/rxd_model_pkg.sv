@@ -19,19 +19,21 @@ package rxd_model_pkg;
   localparam bit [31:0] ID_VALUE = 32'h5258_4431;
 
   // Register addresses
-  localparam bit [15:0] A_ID          = 16'h0000;
-  localparam bit [15:0] A_STATUS      = 16'h0004;
-  localparam bit [15:0] A_IRQ_MASK    = 16'h0008;
-  localparam bit [15:0] A_CONFIG      = 16'h000C;
-  localparam bit [15:0] A_EXC_QUEUE   = 16'h0010;
-  localparam bit [15:0] A_WAYS        = 16'h0014;
-  localparam bit [15:0] A_FRAMES_IN   = 16'h0100;
-  localparam bit [15:0] A_HITS        = 16'h0120;
-  localparam bit [15:0] A_LEARN_0     = 16'h0200;
-  localparam bit [15:0] A_LEARN_1     = 16'h0204;
-  localparam bit [15:0] A_LEARN_2     = 16'h0208;
-  localparam bit [15:0] A_TBL_CMD     = 16'h0400;
-  localparam bit [15:0] A_TBL_DATA0   = 16'h0410;
+  localparam bit [15:0] A_ID            = 16'h0000;
+  localparam bit [15:0] A_STATUS        = 16'h0004;
+  localparam bit [15:0] A_IRQ_MASK      = 16'h0008;
+  localparam bit [15:0] A_CONFIG        = 16'h000C;
+  localparam bit [15:0] A_EXC_QUEUE     = 16'h0010;
+  localparam bit [15:0] A_WAYS          = 16'h0014;
+  localparam bit [15:0] A_FRAMES_IN     = 16'h0100;
+  localparam bit [15:0] A_HITS          = 16'h0120;
+  localparam bit [15:0] A_INSERT_DROPS  = 16'h012C;
+  localparam bit [15:0] A_UPDATE_DROPS  = 16'h0138;
+  localparam bit [15:0] A_LEARN_0       = 16'h0200;
+  localparam bit [15:0] A_LEARN_1       = 16'h0204;
+  localparam bit [15:0] A_LEARN_2       = 16'h0208;
+  localparam bit [15:0] A_TBL_CMD       = 16'h0400;
+  localparam bit [15:0] A_TBL_DATA0     = 16'h0410;
 
   // Statistics, in register order
   localparam int ST_FRAMES_IN     = 0;
@@ -47,7 +49,8 @@ package rxd_model_pkg;
   localparam int ST_DROPS         = 10;
   localparam int ST_REVERTS       = 11;
   localparam int ST_UNKNOWN_VNI   = 12;
-  localparam int ST_COUNT         = 13;
+  localparam int ST_UPDATE_DROPS  = 13;
+  localparam int ST_COUNT         = 14;
 
   // Timing offsets from E0 at the worse clk_div2 phase
   localparam int E_HIT     = 13;
@@ -60,6 +63,13 @@ package rxd_model_pkg;
 
   // Latest insert write after the hit stage: 64 clk_div2 cycles and the pipeline
   localparam int WRITE_BOUND  = 136;
+
+  // Slot-B queue depth at which the hit stage stops counter updates
+  localparam int SLOT_B_STOP  = 8;
+
+  // Latest edge after a commit at which its DEC, RESTORE or revert write may
+  // still wait: 32 clk_div2 cycles for a flow-cache slot, and the pipeline
+  localparam int QUEUED_BOUND = 72;
 
   // ==========================================================================
   // Checksums
@@ -468,10 +478,13 @@ package rxd_model_pkg;
     bit [63:0] fold;
   } learn_t;
 
+  // A counter update in flight until commit; a bad one then stays queued as
+  // a DEC until at most the edge given by queued_until
   typedef struct {
     int        id;
     bit [7:0]  set;
     int        way;
+    int        queued_until;
   } flight_t;
 
   // Result of a lookup as seen at the east port
@@ -482,7 +495,8 @@ package rxd_model_pkg;
     bit [7:0]  queue;
     bit [1:0]  color;
     // internal
-    int        kind;         // 0 none, 1 pending hit, 2 line hit, 3 insert, 4 drop, 5 unknown, 6 no lookup, 7 not ready
+    int        kind;         // 0 none, 1 pending hit, 2 line hit, 3 insert, 4 drop, 5 unknown, 6 no lookup,
+                             // 7 not ready, 8 no counter update (slot B full), 9 drop of a displaced flow
     int        way;
     bit [7:0]  set;
     int        pit;
@@ -490,6 +504,9 @@ package rxd_model_pkg;
     bit [63:0] meter_word;   // meter word after the frame's update
     bit        meter_taken;
     bit        rr_used;
+    int        rr_base;      // round-robin pointer of the world tried
+    bit        was_miss;     // a stopped frame that would have missed
+    bit        rr_unique;    // only one pointer value gives this outcome
     int        now;
   } outcome_t;
 
@@ -571,7 +588,7 @@ package rxd_model_pkg;
     function bit pit_active(int i, int at_edge, bit late);
       if (!pit[i].valid) return 0;
       if (!pit[i].ended) return 1;
-      if (pit[i].all_bad) return late ? (at_edge < pit[i].end_edge + 16) : 0;
+      if (pit[i].all_bad) return late ? (at_edge < pit[i].end_edge + QUEUED_BOUND) : 0;
       return at_edge < (late ? pit[i].write_max : pit[i].write_min);
     endfunction
 
@@ -626,8 +643,9 @@ package rxd_model_pkg;
         end
       end
       foreach (flight[i]) begin
-        if (flight[i].id == rec.id) begin
-          flight.delete(i);
+        if (flight[i].id == rec.id && flight[i].queued_until == 0) begin
+          if (rec.bad) flight[i].queued_until = rec.commit_edge + QUEUED_BOUND;
+          else flight.delete(i);
           break;
         end
       end
@@ -724,7 +742,7 @@ package rxd_model_pkg;
         victim = -1;
         for (int w = 0; w < ways; w++) begin
           if (victim < 0 && !read_line(set, w)[127] && !held(set, w, rec.hit_edge, late) &&
-              !busy(set, w)) begin
+              !busy(set, w, rec.hit_edge, late)) begin
             victim = w;
           end
         end
@@ -732,7 +750,7 @@ package rxd_model_pkg;
           for (int k = 0; k < ways; k++) begin
             int w;
             w = (rr + k) % ways;
-            if (victim < 0 && !held(set, w, rec.hit_edge, late) && !busy(set, w)) begin
+            if (victim < 0 && !held(set, w, rec.hit_edge, late) && !busy(set, w, rec.hit_edge, late)) begin
               victim = w;
               o.rr_used = 1;
             end
@@ -746,7 +764,10 @@ package rxd_model_pkg;
           foreach (pit[i]) if (free_pit < 0 && !pit_active(i, rec.hit_edge, 1)) free_pit = i;
         end
         o.action = daction;
-        if (victim >= 0 && free_pit >= 0 && learn_count() < LEARN_DEPTH) begin
+        if (displaced(set, tenant, rec.p.fold, rec.hit_edge, late)) begin
+          o.kind = 9;
+          o.way = victim;
+        end else if (victim >= 0 && free_pit >= 0 && learn_count() < LEARN_DEPTH) begin
           o.kind = 3;
           o.way = victim;
           o.pit = free_pit;
@@ -755,7 +776,8 @@ package rxd_model_pkg;
           o.way = victim;
         end
       end
-      if (o.kind == 4) begin
+      o.rr_base = rr;
+      if (o.kind == 4 || o.kind == 9) begin
         o.flow = 12'h7FF;
       end else begin
         o.flow = {(o.kind == 1 || o.kind == 2), 3'(o.way), set};
@@ -786,6 +808,15 @@ package rxd_model_pkg;
       return o;
     endfunction
 
+    // The flow was displaced by an insert that may still be reverted
+    function bit displaced(bit [7:0] set, bit [11:0] tenant, bit [63:0] fold, int at_edge, bit late);
+      foreach (pit[i]) begin
+        if (pit_active(i, at_edge, late) && pit[i].set == set && pit[i].old_line[127] &&
+            pit[i].old_line[91:80] == tenant && pit[i].old_line[79:16] == fold) return 1;
+      end
+      return 0;
+    endfunction
+
     function bit held(bit [7:0] set, int way, int at_edge, bit late);
       foreach (pit[i]) begin
         if (pit_active(i, at_edge, late) && pit[i].set == set && pit[i].way == way) return 1;
@@ -793,8 +824,12 @@ package rxd_model_pkg;
       return 0;
     endfunction
 
-    function bit busy(bit [7:0] set, int way);
-      foreach (flight[i]) if (flight[i].set == set && flight[i].way == way) return 1;
+    // A queued DEC keeps its way from being a victim in the late world only
+    function bit busy(bit [7:0] set, int way, int at_edge, bit late);
+      foreach (flight[i]) begin
+        if (flight[i].set == set && flight[i].way == way &&
+            (flight[i].queued_until == 0 || (late && at_edge < flight[i].queued_until))) return 1;
+      end
       return 0;
     endfunction
   endclass
@@ -923,6 +958,10 @@ package rxd_model_pkg;
     bit [63:0]  meter_alt[256];
     bit         meter_alt_valid[256];
     bit         meter_stamped[256];
+    bit         rr_unsure = 0;        // drops have left the pointer open
+    int         slot_b_lo = 0;        // bounds of the slot-B queue at the last hit stage
+    int         slot_b_hi = 0;
+    int         misses_loose = 0;     // frames of no counter update that may count as misses
 
     function new(int ways);
       st = new(ways);
@@ -964,12 +1003,14 @@ package rxd_model_pkg;
       end
       pending.delete();
       recs.delete();
+      rr_unsure = 0;
     endfunction
 
     function void init_pass();
       foreach (st.flow_mem[w, s]) st.flow_mem[w][s] = 0;
       foreach (st.ctr_mem[w, s]) st.ctr_mem[w][s] = 0;
       st.rr = 0;
+      rr_unsure = 0;
     endfunction
 
     function void clear_core_stats();
@@ -977,7 +1018,8 @@ package rxd_model_pkg;
     endfunction
 
     function void clear_div2_stats();
-      for (int i = ST_HITS; i <= ST_UNKNOWN_VNI; i++) st.stats[i] = 0;
+      for (int i = ST_HITS; i <= ST_UPDATE_DROPS; i++) st.stats[i] = 0;
+      misses_loose = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1038,6 +1080,9 @@ package rxd_model_pkg;
         r = pending.pop_front();
         st.commit(r);
       end
+      for (int i = st.flight.size() - 1; i >= 0; i--) begin
+        if (st.flight[i].queued_until != 0 && st.flight[i].queued_until < at_edge) st.flight.delete(i);
+      end
       // Entries that ended and were written are freed
       foreach (st.pit[i]) begin
         if (st.pit[i].valid && st.pit[i].ended && at_edge > st.pit[i].alloc_edge + WRITE_BOUND + 32 &&
@@ -1072,6 +1117,52 @@ package rxd_model_pkg;
       end
     endfunction
 
+    // Bounds of the slot-B queue when a record reaches its hit stage. DECs
+    // join at commit, within the commit window. The low bound takes only the
+    // DECs of hits, late, and drains one a clk_div2 cycle; the high bound takes
+    // every DEC and RESTORE early, and drains only where no slot-A update is
+    // near.
+    // Register accesses are not counted, so runs that stress the queue keep
+    // the register port quiet.
+    function void slot_b_bounds(rxd_record rec, output int lo, output int hi);
+      int arrive_lo[int];
+      int arrive_hi[int];
+      bit slot_a[int];
+      int first;
+      first = rec.hit_edge - 400;
+      for (int i = recs.size() - 1; i >= 0; i--) begin
+        rxd_record r;
+        r = recs[i];
+        if (r.id >= rec.id) continue;
+        if (r.sop_edge < first - 100) break;
+        if (r.ctr_made) begin
+          for (int d = 0; d <= 4; d++) slot_a[r.hit_edge + d] = 1;
+          if (r.bad && r.out.kind inside {1, 2}) begin
+            arrive_lo[r.commit_edge + COMMIT_LATE] = arrive_lo.exists(r.commit_edge + COMMIT_LATE) ?
+                                                     arrive_lo[r.commit_edge + COMMIT_LATE] + 1 : 1;
+          end
+          if (r.bad) begin
+            arrive_hi[r.commit_edge - COMMIT_EARLY] = arrive_hi.exists(r.commit_edge - COMMIT_EARLY) ?
+                                                      arrive_hi[r.commit_edge - COMMIT_EARLY] + 1 : 1;
+          end
+        end
+        if (r.bad && r.pit_user) begin
+          arrive_hi[r.commit_edge - COMMIT_EARLY] = arrive_hi.exists(r.commit_edge - COMMIT_EARLY) ?
+                                                    arrive_hi[r.commit_edge - COMMIT_EARLY] + 1 : 1;
+        end
+      end
+      lo = 0;
+      hi = 0;
+      for (int t = first; t < rec.hit_edge; t++) begin
+        if (arrive_lo.exists(t)) lo += arrive_lo[t];
+        if (arrive_hi.exists(t)) hi += arrive_hi[t];
+        if (((rec.hit_edge - t) & 1) == 0) begin
+          if (lo > 0) lo--;
+          if (hi > 0 && !slot_a.exists(t)) hi--;
+        end
+      end
+    endfunction
+
     // Candidate outcomes of a record, in order of preference. A world is the
     // number of uncertain commits done before the hit stage (kh), the number
     // whose token return is done before the meter update (km, from kh on),
@@ -1085,6 +1176,8 @@ package rxd_model_pkg;
       int now_a;
       int now_b;
       int worlds[$];
+      int rr_list[$];
+      int rr_keep;
       list.delete();
       done.delete();
       nows.delete();
@@ -1112,28 +1205,95 @@ package rxd_model_pkg;
         end
       end
       tick_candidates(rec.meter_edge, now_a, now_b);
-      foreach (worlds[wi]) begin
-        for (int late = 0; late < 2; late++) begin
-          for (int t = 0; t < 2; t++) begin
-            outcome_t o;
-            int now;
-            bit seen;
-            now = t ? now_b : now_a;
-            if (t == 1 && now_b == now_a) continue;
-            o = decide_view(rec, amb, worlds[wi] / 64, worlds[wi] % 64, late, now);
-            seen = 0;
-            foreach (list[j]) if (same_port(list[j], o)) seen = 1;
-            if (!seen) begin
-              list.push_back(o);
-              done.push_back(worlds[wi]);
-              nows.push_back(now);
+      rr_keep = st.rr;
+      rr_list.push_back(st.rr);
+      if (rr_unsure) for (int k = 1; k < st.ways; k++) rr_list.push_back((st.rr + k) % st.ways);
+      foreach (rr_list[ri]) begin
+        st.rr = rr_list[ri];
+        foreach (worlds[wi]) begin
+          for (int late = 0; late < 2; late++) begin
+            for (int t = 0; t < 2; t++) begin
+              outcome_t o;
+              int now;
+              bit seen;
+              now = t ? now_b : now_a;
+              if (t == 1 && now_b == now_a) continue;
+              o = decide_view(rec, amb, worlds[wi] / 64, worlds[wi] % 64, late, now);
+              seen = 0;
+              foreach (list[j]) begin
+                if (same_port(list[j], o)) begin
+                  seen = 1;
+                  if (list[j].rr_base != o.rr_base) list[j].rr_unique = 0;
+                end
+              end
+              if (!seen) begin
+                o.rr_unique = 1;
+                list.push_back(o);
+                done.push_back(worlds[wi]);
+                nows.push_back(now);
+              end
             end
           end
         end
       end
+      st.rr = rr_keep;
+
+      // Slot B at or above its threshold: no counter update and no insert
+      slot_b_bounds(rec, slot_b_lo, slot_b_hi);
+      if (slot_b_hi >= SLOT_B_STOP) begin
+        outcome_t stop[$];
+        int stop_done[$];
+        int stop_now[$];
+        foreach (list[i]) begin
+          if (list[i].kind inside {1, 2, 3, 4, 9}) begin
+            outcome_t o;
+            bit seen;
+            o = list[i];
+            o.kind = 8;
+            o.was_miss = (list[i].kind >= 3);
+            o.flow = 12'h7FF;
+            o.pit = -1;
+            o.rr_used = 0;
+            seen = 0;
+            foreach (stop[j]) if (same_port(stop[j], o)) seen = 1;
+            if (!seen) begin
+              stop.push_back(o);
+              stop_done.push_back(done[i]);
+              stop_now.push_back(nows[i]);
+            end
+          end
+        end
+        if (slot_b_lo >= SLOT_B_STOP) begin
+          for (int i = list.size() - 1; i >= 0; i--) begin
+            if (list[i].kind inside {1, 2, 3, 4, 9}) begin
+              list.delete(i);
+              done.delete(i);
+              nows.delete(i);
+            end
+          end
+          for (int j = stop.size() - 1; j >= 0; j--) begin
+            list.push_front(stop[j]);
+            done.push_front(stop_done[j]);
+            nows.push_front(stop_now[j]);
+          end
+        end else begin
+          foreach (stop[j]) begin
+            bit seen;
+            seen = 0;
+            foreach (list[i]) if (same_port(list[i], stop[j])) seen = 1;
+            if (!seen) begin
+              list.push_back(stop[j]);
+              done.push_back(stop_done[j]);
+              nows.push_back(stop_now[j]);
+            end
+          end
+        end
+      end
+
       if (debug) begin
-        $display("DBG rec %0d hit E%0d meter E%0d commit E%0d amb %0d learn %0d", rec.id, rec.hit_edge,
-                 rec.meter_edge, rec.commit_edge, amb.size(), st.learn.size());
+        $display("DBG rec %0d hit E%0d meter E%0d commit E%0d amb %0d learn %0d slot B %0d..%0d rr %0d%s",
+                 rec.id, rec.hit_edge, rec.meter_edge, rec.commit_edge, amb.size(), st.learn.size(),
+                 slot_b_lo, slot_b_hi, st.rr, rr_unsure ? " open" : "");
         foreach (st.pit[i]) begin
           if (st.pit[i].valid) $display("DBG   pit %0d set %h way %0d ended %0d bad %0d write E%0d..E%0d latest %0d",
                                         i, st.pit[i].set, st.pit[i].way, st.pit[i].ended, st.pit[i].all_bad,
@@ -1195,6 +1355,10 @@ package rxd_model_pkg;
       end
       for (int i = 0; i < km - kh && i < pending.size(); i++) st.meter_revert(pending[i]);
       if (o.action[15] && forced) tick_narrow(rec.meter_edge, now);
+      if (rr_unsure && o.kind inside {1, 2, 3, 4, 8, 9}) begin
+        st.rr = o.rr_base;
+        if (o.rr_used && o.rr_unique) rr_unsure = 0;
+      end
       rec.out = o;
       case (o.kind)
         1: begin
@@ -1238,7 +1402,7 @@ package rxd_model_pkg;
           l.tenant = o.tenant;
           l.fold = rec.p.fold;
           st.learn.push_back(l);
-          if (o.rr_used) st.rr = (st.rr + 1) % st.ways;
+          if (o.rr_used) st.rr = (o.way + 1) % st.ways;
           rec.ctr_made = 1;
           rec.pit_user = 1;
           rec.pit_index = o.pit;
@@ -1246,14 +1410,27 @@ package rxd_model_pkg;
           st.stat_add(ST_INSERTS);
         end
         4: begin
-          if (o.rr_used) st.rr = (st.rr + 1) % st.ways;
+          if (o.rr_used) st.rr = (o.way + 1) % st.ways;
           st.stat_add(ST_MISSES);
           st.stat_add(ST_DROPS);
         end
         5: st.stat_add(ST_UNKNOWN_VNI);
+        8: begin
+          st.stat_add(ST_UPDATE_DROPS);
+          if (o.was_miss) misses_loose++;
+        end
+        // Whether a displaced flow's drop moves the pointer is left open
+        9: begin
+          if (o.rr_used) begin
+            rr_unsure = 1;
+            st.rr = (o.way + 1) % st.ways;
+          end
+          st.stat_add(ST_MISSES);
+          st.stat_add(ST_DROPS);
+        end
         default: ;
       endcase
-      if (o.kind >= 1 && o.kind <= 4 && o.action[15]) begin
+      if (o.kind inside {1, 2, 3, 4, 8, 9} && o.action[15]) begin
         int now_a;
         int now_b;
         outcome_t alt;

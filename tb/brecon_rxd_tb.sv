@@ -447,6 +447,7 @@ module brecon_rxd_tb;
       end
       chosen = normal(list[pick]);
       e.cls = chosen.cls;
+      if (debug_on) $display("DBG %s: %s, kind %0d", frame_name(e), outcome_text(seen), list[pick].kind);
     end else begin
       chosen = '{default: 0};
       chosen.cls = e.p.cls;
@@ -681,7 +682,16 @@ module brecon_rxd_tb;
       reg_read(addr, data);
       want = model.st.stats[i];
       if (i == ST_ERR_L4 && stats_loose_l4) continue;
-      if (stats_loose_div2 && i >= ST_HITS && i <= ST_DROPS) begin
+      if (i == ST_MISSES && !stats_loose_div2 && model.misses_loose > 0) begin
+        if (int'(data) < want || int'(data) > want + model.misses_loose) begin
+          fail($sformatf("%s: statistic at %h is %0d, expected %0d to %0d", what, addr, data, want,
+                         want + model.misses_loose));
+        end
+        model.st.stats[i] = int'(data);
+        model.misses_loose = 0;
+        continue;
+      end
+      if (stats_loose_div2 && ((i >= ST_HITS && i <= ST_DROPS) || i == ST_UPDATE_DROPS)) begin
         if (int'(data) < want || int'(data) > want + lost_requests) begin
           fail($sformatf("%s: statistic at %h is %0d, expected %0d to %0d", what, addr, data, want,
                          want + lost_requests));
@@ -948,6 +958,7 @@ module brecon_rxd_tb;
       "reset_div4": run_reset_div4();
       "review1":    run_review1();
       "review2":    run_review2();
+      "review3":    run_review3();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -343,6 +343,24 @@
       check_sets(sets, $sformatf("mixed segment %0d", seg));
       check_stats($sformatf("mixed segment %0d", seg));
     end
+
+    // Frames that end next to each inner header boundary
+    for (int i = 0; i < 4; i++) begin
+      rxd_flow f;
+      int il3;
+      int il4;
+      f = active[i];
+      il3 = 14 + (f.vlan ? 4 : 0);
+      il4 = il3 + (f.ipv6 ? 40 : 20);
+      for (int k = 0; k < 5; k++) begin
+        opts_t o;
+        o = no_opts();
+        o.cut_at = (k == 0) ? il3 - 2 : (k == 1) ? il3 : (k == 2) ? il3 + 1 : (k == 3) ? il4 - 1 : il4;
+        send(build.tunnel(f, o), 2, $sformatf("cut %0d bytes into the inner frame", o.cut_at));
+      end
+    end
+    drain();
+    check_stats("mixed cut frames");
   endtask
 
   // ==========================================================================
@@ -576,7 +594,7 @@
     build.geneve_port = 16'd6081;
 
     // Unmapped addresses read zero and ignore writes
-    unmapped = '{16'h0018, 16'h00FC, 16'h011C, 16'h0138, 16'h013C, 16'h0140, 16'h020C, 16'h0300, 16'h0404,
+    unmapped = '{16'h0018, 16'h00FC, 16'h011C, 16'h013C, 16'h0140, 16'h020C, 16'h0300, 16'h0404,
                  16'h0420, 16'h1000, 16'h8000, 16'hFFFC};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hDEAD_BEEF);
@@ -967,6 +985,51 @@
     sets_of_flows(sets);
     check_sets(sets, "after rst_div4_n");
     check_stats("reset_div4");
+
+    // A crossing read cut by a short rst_div4_n at each clk_core offset. The
+    // request stays up through the reset, so it starts again in the first
+    // clk_reg cycle after it, and an access of the other domain follows.
+    reg_write(A_EXC_QUEUE, 32'h3C);
+    model.exc_queue = 8'h3C;
+    for (int offset = 0; offset < 16; offset++) begin
+      int        a;
+      int        r;
+      int        waited;
+      bit [31:0] want;
+      want = offset[0] ? 32'h3C : 32'(model.st.stats[ST_HITS]);
+      while (reg_lock) @(div4_point);
+      reg_lock = 1;
+      @(div4_point);
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = offset[0] ? A_EXC_QUEUE : A_HITS;
+      cycles(offset);
+      fork
+        pulse_reset(2, 8, a, r);
+        repeat (8) begin
+          @(negedge clk_core);
+          if (div4_rise == cyc && reg_ack === 1'b1 && reg_rdata !== want) begin
+            fail($sformatf("read cut by rst_div4_n %0d cycles in: data %h, expected %h", offset, reg_rdata, want));
+          end
+        end
+      join
+      waited = 0;
+      do begin
+        @(div4_point);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 100);
+      if (reg_ack !== 1'b1 || reg_rdata !== want) begin
+        fail($sformatf("read held through rst_div4_n %0d cycles in: ack %b data %h, expected %h", offset, reg_ack,
+                       reg_rdata, want));
+      end
+      @(div4_point);
+      reg_req = 1'b0;
+      reg_addr = 16'h0;
+      reg_lock = 0;
+      reg_expect(offset[0] ? A_HITS : A_EXC_QUEUE, offset[0] ? 32'(model.st.stats[ST_HITS]) : 32'h3C,
+                 32'hFFFF_FFFF, $sformatf("access after the read held through rst_div4_n %0d cycles in", offset));
+    end
+    reg_write(A_STATUS, 32'h7);
   endtask
 
   // ==========================================================================
@@ -1344,4 +1407,368 @@
     sets_of_flows(sets);
     check_sets(sets, "review2");
     check_stats("review2");
+  endtask
+
+  // ==========================================================================
+  // Protocol model cases
+  // ==========================================================================
+
+  // Smallest frame of a flow, 2 beats, good or with a bad FCS
+  function automatic rxd_frame short_frame(rxd_flow f, bit bad);
+    opts_t o;
+    o = no_opts();
+    o.length = 110;
+    o.bad_fcs = bad;
+    f.sent++;
+    return build.tunnel(f, o);
+  endfunction
+
+  function automatic rxd_flow new_flow(rxd_tenant t, int want_set = -1);
+    rxd_flow f;
+    f = (want_set < 0) ? make_flow(t, 1) : make_flow(t, 99, want_set);
+    f.vlan = 0;
+    return f;
+  endfunction
+
+  // Flows of one set, each in its own way once established
+  task automatic fill_set(input rxd_tenant t, input int count, output rxd_flow list[$], output bit [7:0] set,
+                          input string what);
+    rxd_flow f;
+    rxd_flow made[$];
+    f = new_flow(t);
+    set = f.set;
+    made.push_back(f);
+    for (int i = 1; i < count; i++) made.push_back(new_flow(t, set));
+    establish(made, what);
+    list = made;
+  endtask
+
+  function automatic rxd_flow flow_in_way(rxd_flow list[$], int way);
+    foreach (list[i]) if (way_of(list[i]) == way) return list[i];
+    fail($sformatf("no flow of the list holds way %0d", way));
+    return list[0];
+  endfunction
+
+  // A good insert into a spare full set shows where the round-robin pointer
+  // stands after drops that may or may not have moved it
+  task automatic settle_pointer(rxd_tenant t, bit [7:0] spare_set);
+    if (model.rr_unsure) begin
+      send(short_frame(new_flow(t, spare_set), 0), 4, "pointer probe");
+      drain();
+      drain_learn("pointer probe", 1);
+    end
+  endtask
+
+  // Frames of established flows in other sets, one lookup every clk_div2 cycle
+  task automatic fillers(rxd_flow list[$], int count, string label);
+    for (int i = 0; i < count; i++) send(short_frame(list[i % list.size()], 0), 0, label);
+  endtask
+
+  task automatic run_review3();
+    rxd_flow   pool[$];
+    bit [7:0]  sets[$];
+    int        drops_prior;
+    load_tenants();
+    for (int i = 0; i < 6; i++) pool.push_back(new_flow(tenants[i]));
+    establish(pool, "review3 warm-up");
+
+    // MC-1: a bad insert into a free way, a miss of another flow in the same set
+    // in the next slots, and frames of another set on the freed way's counters
+    for (int pass = 0; pass < 4; pass++) begin
+      rxd_flow  near[$];
+      rxd_flow  other[$];
+      rxd_flow  same_way;
+      rxd_flow  x;
+      rxd_flow  z;
+      bit [7:0] near_set;
+      bit [7:0] other_set;
+      fill_set(tenants[0], ways - 1, near, near_set, "MC-1 near set");
+      fill_set(tenants[1], ways, other, other_set, "MC-1 other set");
+      same_way = flow_in_way(other, ways - 1);
+      for (int w = 0; w < ways - 1; w++) sw_counter(w, near_set, {24'h00_0100 + 24'(w), 40'h00_0001_0000});
+      x = new_flow(tenants[0], near_set);
+      z = new_flow(tenants[0], near_set);
+      envelope_on = 0;
+      send(short_frame(x, 1), 4, $sformatf("MC-1 pass %0d bad insert into the free way", pass));
+      foreach (near[i]) send(short_frame(near[i], 0), 0, "MC-1 hit holding a way");
+      for (int k = 0; k < pass; k++) send(short_frame(same_way, 0), 0, "MC-1 other set, same way");
+      send(short_frame(z, 0), 0, "MC-1 miss of another flow");
+      for (int k = 0; k < 4; k++) send(short_frame(same_way, 0), 0, "MC-1 other set, same way");
+      envelope_on = 1;
+      drain();
+      check_two(near_set, other_set, $sformatf("MC-1 pass %0d", pass));
+      drain_learn($sformatf("MC-1 pass %0d", pass));
+    end
+
+    // MC-1 with the revert write held back by one lookup every clk_div2 cycle
+    // while the RESTORE runs, and the frame's set otherwise in flight, so that
+    // the reverting way is the only candidate victim
+    for (int lead = 1; lead < 7; lead++) begin
+      rxd_flow  near[$];
+      rxd_flow  x;
+      rxd_flow  z;
+      bit [7:0] near_set;
+      fill_set(tenants[0], ways - 1, near, near_set, "MC-1 held revert set");
+      x = new_flow(tenants[0], near_set);
+      z = new_flow(tenants[0], near_set);
+      envelope_on = 0;
+      send(short_frame(x, 1), 4, $sformatf("MC-1 bad insert, revert held, lead %0d", lead));
+      fillers(pool, lead, "MC-1 lookup holding the revert write");
+      foreach (near[i]) send(short_frame(near[i], 0), 0, "MC-1 hit holding a way");
+      send(short_frame(z, 1), 0, "MC-1 bad miss while the revert waits");
+      fillers(pool, 8, "MC-1 lookup holding the revert write");
+      envelope_on = 1;
+      drain();
+      check_two(near_set, near_set, $sformatf("MC-1 revert held, lead %0d", lead));
+      drain_learn($sformatf("MC-1 revert held, lead %0d", lead), 0);
+    end
+
+    // MC-2: a bad insert over a valid line whose insert write is held back by
+    // lookups up to its commit; the sweep puts the write on the commit edge
+    begin
+      rxd_flow  full[$];
+      bit [7:0] full_set;
+      fill_set(tenants[2], ways, full, full_set, "MC-2 full set");
+      for (int w = 0; w < ways; w++) sw_counter(w, full_set, {24'h00_2000 + 24'(w), 40'h20_0000_0000});
+      for (int held = 2; held < 11; held++) begin
+        rxd_flow x;
+        x = new_flow(tenants[2], full_set);
+        envelope_on = 0;
+        send(short_frame(x, 1), 4, $sformatf("MC-2 bad insert, %0d lookups behind", held));
+        fillers(pool, held, "MC-2 lookup holding the write");
+        envelope_on = 1;
+        drain();
+        check_two(full_set, full_set, $sformatf("MC-2 bad insert, %0d lookups behind", held));
+      end
+      drain_learn("MC-2 bad inserts", 0);
+    end
+
+    // MC-2: a good insert whose write is held back, and a frame of its flow at
+    // the edge of the write, which must count on the new line
+    for (int held = 4; held < 12; held++) begin
+      rxd_flow  y;
+      bit [127:0] wide;
+      y = new_flow(tenants[3]);
+      envelope_on = 0;
+      send(short_frame(y, 0), 4, $sformatf("MC-2 good insert, %0d lookups behind", held));
+      fillers(pool, held, "MC-2 lookup holding the write");
+      send(short_frame(y, 0), 0, "MC-2 frame at the write");
+      send(short_frame(y, 0), 0, "MC-2 next frame");
+      envelope_on = 1;
+      drain();
+      drain_learn($sformatf("MC-2 good insert, %0d lookups behind", held), 1);
+      check_two(y.set, y.set, $sformatf("MC-2 good insert, %0d lookups behind", held));
+      tbl_read(1, way_of(y), y.set, wide);
+      if (wide[63:40] !== 24'd3) begin
+        fail($sformatf("MC-2 good insert, %0d lookups behind: new line counts %0d packets, expected 3", held,
+                       wide[63:40]));
+      end
+    end
+
+    // Every pending-insert entry in use, each with pending hits, while the
+    // lookups hold their insert writes back
+    for (int pass = 0; pass < 2; pass++) begin
+      rxd_flow burst[$];
+      for (int i = 0; i < 8; i++) burst.push_back(new_flow(tenants[i % 6]));
+      envelope_on = 0;
+      foreach (burst[i]) send(short_frame(burst[i], 0), (i == 0) ? 4 : 0, "eight new flows");
+      foreach (burst[i]) send(short_frame(burst[i], pass == 1 && i == 3), 0, "pending hit on each entry");
+      foreach (burst[i]) send(short_frame(burst[i], 0), 0, "second pending hit");
+      envelope_on = 1;
+      drain();
+      drain_learn($sformatf("eight entries, pass %0d", pass), 8);
+      sets_of_flows(sets);
+      check_sets(sets, $sformatf("eight entries, pass %0d", pass));
+    end
+
+    // MC-3 and MC-4: a bad insert displaces flow F in a full set, and good
+    // frames of F come before the revert; F must stay in one way. A drop of
+    // F may or may not move the round-robin pointer, which is settled before
+    // each pass.
+    begin
+      rxd_flow  spare[$];
+      bit [7:0] spare_set;
+      fill_set(tenants[4], ways, spare, spare_set, "MC-3 spare set");
+      for (int pass = 0; pass < 3; pass++) begin
+        rxd_flow  full[$];
+        rxd_flow  x;
+        rxd_flow  displaced;
+        bit [7:0] full_set;
+        bit [31:0] drops;
+        fill_set(tenants[4], ways, full, full_set, "MC-3 full set");
+        for (int w = 0; w < ways; w++) sw_counter(w, full_set, {24'h00_3000 + 24'(w), 40'h30_0000_0000});
+        settle_pointer(tenants[4], spare_set);
+        displaced = flow_in_way(full, model.st.rr);
+        drops_prior = model.st.stats[ST_DROPS];
+        x = new_flow(tenants[4], full_set);
+        envelope_on = 0;
+        send(short_frame(x, 1), 4, $sformatf("MC-3 pass %0d bad insert over F", pass));
+        for (int k = 0; k < 2 + pass; k++) send(short_frame(displaced, 0), 0, "MC-3 displaced flow");
+        envelope_on = 1;
+        drain();
+        check_two(full_set, full_set, $sformatf("MC-3 pass %0d after the revert", pass));
+        reg_read(A_INSERT_DROPS, drops);
+        if (model.st.stats[ST_DROPS] == drops_prior) begin
+          fail($sformatf("MC-3 pass %0d: no frame of the displaced flow was dropped", pass));
+        end
+        if (int'(drops) != model.st.stats[ST_DROPS]) begin
+          fail($sformatf("MC-3 pass %0d: INSERT_DROPS is %0d, expected %0d", pass, drops,
+                         model.st.stats[ST_DROPS]));
+        end
+        for (int k = 0; k < 2; k++) send(short_frame(displaced, 0), 4, "MC-4 displaced flow hits again");
+        drain();
+        check_two(full_set, full_set, $sformatf("MC-4 pass %0d", pass));
+        drain_learn($sformatf("MC-3 pass %0d", pass), 0);
+      end
+    end
+
+    // Eight bad inserts over full sets at once, and then a frame of every
+    // displaced flow, with the pointer starting at each way in turn
+    begin
+      rxd_flow  spare[$];
+      bit [7:0] spare_set;
+      fill_set(tenants[2], ways, spare, spare_set, "eight displacements spare set");
+      for (int pass = 0; pass < 3; pass++) begin
+        rxd_flow  lists[8][$];
+        rxd_flow  gone[8];
+        bit [7:0] full_sets[8];
+        int       first;
+        for (int k = 0; k < 8; k++) fill_set(tenants[k % 6], ways, lists[k], full_sets[k], "eight displacements");
+        settle_pointer(tenants[2], spare_set);
+        while (model.st.rr != pass % ways) begin
+          send(short_frame(new_flow(tenants[2], spare_set), 0), 4, "pointer step");
+          drain();
+          drain_learn("pointer step", 1);
+        end
+        first = model.st.rr;
+        for (int k = 0; k < 8; k++) gone[k] = flow_in_way(lists[k], (first + k) % ways);
+        envelope_on = 0;
+        for (int k = 0; k < 8; k++) begin
+          send(short_frame(new_flow(tenants[k % 6], full_sets[k]), 1), (k == 0) ? 4 : 0, "bad insert, full set");
+        end
+        for (int k = 0; k < 8; k++) send(short_frame(gone[k], 0), 0, "frame of a displaced flow");
+        envelope_on = 1;
+        drain();
+        for (int k = 0; k < 8; k += 2) check_two(full_sets[k], full_sets[k + 1], "eight displacements");
+        drain_learn($sformatf("eight displacements, pass %0d", pass), 0);
+      end
+    end
+
+    // A held line gives no line hit. Good inserts whose writes wait behind the
+    // lookups keep entries 0 to target - 1 taken, a bad insert over a full set
+    // takes the entry given by target on the last way, and a frame of the
+    // flow it displaces follows at once.
+    begin
+      rxd_flow  spare[$];
+      bit [7:0] spare_set;
+      fill_set(tenants[1], ways, spare, spare_set, "held line spare set");
+      for (int target = 0; target < 8; target++) begin
+        rxd_flow  full[$];
+        bit [7:0] full_set;
+        rxd_flow  x;
+        fill_set(tenants[2], ways, full, full_set, "held line full set");
+        settle_pointer(tenants[1], spare_set);
+        while (model.st.rr != ways - 1) begin
+          send(short_frame(new_flow(tenants[1], spare_set), 0), 4, "pointer step");
+          drain();
+          drain_learn("pointer step", 1);
+        end
+        envelope_on = 0;
+        for (int k = 0; k < target; k++) begin
+          send(short_frame(new_flow(tenants[k % 6]), 0), (k == 0) ? 4 : 0, "good insert held back");
+        end
+        x = new_flow(tenants[2], full_set);
+        send(short_frame(x, 1), (target == 0) ? 4 : 0, "bad insert onto the last way");
+        send(short_frame(flow_in_way(full, ways - 1), 0), 0, "displaced flow");
+        fillers(pool, 4, "lookup after the inserts");
+        envelope_on = 1;
+        drain();
+        check_two(full_set, full_set, $sformatf("held line, entry %0d", target));
+        drain_learn($sformatf("held line, entry %0d", target), target);
+      end
+    end
+
+    // Reverts of written inserts that start while every flow-cache slot is
+    // taken by lookups, so that each revert write has to wait
+    for (int gap = 3; gap < 21; gap += 2) begin
+      rxd_flow  bad[$];
+      envelope_on = 0;
+      for (int i = 0; i < 3; i++) begin
+        bad.push_back(new_flow(tenants[i % 6]));
+        send(short_frame(bad[i], 1), (i == 0) ? 4 : 0, "bad insert written before its commit");
+      end
+      send(short_frame(pool[0], 0), gap, "lookup after the insert writes");
+      fillers(pool, 16, "lookup holding the revert writes");
+      envelope_on = 1;
+      drain();
+      foreach (bad[i]) check_two(bad[i].set, bad[i].set, "revert write held by lookups");
+      drain_learn("revert write held by lookups", 0);
+    end
+
+    // LEARN_0 reads while discarded records are skipped at the head
+    begin
+      rxd_flow   burst[$];
+      bit [31:0] word;
+      for (int i = 0; i < 72; i++) burst.push_back(new_flow(tenants[i % 6]));
+      foreach (burst[i]) send(short_frame(burst[i], 1), 0, "bad new flow");
+      while (sendq.size() > 0 || tx_busy || expq.size() > 0) begin
+        reg_read(A_LEARN_0, word);
+        if (word[31]) fail($sformatf("LEARN_0 popped %h while every new flow was bad", word));
+      end
+      drain();
+      drain_learn("pops among discarded records", 0);
+    end
+
+    // MC-5: a good insert ends while a later insert of its set takes the same
+    // entry; each learn record goes with its own frame
+    for (int pass = 0; pass < 20; pass++) begin
+      rxd_flow first;
+      rxd_flow second;
+      bit      first_bad;
+      first_bad = pass[0];
+      first = new_flow(tenants[5]);
+      second = new_flow(tenants[5], first.set);
+      envelope_on = 0;
+      send(short_frame(first, first_bad), 4, $sformatf("MC-5 first insert, %s", first_bad ? "bad" : "good"));
+      send(short_frame(second, !first_bad), pass / 2, $sformatf("MC-5 second insert, gap %0d", pass / 2));
+      envelope_on = 1;
+      drain();
+      drain_learn($sformatf("MC-5 pass %0d", pass), 1);
+      check_two(first.set, first.set, $sformatf("MC-5 pass %0d", pass));
+    end
+
+    // MC-6: bad frames of one flow at the input envelope; counter updates stop
+    // while slot B is full, and the counter comes back exactly. A new flow
+    // kept pending by its own frames, and later new flows, meet the stop too.
+    begin
+      rxd_flow   target;
+      rxd_flow   kept;
+      int        stopped;
+      bit [31:0] data;
+      target = pool[0];
+      kept = new_flow(tenants[1]);
+      stopped = model.st.stats[ST_UPDATE_DROPS];
+      for (int i = 0; i < 96; i++) begin
+        if (i < 60 && i % 3 == 0) send(short_frame(kept, 0), 0, "MC-6 frame of a pending flow");
+        else if (i >= 60 && i % 8 == 0) send(short_frame(new_flow(tenants[2]), 0), 0, "MC-6 new flow");
+        else send(short_frame(target, 1), 0, "MC-6 bad frame of one flow");
+      end
+      drain();
+      drain_learn("MC-6");
+      check_two(target.set, kept.set, "MC-6 counters after the burst");
+      reg_read(A_UPDATE_DROPS, data);
+      $display("MC-6: %0d frames stopped, UPDATE_DROPS %0d, slot-B bound at the end %0d..%0d",
+               model.st.stats[ST_UPDATE_DROPS] - stopped, data, model.slot_b_lo, model.slot_b_hi);
+      if (model.st.stats[ST_UPDATE_DROPS] == stopped) fail("MC-6: no frame was stopped while slot B was full");
+      if (int'(data) != model.st.stats[ST_UPDATE_DROPS]) begin
+        fail($sformatf("MC-6: UPDATE_DROPS is %0d, expected %0d", data, model.st.stats[ST_UPDATE_DROPS]));
+      end
+      for (int k = 0; k < 3; k++) send(short_frame(target, 0), 4, "MC-6 good frame after the burst");
+      drain();
+      check_two(target.set, target.set, "MC-6 after good frames");
+    end
+
+    sets_of_flows(sets);
+    check_sets(sets, "review3");
+    check_stats("review3");
   endtask

@@ -7,7 +7,7 @@ TB_FILES   := model/rxd_model_pkg.sv tb/rxd_tb_pkg.sv tb/brecon_rxd_tb.sv
 TB_INC     := tb
 TB_MODELS  := $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
 TB_RTL     ?= $(wildcard rtl/*.sv)
-TB_RUNS    := workload mixed errors learn regs meters reset_core reset_div2 reset_div4 review1 review2
+TB_RUNS    := workload mixed errors learn regs meters reset_core reset_div2 reset_div4 review1 review2 review3
 TB_PERIOD  ?= 0.941
 TB_BUILD   ?= build/tb
 TB_JOBS    ?= 4
@@ -17,7 +17,7 @@ TB_SEED    ?= 1
 # with "- " are the simulator's closing report and are skipped.
 TB_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH PASS'
 
-include tools/tools.mk
+-include tools/tools.mk
 
 .PHONY: test tb-verilator tb-sim
 
@@ -27,10 +27,12 @@ test: tb-verilator tb-sim
 # Verilator
 # ------------------------------------------------------------------------------
 
+# The generated C++ is compiled without optimisation: an optimised build takes
+# minutes longer than all the runs together.
 tb-verilator:
 	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -j $(TB_JOBS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
+	  -j $(TB_JOBS) --output-split 3000 -CFLAGS -O0 --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
 	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1
 	@failed=0; \
 	for run in $(TB_RUNS); do \
