@@ -6,7 +6,8 @@ Brecon-RXD design review
 ==========
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second review
-examined the micro-architecture, and its cases are SR-1 to SR-6. Findings MC-1 to MC-6 come from the Murphi models of
+of the plan, made by reading and with nothing run, gave cases SR-1 to SR-6, each tested here on the design as it
+stands. OW-1 is a weakness found afterwards. Findings MC-1 to MC-6 come from the Murphi models of
 the lookup and commit protocol (Brecon-RXD specification, section 19). The table gives every finding with its failing
 case, its severity, the fix or the reason for none, and the testbench run or layout run that covers it. Testbench runs
 are named by their ``+test`` plusarg.
@@ -26,142 +27,152 @@ are named by their ``+test`` plusarg.
      - high
      - Part A at E3 and part B at E5, each held two cycles, so they land in consecutive clk_div2 cycles. The tenant
        joins the set index by XOR. Latency redrawn at the worse phase.
-     - review run: alternating 2- and 3-beat frames in both phases
+     - review1: alternating 2- and 3-beat frames in both phases
    * - DR-2
      - Four 2-beat frames of a new flow read the flow cache before the first insert was written, so all four missed,
        inserted into several ways and counted on the old victim.
      - high
      - Pending-insert table compared in the hit stage. A match is a pending hit on the entry's way. The insert
        restarts the line's counter.
-     - review run: bursts of 2-beat frames of new flows; learn
+     - review1: bursts of 2-beat frames of new flows; learn
    * - DR-3
      - A bad first frame of a new flow inserted a line, a good frame of the flow hit it, and the revert then cleared
        the line and lost the good frame's counts.
      - high
      - The entry records its latest user. The line is restored only when every user was bad.
-     - review run: bad first frame then good frames; errors
+     - review1: bad first frame then good frames; errors
    * - DR-4
      - A bound of about 14 beats for suppressing updates was wrong. A bad 10-beat frame kept its tokens and insert with
        no undo record.
      - medium
      - Every update is made, recorded and reverted. The earliest verdict reaches clk_div2 at E15, after every update
        is decided, so the suppression bound of each update is zero beats.
-     - review run: bad tails at 2, 3, 4 and 13 beats in both phases; errors
+     - review1: bad tails at 2, 3, 4 and 13 beats in both phases; errors
    * - DR-5
      - Back-to-back 1-beat plain frames gave a verdict every clk_core cycle against one commit per clk_div2 cycle.
      - medium
      - Only frames that send a VNI request (at least 2 beats, known by E3) get a seq, an undo record and a commit
        place.
-     - review run: back-to-back 1-beat plain frames between tunnel frames
+     - review1: back-to-back 1-beat plain frames between tunnel frames
    * - DR-6
      - A padded 58-byte plain TCP frame failed the length rule.
      - medium
      - The length check applies to classes 0 and 1 only.
-     - review run: padded 64-byte plain frames; mixed
+     - review1: padded 64-byte plain frames; mixed
    * - DR-7
      - A lone rst_core_n stopped the dividers and froze the other domains.
      - high
      - The divider counter is cleared only while all three synchronized resets are asserted.
-     - reset_core, reset_div2, reset_div4
+     - reset_core, reset_div2, reset_div4; review2: lone rst_div4_n with frames checked exactly
    * - DR-8
      - A flood of new flows at line rate starved register accesses ranked below inserts.
      - medium
      - Slot priority is frame lookup, revert write, register access, insert. The input envelope leaves at least 8 free
        slots in 32, which bounds every wait to 64 clk_div2 cycles (Brecon-RXD specification, section 8.3).
-     - review run: flood at the envelope with register reads, worst reg_ack wait asserted; regs
+     - review2: flood at the envelope with register reads, worst reg_ack wait asserted; regs
    * - DR-9
      - The initialisation pass could clear counters while rxd_counters was still in reset, and a stale counter read
        could answer after a lone rst_div4_n.
      - medium
      - The pass starts once all three domains are out of reset. Register requests carry an epoch.
-     - review run: rst_div2_n released before rst_core_n; reset_div4 with a counter read outstanding
+     - review2: rst_div2_n released before rst_core_n; reset_div4 with a counter read outstanding
    * - DR-10
      - The latency buffer did not fit in two columns beside 84-um flow-cache macros.
      - high
      - One row of four facing pairs against the north edge, about 105 um by 28 um.
-     - first floorplan run
+     - floorplan check on every layout, pd-01 to pd-08 (macros, orientation, keep-outs)
    * - DR-11
      - The clock insertion figures did not add up (400 ps against 350 ps on clk_core).
      - high
      - Insertion counted from the port. clk_core tree at most 300 ps after its mux, divided trees shorter by the
        divider and mux delay from Liberty.
-     - first clock-tree run
+     - own clock-tree check, pd-01 to pd-08: clk_core insertion still misses 350 ps, listed as open
    * - DR-12
      - A trunk fed from the corner gave 125 to 155 ps between west and east taps.
      - high
      - One wire to the middle of the crossing band, then an H-tree with equal taps.
-     - first clock-tree run
+     - own clock-tree check, pd-03b and later: every skew within and between the clocks passes
    * - DR-13
      - Hold buffers on 2,738 SRAM inputs and scan hold fixes were under-budgeted by a factor of five.
      - medium
      - SRAM clock pins about 50 ps early. FCS at 10,000 cells. Budget recomputed at the first synthesis.
-     - first placement run
+     - pd-01 and later: hold buffers counted in the table of runs (about 9,000 to 20,000 in func and shift)
    * - SR-1
      - A reverted insert must bring back a valid flow that it displaced, with its counter.
      - high
      - The entry keeps the old line and rxd_counters keeps the old counter by entry. When every user was bad the
        line is written back and RESTORE puts the counter back.
-     - review run: full set, bad 24-beat insert over a flow with a large count
+     - review1: full set, bad 24-beat insert over a flow with a large count
    * - SR-2
      - A frame hitting a line just chosen as a victim corrupted the new flow's counter.
      - high
      - Lines held by an entry or in flight are neither hits nor victims.
-     - review run: full set, hit on a line chosen as victim
+     - review1: full set, hit on a line chosen as victim, both orders
    * - SR-3
      - A full learn queue left an inserted flow that software was never told about.
      - medium
      - An insert is accepted only with a learn reservation. Otherwise it is dropped and retried by the next frame.
-     - review run: flood that fills the learn queue; learn
+     - review2: flood that fills the learn queue, dropped flows learned by their next frames; learn
    * - SR-4
      - The east output registers must meet a 470 ps output delay after a 340 ps tree.
      - medium
      - The dec\_ output and mac\_ input registers sit on early taps, about 265 ps (Brecon-RXD specification, section 14.3).
-     - first clock-tree run
+     - sign-off slack on the routed layout, pd-05 and pd-08: the dec\_ outputs meet setup at every corner
    * - SR-5
      - An unknown VNI is found after the frame got its seq.
      - medium
      - The frame keeps its seq and commit place, makes no updates and still sends its verdict.
-     - review run: unknown VNI followed by known ones
+     - review1: unknown VNI followed by known ones, with reverts after it
    * - SR-6
      - Two rst_div4_n pulses during one waiting access let a stale response answer a later access.
      - medium
      - rxd_regs sends no new request to a domain until that domain has finished or discarded the earlier one.
-     - review run: two rst_div4_n pulses during one access
+     - review2: two rst_div4_n pulses during one waiting counter read
    * - MC-1
      - An entry freed at its reverting commit lets the next miss take the same entry and way before the revert write
        and RESTORE are made. The saved counter is overwritten and the stale line is saved as the old line.
      - high
      - A reverting entry holds its line until its revert write and RESTORE are made. A way with a DEC, RESTORE or
        flow-cache write still queued is not a victim.
-     - review run: bad insert into a free way, then a miss of another flow in the next lookup slot
+     - review3: bad insert into a free way, then a miss of another flow in the next lookup slot
    * - MC-2
      - An insert write made at the edge at which the entry's last user commits bad is taken as not written, so the
        new line stays with the old counter. A pending hit at the edge at which an entry ends is lost.
      - high
      - Commit treats an insert write made at its own edge as written. A pending hit at the edge of an entry's end
        keeps the entry open.
-     - review run: bad insert whose write waits until its commit; pending hit at the edge of a late insert write
+     - review3: bad insert whose write waits until its commit; pending hit at the edge of a late insert write
    * - MC-3
      - A frame of a flow displaced by a pending insert misses. With a free victim it inserts the flow a second time,
        and the revert then leaves the flow in two ways.
      - high
      - A frame whose digest equals the old line of a live entry is dropped as an insert drop.
-     - review run: full set, bad insert, frames of the displaced flow before its commit
+     - review3: full set, bad insert, frames of the displaced flow before its commit
    * - MC-4
      - Good frames of the displaced flow dropped under MC-3 are not counted if the insert is later reverted.
      - low
      - None in this design. The loss is at most the frames of one flow inside one pending window, and REVERTS and
        INSERT_DROPS show it.
-     - review run: as MC-3, INSERT_DROPS checked
+     - review3: as MC-3, INSERT_DROPS checked
    * - MC-5
      - A late learn release named its record by entry index and marked the record of the entry's next insert.
      - medium
      - Records are named by their own index, which the entry keeps.
-     - review run: good insert ending while the same entry is taken by a new insert; learn
+     - review3: good insert ending while the same entry is taken by a new insert; learn
    * - MC-6
      - Bad frames of one flow keep slot A on one way while their DECs queue in slot B, and the slot-B queue grows
        without bound.
      - high
      - 32-entry slot-B queue. Frames make no counter update while it holds 8 or more requests, and count in
-       INSERT_DROPS.
-     - review run: burst of bad frames of one flow at the envelope; errors
+       UPDATE_DROPS.
+     - review3: burst of bad frames of one flow at the envelope; errors
+   * - OW-1
+     - A register counter access waits in slot B of rxd_counters while DECs and RESTOREs arrive, and these can overtake
+       it. Its wait is bounded only by the end of the bad frames that feed the slot-B queue.
+     - low
+     - None yet. The queue sends at most one request a clk_div2 cycle, and the hit stage stops counter updates at 8
+       queued requests (Brecon-RXD specification, section 10).
+     - open: review2 asserts the worst reg_ack wait under a flood of new flows, but no run holds a stream of bad frames
+       against a waiting counter read
+
+OW-1 was found by reading the RTL against the specification, not by a run, and stays open.

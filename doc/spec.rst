@@ -324,9 +324,9 @@ DEC, a RESTORE or a flow-cache write for its (set, way) is still queued (section
 A frame whose digest equals the old line of a live pending-insert entry is an insert drop. Its flow was displaced by an
 insert that may still be reverted, and a second copy of the flow would otherwise be made (section 19.3).
 
-A frame that reaches the hit stage while the slot-B queue of rxd_counters holds 8 or more requests makes no counter
+A frame that reaches the hit stage while the slot-B queue of rxd_commit holds 8 or more requests makes no counter
 update and no insert (section 10). It takes the action of its line or the tenant's default action, is metered, leaves
-with dec_flow = 12'h7FF and is counted in INSERT_DROPS.
+with dec_flow = 12'h7FF and is counted in UPDATE_DROPS (section 12), not in INSERT_DROPS.
 
 The hit stage sets dec_flow = {hit, way[2:0], set[7:0]} with hit = 1 for pending and line hits. An accepted insert gives
 hit 0 with the new line's way and set, and a dropped insert gives 12'h7FF. dec_tenant is the tenant.
@@ -407,10 +407,17 @@ comes back with its counter when every user was bad (SR-1).
 ===========
 
 rxd_counters runs in clk_core and takes two requests per clk_div2 cycle. Slot A carries INC and RESTART from rxd_action.
-Slot B carries DEC and RESTORE from rxd_commit and register reads and writes from rxd_regs. A read-modify-write of one
-way's SRAM takes both clk_core cycles of a clk_div2 cycle, the read in the first and the write in the second. Slot A
-always runs. Slot B runs when slot A does not use the same way, and otherwise waits. Requests run in arrival order within
-each slot. A register counter read returns the 64-bit line from before or after a concurrent update, never a torn one.
+Slot B carries DEC and RESTORE from the slot-B queue of rxd_commit and register reads and writes from rxd_regs. A
+read-modify-write of one way's SRAM takes both clk_core cycles of a clk_div2 cycle, the read in the first and the write
+in the second. Slot A always runs. Slot B runs when slot A does not use the same way, and otherwise waits. Requests of
+slot A run in arrival order, and so do the DECs and RESTOREs of slot B. A register access of slot B runs only in a
+clk_div2 cycle in which no DEC or RESTORE arrives, so a DEC or RESTORE that arrives after it can still run before it. A
+register counter read returns the 64-bit line from before or after a concurrent update, never a torn one.
+
+The wait of a register counter access is therefore not bounded by rxd_counters alone: it lasts while the slot-B queue
+keeps sending. The queue sends at most one request per clk_div2 cycle and empties once bad frames stop; the DR-8 case of
+the review run measures the worst reg_ack wait under a flood of new flows, but no run holds a sustained stream of bad
+frames against a waiting counter read, and this is listed as open weakness OW-1 in the Brecon-RXD design review, section 1.
 
 Slot B has a queue of 32 requests. One way's SRAM makes one read-modify-write per clk_div2 cycle, so a stream of bad
 frames on one way asks for an INC and a DEC per frame, up to 48 updates in 32 cycles against 32. The hit stage therefore
@@ -782,7 +789,7 @@ Each counterexample is a case of the review run:
 * MC-3 and MC-4: a full set, a bad frame of a new flow over flow F, then good frames of F before the bad frame commits.
   F must be in one way only, and INSERT_DROPS must count the frames of F.
 * MC-6: a burst at the input envelope of bad frames of one flow. The slot-B queue must stay within its depth, frames
-  above the threshold must leave with dec_flow = 12'h7FF and count in INSERT_DROPS, and the counters must come back
+  above the threshold must leave with dec_flow = 12'h7FF and count in UPDATE_DROPS, and the counters must come back
   exactly.
 * MC-5: a good insert that ends while a later insert of the same set allocates the same entry. Each learn record must be
   released or discarded with its own frame.
