@@ -28,7 +28,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
         check-floorplan-cases versions clean FORCE \
-        cts route finish layout picture check-layout check-layout-cases
+        cts route eco finish layout picture check-layout check-layout-cases
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,8 +70,11 @@ $(STAMPS)/cts: $(PNR_DIR)/5_place.def FORCE
 $(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
 	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
 
-$(STAMPS)/finish: $(PNR_DIR)/7_route.def FORCE
-	$(call stamp,,$(PNR_DIR)/7_route.odb flow/finish.tcl flow/picture.tcl $(FLOW_SETTINGS))
+$(STAMPS)/eco: $(PNR_DIR)/7_route.def FORCE
+	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(STAMPS)/finish: $(PNR_DIR)/7_eco.def FORCE
+	$(call stamp,,$(PNR_DIR)/7_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_SETTINGS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -153,6 +156,21 @@ $(PNR_DIR)/6_cts.def: $(STAMPS)/cts
 $(PNR_DIR)/7_route.def: $(STAMPS)/route
 	$(PNR_RUN) flow/route.tcl > $(PNR_DIR)/7_route.log 2>&1 || { tail -20 $(PNR_DIR)/7_route.log; exit 1; }
 	@grep -E "^route:" $(PNR_DIR)/7_route.log
+
+# ECO on the routed database, one session for each mode at the fast corner,
+# shift first: mode, database in, database out.
+define eco_step
+	ECO_CORNER=fast ECO_MODE=$(1) ECO_SDC=$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)) \
+	    ECO_IN=$(PNR_DIR)/$(2).odb ECO_OUT=$(PNR_DIR)/$(3).odb \
+	    $(PNR_RUN) flow/eco.tcl > $(PNR_DIR)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(3).log; exit 1; }
+	@grep -E "^eco:|^worst slack" $(PNR_DIR)/$(3).log | sed "s/^/eco $(1): /"
+endef
+
+eco: $(PNR_DIR)/7_eco.def
+
+$(PNR_DIR)/7_eco.def: $(STAMPS)/eco
+	$(call eco_step,shift,7_route,7_eco_shift)
+	$(call eco_step,func,7_eco_shift,7_eco)
 
 $(FINAL_GDS): $(STAMPS)/finish
 	$(PNR_RUN) flow/finish.tcl > $(PNR_DIR)/8_finish.log 2>&1 || { tail -20 $(PNR_DIR)/8_finish.log; exit 1; }

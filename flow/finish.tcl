@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage $build_dir/7_route.odb
+load_stage $build_dir/7_eco.odb
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -62,17 +62,20 @@ proc macro_size {inst} {
 
 # Stacked macros keep a gap, since their M4 pins reach the top and bottom
 # edges and abutted pins break the spacing rule.
-# A column that faces east is moved by under 30 nm so that the middle of its
-# signal pins (24 nm squares on the edge) lies 4 nm east of an M5 track. On
-# the track, and 13 nm off it, the router reached the pins of the meter
-# register files with wires that touched their supply pins.
+# Every column is moved by under 30 nm so that the middle of its signal pins
+# (24 nm squares on the pin edge) lies 4 nm east of an M5 track. On the
+# track, and 13 nm off it, the router reached the pins of the meter register
+# files with wires that touched their supply pins. At R0 the pins lie on the
+# west edge, at MY on the east edge.
 proc place_column {column x y orient} {
+    set width [lindex [macro_size [lindex $column 0]] 0]
     if {$orient eq "MY"} {
-        set width [lindex [macro_size [lindex $column 0]] 0]
-        set pins  [expr {$x + $width - $::macro_pin_middle}]
-        set track [expr {$::m5_offset + round(($pins - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
-        set x [expr {$x + $track + $::macro_pin_shift - $pins}]
+        set pins [expr {$x + $width - $::macro_pin_middle}]
+    } else {
+        set pins [expr {$x + $::macro_pin_middle}]
     }
+    set track [expr {$::m5_offset + round(($pins - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
+    set x [expr {$x + $track + $::macro_pin_shift - $pins}]
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         set y [expr {$y + [lindex [macro_size $inst] 1] + $::macro_stack_gap}]

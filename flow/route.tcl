@@ -35,12 +35,7 @@ global_route -end_incremental
 # Detailed route
 # ------------------------------------------------------------------------------
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build_dir/7_route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set report [open $build_dir/7_route_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
+set violations [detailed_route_clean $build_dir/7_route_drc.rpt]
 puts "route: $violations violations after detailed route"
 
 # ------------------------------------------------------------------------------

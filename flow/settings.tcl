@@ -25,13 +25,17 @@ set macro_channel    10.0
 set macro_gap        2.16
 set macro_stack_gap  0.96
 
-# East-facing columns put the middle of their pins 4 nm east of an M5 track.
+# Macro columns put the middle of their pins 4 nm east of an M5 track.
 set macro_pin_middle 0.012
 set macro_pin_shift  0.004
 set m5_offset        0.012
 set m5_pitch         0.048
 
-set lookup_macros  {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+# Columns stand in this order from west to east, so that the meter register
+# files face east: at R0 their pins drew hundreds of router violations
+# against their supply pins (runs pd-06 and pd-07), where the other macros
+# at R0 drew none.
+set lookup_macros  {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
 set buffer_macro   fakeregfile_64x64
 set buffer_clock   u_mux_core
 
@@ -56,6 +60,10 @@ set flow_scan_free 1
 # Signals stay within M1 to M7. The router starts on M2, above the cell pins
 # and rails.
 set signal_layers M2-M7
+
+# Rounds in which the nets that the router left in violation lose their
+# wires and are routed again.
+set route_clean_rounds 4
 set clock_layers  M4-M7
 
 # ------------------------------------------------------------------------------
@@ -83,10 +91,18 @@ set hold_buffer_percent    30
 # In shift, the tester inputs count from the mean register arrival, which
 # the placement estimate puts early against extraction, and paths between
 # the trees gain skew from the estimate to extraction, so both are repaired
-# with wider margins. The base uncertainty is that of shift.sdc.
+# with wider margins. The base uncertainty is that of shift.sdc. A margin of
+# 40 ps between trees took 11,335 buffers at the fast corner and still left
+# misses after extraction; the rest is now repaired on the routed wires by
+# the ECO stage.
 set shift_port_margin      30
-set shift_tree_margin      40
+set shift_tree_margin      10
 set shift_hold_uncertainty 10
+
+# ECO on the routed database: hold margin on extracted wires, and the
+# largest share of buffers that one round may add.
+set eco_hold_margin        5
+set eco_buffer_percent     5
 
 # clk_reg is held back in shift by buffers ahead of its port.
 set forwarded_clock        clk_reg
@@ -203,4 +219,45 @@ proc clock_root {inst} {
         }
     }
     return ""
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# Names of the nets in a router violation report
+proc violation_nets {report_file} {
+    set nets {}
+    set report [open $report_file]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+        if {$name ni $nets} { lappend nets $name }
+    }
+    close $report
+    return $nets
+}
+
+# Detailed routing on the signal layers, then rounds in which the nets in
+# violation lose their wires and are routed again along their guides. Power
+# nets keep theirs. Gives the number of violations left.
+proc detailed_route_clean {report_file} {
+    lassign [split $::signal_layers -] bottom top
+    detailed_route -output_drc $report_file -bottom_routing_layer $bottom -top_routing_layer $top
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $::route_clean_rounds} {incr round} {
+        set names [violation_nets $report_file]
+        set count 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+        }
+        puts "route: clean-up round $round, [llength $names] nets in violation, $count routed again"
+        if {$count == 0} break
+        detailed_route -output_drc $report_file -bottom_routing_layer $bottom -top_routing_layer $top
+    }
+    set report [open $report_file]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    return $violations
 }
