@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: ci-signoff signoff signoff-timing
+.PHONY: ci-signoff ci-coverage signoff signoff-timing
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -13,6 +13,11 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 # Function checks that need only the sources
 ci-signoff:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci_signoff
+
+# Line and branch coverage of all bench runs together, in a folder of its own
+# so that it can run beside the others
+ci-coverage:
+	signoff run $(SIGNOFF) --only coverage --out $(BUILD)/ci_coverage
 
 # ------------------------------------------------------------------------------
 # Full sign-off
