@@ -1,0 +1,14 @@
+run,date,stage,wns_setup_ps,tns_setup_ps,wns_hold_ps,overflow,drc,cells,util_pct,area_um2,notes
+syn-01,2026-12-22,synthesis,,,,,,56530,,19672,"WAYS=3 before the model-checked rules; 57,189 at WAYS=4 and 58,146 at 5 (synthesis report)"
+syn-02,2026-12-22,synthesis,,,,,,60493,,20354,"WAYS=3 with the model-checked rules; 61,131 at WAYS=4 and 61,855 at 5 (synthesis report)"
+pd-01,2026-12-22,final,151.9,0.0,-44.5,0,0,81227,62,25666,"flow3 layout; flow report taken with no wire delay; own clock check on extracted wires: clk_core 385.5 ps and clk_div2 511.3 ps insertion, clk_core to clk_div2 skew +205.4 ps"
+pd-02,2026-12-22,final,50.2,0.0,8.3,0,0,76218,61,25295,"flow report on extracted wires, both corners; own check: clk_core 393.9 ps, clk_div2 457.8 ps, div2/div4 skew -109.8 ps; sign-off --only: hold/shift -345 ps, slew on scan_mode, scan_out port buffers, shift port delays, exception reasons"
+pd-03a,2026-12-22,final,27.4,0.0,8.1,0,0,78192,61,25446,"flow report; clock nets on M4 to M7; own check: clk_core 401.8 ps, clk_div2 468.3 ps"
+pd-03b,2026-12-22,final,47.8,0.0,8.6,0,0,79048,61,25537,"flow report; split H-tree root, SLVT clock port buffers; own check: clk_core 356.2 ps, clk_div2 424.0 ps, core to div2 skew +94.9 ps"
+pd-03c,2026-12-22,final,73.2,0.0,8.4,0,0,78150,61,25476,"flow report; clk_div4 held to the midpoint; own check: every skew passes, clk_core 392.4 ps, clk_div2 427.4 ps insertion"
+pd-04a,2026-12-22,final,80.1,0.0,7.1,0,0,79136,63,23548,"flow report; old RTL snapshot with WAYS=3; own check: every skew passes, clk_core 393.7 ps, clk_div2 418.7 ps insertion"
+pd-04b,2026-12-22,final,34.8,0.0,7.2,0,0,87072,63,24562,"flow report; new RTL snapshot; own check: only clk_core insertion fails (390.0 ps); sign-off --only slack,electrical: electrical passes, hold/shift/FF -6.9 ps at 37 endpoints between trees"
+pd-05,2026-12-22,final,,,,0,0,87509,63,,"layout pd13; full sign-off: only slack fails, hold/shift/FF -11.8 ps at 28 endpoints; pd14 and pd15 (30 and 40 ps shift margin) -3.6 ps and not judged; own check: clk_core insertion 387.4 ps fails"
+pd-06,2026-12-22,route,,,,0,29,,,,"short macro columns at the east end, so the meter register files faced west; 40 ps shift margin between trees (9,014 func and 11,335 shift hold buffers); extraction refused the layout (16 shorts), no GDS"
+pd-07,2026-12-22,route,,,,0,643,,,,"every macro column put 4 nm east of an M5 track, shift margin 10 ps (9,347 and 5,348 hold buffers); 643 violations at the west-facing pins of the meter register files, no GDS"
+pd-08,2026-12-22,final,28.1,0.0,10.1,0,0,87832,64,24648,"meter register files face east; ECO on the routed layout (1,021 shift and 392 func hold buffers); flow report on extracted wires; own check: clk_core insertion 394.2 ps fails, every skew passes, clk_div2 419.8 ps"
