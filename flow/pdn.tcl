@@ -26,20 +26,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps
+# Straps. M5 and M6 carry the rows; M7, M8 and M9 form a mesh at 10.8 um,
+# each layer joined to the next, so that every M9 strap feeds the M6 straps
+# below through real M7 and M8 straps and not through stacked via pads (a
+# stack from M6 straight to M9 leaves M7 pads as wide as the M9 strap, over
+# the deck's largest M7 width of 640 nm). M7 stays at 0.544 um for that
+# reason; M8 and M9 carry no signals and take 1.6 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays above M6 break the cut spacing rules (V6 and V8), so
-# their cut pitch is set by hand. M6 and M8 run alike, so M6 climbs straight
-# to the M9 straps.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# Default via arrays above M6 break the cut spacing rules, so their cut
+# pitch is set by hand: V6 cuts of 32 nm need 45 nm between them (pitch
+# 78 nm), V7 cuts keep the technology's 46 nm, and V8 arrays at 114 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------

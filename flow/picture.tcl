@@ -14,7 +14,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and routing below the supply straps
-save_image -resolution 0.25 \
+save_image -resolution 0.4 \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     -display_option {Layers/V8 false} -display_option {Layers/Pad false} \
     $::env(PICTURE_PNG)
