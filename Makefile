@@ -71,7 +71,7 @@ $(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
 	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/eco: $(PNR_DIR)/7_route.def FORCE
-	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl flow/eco_guard.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(STAMPS)/finish: $(PNR_DIR)/7_eco.def FORCE
 	$(call stamp,,$(PNR_DIR)/7_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_SETTINGS))
@@ -161,7 +161,7 @@ $(PNR_DIR)/7_route.def: $(STAMPS)/route
 # shift first: mode, database in, database out.
 define eco_step
 	ECO_CORNER=fast ECO_MODE=$(1) ECO_SDC=$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)) \
-	    ECO_IN=$(PNR_DIR)/$(2).odb ECO_OUT=$(PNR_DIR)/$(3).odb \
+	    ECO_IN=$(PNR_DIR)/$(2).odb ECO_OUT=$(PNR_DIR)/$(3).odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
 	    $(PNR_RUN) flow/eco.tcl > $(PNR_DIR)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(3).log; exit 1; }
 	@grep -E "^eco:|^worst slack" $(PNR_DIR)/$(3).log | sed "s/^/eco $(1): /"
 endef
@@ -169,6 +169,9 @@ endef
 eco: $(PNR_DIR)/7_eco.def
 
 $(PNR_DIR)/7_eco.def: $(STAMPS)/eco
+	ECO_IN=$(PNR_DIR)/7_route.odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
+	    $(PNR_RUN) flow/eco_guard.tcl > $(PNR_DIR)/7_eco_guard.log 2>&1 || { tail -20 $(PNR_DIR)/7_eco_guard.log; exit 1; }
+	@grep -E "^eco guard:" $(PNR_DIR)/7_eco_guard.log
 	$(call eco_step,shift,7_route,7_eco_shift)
 	$(call eco_step,func,7_eco_shift,7_eco)
 

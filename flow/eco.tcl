@@ -36,10 +36,60 @@ puts "eco: before repair"
 report_worst_slack -min
 report_worst_slack -max
 
+# Nets and cells on func paths near their setup limit at the slow corner
+# (eco_guard.tcl) are held, so that hold buffers go on other branches. The
+# hold is taken off again before the database is saved.
+set held {}
+set func_slack [dict create]
+set guard [open $::env(ECO_GUARD)]
+foreach line [split [read $guard] "\n"] {
+    set space [string first " " $line]
+    if {$space < 0} continue
+    set kind [string range $line 0 [expr {$space - 1}]]
+    set name [string range $line [expr {$space + 1}] end]
+    if {$kind eq "end"} {
+        set space [string first " " $name]
+        dict set func_slack [string range $name [expr {$space + 1}] end] [string range $name 0 [expr {$space - 1}]]
+        continue
+    }
+    set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+    if {$object eq "NULL"} continue
+    $object setDoNotTouch 1
+    lappend held $object
+}
+close $guard
+puts "eco: [llength $held] nets and cells held for setup"
+
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
 global_route -start_incremental
+
+# Ends under the hold margin first get buffers of their own, right before
+# the end's pin, so that no net that other ends share is slowed. An end
+# takes one only while its func setup slack at the slow corner, less the
+# slow delay of each buffer, stays above eco_setup_floor. Ends left over,
+# and ports, go to the repair below.
+set own_buffers [dict create]
+for {set round 1} {$round <= $eco_own_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+    set count 0
+    foreach path_end $ends {
+        set pin  [get_property $path_end endpoint]
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} continue
+        set used  [expr {[dict exists $own_buffers $name] ? [dict get $own_buffers $name] : 0}]
+        set slack [expr {[dict exists $func_slack $name] ? [dict get $func_slack $name] : 1e6}]
+        if {$slack - $eco_buffer_cost * ($used + 1) < $eco_setup_floor} continue
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+        dict set own_buffers $name [expr {$used + 1}]
+        incr count
+    }
+    puts "eco: round $round, [llength $ends] ends under the hold margin, $count own buffers"
+    if {$count == 0} break
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 
 # Only the new cells move: the others stay locked while they are legalized.
@@ -88,5 +138,6 @@ report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min -format end -group_path_count 3
 
+foreach object $held { $object setDoNotTouch 0 }
 write_db $::env(ECO_OUT)
 write_def [file rootname $::env(ECO_OUT)].def

@@ -104,6 +104,20 @@ set shift_hold_uncertainty 10
 set eco_hold_margin        5
 set eco_buffer_percent     5
 
+# Func paths whose setup slack at the slow corner is under this (ps) keep
+# their nets and cells through the hold ECO, which sees only the fast corner.
+set eco_setup_guard        100
+
+# Hold buffers of an end's own go right before its pin: at most
+# eco_own_rounds each, each priced at eco_buffer_cost of slow setup (ps),
+# and only while the end's func setup slack stays above eco_setup_floor.
+# Ends with setup slack over eco_end_budget are not priced.
+set eco_hold_buffer        BUFx2_ASAP7_75t_R
+set eco_own_rounds         6
+set eco_buffer_cost        40
+set eco_setup_floor        20
+set eco_end_budget         400
+
 # clk_reg is held back in shift by buffers ahead of its port.
 set forwarded_clock        clk_reg
 set forwarded_delay_buffer BUFx4_ASAP7_75t_L
