@@ -464,11 +464,18 @@ set readings [tap_readings $tap_pins]
 set means [dict map {driver reading} $readings { lindex $reading 0 }]
 set latest [tcl::mathfunc::max {*}[lmap driver $tap_drivers { dict get $means $driver }]]
 set ceiling [tcl::mathfunc::max {*}[lmap driver $tap_drivers { lindex [dict get $readings $driver] 1 }]]
+# clk_div2 comes later than the clk_core taps by its divider and mux, and
+# registers of the two exchange data: a tap is held back until it lies
+# within core_div2_gap of clk_div2 as well, even past that ceiling, since
+# skew between the clocks binds before clk_core insertion does.
+set div2_floor [expr {[dict get $means clk_div2_band_buf] - $core_div2_gap}]
+set by_div2 [expr {$div2_floor > $latest - $tap_tolerance}]
+set core_target [expr {max($latest - $tap_tolerance, $div2_floor)}]
 set targets [dict create]
 foreach driver $tap_drivers {
-    dict set targets $driver [expr {$latest - $tap_tolerance}]
+    dict set targets $driver $core_target
 }
-dict set targets clk_div4_band_buf [expr {($latest + [dict get $means clk_div2_band_buf]) / 2 - $tap_tolerance}]
+dict set targets clk_div4_band_buf [expr {($core_target + $tap_tolerance + [dict get $means clk_div2_band_buf]) / 2 - $tap_tolerance}]
 for {set round 0} {$round < 8} {incr round} {
     puts "cts: taps at [lmap driver $tap_drivers { format %.1f [dict get $means $driver] }],\
         clk_div2 at [format %.1f [dict get $means clk_div2_band_buf]],\
@@ -476,7 +483,7 @@ for {set round 0} {$round < 8} {incr round} {
     set late 0
     dict for {driver target} $targets {
         if {[dict get $means $driver] >= $target} continue
-        if {$driver in $tap_drivers && [lindex [dict get $readings $driver] 1] + 2 * $tap_tolerance > $ceiling} continue
+        if {$driver in $tap_drivers && !$by_div2 && [lindex [dict get $readings $driver] 1] + 2 * $tap_tolerance > $ceiling} continue
         set name [string range $driver 0 end-4]
         unset_dont_touch $driver
         insert_buffer -net [[driven_net $driver] getName] -buffer_cell $tap_delay_buffer \

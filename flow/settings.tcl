@@ -156,6 +156,8 @@ set clock_mux_cell   AO22x2_ASAP7_75t_SL
 set trunk_reach      200
 set tap_delay_buffer BUFx12f_ASAP7_75t_SL
 set tap_tolerance    10
+# Largest gap (ps, placement estimate) between the clk_core taps and clk_div2
+set core_div2_gap    60
 set gate_cell        ICGx4_ASAP7_75t_SL
 set gate_group_size  16
 
