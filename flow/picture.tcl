@@ -13,8 +13,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and routing below the supply straps
+# Cells, macros and the lower routing. The upper layers are left out, since
+# their straps and long wires would cover the floorplan.
+set hidden {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 Pad}
 save_image -resolution 0.4 \
-    -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-    -display_option {Layers/V8 false} -display_option {Layers/Pad false} \
+    {*}[concat {*}[lmap layer $hidden { list -display_option [list Layers/$layer false] }]] \
     $::env(PICTURE_PNG)

@@ -101,7 +101,7 @@ set shift_hold_uncertainty 10
 
 # ECO on the routed database: hold margin on extracted wires, and the
 # largest share of buffers that one round may add.
-set eco_hold_margin        5
+set eco_hold_margin        8
 set eco_buffer_percent     5
 
 # Func paths whose setup slack at the slow corner is under this (ps) keep
@@ -148,8 +148,8 @@ set trunk_buffer     BUFx24_ASAP7_75t_SL
 set htree_buffer     BUFx16f_ASAP7_75t_SL
 set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_skew        40
-set leaf_slew        55
-set leaf_fanout      24
+set leaf_slew        65
+set leaf_fanout      32
 set divider_flop     DFFHQx4_ASAP7_75t_SL
 set divider_inverter INVx2_ASAP7_75t_L
 set clock_mux_cell   AO22x2_ASAP7_75t_SL
@@ -157,7 +157,7 @@ set trunk_reach      200
 set tap_delay_buffer BUFx12f_ASAP7_75t_SL
 set tap_tolerance    10
 # Largest gap (ps, placement estimate) between the clk_core taps and clk_div2
-set core_div2_gap    60
+set core_div2_gap    80
 set gate_cell        ICGx4_ASAP7_75t_SL
 set gate_group_size  16
 
