@@ -176,3 +176,29 @@ are named by their ``+test`` plusarg.
        against a waiting counter read
 
 OW-1 was found by reading the RTL against the specification, not by a run, and stays open.
+
+2 Mutants left standing
+=======================
+
+The sign-off's mutation check passes its bars with three mutants left standing, whose equivalence proofs did not finish.
+Each was traced through the RTL against the specification, and a probe bound into the design for all twelve bench runs
+(not kept in the repository) stopped at every cycle in which the mutant would act differently. None of the three can
+change what is seen at the ports or registers, so no test is written for them. The table gives each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place and change
+     - Effect
+     - Why it cannot be seen
+   * - rxd_counters, ``div2_first`` held at 1 in the save enable of a RESTART
+     - The saved counter is taken in both clk_core cycles of the clk_div2 cycle
+     - The counter RAMs take no read in that cycle, so their data, way and index are unchanged, and the second copy equals
+       the first (756 double saves in the runs, none different)
+   * - rxd_action, idle slot-A operation 1 in place of 0
+     - An increment goes out in every idle clk_div2 cycle
+     - ``hit_way`` is 7 whenever no hit is valid, and no counter RAM or register access has way 7
+   * - rxd_action, ``flush`` ignored for ``res_valid``
+     - One stage-6 result goes to the shifter in the first clk_div2 cycle of a core reset
+     - The shifter holds its result table invalid through the reset of at least 8 cycles, and the next result of that
+       seq overwrites the entry before it becomes valid (seen once in reset_core)
