@@ -1,10 +1,12 @@
 # ------------------------------------------------------------------------------
-# Makefile   Brecon-RXD build from RTL to placement
+# Makefile   Brecon-RXD build from RTL to GDS and sign-off
 # ------------------------------------------------------------------------------
 
 DESIGN    := brecon_rxd
 BUILD     ?= build/$(DESIGN)
-THREADS   ?= 8
+# Layout runs keep one thread count, so that they repeat exactly; the recorded
+# runs used 4.
+THREADS   ?= 4
 WAYS      ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc

@@ -605,7 +605,7 @@ registers (about 7,000 cells) stand at full height against the east edge, about 
 17 Power
 ========
 
-The grid has M1 and M2 rails, M5 and M6 straps at 4.32 um, M7 straps of 0.544 um at 21.6 um, and M8 and M9 straps of
+The grid has M1 and M2 rails, M5 and M6 straps at 4.32 um, M7 straps of 0.544 um at 10.8 um, and M8 and M9 straps of
 1.6 um at 10.8 um that are the block's supply pins. Each layer joins the next one up, and macros join the grid through M5
 straps over their M4 pins. The static drop limit is 3% per rail, which is 18.9 mV at 0.63 V. This is the
 block's share of the chip's budget, since the drops of the levels add. The macro power used for the check is given in the

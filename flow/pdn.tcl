@@ -26,15 +26,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps. M5 and M6 carry the rows. M8 and M9 form a mesh at 10.8 um, and
-# M7 straps at 21.6 um join M6 to M8, each layer to the next, so that no
-# stacked via leaves an M7 pad as wide as an M9 strap (over the deck's
-# largest M7 width of 640 nm). M7 stays at 0.544 um for that reason, and at
-# the wider pitch it leaves the clock wires room on M6 and M7. M8 and M9
+# Straps. M5 and M6 carry the rows, and M7, M8 and M9 form a mesh at
+# 10.8 um, each layer joined to the next, so that no stacked via leaves an
+# M7 pad as wide as an M9 strap (over the deck's largest M7 width of
+# 640 nm). M7 stays at 0.544 um for that reason. At a pitch of 21.6 um the
+# M7 straps left 3.56% of drop at the latency-buffer macros. M8 and M9
 # carry no signals and take 1.6 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6  -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 5.4
 
