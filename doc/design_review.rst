@@ -193,8 +193,8 @@ change what is seen at the ports or registers, so no test is written for them. T
      - Why it cannot be seen
    * - rxd_counters, ``div2_first`` held at 1 in the save enable of a RESTART
      - The saved counter is taken in both clk_core cycles of the clk_div2 cycle
-     - The counter RAMs take no read in that cycle, so their data, way and index are unchanged, and the second copy equals
-       the first (756 double saves in the runs, none different)
+     - The counter RAMs take no read in that cycle, so their data, way and index are unchanged, and the second copy
+       equals the first (756 double saves in the runs, none different)
    * - rxd_action, idle slot-A operation 1 in place of 0
      - An increment goes out in every idle clk_div2 cycle
      - ``hit_way`` is 7 whenever no hit is valid, and no counter RAM or register access has way 7

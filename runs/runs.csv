@@ -12,3 +12,11 @@ pd-05,2026-12-22,final,,,,0,0,87509,63,,"layout pd13; full sign-off: only slack 
 pd-06,2026-12-22,route,,,,0,29,,,,"short macro columns at the east end, so the meter register files faced west; 40 ps shift margin between trees (9,014 func and 11,335 shift hold buffers); extraction refused the layout (16 shorts), no GDS"
 pd-07,2026-12-22,route,,,,0,643,,,,"every macro column put 4 nm east of an M5 track, shift margin 10 ps (9,347 and 5,348 hold buffers); 643 violations at the west-facing pins of the meter register files, no GDS"
 pd-08,2026-12-22,final,28.1,0.0,10.1,0,0,87832,64,24648,"meter register files face east; ECO on the routed layout (1,021 shift and 392 func hold buffers); flow report on extracted wires; own check: clk_core insertion 394.2 ps fails, every skew passes, clk_div2 419.8 ps"
+pd-09,2026-12-22,final,-82.8,-107.5,2.6,0,0,87756,64,,"grid with M7 straps and an M7-M8-M9 mesh at 10.8 um; full sign-off so_pd09: drc and ir pass (1.78 and 1.85 %), setup fails at mac_sop to in_index[3] after the shift hold ECO; own check: clk_div2 439.7 ps, skew +85.2 and -83.4 ps fail"
+pd-09b,2026-12-22,final,48.7,0.0,5.6,0,0,87630,64,,"ECO and finish of pd-09 again with the setup guard and own buffers at the ends; flow report"
+pd-10,2026-12-22,final,69.4,0.0,5.8,0,0,88594,64,,"clk_core taps within 60 ps of clk_div2; flow report; own check: every skew passes, clk_core 408.7 ps and clk_div2 442.5 ps insertion; full sign-off so_pd10"
+pd-11a,2026-12-22,final,43.8,0.0,5.7,0,0,88306,64,,"leaf clusters of 32 at 65 ps slew; own check: clk_core 410.5 ps, clk_div2 428.8 ps, skew +32.6 and -36.7 ps; sign-off slack: hold/shift/FF -0.02 ps at one end"
+pd-11b,2026-12-22,final,36.9,0.0,5.6,0,0,,64,,"as pd-11a with an 80 ps tap gap; own check: clk_core 401.9 ps, clk_div2 428.2 ps, skew +46.1 and -49.9 ps"
+pd-11c,2026-12-22,final,17.9,0.0,5.7,0,0,,64,,"as pd-11b with M7 straps at 21.6 um; own check: clk_core 380.6 ps, clk_div2 429.4 ps, skew +58.5 and -61.4 ps"
+pd-11,2026-12-22,final,17.7,0.0,7.1,0,0,89417,64,,"as pd-11c with an ECO hold margin of 8 ps; flow report; own check: clk_core 380.6 ps and clk_div2 429.4 ps insertion fail, every skew and clock pair passes, SLVT 4.9 %; sign-off so_pd11 stopped after ir failed at 3.56 %, every check before it passed"
+pd-12,2026-12-22,final,36.7,0.0,8.1,0,0,88404,64,,"pd-11 with the M7 straps back at 10.8 um; flow report; own check: clk_core 401.9 ps and clk_div2 428.2 ps insertion fail, every skew and clock pair passes, SLVT 4.9 %; full sign-off so_pd12"

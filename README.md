@@ -14,32 +14,39 @@ and about 88,000 placed cells.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured by the named run. Runs are recorded in
-`runs/`, and the sign-off command's figures come from its report of that run.
+`runs/`, and the sign-off command's figures come from its report of that run. pd-12 is the layout that `make layout`
+builds from commit 4c1853a (its final DEF and netlist were rebuilt from the committed files with the same checksums),
+and so_pd12 is the full sign-off run on it, whose figures stand in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per microsecond | at least 531 | 531 | bench workload, so_pd17 |
-| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, so_pd17 |
-| setup slack, all modes and corners | at least 0 | +40.7 ps | sign-off slack, pd-08 (so_pd17) |
-| hold slack, all modes and corners | at least 0 | +1.3 ps | sign-off slack, pd-08 (so_pd17) |
-| line and branch coverage | at least 90 % | 99.7 % and 99.3 % | sign-off coverage, so_func |
-| router violations | 0 | 0 | pd-08 |
-| DRC | 0 | 1,267 (M7 width, V6 spacing in the grid) | sign-off drc, pd-08 (so_pd17) |
-| IR drop | at most 3 % | 3.84 % VDD, 3.64 % VSS | sign-off ir, pd-08 (so_pd17) |
-| clk_core insertion | at most 350 ps | 394.2 ps | own clock check, pd-08 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 419.8 and 362.6 ps | own clock check, pd-08 |
-| skew within and between clocks | at most 80 ps | 67.7 ps worst | own clock check, pd-08 |
-| SLVT share | at most 35 % | 5.7 % | own check, pd-08 |
-
-pd-08 is the layout that `make layout` builds from this commit (its final DEF and netlist were rebuilt from the committed
-files with the same checksums).
+| lookups per microsecond | at least 531 | 531 | bench workload, so_pd12 |
+| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, so_pd12 |
+| setup slack, all modes and corners | at least 0 | +44.6 ps | sign-off slack, so_pd12 |
+| hold slack, all modes and corners | at least 0 | +0.6 ps | sign-off slack, so_pd12 |
+| line and branch coverage | at least 90 % | 99.7 % and 99.3 % | sign-off coverage, so_pd12 |
+| router violations | 0 | 0 | sign-off routing, so_pd12 |
+| DRC | 0 | 0 | sign-off drc, so_pd12 |
+| IR drop | at most 3 % | 1.85 % | sign-off ir, so_pd12 |
+| clk_core insertion | at most 350 ps | 401.9 ps (missed) | own clock check, pd-12 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 428.2 ps (missed) and 373.4 ps | own clock check, pd-12 |
+| skew within and between clocks | at most 80 ps | 51.5 ps worst | own clock check, pd-12 |
+| SLVT share | at most 35 % | 4.9 % | own check, pd-12 |
+| placed cells | about 50,000 (WAYS 3 to 5) | 88,404 at WAYS = 3, the nearest | sign-off size, so_pd12 |
 
 ## Status
 
-Not signed off. The full sign-off run on pd-08 (so_pd17) ended SIGNOFF FAIL with 26 checks passed and drc, ir and
-record failed; every miss stands in `signoff/pending` with its figure and cause. The clk_core insertion limit is missed
-and is listed there too. RTL freeze is not declared. Where the sign-off command checks nothing (scan chains, clock
-insertion and skew, four-state outputs, floorplan), the project's own checks in `checks/` stand in, run by `make signoff`.
+The full sign-off run on pd-12 (so_pd12) ended SIGNOFF PASS with 28 checks passed. Two targets that the sign-off
+command does not measure are missed: the clk_core and clk_div2 insertion limits, by the project's own clock check. Both
+stand in `signoff/pending` with their figures, the runs that tried them and their causes. Where the sign-off command
+checks nothing (scan chains, clock insertion and skew, clock-pair slack, four-state outputs, floorplan), the project's
+own checks in `checks/` stand in, run by `make signoff`. The block is closed flat, so the sign-off command's own timing
+is its flat timing.
+
+RTL freeze is declared at commit 7711bd6, the last change to `rtl/`. Coverage meets the sign-off's bars and runs in CI.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Three
+mutants of the sign-off's mutation check survive; each is shown to change nothing at the ports or registers in the
+design review, section 2. One weakness of the design, OW-1 in the design review, is open.
 
 ## Use
 
