@@ -121,3 +121,12 @@ min    = 531
 [[goal]]
 figure = "bench_latency_max_cycles"
 max    = 26
+
+# Outline fixed at RTL freeze: 53% of the frozen synthesis area (20,354 um2 of
+# cells and macros at WAYS = 3) is a 2:1 core of about 277 um by 139 um, and
+# the die adds its core margin and track rounding. The die neither grows to
+# ease closure nor shrinks below the starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 39500
+max    = 40700
