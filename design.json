@@ -81,7 +81,8 @@
       "+test=reset_div4",
       "+test=review1",
       "+test=review2",
-      "+test=review3"
+      "+test=review3",
+      "+test=bad_stream"
     ],
     "timescale": "1ns/1ps"
   },
