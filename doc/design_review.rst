@@ -169,13 +169,26 @@ are named by their ``+test`` plusarg.
    * - OW-1
      - A register counter access waits in slot B of rxd_counters while DECs and RESTOREs arrive, and these can overtake
        it. Its wait is bounded only by the end of the bad frames that feed the slot-B queue.
-     - low
-     - None yet. The queue sends at most one request a clk_div2 cycle, and the hit stage stops counter updates at 8
-       queued requests (Brecon-RXD specification, section 10).
-     - open: review2 asserts the worst reg_ack wait under a flood of new flows, but no run holds a stream of bad frames
-       against a waiting counter read
+     - medium
+     - None yet, under the RTL freeze. rxd_commit sends the queue head in every clk_div2 cycle in which slot A leaves
+       its way free, and rxd_counters starts a register access only in a cycle with no slot-B request and no slot-A
+       request on its way. The stop at 8 queued requests bounds the queue but does not empty it.
+     - bad_stream: 240 bad frames on way 0 at the envelope against counter reads of way 0, worst reg_ack wait
+       asserted. Fails with 136 clk_reg cycles against 40, open
 
-OW-1 was found by reading the RTL against the specification, not by a run, and stays open.
+OW-1 was found by reading the RTL against the specification and is confirmed by the bad_stream run, which fails in
+Verilator and in the simulator. A counter read of way 0, issued while 240 bad frames on way 0 arrive at the input
+envelope, waits 136 clk_reg cycles, where the Brecon-RXD interface, section 4.1, allows 40. A probe of rxd_counters and
+rxd_commit on that run (not kept in the repository) showed where the time goes. The access was pending for 263 clk_div2
+cycles. Of these, 134 carried a DEC or RESTORE in slot B and the other 128 an INC or RESTART in slot A on way 0, so no
+cycle was free. The slot-B queue held 0 to 9 requests, and each of the 18 cycles in which it was empty was taken by slot
+A. The access ran in the first clk_div2 cycle after the last DEC of the stream. The wait grows with the stream, and the
+same run with 480 bad frames gave 296 clk_reg cycles.
+
+A fix in the RTL would let a waiting counter access take one clk_div2 cycle from the slot-B queue. rxd_commit would hold
+its head for one cycle in which slot A leaves the access's way free, and slot A takes a way in at most 24 of any 32
+clk_div2 cycles under the envelope. The queue bound of the Brecon-RXD specification, section 10, already allows for one
+register access.
 
 2 Mutants left standing
 =======================

@@ -414,10 +414,11 @@ slot A run in arrival order, and so do the DECs and RESTOREs of slot B. A regist
 clk_div2 cycle in which no DEC or RESTORE arrives, so a DEC or RESTORE that arrives after it can still run before it. A
 register counter read returns the 64-bit line from before or after a concurrent update, never a torn one.
 
-The wait of a register counter access is therefore not bounded by rxd_counters alone: it lasts while the slot-B queue
-keeps sending. The queue sends at most one request per clk_div2 cycle and empties once bad frames stop; the DR-8 case of
-the review run measures the worst reg_ack wait under a flood of new flows, but no run holds a sustained stream of bad
-frames against a waiting counter read, and this is listed as open weakness OW-1 in the Brecon-RXD design review, section 1.
+The wait of a register counter access is therefore not bounded by rxd_counters alone. It lasts while the slot-B queue
+keeps sending, and a sustained stream of bad frames on the access's way keeps the queue sending until the stream ends.
+The bad_stream run of the testbench holds such a stream against waiting counter reads and fails on the reg_ack bound of
+the Brecon-RXD interface, section 4.1. This is open weakness OW-1, and the Brecon-RXD design review, section 1, gives the
+measured wait and its cause.
 
 Slot B has a queue of 32 requests. One way's SRAM makes one read-modify-write per clk_div2 cycle, so a stream of bad
 frames on one way asks for an INC and a DEC per frame, up to 48 updates in 32 cycles against 32. The hit stage therefore
