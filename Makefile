@@ -250,11 +250,16 @@ check-layout:
 	grep -E "^(PASS|FAIL|info)" $(CLOCK_PAIRS:pairs.rpt=tree.log); \
 	CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/vt_share.tcl > $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log) 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL)" $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log); \
-	for corner in slow fast; do \
-	    CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT=$(CLOCK_PAIRS).$$corner \
-	        $(PNR_RUN) checks/clock_pairs.tcl > $(CLOCK_PAIRS).$$corner.log 2>&1 || status=1; \
-	    grep -E "^(corner|slow|fast|PASS|FAIL)" $(CLOCK_PAIRS).$$corner.log; \
-	done; cat $(CLOCK_PAIRS).slow $(CLOCK_PAIRS).fast > $(CLOCK_PAIRS); exit $$status
+	for mode in func shift; do for corner in slow fast; do \
+	    session=$(CLOCK_PAIRS).$$mode.$$corner; rm -f $$session; \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    cmp -s $(SIGNOFF_OUT)/layout/final.def $(CHECK_DB:.odb=.def) && test -f $$spef || spef=; \
+	    CHECK_DB=$(CHECK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_REPORT=$$session \
+	        $(PNR_RUN) checks/clock_pairs.tcl > $$session.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL)" $$session.log || tail -5 $$session.log; \
+	done; done; \
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_PAIRS).$(mode).$(corner))) > $(CLOCK_PAIRS); \
+	$(PYTHON_EXE) checks/clock_pair_table.py $(CLOCK_PAIRS) $(CLOCK_PAIRS:.rpt=.rst) || status=1; exit $$status
 
 # A tap held back by eight buffers must fail on skew, and an all-SLVT copy
 # on the threshold share.
@@ -265,8 +270,9 @@ check-layout-cases:
 	    $(PNR_RUN) tests/cases/tap_delayed.tcl > $(CASES)/tap_delayed_make.log 2>&1 \
 	    || { tail -20 $(CASES)/tap_delayed_make.log; exit 1; }
 	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb $(PNR_RUN) checks/clock_tree.tcl,tap_delayed,skew)
-	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb CHECK_CORNER=fast CHECK_REPORT=$(CASES)/tap_delayed_pairs.rpt \
+	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb CHECK_MODE=func CHECK_CORNER=fast CHECK_REPORT=$(CASES)/tap_delayed_pairs.rpt \
 	    $(PNR_RUN) checks/clock_pairs.tcl,tap_delayed_pairs,clock_pairs)
+	$(call expect_failure,$(PYTHON_EXE) checks/clock_pair_table.py $(CASES)/tap_delayed_pairs.rpt $(CASES)/shift_missing.rst,shift_missing,clock_pairs shift slow: no report)
 	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/slvt_heavy.odb \
 	    $(PNR_RUN) tests/cases/slvt_heavy.tcl > $(CASES)/slvt_heavy_make.log 2>&1 \
 	    || { tail -20 $(CASES)/slvt_heavy_make.log; exit 1; }
