@@ -15,8 +15,6 @@ set mode   $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $::env(ECO_IN)
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
 
 set_dont_use $dont_use_cells
 set_dont_use $lvt_only_cells
@@ -24,17 +22,50 @@ set_dont_use $lvt_only_cells
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Hold on extracted wires
+# Sign-off parasitics
 # ------------------------------------------------------------------------------
 
-# The timer sees the extracted wires only once they pass through a SPEF file.
-set spef [file rootname $::env(ECO_OUT)].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+# The layout tool's own extraction reads about 14 % more wire capacitance
+# than the sign-off's, which put shift hold up to 5 ps better here than at
+# sign-off (run pd-13). The sign-off's extraction is therefore run on a DEF
+# of the layout: OpenROAD's extractor with the kit's rules, their first
+# model and the via resistances of setRC.tcl. Its SPEF equals the
+# sign-off's net for net.
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc signoff_parasitics {def spef} {
+    set script [file rootname $spef].extract.tcl
+    set out [open $script w]
+    puts $out "source $::flow_dir/settings.tcl"
+    puts $out "read_libraries $::corner"
+    puts $out "read_layouts"
+    puts $out "read_def $def"
+    puts $out "source \$platform/setRC.tcl"
+    puts $out "define_process_corner -ext_model_index 0 $::corner"
+    puts $out "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules"
+    puts $out "write_spef $spef"
+    close $out
+    exec openroad -no_init -no_splash -threads $::threads -exit $script >& [file rootname $spef].extract.log
+    read_spef $spef
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. The parasitics therefore
+# come first, as at sign-off, and are read again after the constraints,
+# since the loads that these set reach the timer only then.
+set spef_in [file rootname $::env(ECO_IN)].spef
+signoff_parasitics [file rootname $::env(ECO_IN)].def $spef_in
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+read_spef $spef_in
+
 puts "eco: before repair"
 report_worst_slack -min
 report_worst_slack -max
+
+# ------------------------------------------------------------------------------
+# Hold on extracted wires
+# ------------------------------------------------------------------------------
 
 # Nets and cells on func paths near their setup limit at the slow corner
 # (eco_guard.tcl) are held, so that hold buffers go on other branches. The
@@ -90,7 +121,19 @@ for {set round 1} {$round <= $eco_own_rounds} {incr round} {
     if {$count == 0} break
 }
 
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+# With a margin of zero or more, the repair also pads every end that meets
+# it narrowly, against coupling that the sign-off does not time (2,520
+# buffers at ends with no miss in pd-12). The margin is therefore carried
+# as hold uncertainty, on top of the constraints' own 10 ps in both modes
+# (shift_hold_uncertainty), and the repair aims just under zero.
+set left [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+              -group_path_count 1000000 -endpoint_path_count 1]
+puts "eco: [llength $left] ends under the hold margin for the repair"
+if {[llength $left]} {
+    set_clock_uncertainty -hold [expr {$shift_hold_uncertainty + $eco_hold_margin}] [all_clocks]
+    repair_timing -hold -hold_margin -0.01 -max_buffer_percent $eco_buffer_percent
+    set_clock_uncertainty -hold $shift_hold_uncertainty [all_clocks]
+}
 
 # Only the new cells move: the others stay locked while they are legalized.
 set new_insts {}
@@ -127,17 +170,15 @@ set violations [detailed_route_clean [file rootname $::env(ECO_OUT)]_drc.rpt]
 puts "eco: $violations violations after detailed route"
 
 # ------------------------------------------------------------------------------
-# Reports and save
+# Save and reports
 # ------------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-puts "eco: after repair"
-report_worst_slack -min
-report_worst_slack -max
-report_checks -path_delay min -format end -group_path_count 3
 
 foreach object $held { $object setDoNotTouch 0 }
 write_db $::env(ECO_OUT)
 write_def [file rootname $::env(ECO_OUT)].def
+
+signoff_parasitics [file rootname $::env(ECO_OUT)].def [file rootname $::env(ECO_OUT)].spef
+puts "eco: after repair, on the sign-off's extraction"
+report_worst_slack -min
+report_worst_slack -max
+report_checks -path_delay min -format end -group_path_count 3
