@@ -147,7 +147,7 @@ lassign [$core_mux getLocation] mux_x mux_y
 set trunk [tree_buffer $trunk_buffer clk_core_trunk $core_root [um $mux_x] [um $mux_y]]
 
 set ndr_layers [string map {- :} $trunk_layers]
-create_ndr -name clock_trunk -width [list $ndr_layers *3] -spacing [list $ndr_layers *2]
+create_ndr -name clock_trunk -width [list $ndr_layers $trunk_width] -spacing [list $ndr_layers $trunk_spacing]
 
 # H-tree: the trunk end drives the four taps at the ends of an H whose bar
 # runs along the band, so every tap lies the same length of wire from it.
@@ -176,22 +176,22 @@ foreach side {0 1} {
 # one, and a gate whose registers spread over the die has a deep tree of its
 # own. Each gate is therefore copied beside every group of its registers,
 # with the copies on its enable and test enable, so that a gated branch is
-# one gate and one short net deeper than a free one.
-proc place_groups {sinks size} {
-    set count  [expr {int(ceil(double([llength $sinks]) / $size))}]
-    set strips [expr {max(1, int(round(sqrt($count))))}]
-    set width  [expr {int(ceil(double([llength $sinks]) / $strips))}]
-    set groups {}
-    set by_x [lsort -real -index 1 $sinks]
-    for {set start 0} {$start < [llength $by_x]} {incr start $width} {
-        set strip  [lsort -real -index 2 [lrange $by_x $start [expr {$start + $width - 1}]]]
-        set chunks [expr {int(ceil(double([llength $strip]) / $size))}]
-        set length [expr {int(ceil(double([llength $strip]) / $chunks))}]
-        for {set first 0} {$first < [llength $strip]} {incr first $length} {
-            lappend groups [lrange $strip $first [expr {$first + $length - 1}]]
-        }
+# one gate and one short net deeper than a free one. Groups are cut at the
+# median of their longer side until they are small and compact: strips of
+# sixteen learn-record registers ran 100 um tall, and a gate driving one
+# alone reached 124 ps of slew (run pd-13a).
+proc place_groups {sinks size reach} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $width + $height <= $reach)} {
+        return [list $sinks]
     }
-    return $groups
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+           [place_groups [lrange $sorted $half end] $size $reach]
 }
 
 set gates {}
@@ -211,7 +211,7 @@ foreach gate $gates {
     }
     if {[llength $sinks] == 0} continue
     set index 0
-    foreach group [place_groups $sinks $gate_group_size] {
+    foreach group [place_groups $sinks $gate_group_size $gate_group_reach] {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
         if {$index == 0} {
@@ -283,7 +283,13 @@ foreach divider $dividers mux [list $div2_mux $div4_mux] {
 # Each divided clock runs on a trunk of its own to the middle of its
 # registers, which lie in the macro channels, so that its tree starts near
 # them and stays shallow. A trunk longer than trunk_reach gets a repeater
-# halfway, since its wire delay grows with the square of its length.
+# halfway, since its wire delay grows with the square of its length. The
+# trunk's last net is the root of the tree builder, whose first buffer
+# lands at the middle of the registers: a buffer of its own there put two
+# buffers in series, 30 ps on every divided register (run pd-13b). That
+# net gets the trunk's rule once the tree is built.
+set div_drivers [dict create]
+set div_trunks {}
 foreach name {clk_div2 clk_div4} root_var {div2_root div4_root} {
     set root [set $root_var]
     set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
@@ -295,18 +301,20 @@ foreach name {clk_div2 clk_div4} root_var {div2_root div4_root} {
     set entry_x [um [$driver_box xMin]]
     set entry_y [um [$driver_box yMin]]
     set net [tree_buffer $trunk_buffer ${name}_trunk $root $entry_x $entry_y]
-    lappend trunk_nets [$net getName]
+    set driver ${name}_trunk_buf
     if {abs($x - $entry_x) + abs($y - $entry_y) > $trunk_reach} {
-        set net [tree_buffer $trunk_buffer ${name}_repeat $net [expr {($x + $entry_x) / 2}] [expr {($y + $entry_y) / 2}]]
         lappend trunk_nets [$net getName]
+        set net [tree_buffer $trunk_buffer ${name}_repeat $net [expr {($x + $entry_x) / 2}] [expr {($y + $entry_y) / 2}]]
+        set driver ${name}_repeat_buf
     }
-    set band [tree_buffer $trunk_buffer ${name}_band $net $x $y]
     puts [format "cts: %s trunk to %.1f %.1f" $name $x $y]
     foreach iterm $loads {
         $iterm disconnect
-        $iterm connect $band
+        $iterm connect $net
     }
-    set $root_var $band
+    dict set div_drivers $name $driver
+    lappend div_trunks [$net getName]
+    set $root_var $net
 }
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
@@ -365,21 +373,51 @@ proc gated_nets {net {depth 0}} {
     return $nets
 }
 
+# A gate copy beside a compact group of at most gate_group_size registers
+# drives them directly. A tree of its own there is one buffer, which put about
+# 20 ps on every gated register (run pd-12).
+proc direct_net {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} { return 0 }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs [um $x]
+        lappend ys [um $y]
+    }
+    if {[llength $xs] == 0 || [llength $xs] > $::gate_group_size} { return 0 }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    expr {$span <= $::gate_group_reach}
+}
+
 set gated {}
+set direct 0
 set roots {}
 foreach root [concat [lmap tap $taps { lindex $tap 0 }] [list $div2_root $div4_root]] {
     lappend roots [$root getName]
-    lappend gated {*}[gated_nets $root]
+    foreach name [gated_nets $root] {
+        if {[direct_net [$block findNet $name]]} { incr direct; continue }
+        lappend gated $name
+    }
 }
-puts "cts: [llength $taps] taps, [llength $gated] gated nets"
+puts "cts: [llength $taps] taps, [llength $gated] gated nets with a tree, $direct driven by their gate"
 
 # Trees behind the clock gates come first. The second pass counts their
 # latency when it balances the taps and divided roots above them.
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers -root_buf $htree_buffer \
-    -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew -sink_clustering_size $leaf_fanout
+if {[llength $gated] > 0} {
+    clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers -root_buf $htree_buffer \
+        -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew -sink_clustering_size $leaf_fanout
+}
 clock_tree_synthesis -clk_nets $roots -buf_list $clock_buffers -root_buf $htree_buffer \
     -max_skew $tree_skew -apply_ndr none -max_slew $leaf_slew -sink_clustering_size $leaf_fanout
+
+# The divided trunks take their rule before the taps are read: without it
+# the estimate priced each at the least width, 35 ps late (run pd-13d).
+foreach net $div_trunks {
+    assign_ndr -ndr clock_trunk -net $net
+}
 
 # ------------------------------------------------------------------------------
 # SRAMs on the register tree
@@ -444,10 +482,16 @@ proc driven_net {name} {
 
 set tap_drivers [lmap tap $taps { string cat [[lindex $tap 0] getName] _buf }]
 set tap_pins [dict create]
-foreach driver [concat $tap_drivers clk_div2_band_buf clk_div4_band_buf] {
+set div2_driver [dict get $div_drivers clk_div2]
+set div4_driver [dict get $div_drivers clk_div4]
+foreach driver [concat $tap_drivers $div2_driver $div4_driver] {
     dict set tap_pins $driver [tree_clock_pins [driven_net $driver]]
 }
+# Readings come from legal places: the tree builder's buffers overlap the
+# rows until legalized, and before that the taps read 30 to 45 ps early,
+# by a different amount for each (run pd-13b).
 proc tap_readings {tap_pins} {
+    detailed_placement
     estimate_parasitics -placement
     set readings [dict create]
     dict for {driver pins} $tap_pins {
@@ -468,18 +512,18 @@ set ceiling [tcl::mathfunc::max {*}[lmap driver $tap_drivers { lindex [dict get 
 # registers of the two exchange data: a tap is held back until it lies
 # within core_div2_gap of clk_div2 as well, even past that ceiling, since
 # skew between the clocks binds before clk_core insertion does.
-set div2_floor [expr {[dict get $means clk_div2_band_buf] - $core_div2_gap}]
+set div2_floor [expr {[dict get $means $div2_driver] - $core_div2_gap}]
 set by_div2 [expr {$div2_floor > $latest - $tap_tolerance}]
 set core_target [expr {max($latest - $tap_tolerance, $div2_floor)}]
 set targets [dict create]
 foreach driver $tap_drivers {
     dict set targets $driver $core_target
 }
-dict set targets clk_div4_band_buf [expr {($core_target + $tap_tolerance + [dict get $means clk_div2_band_buf]) / 2 - $tap_tolerance}]
+dict set targets $div4_driver [expr {($core_target + $tap_tolerance + [dict get $means $div2_driver]) / 2 - $tap_tolerance}]
 for {set round 0} {$round < 8} {incr round} {
     puts "cts: taps at [lmap driver $tap_drivers { format %.1f [dict get $means $driver] }],\
-        clk_div2 at [format %.1f [dict get $means clk_div2_band_buf]],\
-        clk_div4 at [format %.1f [dict get $means clk_div4_band_buf]] ps"
+        clk_div2 at [format %.1f [dict get $means $div2_driver]],\
+        clk_div4 at [format %.1f [dict get $means $div4_driver]] ps"
     set late 0
     dict for {driver target} $targets {
         if {[dict get $means $driver] >= $target} continue
@@ -495,6 +539,7 @@ for {set round 0} {$round < 8} {incr round} {
     set readings [tap_readings $tap_pins]
     set means [dict map {driver reading} $readings { lindex $reading 0 }]
 }
+set_dont_touch $div_trunks
 detailed_placement
 estimate_parasitics -placement
 

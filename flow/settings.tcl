@@ -140,11 +140,16 @@ foreach vt {L R SL} {
 
 # Clock nets keep to the upper layers after the tree is built, where the
 # extracted tree came out 8 to 10 ps shorter than on M4 to M7, and trunk
-# nets get triple width and double spacing there. Clock buffers are SLVT:
+# nets get a wide rule there. Clock buffers are SLVT:
 # with SLVT the extracted clk_core tree still misses its insertion limit,
 # and LVT buffers of the same size are slower at every level.
 set trunk_layers     M6-M7
 set trunk_buffer     BUFx24_ASAP7_75t_SL
+# Trunk wires take the first wide entry of the M6 and M7 width tables. The
+# router writes a rule width that the table lacks as taper at the least
+# width, so the triple-width rule routed the whole trunk at 0.032 um.
+set trunk_width      0.16
+set trunk_spacing    0.08
 set htree_buffer     BUFx16f_ASAP7_75t_SL
 set clock_buffers    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_skew        40
@@ -160,6 +165,8 @@ set tap_tolerance    10
 set core_div2_gap    80
 set gate_cell        ICGx4_ASAP7_75t_SL
 set gate_group_size  16
+# Largest half perimeter (um) of the registers that one gate copy drives
+set gate_group_reach 24
 
 # SRAM clock pins lead the flops of their clock by about their hold time.
 # Each pin loads 25 fF, and a register file has two.
