@@ -12,11 +12,15 @@ source [file join [file dirname [info script]] settings.tcl]
 # against their clock.
 set corner $::env(HOLD_CORNER)
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so the wires are
+# estimated first, as at sign-off.
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $::env(HOLD_IN)
-read_sdc $::env(HOLD_SDC)
 source $platform/setRC.tcl
+estimate_parasitics -placement
+read_sdc $::env(HOLD_SDC)
 
 set_dont_use $dont_use_cells
 set_dont_use $lvt_only_cells
