@@ -27,10 +27,10 @@ set block [ord::get_db_block]
 
 # The layout tool's own extraction reads about 14 % more wire capacitance
 # than the sign-off's, which put shift hold up to 5 ps better here than at
-# sign-off (run pd-13). The sign-off's extraction is therefore run on a DEF
-# of the layout: OpenROAD's extractor with the kit's rules, their first
-# model and the via resistances of setRC.tcl. Its SPEF equals the
-# sign-off's net for net.
+# sign-off on pd-12. The sign-off's extraction is therefore run on a DEF of
+# the layout: OpenROAD's extractor with the kit's rules, their first model
+# and the via resistances of setRC.tcl. Its SPEF equals the sign-off's net
+# for net.
 set flow_dir [file dirname [file normalize [info script]]]
 
 proc signoff_parasitics {def spef} {
