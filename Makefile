@@ -300,3 +300,4 @@ FORCE:
 
 include checks/checks.mk
 include signoff/signoff.mk
+include flow/handoff.mk
