@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk   Scan shift check on the routed netlist
+# checks.mk   Scan shift check and placed cells by class
 # ------------------------------------------------------------------------------
 
 SCAN_DIR        := $(BUILD)/scan
@@ -78,3 +78,23 @@ check-scan-case: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
 	else \
 	    tail -20 $$log; echo "scan_link_skipped: did not fail on chain $(SCAN_CASE_CHAIN) alone"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Cell classes
+# ------------------------------------------------------------------------------
+
+# A report of the placed cells of CHECK_DB by class, whose total is the
+# sign-off's placed-cell count. It fails on a cell in no class.
+CELL_CLASSES_LOG = $(CHECK_DB:.odb=.cell_classes.log)
+
+.PHONY: cell-classes
+
+cell-classes:
+	@test -f $(CHECK_DB) || { echo "FAIL cell_classes: no database $(CHECK_DB)"; exit 1; }
+	@CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
+	if grep -q "^cell_classes:" $(CELL_CLASSES_LOG); then \
+	    sed -n '/^cell_classes:/,$$p' $(CELL_CLASSES_LOG); \
+	else \
+	    tail -5 $(CELL_CLASSES_LOG); \
+	fi; \
+	exit $$status
