@@ -20,3 +20,7 @@ pd-11b,2026-12-22,final,36.9,0.0,5.6,0,0,,64,,"as pd-11a with an 80 ps tap gap; 
 pd-11c,2026-12-22,final,17.9,0.0,5.7,0,0,,64,,"as pd-11b with M7 straps at 21.6 um; own check: clk_core 380.6 ps, clk_div2 429.4 ps, skew +58.5 and -61.4 ps"
 pd-11,2026-12-22,final,17.7,0.0,7.1,0,0,89417,64,,"as pd-11c with an ECO hold margin of 8 ps; flow report; own check: clk_core 380.6 ps and clk_div2 429.4 ps insertion fail, every skew and clock pair passes, SLVT 4.9 %; sign-off so_pd11 stopped after ir failed at 3.56 %, every check before it passed"
 pd-12,2026-12-22,final,36.7,0.0,8.1,0,0,88404,64,,"pd-11 with the M7 straps back at 10.8 um; flow report; own check: clk_core 401.9 ps and clk_div2 428.2 ps insertion fail, every skew and clock pair passes, SLVT 4.9 %; full sign-off so_pd12"
+pd-13a,2026-12-22,final,,,,0,0,,,,"trunk rule 0.16 um on M6 and M7 (no taper), gate copies drive their registers without a tree; own check: clk_core 368.7 ps, clk_div2 422.1 ps, register clock slew 124.1 ps at the slow corner behind strip-shaped groups"
+pd-13b,2026-12-22,final,,,,0,0,,,,"as pd-13a with gate-copy groups cut at the median to 16 registers within 24 um; own check: clk_core 362.1 ps, clk_div2 418.6 ps, skew clk_div2>clk_core -93.7 ps fails"
+pd-13c,2026-12-22,final,,,,0,0,,,,"as pd-13b with the divided trunks rooted at the tree builder's first buffer (no band buffer); own check: clk_core 359.4 ps, clk_div2 386.7 ps, skew passes (58.1 ps)"
+pd-13,2026-12-22,final,77.2,0.0,1.4,0,0,88870,,,"as pd-13c with the divided trunks read with their rule at the tap balance; own check: clk_core 331.0 ps, clk_div2 389.8 ps, clk_div4 345.9 ps, worst skew 76.8 ps; sign-off subsets so_pd13a (slack, clocks, electrical, sdc, constrained) and so_pd13b (drc, routing, ir 1.85 %, grid, placement, macros) pass"
