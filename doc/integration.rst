@@ -5,62 +5,153 @@ Brecon-RXD integration notes
 1 Block
 =======
 
-Brecon-RXD is a hard block, closed flat in ASAP7, that decapsulates the receive stream of one 400GbE port. The DPU
-carries two copies, one per port. The outline is 2:1, about 274 um by 137 um, long from west to east. The figure is
-fixed by the first synthesis and placement and is then given in the abstract. The data enters at the west edge from the
-MAC and leaves at the east edge toward the host queues. The ports and registers are given in the Brecon-RXD interface
-document.
+Brecon-RXD is a hard block, closed flat in ASAP7 at 1.0625 GHz, that decapsulates the receive stream of one 400GbE
+port. The chip carries two instances, one for each port. The data enters at the west edge from the MAC and leaves at the
+east edge toward the host queues, 22 clk_core cycles later. The ports, their protocol and the registers are given in the
+Brecon-RXD interface, and the design in the Brecon-RXD specification.
 
-2 Clocks
-========
+The table gives the outline and contents of the block as laid out in pd-13.
 
-2.1 Clock relation
+=====================  ==================================================================================
+item                   figure
+=====================  ==================================================================================
+outline                282.906 um by 143.64 um, 40,637 um2
+core                   278.586 um by 139.32 um, 2.16 um inside the outline on every side
+signal layers          M1 to M7
+supply pins            VDD and VSS straps on M8 and M9
+SRAM macros            20, at WAYS = 3
+placed cells           88,870, without fill, decap, taps and macros (section 10)
+clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10 ns) in for shift
+=====================  ==================================================================================
+
+2 Pins
+======
+
+2.1 Pin map
+-----------
+
+Every signal pin is a shape of 24 nm by 84 nm on the outline, on M4 on the west and east edges and on M5 on the north
+and south edges. The table gives each group of pins with its edge, layer, count and span, measured from the southwest
+corner of the outline in pd-13.
+
+===============================  ======  ======  =====  ==============================================
+pins                             edge    layer   count  span
+===============================  ======  ======  =====  ==============================================
+mac\_, every port                west    M4      522    y 74.3 to 135.3 um
+dec\_, every port                east    M4      560    y 70.2 to 141.8 um
+reg\_, every port, and clk_reg   north   M5      85     x 141.5 to 161.7 um, clk_reg at 152.9 um
+clock, resets and scan control   north   M5      7      x 270.9 to 271.5 um
+scan_out                         south   M5      16     x 173.5 to 175.3 um
+scan_in                          south   M5      16     x 1.1 to 281.8 um
+VDD, VSS                         top     M8, M9  2      straps over the core (section 7.1)
+===============================  ======  ======  =====  ==============================================
+
+The seven pins at the northeast corner lie from west to east in the order clk_core, rst_core_n, rst_div2_n,
+rst_div4_n, scan_clk, scan_en and scan_mode. The pins on each edge are counted in the table.
+
+=======  ===========
+edge     signal pins
+=======  ===========
+west     522
+east     560
+north    92
+south    32
+total    1,206
+=======  ===========
+
+2.2 Drive and load
 ------------------
 
-clk_core (941 ps) is taken from the chip spine at the northeast corner. The MAC that drives mac\_ and the receiver of
-dec\_ must run on the same clk_core, since both interfaces are synchronous to it. clk_div2 and clk_div4 are made inside
-the block by two divider registers, with rising edges on clk_core rising edges, and are not brought out except as clk_reg.
+Both modes time every input as driven by a BUFx4_ASAP7_75t_R and every output into 10 fF. Every switching port has a
+buffer of its own inside the block next to the pin. The chip should place its driver or receiver close to each pin, so
+that the wire it adds stays small against those figures.
 
-clk_reg is clk_div4 forwarded through a buffer to the north edge. The register requester must run on clk_reg as received
-at the pin. The register port is timed at the pins against clk_reg, so the chip needs no balance between clk_reg and its
-own clocks beyond the requester's own tree.
+3 Clocks
+========
 
-scan_clk (10 ns) is used in shift only. It drives all three trees through the block's clock muxes while scan_mode is
-high.
+3.1 Clock entry
+---------------
 
-2.2 Insertion and budgets
--------------------------
+clk_core (941 ps) enters on the north edge, 12 um from the northeast corner. Inside, a strong buffer and the clk_core
+scan clock mux drive a trunk on M6 and M7 to the crossing band and an H-tree with four taps. Two divider registers
+beside the muxes make clk_div2 and clk_div4, with rising edges on clk_core rising edges, and each divided clock runs on
+a trunk of its own to the middle of its registers. The divided clocks leave the block only as clk_reg. scan_clk (10 ns)
+enters beside clk_core and drives all three trees through the muxes while scan_mode is high.
 
-The table gives the clock figures that the chip timing must assume at the slow corner. Insertion is counted from the
-clk_core port.
+The MAC that drives mac\_ and the receiver of dec\_ must run on the same clk_core as the block, since both interfaces
+are synchronous to it. The two instances exchange no signal, so the clk_core of one instance needs no balance with that
+of the other.
 
-=================================  ==================================================================
-item                               figure
-=================================  ==================================================================
-clk_core insertion                 at most 350 ps (planned 340 ps), mac\_ and dec\_ registers on early
-                                   taps at about 265 ps
-clk_div2 and clk_div4 insertion    at most 420 ps, equal to clk_core at crossing flops within 80 ps
-setup uncertainty                  3% of each period
-hold uncertainty                   10 ps
-mac\_ input delay                  400 ps max, 40 ps min, to clk_core
-dec\_ output delay                 470 ps max, 30 ps min, to clk_core
-=================================  ==================================================================
+3.2 Insertion and skew
+----------------------
 
-The east receiver sees dec\_ data launched from registers on early taps, so its own clock should be balanced to the
-early-tap figure, not to the main tap. The early-tap figures are confirmed by the first clock-tree run and are then given
-in the Liberty view.
+The block's constraints count the mac\_ input delays and the dec\_ output delays from the mean clk_core arrival at the
+registers on port paths, as the sign-off does. The chip must therefore deliver clk_core to the launching registers of
+the MAC and to the capturing registers of the receiver as late as that mean arrival, counted from the block's clk_core
+pin, at every corner. Any difference comes out of the 400 ps input and 470 ps output budgets of the Brecon-RXD
+interface, section 1.2.
 
-3 Resets and power-on
+The table gives the insertion of each clock at the slow corner, from the clk_core pin (scan_clk from its own pin). The
+latest and average figures come from the project's own clock check on extracted wires (pd-13). The mean arrival and the
+spread of the registers on port paths about it come from the sign-off's clocks check (so_pd13a).
+
+================  ==========  ==========  ==========  ============  =============  ==========
+clock             latest      average     limit       mean arrival  port spread    limit
+================  ==========  ==========  ==========  ============  =============  ==========
+clk_core          331.0 ps    314.9 ps    350 ps      317.2 ps      17.2 ps        47.1 ps
+clk_div2          389.8 ps    370.9 ps    420 ps      363.6 ps      no port
+clk_div4          345.9 ps    341.7 ps    420 ps      322.2 ps      4.7 ps         188.2 ps
+scan_clk, shift                                       309.6 ps      69.3 ps        500 ps
+================  ==========  ==========  ==========  ============  =============  ==========
+
+The mean arrivals at the other corners are given in the table (so_pd13a).
+
+================  ==========  ==========  ==========
+clock             slow        typical     fast
+================  ==========  ==========  ==========
+clk_core          317.2 ps    254.0 ps    222.0 ps
+clk_div2          363.6 ps    284.0 ps    242.5 ps
+clk_div4          322.2 ps    247.8 ps    209.1 ps
+scan_clk, shift   309.6 ps    245.0 ps    211.3 ps
+================  ==========  ==========  ==========
+
+Skew between registers that exchange data, within and between the three clocks, is at most 76.8 ps against the limit of
+80 ps (own clock check, pd-13). It lies inside the block, and the chip needs no budget for it.
+
+No clock limit is missed on pd-13. The list of open items still holds the two insertion misses of pd-12 (clk_core
+401.9 ps against 350 ps, clk_div2 428.2 ps against 420 ps), which pd-13 meets.
+
+3.3 Forwarded clk_reg
+---------------------
+
+clk_reg is taken from a leaf of the clk_div4 tree through the block's forwarding buffer, the port buffer and five delay
+buffers to the north edge (pd-13). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
+leave after the registers that it times. The register port is timed at the pins against clk_reg (section 5), so the
+requester runs on clk_reg as received at the pin and needs no balance with clk_core. clk_reg is timed into 10 fF like
+every output, and the chip must buffer it right at the pin for a larger load.
+
+Where the chip relates clk_reg to its own clocks, it takes the insertion from the clk_core pin to the clk_reg pin from
+the timing model, which carries it as an arc from clk_core to clk_reg. The table gives the rising arc, early to late, of
+the hand-off model of pd-12. The figures of pd-13 are not yet measured and come with the release run's views.
+
+=======  ===================  ==========
+corner   clk_reg insertion    run
+=======  ===================  ==========
+slow     512.4 to 585.0 ps    pd-12
+fast     320.6 to 364.3 ps    pd-12
+=======  ===================  ==========
+
+4 Resets and power-on
 =====================
 
-3.1 Inputs
+4.1 Inputs
 ----------
 
 rst_core_n, rst_div2_n and rst_div4_n are asynchronous and active low. Each is synchronized inside by two clk_core
 flops, so clk_core must run while any reset is asserted and released. Each input must be held low for at least 8
 clk_core cycles. The inputs are timed to their synchronizers at one clk_core period and need no alignment to each other.
 
-3.2 Power-on order
+4.2 Power-on order
 ------------------
 
 The following order must be used at power-on:
@@ -71,13 +162,14 @@ The following order must be used at power-on:
 3. Release the reset inputs in any order. Every domain stays in reset for 32 clk_core cycles after the first release.
 4. Wait for STATUS[3] to read 0. The initialisation pass takes 256 clk_div2 cycles (about 482 ns) once all three domains
    are out of reset, and clears the flow cache, the undo records and the counters.
-5. Write the tenant table and the meters, which the pass after power-on has cleared. Then write CONFIG and EXC_QUEUE if they
-   differ from their reset values.
+5. Write the tenant table and the meters, which the pass after power-on has cleared. Then write CONFIG and EXC_QUEUE if
+   they differ from their reset values.
 6. Clear STATUS[2:0] by writing 0x7.
 
-Frames sent before the pass has ended leave with class 13.
+Frames sent before the pass has ended leave with class 13. The two instances have resets of their own and may be
+brought up together or apart.
 
-3.3 Lone resets
+4.3 Lone resets
 ---------------
 
 Each reset input may be asserted alone at any time. The other domains keep running, and the clocks never stop. A lone
@@ -86,7 +178,7 @@ again afterwards. A lone rst_div2_n gives class 13 until the pass has ended and 
 lone rst_div4_n discards the register accesses in flight. Each reset sets its STATUS bit and, with the reset value of
 IRQ_MASK, raises reg_irq.
 
-4 Register port
+5 Register port
 ===============
 
 The register port is a request and acknowledge port with a 16-bit byte address and 32-bit data, on clk_reg (3764 ps).
@@ -94,10 +186,12 @@ The requester's outputs (reg_req, reg_we, reg_addr, reg_wdata) must arrive withi
 pin and must not change before it (0 ns minimum). The block's outputs (reg_ack, reg_rdata, reg_irq) are valid 1.7 ns
 before the next clk_reg edge at the pin and hold until the edge. reg_irq is a level.
 
-5 Scan
+6 Scan
 ======
 
-The block has full scan in 16 chains, each within one clock tree. The table gives the scan ports and their use.
+The block has full scan in 16 chains, each within one clock tree, stitched by location after the first global
+placement. Chain n runs from scan_in[n] to scan_out[n], and both ends are gated by scan_mode. The table gives the scan
+ports and their use.
 
 ===========  ==============================================================================================
 port         use
@@ -109,54 +203,243 @@ scan_out     16 chain outputs on the south edge, 0 while scan_mode is 0.
 scan_clk     10 ns. The tester side of shift is timed at 4 ns each way.
 ===========  ==============================================================================================
 
+The tester's 4 ns count from the mean scan_clk arrival at the registers, 309.6 ps at the slow corner (so_pd13a). The
+table gives the chains of pd-13, from the stitch lines of its placement log.
+
+=========  ==========  ===============
+chains     tree        flops each
+=========  ==========  ===============
+0 to 8     clk_core    1,168
+9          clk_core    1,160
+10 to 13   clk_div2    1,256
+14         clk_div2    1,255
+15         clk_div4    545
+=========  ==========  ===============
+
+The 16 chains hold 18,496 flops, and a load of the longest takes 1,256 scan_clk cycles (12.6 us). The two instances may
+share scan_clk, scan_mode and scan_en. Their chains are separate, and the chip may run them as 32 chains or join them in
+pairs.
+
 The block is delivered with constraints for two modes. In func, scan_mode is 0 and scan_clk is not timed. In shift,
 scan_mode and scan_en are 1 and only scan_clk is defined.
 
-6 Pins
-======
+7 Supply and power
+==================
 
-The pins are placed on the sides given in the table.
+7.1 Supply pins
+---------------
 
-=======================================================  ===================================
-pins                                                     side
-=======================================================  ===================================
-mac\_ (522 pins)                                         west
-dec\_ (560 pins)                                         east
-reg\_ and clk_reg                                        north, east half
-clk_core, scan_clk, rst_core_n, rst_div2_n, rst_div4_n   northeast corner
-scan_mode, scan_en                                       north, near the northeast corner
-scan_in, scan_out                                        south
-VDD, VSS                                                 M8 and M9 straps over the whole block
-=======================================================  ===================================
+The supply pins are the M8 and M9 straps of the block's grid, which the chip's own M8 and M9 straps join by overlap
+(section 8.3). Below them, the grid runs from M1 and M2 rails through M5 and M6 straps at 4.32 um to an M7, M8 and M9
+mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of pd-13,
+measured from the southwest corner of the outline to the lower or left edge of the first strap.
 
-Signal routing inside the block uses M1 to M7. The chip may route over the block on M8 and above only where it does not
-touch the supply straps.
+=====  =====  ==========  =======  ========  ============  ======  ======================
+net    layer  direction   width    pitch     first strap   straps  extent
+=====  =====  ==========  =======  ========  ============  ======  ======================
+VSS    M9     vertical    1.6 um   10.8 um   x 6.76 um     26      y 2.15 to 141.49 um
+VDD    M9     vertical    1.6 um   10.8 um   x 9.96 um     25      y 2.15 to 141.49 um
+VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     13      x 2.16 to 280.75 um
+VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280.75 um
+=====  =====  ==========  =======  ========  ============  ======  ======================
 
-7 Power
-=======
+7.2 Static drop
+---------------
 
-The supply pins are the M8 and M9 straps of the block's grid, which the chip grid joins from above. The block's static
-IR drop is held to 3% per rail (18.9 mV at 0.63 V) from those straps to its cells. This is the block's share only, and
-the chip grid's drop down to the straps adds to it, so the chip must budget its own share separately. The macro power
-used for the block's check is 3 mW for each of the ten 64x64 register files and 1.5 mW for every other macro, 48 mW of
-macros at WAYS = 4.
+The block is held to a static drop of 3% of the supply on each rail, from its M9 straps to its cells (Brecon-RXD
+specification, section 17). This is the block's share of the chip's budget only. The full sign-off of pd-12 (so_pd12)
+measured the drops in the table, with every M9 strap taken as an ideal source and the power of section 7.3.
 
-8 Hand-off views
+=====  =======  ==============  ===================================================================
+net    drop     share of 0.7 V  worst point
+=====  =======  ==============  ===================================================================
+VDD    12.5 mV  1.78%           latency-buffer macro u_datapath.g_buffer[1], at (107.3, 127.4) um
+VSS    13.0 mV  1.85%           the same
+=====  =======  ==============  ===================================================================
+
+The chip's own drop from its bumps to the straps of each instance adds to this. The chip budgets against the block's 3%
+share, not against the lower figure measured, so a chip held to 5% (the sign-off's default bar for a design) may add at
+most 2% at the straps. pd-13 has the same grid, and its drop has not been measured yet.
+
+7.3 Power
+---------
+
+The sign-off's power check takes its activity from the testbench's workload run (test=workload), simulated without cell
+delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 334,734 pins of pd-12. It loads
+the tenant table and a metered tenant, sets up 36 flows and then sends two bursts of 300 minimum frames back to back,
+one lookup every two cycles, above the input envelope, with new flows among them. Power is averaged over the whole run
+of 15.9 us at the typical corner, warm-up and drains included, so it lies below the power of the bursts alone. The SRAM
+power is taken from their Liberty views and the configuration's figures (3 mW for each of the ten 64x64 register files
+and 1.5 mW for every other macro), so the macro figure is an estimate. Glitch power is not counted. The table gives the
+power of pd-12 by group (so_pd12).
+
+================  ===========
+group             power
+================  ===========
+SRAM macros       120.6 mW
+sequential        10.2 mW
+clock             7.7 mW
+combinational     1.4 mW
+total             139.8 mW
+================  ===========
+
+Leakage is 2.8 mW of the total. Each instance draws about 200 mA at 0.7 V, and the two instances take about 280 mW
+together. pd-13 has not been through the power check.
+
+8 Two instances
+===============
+
+8.1 Orientation
+---------------
+
+The two instances are identical. They are one master, brecon_rxd, with one set of views (section 9), placed twice. Both
+are placed in R0, so that the mac\_ pins face west toward the MACs and the dec\_ pins east toward the host queues. Both
+must have the same orientation, because a flip reverses the order of VDD and VSS within each 10.8 um pitch on the
+flipped layer, and one chip grid could then not meet both. A rotation would turn the M9 straps across the chip's.
+
+8.2 Spacing and halo
+--------------------
+
+The block keeps 2.16 um between its core and its outline on every side, and its abstract blocks M1 to M7 over the whole
+outline. Chip cells may therefore be placed right up to the outline with no further halo. Every edge has pins, which the
+chip reaches on M4 from the west and east and on M5 from the north and south, so the chip must leave routing room in
+front of each edge.
+
+The instances are stacked north to south with the same x origin. Side by side, the dec\_ pins of one would face the
+mac\_ pins of the other, which belong to another port. The table gives what each edge faces.
+
+=======  ==========================================  ==========================================
+edge     lower instance                              upper instance
+=======  ==========================================  ==========================================
+north    channel: register port, clock entry,        outside: register port, clock entry,
+         resets and scan control (92 pins)           resets and scan control
+south    outside: scan_in and scan_out               channel: scan_in and scan_out (32 pins)
+west     mac\_, toward the MAC of its port           mac\_, toward the MAC of its port
+east     dec\_, toward the host queues               dec\_, toward the host queues
+=======  ==========================================  ==========================================
+
+The channel carries the 124 nets of its two edges toward its ends. At half use of the M4 and M6 tracks (pitch 48 nm and
+64 nm, 18.2 tracks per um together) they need 6.8 um. The channel is therefore 7.56 um wide, the least that puts the two
+origins 151.2 um apart, which is 14 times the strap pitch of section 8.3.
+
+8.3 Power grid alignment
+------------------------
+
+The chip joins each instance by drawing its own M8 and M9 straps of the same net, width and pitch over the block's. With
+the instance's origin at (X, Y), the chip's M9 straps therefore lie at X + 6.76 um (VSS) and X + 9.96 um (VDD), and its
+M8 straps at Y + 4.06 um (VSS) and Y + 7.26 um (VDD), each plus multiples of 10.8 um. Two instances in R0 whose origins
+differ by multiples of 10.8 um in x and y meet one chip grid. The chip may route signals over the block on M8 and M9
+only in the 6.0 um between strap pairs, never across the straps.
+
+9 Hand-off views
 ================
 
-The block is handed over with the views in the table. Figures that rest on the typical-only SRAM views are estimates and
-are marked so.
+9.1 Views
+---------
 
-=================  ========================================================================================
-view               contents
-=================  ========================================================================================
-GDS                merged layout with the SRAM macros
-LEF                abstract with pins, the outline, obstructions on M1 to M7 and the supply straps
-Liberty            timing model of the ports at the slow and fast corners, in func
-netlist            final Verilog netlist of brecon_rxd with scan stitched
-SPEF               extracted parasitics of the routed block
-SDC                constraints for func and for shift
-clock-pair report  worst setup and hold slack for each clock pair and direction at both corners
-=================  ========================================================================================
+``make handoff`` builds the views from the routed database, with a manifest that gives the size and SHA-256 checksum of
+each. The table gives the views.
 
-The Makefile builds every view from the routed database. Whether sign-off has passed is stated in the README.
+=================  ====================================  ===========================================================
+view               file                                  contents
+=================  ====================================  ===========================================================
+GDS                brecon_rxd.gds                        merged layout with the SRAM macros
+abstract           brecon_rxd.lef                        outline, pins on their edge and layer, VDD and VSS straps on
+                                                         M8 and M9, one obstruction over the outline on each of M1
+                                                         to M7
+netlist            brecon_rxd.v                          final netlist with scan stitched, without fill, decap and
+                                                         taps (ties kept)
+netlist for LVS    brecon_rxd_lvs.v                      the same with every physical cell and the supply
+                                                         connections
+constraints        brecon_rxd_func.sdc,                  each mode's constraints at the ports, with the divided
+                   brecon_rxd_shift.sdc                  clocks inside left out and clk_reg taken back to clk_core
+timing model       brecon_rxd_slow.lib,                  the ports in func at each corner, with the arc from
+                   brecon_rxd_fast.lib                   clk_core to clk_reg added and the block's 5% derates on
+                                                         every clock-to-output arc
+parasitics         brecon_rxd_slow.spef,                 extraction of the routed block at each corner
+                   brecon_rxd_fast.spef
+manifest           manifest.txt                          size and checksum of each view
+=================  ====================================  ===========================================================
+
+The port constraints count the port delays from the clk_core pin, so with the timing model the chip times mac\_ and
+dec\_ from its clk_core at the block's pin, and the block's insertion lies inside the arcs.
+
+9.2 Checks
+----------
+
+``make check-handoff`` reads every view back. The timing model and the abstract are read into the open timer as two
+instances of one master (rx0 and rx1, sharing clk_core and scan_clk), and each port's figures are compared with flat
+timing of the final layout with the hand-off parasitics at the same corner. The table gives the check of each view.
+
+=================  ================================================================================================
+view               check
+=================  ================================================================================================
+abstract           every port on its edge and layer, VDD and VSS on M8 and M9 alone, obstructions over the outline
+                   on M1 to M7
+timing model       every port present, and in both instances each input's setup and hold requirement, each output's
+                   clock-to-output (late and early) and the clk_reg insertion within 5 ps of flat timing
+parasitics         read by flat timing, the reference of the comparison
+netlist            read and linked with as many instances as the layout less fill, decap and taps, func
+                   constraints read on it
+netlist for LVS    read and linked with as many instances as the layout, shift constraints read on it
+constraints        func defines clk_core and clk_reg, shift defines scan_clk
+GDS                top cell brecon_rxd, extent within the outline
+=================  ================================================================================================
+
+The tolerance of 5 ps is half the 10 ps hold uncertainty of the constraints, so an error within it leaves the chip at
+least half that margin. ``make check-handoff-case`` shows that the comparison fails on a copy of the slow model without
+the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on pd-12 (so_pd12).
+
+9.3 Model against flat timing
+-----------------------------
+
+The table gives the largest difference between the model and flat timing for each figure, over both instances and
+every port of the group. The figures come from the release run's ``make check-handoff`` and are not yet measured on
+pd-13.
+
+=========================================  =====  =================  =================
+figure                                     ports  slow               fast
+=========================================  =====  =================  =================
+mac\_ setup requirement                    522    not yet measured   not yet measured
+mac\_ hold requirement                     522    not yet measured   not yet measured
+dec\_ clock-to-output, late                560    not yet measured   not yet measured
+dec\_ clock-to-output, early               560    not yet measured   not yet measured
+reg\_ input setup requirement              50     not yet measured   not yet measured
+reg\_ input hold requirement               50     not yet measured   not yet measured
+reg\_ clock-to-output, late                34     not yet measured   not yet measured
+reg\_ clock-to-output, early               34     not yet measured   not yet measured
+rst_*_n setup requirement                  3      not yet measured   not yet measured
+clk_reg insertion, rise, late and early    1      not yet measured   not yet measured
+clk_reg insertion, fall, late and early    1      not yet measured   not yet measured
+=========================================  =====  =================  =================
+
+10 Size
+=======
+
+``make cell-classes`` counts the placed cells of a database by class. The clock tree is found by tracing from the clock
+pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, and the hold buffers by
+the names that hold repair and the ECO give them. The total equals the sign-off's placed-cell count, which leaves out
+fill, decap, taps and macros (88,404 on pd-12 in both, so_pd12). The table gives the classes of pd-12 and pd-13.
+
+===============  =======  =======  ================================================================================
+class            pd-12    pd-13    contents
+===============  =======  =======  ================================================================================
+logic            40,543   40,688   cells of synthesis, with the clock gates, muxes and dividers, resized or not
+scan             18,566   18,566   18,496 scan flops, the scan gates and the scan_mode and scan port buffers
+clock tree       2,339    1,752    buffers and inverters on clock nets (1,687 and 528) and gate copies (652 and
+                                   1,224)
+hold             18,621   19,519   buffers of hold repair after placement, the tree and routing, and of the ECO
+                                   (211 and 50)
+port buffers     1,095    1,135    buffers at the data and reset ports
+repair           6,364    6,334    setup and slew repair
+tie              876      876      tie cells
+total            88,404   88,870   placed cells, as the sign-off counts them
+taps             6,438    6,438    not counted
+fill and decap   99,242   101,614  not counted
+macros           20       20       not counted
+===============  =======  =======  ================================================================================
+
+The first plan of the Brecon-RXD specification, section 18.2, was 55,500 placed cells at WAYS = 4, with 6,000 repair
+and tree buffers. pd-13 has 29,616 cells added by the layout, 19,519 of them hold buffers, and the plan of that section
+now follows pd-13. The five delay buffers ahead of clk_reg drive a clock and count in the clock tree here, while the
+flow's hold count by step counts them as hold buffers.
