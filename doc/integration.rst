@@ -259,7 +259,8 @@ VSS    13.0 mV  1.85%           the same
 
 The chip's own drop from its bumps to the straps of each instance adds to this. The chip budgets against the block's 3%
 share, not against the lower figure measured, so a chip held to 5% (the sign-off's default bar for a design) may add at
-most 2% at the straps. pd-13 has the same grid, and its drop has not been measured yet.
+most 2% at the straps. pd-13 has the same grid, and the sign-off's drop check on it (so_pd13b) gave the same figures,
+1.78% on VDD and 1.85% on VSS.
 
 7.3 Power
 ---------
@@ -419,7 +420,8 @@ clk_reg insertion, fall, late and early    1      not yet measured   not yet mea
 ``make cell-classes`` counts the placed cells of a database by class. The clock tree is found by tracing from the clock
 pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, and the hold buffers by
 the names that hold repair and the ECO give them. The total equals the sign-off's placed-cell count, which leaves out
-fill, decap, taps and macros (88,404 on pd-12 in both, so_pd12). The table gives the classes of pd-12 and pd-13.
+fill, decap, taps and macros (88,404 on pd-12 in both, so_pd12, and 88,870 on pd-13, so_pd13b). The table gives the
+classes of pd-12 and pd-13.
 
 ===============  =======  =======  ================================================================================
 class            pd-12    pd-13    contents

@@ -570,7 +570,7 @@ standard cells of synthesis                      7,200 um2           9,727 um2
 cells and macros of synthesis                    19,934 um2          20,354 um2
 core at 53%                                      37,600 um2          38,404 um2
 standard cells placed                                                13,863 um2
-                                                                     (88,870, pd-13)
+                                                                     (88,870, so_pd13b)
 ===============================================  ==================  ==================
 
 A 2:1 core of 37,600 um2 is 2h x h with h = 137 um, so the first plan's core is about 274 um by 137 um. The first
@@ -579,7 +579,7 @@ the run table), so WAYS is 3, nearest the 50,000 estimate. With the model-checke
 60,500 at WAYS = 3, with 20,354 um2 of cells and macros together (run syn-02). The floorplan script sizes the core from
 the synthesized area at 53% and rounds it to rows and sites, which gave a core of 278.6 um by 139.3 um (38,813 um2).
 Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count by 47% and the cell
-area by 43%. In pd-13 the cells, taps and macros fill 63.6% of the core.
+area by 43%. In pd-13 the cells, taps and macros fill 63.6% of the core (so_pd13b).
 
 16.2 Placement
 --------------
@@ -657,7 +657,8 @@ about 700 cells a way, so it is set to 3. The layout then adds five times the pl
 modes at both corners.
 
 The table gives the planned placed cells at WAYS = 3 by class, corrected to the count of pd-13 (``make cell-classes``),
-whose total is the sign-off's placed-cell count. Fill, decap, taps and the 20 macros are not counted.
+whose total is the sign-off's placed-cell count (88,870 in so_pd13b). Fill, decap, taps and the 20 macros are not
+counted.
 
 ================================================  ===========  ==========
 class                                             first plan   pd-13
