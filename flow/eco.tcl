@@ -121,6 +121,20 @@ for {set round 1} {$round <= $eco_own_rounds} {incr round} {
     if {$count == 0} break
 }
 
+# In shift, clk_reg carries scan_clk and is timed against the mean register
+# arrival. The repair adds nothing on a clock path, so buffers go ahead of
+# the port one at a time, as in hold.tcl.
+if {$mode eq "shift"} {
+    set port_term [$block findBTerm $forwarded_clock]
+    for {set count 0} {$count < 16} {incr count} {
+        set path [lindex [find_timing_paths -to [get_ports $forwarded_clock] -path_delay min] 0]
+        if {$path eq "" || [get_property $path slack] >= $eco_hold_margin} break
+        insert_buffer -net [[$port_term getNet] getName] -buffer_cell $forwarded_delay_buffer \
+            -buffer_name ${forwarded_clock}_eco_delay$count -net_name ${forwarded_clock}_eco_late$count
+    }
+    puts "eco: $count buffers ahead of $forwarded_clock"
+}
+
 # With a margin of zero or more, the repair also pads every end that meets
 # it narrowly, against coupling that the sign-off does not time (2,520
 # buffers at ends with no miss in pd-12). The margin is therefore carried
