@@ -29,7 +29,7 @@ set stages {
 }
 
 proc is_hold_buffer {name} {
-    regexp "^(hold|eco_hold|${::forwarded_clock}_delay)\[0-9\]+\$" $name
+    regexp "^(hold|eco_hold|${::forwarded_clock}_delay|${::forwarded_clock}_eco_delay)\[0-9\]+\$" $name
 }
 
 set step_of [dict create]
