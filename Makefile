@@ -30,7 +30,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
         check-floorplan-cases versions clean FORCE \
-        cts route eco finish layout picture check-layout check-layout-cases
+        cts route eco finish layout picture check-layout check-layout-cases hold-count
 .DELETE_ON_ERROR:
 
 all: place
@@ -260,6 +260,16 @@ check-layout:
 	done; done; \
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_PAIRS).$(mode).$(corner))) > $(CLOCK_PAIRS); \
 	$(PYTHON_EXE) checks/clock_pair_table.py $(CLOCK_PAIRS) $(CLOCK_PAIRS:.rpt=.rst) || status=1; exit $$status
+
+# Hold buffers of the final layout by the step that added them and by the
+# clock pair of their paths, at the fast corner in each mode.
+hold-count:
+	@for mode in func shift; do \
+	    COUNT_MODE=$$mode COUNT_CORNER=fast COUNT_DB=$(CHECK_DB) COUNT_SPEF=$(PNR_DIR)/7_eco.spef \
+	        $(PNR_RUN) flow/hold_count.tcl > $(PNR_DIR)/hold_count_$$mode.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/hold_count_$$mode.log; exit 1; }; \
+	    sed -n '/^hold buffers/,$$p' $(PNR_DIR)/hold_count_$$mode.log; \
+	done
 
 # A tap held back by eight buffers must fail on skew, and an all-SLVT copy
 # on the threshold share.

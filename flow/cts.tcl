@@ -280,6 +280,27 @@ foreach divider $dividers mux [list $div2_mux $div4_mux] {
     [$inverter findITerm Y] connect $complement
 }
 
+# In shift the divided trees take scan_clk straight through their muxes,
+# about one divider and mux earlier against clk_core than in func, so the
+# repair padded every path between the trees. A buffer chain in the scan
+# leg of both muxes gives back that delay.
+set scan_leg [[$div2_mux findITerm B1] getNet]
+set leg_x [um $mux_x]
+set leg_y [expr {[um $mux_y] - 6 * $row_height}]
+for {set index 0} {$index < $scan_leg_buffers} {incr index} {
+    set cell [place_cell $scan_leg_buffer clk_scan_leg_delay$index $leg_x $leg_y]
+    [$cell findITerm A] connect $scan_leg
+    set scan_leg [odb::dbNet_create $block clk_scan_leg$index]
+    $scan_leg setSigType CLOCK
+    [$cell findITerm Y] connect $scan_leg
+    lappend tree_cells $cell
+}
+foreach mux [list $div2_mux $div4_mux] {
+    set pin [$mux findITerm B1]
+    $pin disconnect
+    $pin connect $scan_leg
+}
+
 # Each divided clock runs on a trunk of its own to the middle of its
 # registers, which lie in the macro channels, so that its tree starts near
 # them and stays shallow. A trunk longer than trunk_reach gets a repeater

@@ -164,6 +164,11 @@ set tap_tolerance    10
 # Largest gap (ps, placement estimate) between the clk_core taps and clk_div2
 set core_div2_gap    80
 set gate_cell        ICGx4_ASAP7_75t_SL
+# Scan leg of the divided clock muxes, as long as the divider and its mux
+# (80 ps at the slow corner, 46 ps at the fast one). Four buffers put the
+# divided trees 43 and 17 ps late in shift (run pd-14a).
+set scan_leg_buffer  BUFx4_ASAP7_75t_R
+set scan_leg_buffers 3
 set gate_group_size  16
 # Largest half perimeter (um) of the registers that one gate copy drives
 set gate_group_reach 24
