@@ -29,6 +29,10 @@ module rxd_commit (
   input  logic [1:0]   hit_count_op,
   input  logic [2:0]   hit_way,
 
+  // Register counter access waiting in rxd_counters (clk_core registers)
+  input  logic         reg_waiting,
+  input  logic [2:0]   reg_way,
+
   // Sets in the lookup, for the ways held by queued requests
   input  logic [7:0]   probe_set_next,
   input  logic [7:0]   probe_set,
@@ -241,9 +245,41 @@ module rxd_commit (
   assign head_bytes   = q_bytes_q[q_head_q];
   assign head_pit     = q_pit_q[q_head_q];
 
+  // Plain capture from clk_core
+  logic       reg_waiting_q;
+  logic [2:0] reg_way_q;
+
+  always_ff @(posedge clk_div2) begin
+    reg_way_q <= reg_way;
+    if (rst_div2) begin
+      reg_waiting_q <= 1'b0;
+    end else begin
+      reg_waiting_q <= reg_waiting;
+    end
+  end
+
+  // A waiting register counter access is given one clk_div2 cycle in which
+  // slot A leaves its way free, and the head waits in that cycle. The flag is
+  // seen late and stays up for two edges after the access has run, so the
+  // cycle is given once and not again until the flag falls.
+  logic reg_given_q;
+  logic reg_give;
+
+  assign reg_give = reg_waiting_q && !reg_given_q
+                    && !(hit_valid && (hit_count_op != 2'd0) && (hit_way == reg_way_q));
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2) begin
+      reg_given_q <= 1'b0;
+    end else begin
+      reg_given_q <= reg_waiting_q && (reg_given_q || reg_give);
+    end
+  end
+
   // The head shares its clk_div2 cycle with the slot A request issued at the
   // same edge, so it waits while both name one way.
-  assign pop = q_valid_q[q_head_q] && !(hit_valid && (hit_count_op != 2'd0) && (hit_way == head_way));
+  assign pop = q_valid_q[q_head_q] && !reg_give
+               && !(hit_valid && (hit_count_op != 2'd0) && (hit_way == head_way));
 
   always_ff @(posedge clk_div2) begin
     if (rst_div2 || flush) begin

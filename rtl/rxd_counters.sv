@@ -34,6 +34,7 @@ module rxd_counters #(
   input  logic [2:0]           reg_way,
   input  logic [7:0]           reg_index,
   input  logic [63:0]          reg_wdata,
+  output logic                 reg_waiting,
   output logic                 reg_done,
   output logic [63:0]          reg_rdata,
 
@@ -109,6 +110,8 @@ module rxd_counters #(
       reg_pending_q <= 1'b0;
     end
   end
+
+  assign reg_waiting = reg_pending_q;
 
   // ==========================================================================
   // Reads in the second cycle, writes at the next clk_div2 edge

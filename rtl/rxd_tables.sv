@@ -228,6 +228,7 @@ module rxd_tables #(
   logic [2:0]   cnt_way;
   logic [7:0]   cnt_index;
   logic [63:0]  cnt_reg_wdata;
+  logic         cnt_waiting;
   logic         cnt_done;
   logic [63:0]  cnt_reg_rdata;
 
@@ -469,6 +470,7 @@ module rxd_tables #(
     .reg_way      (cnt_way),
     .reg_index    (cnt_index),
     .reg_wdata    (cnt_reg_wdata),
+    .reg_waiting  (cnt_waiting),
     .reg_done     (cnt_done),
     .reg_rdata    (cnt_reg_rdata),
     .cnt_ce       (cnt_ce),
@@ -513,6 +515,8 @@ module rxd_tables #(
     .hit_valid      (hit_valid),
     .hit_count_op   (hit_count_op),
     .hit_way        (hit_way),
+    .reg_waiting    (cnt_waiting),
+    .reg_way        (cnt_way),
     .probe_set_next (probe_set_next),
     .probe_set      (probe_set),
     .queue_held     (queue_held),
