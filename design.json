@@ -81,8 +81,7 @@
       "+test=reset_div4",
       "+test=review1",
       "+test=review2",
-      "+test=review3",
-      "+test=bad_stream"
+      "+test=review3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -959,7 +959,6 @@ module brecon_rxd_tb;
       "review1":    run_review1();
       "review2":    run_review2();
       "review3":    run_review3();
-      "bad_stream": run_bad_stream();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -1404,6 +1404,56 @@
       drain();
     end
 
+    // OW-1: bad frames on way 0 at the envelope against counter reads of way 0.
+    // One in six is a bad new flow that reverts its insert, so that DECs and
+    // RESTOREs keep slot B of way 0 busy. Flows of unused sets land in way 0.
+    begin
+      rxd_flow base[$];
+      rxd_flow stream[$];
+      rxd_flow quiet[$];
+      int      bound;
+      int      stopped;
+      int      reads;
+      for (int i = 0; i < 12; i++) base.push_back(new_flow(tenants[i % 6]));
+      establish(base, "bad stream warm-up");
+      foreach (base[i]) begin
+        if (way_of(base[i]) != 0) fail($sformatf("bad stream: warm-up flow %0d is in way %0d", i, way_of(base[i])));
+        if (i < 8) stream.push_back(base[i]);
+        else quiet.push_back(base[i]);
+      end
+      foreach (quiet[i]) sw_counter(0, quiet[i].set, {24'h00_0700 + 24'(i), 40'h07_0000_0000});
+
+      for (int i = 0; i < 240; i++) begin
+        if (i % 6 == 5) send(short_frame(new_flow(tenants[(i / 6) % 6]), 1), 0, "bad stream, bad insert");
+        else send(short_frame(stream[i % stream.size()], 1), 0, "bad stream, bad hit");
+      end
+
+      // Reads start once slot B has first reached its stop threshold.
+      // +reg_bound lowers the bound to show that the check fails.
+      if (!$value$plusargs("reg_bound=%d", bound)) bound = REG_WAIT_BOUND;
+      stopped = model.st.stats[ST_UPDATE_DROPS];
+      reg_wait_max = 0;
+      reads = 0;
+      cycles(120);
+      while (sendq.size() > 0) begin
+        rxd_flow f;
+        f = quiet[reads % quiet.size()];
+        tbl_read(1, 0, f.set, wide);
+        if (wide[63:0] !== model.st.ctr_mem[0][f.set]) begin
+          fail($sformatf("bad stream: counter set %h way 0 read %h during the stream, expected %h", f.set,
+                         wide[63:0], model.st.ctr_mem[0][f.set]));
+        end
+        reads++;
+      end
+      $display("bad stream: %0d counter reads, worst reg_ack wait %0d clk_reg cycles, bound %0d", reads,
+               reg_wait_max, bound);
+      if (reg_wait_max > bound) fail($sformatf("bad stream: reg_ack waited %0d clk_reg cycles, bound %0d",
+                                               reg_wait_max, bound));
+      drain();
+      if (model.st.stats[ST_UPDATE_DROPS] == stopped) fail("bad stream: slot B never reached its threshold");
+      drain_learn("bad stream", 0);
+    end
+
     sets_of_flows(sets);
     check_sets(sets, "review2");
     check_stats("review2");
@@ -1771,68 +1821,4 @@
     sets_of_flows(sets);
     check_sets(sets, "review3");
     check_stats("review3");
-  endtask
-
-  // ==========================================================================
-  // Bad frames against waiting counter reads
-  // ==========================================================================
-
-  task automatic run_bad_stream();
-    rxd_flow    pool[$];
-    rxd_flow    stream[$];
-    rxd_flow    quiet[$];
-    bit [7:0]   sets[$];
-    bit [127:0] wide;
-    int         bound;
-    int         stopped;
-    int         reads;
-    load_tenants();
-
-    // Flows of sets of their own all land in way 0
-    for (int i = 0; i < 12; i++) pool.push_back(new_flow(tenants[i % 6]));
-    establish(pool, "bad stream warm-up");
-    foreach (pool[i]) begin
-      if (way_of(pool[i]) != 0) fail($sformatf("bad stream: warm-up flow %0d is in way %0d", i, way_of(pool[i])));
-      if (i < 8) stream.push_back(pool[i]);
-      else quiet.push_back(pool[i]);
-    end
-    foreach (quiet[i]) sw_counter(0, quiet[i].set, {24'h00_0700 + 24'(i), 40'h07_0000_0000});
-
-    // Bad frames at the envelope, one in six a bad new flow that reverts its
-    // insert, so that DECs and RESTOREs keep slot B of way 0 busy
-    for (int i = 0; i < 240; i++) begin
-      if (i % 6 == 5) send(short_frame(new_flow(tenants[(i / 6) % 6]), 1), 0, "bad stream, bad insert");
-      else send(short_frame(stream[i % stream.size()], 1), 0, "bad stream, bad hit");
-    end
-
-    // Counter reads on way 0 while the stream runs. They start after slot B
-    // first reaches its stop threshold. +reg_bound lowers the bound to show
-    // that the check fails.
-    if (!$value$plusargs("reg_bound=%d", bound)) bound = REG_WAIT_BOUND;
-    stopped = model.st.stats[ST_UPDATE_DROPS];
-    reg_wait_max = 0;
-    reads = 0;
-    cycles(120);
-    while (sendq.size() > 0) begin
-      rxd_flow f;
-      f = quiet[reads % quiet.size()];
-      tbl_read(1, 0, f.set, wide);
-      if (wide[63:0] !== model.st.ctr_mem[0][f.set]) begin
-        fail($sformatf("bad stream: counter set %h way 0 read %h during the stream, expected %h", f.set,
-                       wide[63:0], model.st.ctr_mem[0][f.set]));
-      end
-      reads++;
-    end
-    $display("bad stream: %0d counter reads, worst reg_ack wait %0d clk_reg cycles, bound %0d", reads,
-             reg_wait_max, bound);
-    if (reg_wait_max > bound) fail($sformatf("bad stream: reg_ack waited %0d clk_reg cycles, bound %0d",
-                                             reg_wait_max, bound));
-
-    // Tables come back exactly once the stream ends
-    drain();
-    if (model.st.stats[ST_UPDATE_DROPS] == stopped) fail("bad stream: slot B never reached its threshold");
-    drain_learn("bad stream", 0);
-    sets_of_flows(sets);
-    check_sets(sets, "bad stream");
-    check_stats("bad stream");
   endtask

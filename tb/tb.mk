@@ -7,8 +7,7 @@ TB_FILES   := model/rxd_model_pkg.sv tb/rxd_tb_pkg.sv tb/brecon_rxd_tb.sv
 TB_INC     := tb
 TB_MODELS  := $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
 TB_RTL     ?= $(wildcard rtl/*.sv)
-TB_RUNS    := workload mixed errors learn regs meters reset_core reset_div2 reset_div4 review1 review2 review3 \
-              bad_stream
+TB_RUNS    := workload mixed errors learn regs meters reset_core reset_div2 reset_div4 review1 review2 review3
 TB_PERIOD  ?= 0.941
 TB_BUILD   ?= build/tb
 TB_JOBS    ?= 4
@@ -72,12 +71,13 @@ tb-sim:
 # Failing case
 # ------------------------------------------------------------------------------
 
-# The bad_stream run with its reg_ack bound lowered to one clk_reg cycle must
-# fail on that bound. It reuses the Verilator build of tb-verilator.
+# The review2 run with the reg_ack bound of its bad-stream case lowered to one
+# clk_reg cycle must fail on that bound. It reuses the Verilator build of
+# tb-verilator.
 check-bench-cases:
 	@test -x $(TB_BUILD)/verilator/V$(TB_TOP) || { echo "FAIL  no Verilator build in $(TB_BUILD)"; exit 1; }
-	@log=$(TB_BUILD)/verilator/bad_stream_bound.log; \
-	$(TB_BUILD)/verilator/V$(TB_TOP) +test=bad_stream +reg_bound=1 +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	@log=$(TB_BUILD)/verilator/review2_bound.log; \
+	$(TB_BUILD)/verilator/V$(TB_TOP) +test=review2 +reg_bound=1 +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	if grep -q 'CHECK FAILED: bad stream: reg_ack waited' $$log && ! $(call TB_VERDICT,$$log); then \
-	  grep 'CHECK FAILED' $$log; echo "bad_stream_bound: failed as expected"; \
-	else echo "bad_stream_bound: did not fail on the reg_ack bound ($$log)"; exit 1; fi
+	  grep 'CHECK FAILED' $$log; echo "review2_bound: failed as expected"; \
+	else echo "review2_bound: did not fail on the reg_ack bound ($$log)"; exit 1; fi
