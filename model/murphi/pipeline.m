@@ -15,6 +15,10 @@
 -- HOLD_UNTIL_DONE, SAME_EDGE, DROP_DISPLACED or THROTTLE brings back the
 -- counterexamples MC-1, MC-2, MC-3 and (in the full model) MC-6. STRICT
 -- makes any other drop of a good frame of a cached flow an error.
+--
+-- A register counter access is not modelled as such. With REG_HOLD the
+-- slot-B head may instead wait for one edge at which it could run, once
+-- until the queue next empties, as for the one cycle that each access takes.
 
 const
   WAYS      : 2;
@@ -41,6 +45,10 @@ const
   NO_LOOKUP_FRAMES : false;
   OTHER_SETS       : false;
   METER            : true;
+
+  -- Cycles held for register counter accesses nearly triple the states and
+  -- are left out of the run of make model for the same reason.
+  REG_HOLD         : false;
 
 type
   way_t     : 0..WAYS-1;
@@ -148,6 +156,7 @@ var
   slot_a      : slot_a_t;
   slot_b      : array[0..QDEPTH-1] of slot_b_t;
   slot_b_n    : nqueue_t;
+  reg_held    : boolean;
   revert_q    : array[pit_t] of revert_write_t;
   learn_q     : array[learn_t] of learn_rec_t;
   learn_n     : nlearn_t;
@@ -188,6 +197,11 @@ end;
 function no_victim(w: way_t): boolean;
 begin
   return held(w) | in_flight(w) | (HOLD_UNTIL_DONE & queued(w));
+end;
+
+function head_free(): boolean;
+begin
+  return slot_b_n > 0 & !(slot_a.valid & slot_a.way = slot_b[0].way);
 end;
 
 procedure push_b(op: bop_t; w: way_t; f: flow_t; p: pit_t);
@@ -271,6 +285,7 @@ ruleset first: flow_t do
     slot_a.valid := false;
     undefine slot_b;
     slot_b_n := 0;
+    reg_held := false;
     undefine learn_q;
     learn_n := 0;
     rr := 0;
@@ -308,7 +323,7 @@ endrule;
 
 -- The verdict is used only at commit, so it is chosen there: verdict = NONE
 -- means that the oldest frame's verdict has not arrived yet.
-procedure edge(arrival: arrival_t; other_way: way_t; verdict: verdict_t);
+procedure edge(arrival: arrival_t; other_way: way_t; verdict: verdict_t; hold: boolean);
 var
   old_pit   : array[pit_t] of pit_entry_t;
   old_lines : array[way_t] of line_t;
@@ -357,8 +372,8 @@ begin
     counters[slot_a.way].count := 1;
   endif;
 
-  -- slot B waits while slot A uses the same way
-  if slot_b_n > 0 & !(slot_a.valid & slot_a.way = slot_b[0].way) then
+  -- slot B waits while slot A uses the same way, or for a register access
+  if head_free() & !hold then
     if slot_b[0].op = DEC then
       if !counters[slot_b[0].way].owned | counters[slot_b[0].way].flow != slot_b[0].flow then
         error "ownership: DEC lands on a counter of another flow";
@@ -376,6 +391,11 @@ begin
       endif;
     endif;
     pop_b();
+  endif;
+  if hold then
+    reg_held := true;
+  elsif slot_b_n = 0 then
+    reg_held := false;
   endif;
   undefine next_a;
   next_a.valid := false;
@@ -773,44 +793,46 @@ begin
   endif;
 end;
 
-function can_commit(verdict: verdict_t): boolean;
+-- A held edge is tried only where the head would otherwise run.
+function can_edge(verdict: verdict_t; hold: boolean): boolean;
 begin
-  return verdict = NONE | (frames_n > 0 & frames[0].age = 3);
+  return (verdict = NONE | (frames_n > 0 & frames[0].age = 3))
+         & (!hold | (REG_HOLD & !reg_held & head_free()));
 end;
 
-ruleset verdict: verdict_t do
+ruleset hold: boolean; verdict: verdict_t do
   ruleset flow: flow_t do
     rule "edge, frame"
-      run < RUN & frames_n < INFLIGHT & can_commit(verdict)
+      run < RUN & frames_n < INFLIGHT & can_edge(verdict, hold)
     ==>
     begin
       arrival_flow := flow;
-      edge(FRAME, 0, verdict);
+      edge(FRAME, 0, verdict, hold);
       undefine arrival_flow;
     endrule;
   endruleset;
 
   rule "edge, frame with lookup = 0"
-    NO_LOOKUP_FRAMES & run < RUN & frames_n < INFLIGHT & can_commit(verdict)
+    NO_LOOKUP_FRAMES & run < RUN & frames_n < INFLIGHT & can_edge(verdict, hold)
   ==>
   begin
-    edge(NO_LOOKUP_FRAME, 0, verdict);
+    edge(NO_LOOKUP_FRAME, 0, verdict, hold);
   endrule;
 
   ruleset way: way_t do
     rule "edge, frame of another set"
-      OTHER_SETS & run < RUN & can_commit(verdict)
+      OTHER_SETS & run < RUN & can_edge(verdict, hold)
     ==>
     begin
-      edge(OTHER_SET, way, verdict);
+      edge(OTHER_SET, way, verdict, hold);
     endrule;
   endruleset;
 
   rule "edge, no frame"
-    can_commit(verdict)
+    can_edge(verdict, hold)
   ==>
   begin
-    edge(IDLE, 0, verdict);
+    edge(IDLE, 0, verdict, hold);
   endrule;
 endruleset;
 
