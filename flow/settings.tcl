@@ -66,6 +66,9 @@ set signal_layers M2-M7
 set route_clean_rounds 4
 set clock_layers  M4-M7
 
+# Macros whose pins need a short M4 exit before any via
+set planar_pin_macros {fakeregfile_128x64}
+
 # ------------------------------------------------------------------------------
 # Placement and repair
 # ------------------------------------------------------------------------------
