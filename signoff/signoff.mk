@@ -24,12 +24,15 @@ ci-coverage:
 # ------------------------------------------------------------------------------
 
 # Every level from the sources to GDS, the sign-off command in full, then the
-# project's own checks. The command's verdict is kept in its report; the own
-# checks run even when it fails, and make fails if either does.
+# project's own checks and the hand-off views with their read-back. The
+# command's verdict is kept in its report; the own checks run even when it
+# fails, and make fails if either does. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; \
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) check-floorplan check-layout check-scan check-xprop || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k check-floorplan check-layout check-scan check-xprop cell-classes hold-count check-handoff || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts
