@@ -167,28 +167,46 @@ are named by their ``+test`` plusarg.
        UPDATE_DROPS.
      - review3: burst of bad frames of one flow at the envelope; errors
    * - OW-1
-     - A register counter access waits in slot B of rxd_counters while DECs and RESTOREs arrive, and these can overtake
-       it. Its wait is bounded only by the end of the bad frames that feed the slot-B queue.
+     - A register counter access waited in slot B of rxd_counters while DECs and RESTOREs kept arriving and overtook
+       it. A sustained stream of bad frames on its way held it until the stream ended.
      - medium
-     - None yet, under the RTL freeze. rxd_commit sends the queue head in every clk_div2 cycle in which slot A leaves
-       its way free, and rxd_counters starts a register access only in a cycle with no slot-B request and no slot-A
-       request on its way. The stop at 8 queued requests bounds the queue but does not empty it.
-     - bad_stream: 240 bad frames on way 0 at the envelope against counter reads of way 0, worst reg_ack wait
-       asserted. Fails with 136 clk_reg cycles against 40, open
+     - rxd_commit holds the slot-B queue head for one clk_div2 cycle in which slot A leaves the way of a waiting
+       counter access free, and the access runs in that cycle. The wait is at most 27 clk_div2 cycles and the queue
+       bound is unchanged (Brecon-RXD specification, section 10).
+     - review2: 240 bad frames on way 0 at the envelope against counter reads of way 0, worst reg_ack wait asserted
+       (6 clk_reg cycles against 40); model pipeline with REG_HOLD
 
-OW-1 was found by reading the RTL against the specification and is confirmed by the bad_stream run, which fails in
-Verilator and in the simulator. A counter read of way 0, issued while 240 bad frames on way 0 arrive at the input
-envelope, waits 136 clk_reg cycles, where the Brecon-RXD interface, section 4.1, allows 40. A probe of rxd_counters and
-rxd_commit on that run (not kept in the repository) showed where the time goes. The access was pending for 263 clk_div2
+OW-1 was found by reading the RTL against the specification and confirmed by a run of its own, bad_stream, which failed
+in Verilator and in the simulator. A counter read of way 0, issued while 240 bad frames on way 0 arrived at the input
+envelope, waited 136 clk_reg cycles, where the Brecon-RXD interface, section 4.1, allows 40. A probe of rxd_counters and
+rxd_commit on that run (not kept in the repository) showed where the time went. The access was pending for 263 clk_div2
 cycles. Of these, 134 carried a DEC or RESTORE in slot B and the other 128 an INC or RESTART in slot A on way 0, so no
 cycle was free. The slot-B queue held 0 to 9 requests, and each of the 18 cycles in which it was empty was taken by slot
-A. The access ran in the first clk_div2 cycle after the last DEC of the stream. The wait grows with the stream, and the
-same run with 480 bad frames gave 296 clk_reg cycles.
+A. The access ran in the first clk_div2 cycle after the last DEC of the stream, so the wait grew with the stream.
 
-A fix in the RTL would let a waiting counter access take one clk_div2 cycle from the slot-B queue. rxd_commit would hold
-its head for one cycle in which slot A leaves the access's way free, and slot A takes a way in at most 24 of any 32
-clk_div2 cycles under the envelope. The queue bound of the Brecon-RXD specification, section 10, already allows for one
-register access.
+rxd_counters now flags a waiting counter access to rxd_commit, which registers the flag and the access's way in
+clk_div2. At the first edge at which the slot A request leaves that way free, the head of the slot-B queue waits for one
+cycle and the access runs in it. The cycle is given once per access. DECs and RESTOREs still run in arrival order, a
+read still sees a whole line, and the queue bound of 28 requests counts no pop above the stop threshold, so the held
+cycles cannot raise it. The case of the bad_stream run is now part of the review2 run, which keeps the number of runs
+at twelve. The table gives the worst reg_ack wait of the case before and after the fix.
+
+==============  ==========  =============  ====================  ===================================
+RTL             bad frames  counter reads  worst reg_ack wait    run
+==============  ==========  =============  ====================  ===================================
+before the fix  240         1              136 clk_reg cycles    bad_stream
+before the fix  240         1              136 clk_reg cycles    review2
+before the fix  480         1              296 clk_reg cycles    review2 with a stream of 480 frames
+with the fix    240         8              6 clk_reg cycles      review2
+with the fix    480         18             6 clk_reg cycles      review2 with a stream of 480 frames
+==============  ==========  =============  ====================  ===================================
+
+The runs with 480 frames change only the length of the stream and are not kept. The wait no longer grows with the
+stream. A probe of rxd_commit and rxd_counters on the review2 run with the fix (not kept in the repository) counted 338
+counter accesses and 338 given cycles. Eight of these cycles held back a queue head that would otherwise have run, the
+queue held at most 9 requests, and no access was pending for more than 4 clk_core cycles. The pipeline model checks the
+held cycle as a wait of the slot-B head at any edge at which it could run, once until the queue next empties, and finds
+no error (Brecon-RXD specification, section 19).
 
 2 Mutants left standing
 =======================

@@ -410,21 +410,30 @@ rxd_counters runs in clk_core and takes two requests per clk_div2 cycle. Slot A 
 Slot B carries DEC and RESTORE from the slot-B queue of rxd_commit and register reads and writes from rxd_regs. A
 read-modify-write of one way's SRAM takes both clk_core cycles of a clk_div2 cycle, the read in the first and the write
 in the second. Slot A always runs. Slot B runs when slot A does not use the same way, and otherwise waits. Requests of
-slot A run in arrival order, and so do the DECs and RESTOREs of slot B. A register access of slot B runs only in a
-clk_div2 cycle in which no DEC or RESTORE arrives, so a DEC or RESTORE that arrives after it can still run before it. A
-register counter read returns the 64-bit line from before or after a concurrent update, never a torn one.
+slot A run in arrival order, and so do the DECs and RESTOREs of slot B. A register access of slot B runs in a clk_div2
+cycle in which no DEC or RESTORE is sent and slot A does not use its way, so a DEC or RESTORE that arrives after it can
+still run before it. A register counter read returns the 64-bit line from before or after a concurrent update, never a
+torn one.
 
-The wait of a register counter access is therefore not bounded by rxd_counters alone. It lasts while the slot-B queue
-keeps sending, and a sustained stream of bad frames on the access's way keeps the queue sending until the stream ends.
-The bad_stream run of the testbench holds such a stream against waiting counter reads and fails on the reg_ack bound of
-the Brecon-RXD interface, section 4.1. This is open weakness OW-1, and the Brecon-RXD design review, section 1, gives the
-measured wait and its cause.
+rxd_commit gives every register counter access one such cycle. rxd_counters flags a waiting access, and rxd_commit
+registers the flag and the access's way at its clk_div2 edge. At the first edge at which the slot A request issued there
+leaves that way free, the head of the slot-B queue waits for one cycle, and the access runs in that cycle. The flag is
+seen late and stays up for two edges after the access, so the cycle is given once and not again until the flag has
+fallen. At most one register counter access waits at a time.
+
+Under the input envelope slot A uses a way in at most 24 of any 32 clk_div2 cycles (section 8.3), so it leaves the
+access's way free within 25 cycles. The access therefore runs within 27 clk_div2 cycles of its start: one cycle to
+register the flag, at most 25 to the free cycle and the access's own cycle. This is 14 clk_reg cycles, well inside the
+32 that the Brecon-RXD interface, section 4.1, allows for the wait of a table access within its reg_ack bound of 40. The
+review2 run holds 240 bad frames on way 0 at the input envelope against counter reads of way 0 and measures a worst
+reg_ack wait of 6 clk_reg cycles.
 
 Slot B has a queue of 32 requests. One way's SRAM makes one read-modify-write per clk_div2 cycle, so a stream of bad
 frames on one way asks for an INC and a DEC per frame, up to 48 updates in 32 cycles against 32. The hit stage therefore
 stops counter updates while the queue holds 8 or more requests (section 8.1). Slot A then falls idle and slot B drains.
-Above the threshold at most 12 DECs of frames in flight, 8 RESTOREs and one register access can still arrive, so the
-queue never holds more than 29 requests.
+Above the threshold at most 12 DECs of frames in flight and 8 RESTOREs can still arrive, so the queue never holds more
+than 28 requests. The bound counts no pop above the threshold, so the cycles given to register accesses cannot raise it.
+Each only delays the drain by one clk_div2 cycle.
 
 11 Learn records
 ================
@@ -719,6 +728,8 @@ pipeline, make model        3 frames in flight, 3 flows, 2 ways, 2 entries,     
                             2 learn records, 1 meter, packets modulo 2
 pipeline, full              as above, with frames of lookup = 0 and frames of    21,704,972    629 s     no safety
                             other sets                                                                   error
+pipeline, register holds    as make model, with the slot-B head held for one     9,186,440     567 s     no error
+                            edge until the queue next empties (REG_HOLD)
 ==========================  ===================================================  ============  ========  ===========
 
 The times are for two verifier threads. Each model is compiled from the generated C with -O2 -mcx16.
@@ -727,14 +738,20 @@ The times are for two verifier threads. Each model is compiled from the generate
 ------------------------------
 
 Both models leave out byte counts, the tick and refill of the meter, the tenant table, register accesses other than as
-busy slots, more than one set and resets. The message model has no meter. The pipeline model counts packets modulo 2,
-gives every frame the same metered action with a burst of one token, and allows at most two frames in a row at the
-flow-cache read.
+busy slots or held cycles of the slot-B head, more than one set and resets. The message model has no meter. The pipeline
+model counts packets modulo 2, gives every frame the same metered action with a burst of one token, and allows at most
+two frames in a row at the flow-cache read.
 
-The run of make model also leaves out frames with lookup = 0 and frames of other sets, so that it finishes within five
-minutes. The full model has both (set NO_LOOKUP_FRAMES and OTHER_SETS in the model). Its ownership, data, order and
-queue checks pass over every one of its 21,704,972 states, but its deadlock check did not finish: it was stopped after
-about ten minutes with 8.2 million states still unproved, so deadlock freedom is shown only for the smaller model.
+The run of make model also leaves out frames with lookup = 0, frames of other sets and the cycles held for register
+counter accesses, so that it finishes within five minutes. The full model has the first two (set NO_LOOKUP_FRAMES and
+OTHER_SETS in the model). Its ownership, data, order and queue checks pass over every one of its 21,704,972 states, but
+its deadlock check did not finish: it was stopped after about ten minutes with 8.2 million states still unproved, so
+deadlock freedom is shown only without those frames.
+
+With REG_HOLD set, the slot-B head of the pipeline model may wait at any edge at which it could run, once until the
+queue next empties. This covers the one cycle that each register counter access takes from the queue (section 10), and
+every check passes, deadlock included. The message model needs no such switch, because its slot-B path already takes
+any delay.
 
 19.3 Findings
 -------------
