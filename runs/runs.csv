@@ -24,3 +24,8 @@ pd-13a,2026-12-22,final,,,,0,0,,,,"trunk rule 0.16 um on M6 and M7 (no taper), g
 pd-13b,2026-12-22,final,,,,0,0,,,,"as pd-13a with gate-copy groups cut at the median to 16 registers within 24 um; own check: clk_core 362.1 ps, clk_div2 418.6 ps, skew clk_div2>clk_core -93.7 ps fails"
 pd-13c,2026-12-22,final,,,,0,0,,,,"as pd-13b with the divided trunks rooted at the tree builder's first buffer (no band buffer); own check: clk_core 359.4 ps, clk_div2 386.7 ps, skew passes (58.1 ps)"
 pd-13,2026-12-22,final,77.2,0.0,1.4,0,0,88870,,,"as pd-13c with the divided trunks read with their rule at the tap balance; own check: clk_core 331.0 ps, clk_div2 389.8 ps, clk_div4 345.9 ps, worst skew 76.8 ps; sign-off subsets so_pd13a (slack, clocks, electrical, sdc, constrained) and so_pd13b (drc, routing, ir 1.85 %, grid, placement, macros) pass"
+pd-14a,2026-12-22,final,,,,0,0,,,,"pd-13 with the ECO on the sign-off's parasitics and four buffers in the scan leg of the divided clock muxes; divided trees 17 ps (fast) and 43 ps (slow) late in shift; own check: clk_core 330.9 ps, clk_div2 390.5 ps, skew 76.8 ps"
+pd-14,2026-12-22,final,,,,0,0,,,,"three scan-leg buffers: shift arrivals within 1 ps of func at the fast corner; hold buffers 14,333 (pd-12: 18,627), 31 on paths from the divided trees into clk_core (pd-12: 1,069)"
+pd-14b,2026-12-22,route,,,,0,166,,,,"pd-14 flow on the RTL of the OW-1 fix: 166 router violations at the meter register files' M4 pins (vias inside the pins against the supply stripe ends); 163 with vias kept inside pins on M1 to M3 only"
+pd-14c,2026-12-22,final,,,,0,0,,,,"pd-14 with M5 closed over the meter register files' pin columns, frozen RTL; own check: clk_core 329.0 ps, clk_div2 388.9 ps, clk_div4 346.6 ps, skew 77.7 ps"
+pd-14d,2026-12-22,final,,,,0,0,,,,"pd-14c on the RTL of the OW-1 fix; own check: clk_core 330.9 ps, clk_div2 367.5 ps, clk_div4 331.1 ps, skew 58.2 ps"
