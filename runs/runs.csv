@@ -29,3 +29,4 @@ pd-14,2026-12-22,final,,,,0,0,,,,"three scan-leg buffers: shift arrivals within 
 pd-14b,2026-12-22,route,,,,0,166,,,,"pd-14 flow on the RTL of the OW-1 fix: 166 router violations at the meter register files' M4 pins (vias inside the pins against the supply stripe ends); 163 with vias kept inside pins on M1 to M3 only"
 pd-14c,2026-12-22,final,,,,0,0,,,,"pd-14 with M5 closed over the meter register files' pin columns, frozen RTL; own check: clk_core 329.0 ps, clk_div2 388.9 ps, clk_div4 346.6 ps, skew 77.7 ps"
 pd-14d,2026-12-22,final,,,,0,0,,,,"pd-14c on the RTL of the OW-1 fix; own check: clk_core 330.9 ps, clk_div2 367.5 ps, clk_div4 331.1 ps, skew 58.2 ps"
+rel-1.0,2026-12-23,final,33.7,0.0,8.0,0,0,82687,62.3,13340,"make signoff from a fresh clone of commit 7990541: SIGNOFF PASS (so_rel1, 28 checks, recorded); own checks pass but the hand-off read-back (mac_sop setup 7.0 ps over its tolerance at the slow corner); clk_core 330.9 ps, clk_div2 367.5 ps, clk_div4 331.1 ps, skew 58.2 ps, IR 1.85 %, power 140.8 mW"
