@@ -10,17 +10,19 @@ port. The chip carries two instances, one for each port. The data enters at the 
 east edge toward the host queues, 22 clk_core cycles later. The ports, their protocol and the registers are given in the
 Brecon-RXD interface, and the design in the Brecon-RXD specification.
 
-The table gives the outline and contents of the block as laid out in pd-13.
+The table gives the outline and contents of the block as laid out in rel-1.0, with the figures of its sign-off
+(so_rel1).
 
 =====================  ==================================================================================
 item                   figure
 =====================  ==================================================================================
-outline                282.906 um by 143.64 um, 40,637 um2
-core                   278.586 um by 139.32 um, 2.16 um inside the outline on every side
+outline                282.744 um by 143.64 um, 40,613 um2
+core                   278.424 um by 139.32 um, 38,790 um2, 2.16 um inside the outline on every side
 signal layers          M1 to M7
 supply pins            VDD and VSS straps on M8 and M9
-SRAM macros            20, at WAYS = 3
-placed cells           88,870, without fill, decap, taps and macros (section 10)
+SRAM macros            20, at WAYS = 3, 10,627 um2
+placed cells           82,687 of 13,340 um2, without fill, decap, taps and macros (section 10)
+utilisation            62.3% of the core, by the placed cells, taps and macros
 clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10 ns) in for shift
 =====================  ==================================================================================
 
@@ -32,17 +34,17 @@ clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10
 
 Every signal pin is a shape of 24 nm by 84 nm on the outline, on M4 on the west and east edges and on M5 on the north
 and south edges. The table gives each group of pins with its edge, layer, count and span, measured from the southwest
-corner of the outline in pd-13.
+corner of the outline in rel-1.0.
 
 ===============================  ======  ======  =====  ==============================================
 pins                             edge    layer   count  span
 ===============================  ======  ======  =====  ==============================================
-mac\_, every port                west    M4      522    y 74.3 to 135.3 um
-dec\_, every port                east    M4      560    y 70.2 to 141.8 um
-reg\_, every port, and clk_reg   north   M5      85     x 141.5 to 161.7 um, clk_reg at 152.9 um
-clock, resets and scan control   north   M5      7      x 270.9 to 271.5 um
-scan_out                         south   M5      16     x 173.5 to 175.3 um
-scan_in                          south   M5      16     x 1.1 to 281.8 um
+mac\_, every port                west    M4      522    y 66.8 to 132.1 um
+dec\_, every port                east    M4      560    y 64.9 to 142.1 um
+reg\_, every port, and clk_reg   north   M5      85     x 141.4 to 153.8 um, clk_reg at 153.8 um
+clock, resets and scan control   north   M5      7      x 270.8 to 271.4 um
+scan_out                         south   M5      16     x 173.4 to 175.2 um
+scan_in                          south   M5      16     x 1.1 to 281.7 um
 VDD, VSS                         top     M8, M9  2      straps over the core (section 7.1)
 ===============================  ======  ======  =====  ==============================================
 
@@ -92,54 +94,58 @@ pin, at every corner. Any difference comes out of the 400 ps input and 470 ps ou
 interface, section 1.2.
 
 The table gives the insertion of each clock at the slow corner, from the clk_core pin (scan_clk from its own pin). The
-latest and average figures come from the project's own clock check on extracted wires (pd-13). The mean arrival and the
-spread of the registers on port paths about it come from the sign-off's clocks check (so_pd13a).
+latest and average figures come from the project's own clock check on extracted wires (rel-1.0). The mean arrival and
+the spread of the registers on port paths about it come from the sign-off's clocks check (so_rel1).
 
 ================  ==========  ==========  ==========  ============  =============  ==========
 clock             latest      average     limit       mean arrival  port spread    limit
 ================  ==========  ==========  ==========  ============  =============  ==========
-clk_core          331.0 ps    314.9 ps    350 ps      317.2 ps      17.2 ps        47.1 ps
-clk_div2          389.8 ps    370.9 ps    420 ps      363.6 ps      no port
-clk_div4          345.9 ps    341.7 ps    420 ps      322.2 ps      4.7 ps         188.2 ps
-scan_clk, shift                                       309.6 ps      69.3 ps        500 ps
+clk_core          330.9 ps    313.5 ps    350 ps      314.0 ps      13.8 ps        47.1 ps
+clk_div2          367.5 ps    358.1 ps    420 ps      342.6 ps      no port
+clk_div4          331.1 ps    327.3 ps    420 ps      306.5 ps      1.4 ps         188.2 ps
+scan_clk, shift                                       333.9 ps      29.7 ps        500 ps
 ================  ==========  ==========  ==========  ============  =============  ==========
 
-The mean arrivals at the other corners are given in the table (so_pd13a).
+The mean arrivals at the other corners are given in the table (so_rel1).
 
 ================  ==========  ==========  ==========
 clock             slow        typical     fast
 ================  ==========  ==========  ==========
-clk_core          317.2 ps    254.0 ps    222.0 ps
-clk_div2          363.6 ps    284.0 ps    242.5 ps
-clk_div4          322.2 ps    247.8 ps    209.1 ps
-scan_clk, shift   309.6 ps    245.0 ps    211.3 ps
+clk_core          314.0 ps    251.4 ps    219.7 ps
+clk_div2          342.6 ps    265.4 ps    225.1 ps
+clk_div4          306.5 ps    235.3 ps    198.2 ps
+scan_clk, shift   333.9 ps    260.2 ps    221.1 ps
 ================  ==========  ==========  ==========
 
-Skew between registers that exchange data, within and between the three clocks, is at most 76.8 ps against the limit of
-80 ps (own clock check, pd-13). It lies inside the block, and the chip needs no budget for it.
+Skew between registers that exchange data, within and between the three clocks, is at most 58.2 ps against the limit of
+80 ps (own clock check, rel-1.0). It lies inside the block, and the chip needs no budget for it. The clock slew at the
+18,503 register clock pins is at most 41.7 ps at the typical corner against the limit of 60 ps (so_rel1).
 
-No clock limit is missed on pd-13. The list of open items still holds the two insertion misses of pd-12 (clk_core
-401.9 ps against 350 ps, clk_div2 428.2 ps against 420 ps), which pd-13 meets.
+No clock limit is missed on rel-1.0. The two insertion misses of pd-12 (clk_core 401.9 ps against 350 ps, clk_div2
+428.2 ps against 420 ps) have left the list of open items, since rel-1.0 meets both limits. The list now holds one item,
+the setup arc of mac_sop in the timing model (section 9.3).
 
 3.3 Forwarded clk_reg
 ---------------------
 
-clk_reg is taken from a leaf of the clk_div4 tree through the block's forwarding buffer, the port buffer and five delay
-buffers to the north edge (pd-13). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
+clk_reg is taken from a leaf of the clk_div4 tree through the block's forwarding buffer, the port buffer and three delay
+buffers to the north edge (rel-1.0). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
 leave after the registers that it times. The register port is timed at the pins against clk_reg (section 5), so the
 requester runs on clk_reg as received at the pin and needs no balance with clk_core. clk_reg is timed into 10 fF like
 every output, and the chip must buffer it right at the pin for a larger load.
 
 Where the chip relates clk_reg to its own clocks, it takes the insertion from the clk_core pin to the clk_reg pin from
-the timing model, which carries it as an arc from clk_core to clk_reg. The table gives the rising arc, early to late, of
-the hand-off model of pd-12. The figures of pd-13 are not yet measured and come with the release run's views.
+the timing model, which carries it as an arc from clk_core to clk_reg. The table gives each arc, early to late, of the
+hand-off model of rel-1.0 and of flat timing of its layout, from the hand-off read-back (section 9.2).
 
-=======  ===================  ==========
-corner   clk_reg insertion    run
-=======  ===================  ==========
-slow     512.4 to 585.0 ps    pd-12
-fast     320.6 to 364.3 ps    pd-12
-=======  ===================  ==========
+=======  =======  ===================  ===================  ==========
+corner   edge     model                flat timing          run
+=======  =======  ===================  ===================  ==========
+slow     rise     398.2 to 455.4 ps    398.0 to 457.1 ps    rel-1.0
+slow     fall     424.5 to 488.7 ps    424.4 to 490.4 ps    rel-1.0
+fast     rise     248.6 to 283.3 ps    248.5 to 283.7 ps    rel-1.0
+fast     fall     254.8 to 293.2 ps    254.7 to 293.7 ps    rel-1.0
+=======  =======  ===================  ===================  ==========
 
 4 Resets and power-on
 =====================
@@ -203,22 +209,23 @@ scan_out     16 chain outputs on the south edge, 0 while scan_mode is 0.
 scan_clk     10 ns. The tester side of shift is timed at 4 ns each way.
 ===========  ==============================================================================================
 
-The tester's 4 ns count from the mean scan_clk arrival at the registers, 309.6 ps at the slow corner (so_pd13a). The
-table gives the chains of pd-13, from the stitch lines of its placement log.
+The tester's 4 ns count from the mean scan_clk arrival at the registers, 333.9 ps at the slow corner (so_rel1). The
+table gives the chains of rel-1.0, from the stitch lines of its placement log.
 
 =========  ==========  ===============
 chains     tree        flops each
 =========  ==========  ===============
 0 to 8     clk_core    1,168
 9          clk_core    1,160
-10 to 13   clk_div2    1,256
-14         clk_div2    1,255
+10 to 13   clk_div2    1,257
+14         clk_div2    1,256
 15         clk_div4    545
 =========  ==========  ===============
 
-The 16 chains hold 18,496 flops, and a load of the longest takes 1,256 scan_clk cycles (12.6 us). The two instances may
-share scan_clk, scan_mode and scan_en. Their chains are separate, and the chip may run them as 32 chains or join them in
-pairs.
+The 16 chains hold 18,501 flops, and a load of the longest takes 1,257 scan_clk cycles (12.6 us). The project's scan
+shift check passed on all 16 chains of rel-1.0, each with the length of the table, in a run of 1,513 scan_clk cycles.
+The two instances may share scan_clk, scan_mode and scan_en. Their chains are separate, and the chip may run them as 32
+chains or join them in pairs.
 
 The block is delivered with constraints for two modes. In func, scan_mode is 0 and scan_clk is not timed. In shift,
 scan_mode and scan_en are 1 and only scan_clk is defined.
@@ -231,7 +238,7 @@ scan_mode and scan_en are 1 and only scan_clk is defined.
 
 The supply pins are the M8 and M9 straps of the block's grid, which the chip's own M8 and M9 straps join by overlap
 (section 8.3). Below them, the grid runs from M1 and M2 rails through M5 and M6 straps at 4.32 um to an M7, M8 and M9
-mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of pd-13,
+mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.0,
 measured from the southwest corner of the outline to the lower or left edge of the first strap.
 
 =====  =====  ==========  =======  ========  ============  ======  ======================
@@ -239,53 +246,52 @@ net    layer  direction   width    pitch     first strap   straps  extent
 =====  =====  ==========  =======  ========  ============  ======  ======================
 VSS    M9     vertical    1.6 um   10.8 um   x 6.76 um     26      y 2.15 to 141.49 um
 VDD    M9     vertical    1.6 um   10.8 um   x 9.96 um     25      y 2.15 to 141.49 um
-VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     13      x 2.16 to 280.75 um
-VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280.75 um
+VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     13      x 2.16 to 280.58 um
+VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280.58 um
 =====  =====  ==========  =======  ========  ============  ======  ======================
 
 7.2 Static drop
 ---------------
 
 The block is held to a static drop of 3% of the supply on each rail, from its M9 straps to its cells (Brecon-RXD
-specification, section 17). This is the block's share of the chip's budget only. The full sign-off of pd-12 (so_pd12)
+specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.0 (so_rel1)
 measured the drops in the table, with every M9 strap taken as an ideal source and the power of section 7.3.
 
 =====  =======  ==============  ===================================================================
 net    drop     share of 0.7 V  worst point
 =====  =======  ==============  ===================================================================
-VDD    12.5 mV  1.78%           latency-buffer macro u_datapath.g_buffer[1], at (107.3, 127.4) um
-VSS    13.0 mV  1.85%           the same
+VDD    12.4 mV  1.77%           latency-buffer macro u_datapath.g_buffer[1], at (107.2, 127.4) um
+VSS    12.9 mV  1.85%           the same
 =====  =======  ==============  ===================================================================
 
 The chip's own drop from its bumps to the straps of each instance adds to this. The chip budgets against the block's 3%
 share, not against the lower figure measured, so a chip held to 5% (the sign-off's default bar for a design) may add at
-most 2% at the straps. pd-13 has the same grid, and the sign-off's drop check on it (so_pd13b) gave the same figures,
-1.78% on VDD and 1.85% on VSS.
+most 2% at the straps.
 
 7.3 Power
 ---------
 
 The sign-off's power check takes its activity from the testbench's workload run (test=workload), simulated without cell
-delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 334,734 pins of pd-12. It loads
-the tenant table and a metered tenant, sets up 36 flows and then sends two bursts of 300 minimum frames back to back,
-one lookup every two cycles, above the input envelope, with new flows among them. Power is averaged over the whole run
-of 15.9 us at the typical corner, warm-up and drains included, so it lies below the power of the bursts alone. The SRAM
-power is taken from their Liberty views and the configuration's figures (3 mW for each of the ten 64x64 register files
-and 1.5 mW for every other macro), so the macro figure is an estimate. Glitch power is not counted. The table gives the
-power of pd-12 by group (so_pd12).
+delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 324,720 pins of rel-1.0. It
+loads the tenant table and a metered tenant, sets up 36 flows and then sends two bursts of 300 minimum frames back to
+back, one lookup every two cycles, above the input envelope, with new flows among them. Power is averaged over the whole
+run of 15.9 us at the typical corner, warm-up and drains included, so it lies below the power of the bursts alone. The
+SRAM power is taken from their Liberty views and the configuration's figures (3 mW for each of the ten 64x64 register
+files and 1.5 mW for every other macro), so the macro figure is an estimate. Glitch power is not counted. The table
+gives the power of rel-1.0 by group at the typical corner (so_rel1).
 
 ================  ===========
 group             power
 ================  ===========
 SRAM macros       120.6 mW
 sequential        10.2 mW
-clock             7.7 mW
-combinational     1.4 mW
-total             139.8 mW
+clock             8.8 mW
+combinational     1.3 mW
+total             140.8 mW
 ================  ===========
 
-Leakage is 2.8 mW of the total. Each instance draws about 200 mA at 0.7 V, and the two instances take about 280 mW
-together. pd-13 has not been through the power check.
+Leakage is 2.7 mW of the total. Each instance draws about 200 mA at 0.7 V, and the two instances take about 280 mW
+together.
 
 8 Two instances
 ===============
@@ -362,6 +368,24 @@ parasitics         brecon_rxd_slow.spef,                 extraction of the route
 manifest           manifest.txt                          size and checksum of each view
 =================  ====================================  ===========================================================
 
+The table gives the size of each view of rel-1.0 and the first 16 digits of its SHA-256 checksum, from the manifest. The
+full checksums stand in the run record rel-1.0, section 5.
+
+======================  ===========  ==================
+file                    bytes        SHA-256, first 16
+======================  ===========  ==================
+brecon_rxd.gds          118,954,450  c721197907646bf6
+brecon_rxd.lef              191,551  fcbfcb5a51233e82
+brecon_rxd.v             11,125,592  f386b967a3e3965a
+brecon_rxd_lvs.v         20,718,729  eacbe6c173f7813c
+brecon_rxd_func.sdc         350,872  be90ceaf08024975
+brecon_rxd_shift.sdc        357,833  5178f406f229a890
+brecon_rxd_slow.lib       3,256,147  cee990e99e2df974
+brecon_rxd_fast.lib       3,131,368  d2ce95e91ba3a78c
+brecon_rxd_slow.spef    120,134,688  68a28607b7d84bb8
+brecon_rxd_fast.spef    120,135,066  e6d6531dd2be69c7
+======================  ===========  ==================
+
 The port constraints count the port delays from the clk_core pin, so with the timing model the chip times mac\_ and
 dec\_ from its clk_core at the block's pin, and the block's insertion lies inside the arcs.
 
@@ -389,30 +413,35 @@ GDS                top cell brecon_rxd, extent within the outline
 
 The tolerance of 5 ps is half the 10 ps hold uncertainty of the constraints, so an error within it leaves the chip at
 least half that margin. ``make check-handoff-case`` shows that the comparison fails on a copy of the slow model without
-the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on pd-12 (so_pd12).
+the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.0 (so_rel1).
 
 9.3 Model against flat timing
 -----------------------------
 
 The table gives the largest difference between the model and flat timing for each figure, over both instances and
-every port of the group. The figures come from the release run's ``make check-handoff`` and are not yet measured on
-pd-13.
+every port of the group, from ``make check-handoff`` on rel-1.0.
 
 =========================================  =====  =================  =================
 figure                                     ports  slow               fast
 =========================================  =====  =================  =================
-mac\_ setup requirement                    522    not yet measured   not yet measured
-mac\_ hold requirement                     522    not yet measured   not yet measured
-dec\_ clock-to-output, late                560    not yet measured   not yet measured
-dec\_ clock-to-output, early               560    not yet measured   not yet measured
-reg\_ input setup requirement              50     not yet measured   not yet measured
-reg\_ input hold requirement               50     not yet measured   not yet measured
-reg\_ clock-to-output, late                34     not yet measured   not yet measured
-reg\_ clock-to-output, early               34     not yet measured   not yet measured
-rst_*_n setup requirement                  3      not yet measured   not yet measured
-clk_reg insertion, rise, late and early    1      not yet measured   not yet measured
-clk_reg insertion, fall, late and early    1      not yet measured   not yet measured
+mac\_ setup requirement                    522    7.0 ps             3.7 ps
+mac\_ hold requirement                     522    1.0 ps             0.3 ps
+dec\_ clock-to-output, late                560    1.0 ps             0.2 ps
+dec\_ clock-to-output, early               560    0.4 ps             0.2 ps
+reg\_ input setup requirement              50     0.2 ps             0.1 ps
+reg\_ input hold requirement               50     1.8 ps             0.4 ps
+reg\_ clock-to-output, late                34     1.8 ps             0.2 ps
+reg\_ clock-to-output, early               34     0.5 ps             0.2 ps
+rst_*_n setup requirement                  3      0.1 ps             0.1 ps
+clk_reg insertion, rise, late and early    1      1.7 ps             0.4 ps
+clk_reg insertion, fall, late and early    1      1.7 ps             0.5 ps
 =========================================  =====  =================  =================
+
+The read-back failed on one arc. At the slow corner the model gives mac_sop a setup requirement of 60.0 ps where flat
+timing gives 52.9 ps, in both instances, a difference of 7.0 ps against the tolerance of 5 ps. At the fast corner the
+two lie 3.7 ps apart. The model thus asks more of the MAC than the layout needs and is pessimistic on that arc. The
+cause in the timing model's tables was not traced, and the item stands in the list of open items. Every other figure
+agrees within 1.8 ps, and every other view passed its check (rel-1.0).
 
 10 Size
 =======
@@ -420,28 +449,29 @@ clk_reg insertion, fall, late and early    1      not yet measured   not yet mea
 ``make cell-classes`` counts the placed cells of a database by class. The clock tree is found by tracing from the clock
 pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, and the hold buffers by
 the names that hold repair and the ECO give them. The total equals the sign-off's placed-cell count, which leaves out
-fill, decap, taps and macros (88,404 on pd-12 in both, so_pd12, and 88,870 on pd-13, so_pd13b). The table gives the
-classes of pd-12 and pd-13.
+fill, decap, taps and macros (82,687 on rel-1.0 in both, so_rel1). The table gives the classes of rel-1.0.
 
-===============  =======  =======  ================================================================================
-class            pd-12    pd-13    contents
-===============  =======  =======  ================================================================================
-logic            40,543   40,688   cells of synthesis, with the clock gates, muxes and dividers, resized or not
-scan             18,566   18,566   18,496 scan flops, the scan gates and the scan_mode and scan port buffers
-clock tree       2,339    1,752    buffers and inverters on clock nets (1,687 and 528) and gate copies (652 and
-                                   1,224)
-hold             18,621   19,519   buffers of hold repair after placement, the tree and routing, and of the ECO
-                                   (211 and 50)
-port buffers     1,095    1,135    buffers at the data and reset ports
-repair           6,364    6,334    setup and slew repair
-tie              876      876      tie cells
-total            88,404   88,870   placed cells, as the sign-off counts them
-taps             6,438    6,438    not counted
-fill and decap   99,242   101,614  not counted
-macros           20       20       not counted
-===============  =======  =======  ================================================================================
+===============  =======  =========================================================================================
+class            rel-1.0  contents
+===============  =======  =========================================================================================
+logic            40,675   cells of synthesis, with the clock gates, muxes and dividers, resized or not
+scan             18,571   18,501 scan flops, the scan gates and the scan_mode and scan port buffers
+clock tree       1,672    buffers and inverters on clock nets (551) and gate copies (1,121)
+hold             13,559   buffers of hold repair after placement, the tree and routing (13,547), and of the ECO (12)
+port buffers     1,090    buffers at the data and reset ports
+repair           6,244    setup and slew repair
+tie              876      tie cells
+total            82,687   placed cells, as the sign-off counts them
+taps             6,438    not counted
+fill and decap   101,534  not counted
+macros           20       not counted
+===============  =======  =========================================================================================
 
-The first plan of the Brecon-RXD specification, section 18.2, was 55,500 placed cells at WAYS = 4, with 6,000 repair
-and tree buffers. pd-13 has 29,616 cells added by the layout, 19,519 of them hold buffers, and the plan of that section
-now follows pd-13. The five delay buffers ahead of clk_reg drive a clock and count in the clock tree here, while the
-flow's hold count by step counts them as hold buffers.
+The first plan of the Brecon-RXD specification, section 18.2, was 55,500 placed cells at WAYS = 4, with 49,500 cells of
+logic and scan and 6,000 repair and tree buffers. rel-1.0 has 59,246 cells of logic and scan and 23,441 cells added by
+the layout, 13,559 of them hold buffers, and the plan of that section now follows rel-1.0.
+
+The flow's hold count by step (``make hold-count``) finds 13,562 hold buffers in rel-1.0. The steps timed in func added
+10,644 of them (102 after placement, 155 after the tree, 7,595 in hold repair and 2,792 after routing), and the steps
+timed in shift added 2,918 (2,906 in hold repair and 12 in the ECO). Three of the shift buffers are the delay buffers
+ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold class holds three buffers fewer.

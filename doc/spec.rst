@@ -564,7 +564,7 @@ enable of every gate.
 
 The outline is 2:1, long from west to east, so that the data edges are short. The table gives the area of the first
 plan at WAYS = 4 and of the block as built at WAYS = 3. The standard cells of synthesis size the core, and the cells
-placed in pd-13 are given below them.
+placed in rel-1.0 are given below them.
 
 ===============================================  ==================  ==================
 item                                             first plan          WAYS = 3
@@ -578,17 +578,17 @@ standard cells of synthesis                      7,200 um2           9,727 um2
                                                  (55,500 cells)      (60,493, syn-02)
 cells and macros of synthesis                    19,934 um2          20,354 um2
 core at 53%                                      37,600 um2          38,404 um2
-standard cells placed                                                13,863 um2
-                                                                     (88,870, so_pd13b)
+standard cells placed                                                13,340 um2
+                                                                     (82,687, so_rel1)
 ===============================================  ==================  ==================
 
 A 2:1 core of 37,600 um2 is 2h x h with h = 137 um, so the first plan's core is about 274 um by 137 um. The first
 synthesis fixes the figure and sets WAYS. It gave 56,500 cells at WAYS = 3, 57,200 at 4 and 58,100 at 5 (runs syn-01 in
 the run table), so WAYS is 3, nearest the 50,000 estimate. With the model-checked rules of section 19 the count rose to
 60,500 at WAYS = 3, with 20,354 um2 of cells and macros together (run syn-02). The floorplan script sizes the core from
-the synthesized area at 53% and rounds it to rows and sites, which gave a core of 278.6 um by 139.3 um (38,813 um2).
-Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count by 47% and the cell
-area by 43%. In pd-13 the cells, taps and macros fill 63.6% of the core (so_pd13b).
+the synthesized area at 53% and rounds it to rows and sites, which gave a core of 278.4 um by 139.3 um (38,790 um2) in
+rel-1.0. Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count and the cell
+area by 37% each (rel-1.0 against syn-02). In rel-1.0 the cells, taps and macros fill 62.3% of the core (so_rel1).
 
 16.2 Placement
 --------------
@@ -662,30 +662,30 @@ lookup 5,500, action and counters 5,500, checksums 4,000, learn 3,000, registers
 and latency-buffer control 1,000) and 6,000 to repair and tree buffers. Synthesis gave more, because the pending-insert
 table with its saved lines, the slot-B queue, the 64-entry result table of the shifter and the wide statistics make the
 table side about 27,000 cells and the data path about 31,000 (runs syn-01 and syn-02). WAYS moves the total by only
-about 700 cells a way, so it is set to 3. The layout then adds five times the planned buffers, mostly for hold in both
-modes at both corners.
+about 700 cells a way, so it is set to 3. The layout then adds about four times the planned buffers (rel-1.0), mostly
+for hold in both modes at both corners.
 
-The table gives the planned placed cells at WAYS = 3 by class, corrected to the count of pd-13 (``make cell-classes``),
-whose total is the sign-off's placed-cell count (88,870 in so_pd13b). Fill, decap, taps and the 20 macros are not
-counted.
+The table gives the planned placed cells at WAYS = 3 by class, corrected to the count of rel-1.0
+(``make cell-classes``), whose total is the sign-off's placed-cell count (82,687 in so_rel1). Fill, decap, taps and the
+20 macros are not counted.
 
 ================================================  ===========  ==========
-class                                             first plan   pd-13
+class                                             first plan   rel-1.0
 ================================================  ===========  ==========
-logic, with the clock gates and muxes                          40,688
-scan flops, scan gates and scan buffers                        18,566
-logic and scan together                           49,500       59,254
-hold buffers                                                   19,519
-setup and slew repair                                          6,334
-clock tree buffers and gate copies                             1,752
-port buffers                                                   1,135
+logic, with the clock gates and muxes                          40,675
+scan flops, scan gates and scan buffers                        18,571
+logic and scan together                           49,500       59,246
+hold buffers                                                   13,559
+setup and slew repair                                          6,244
+clock tree buffers and gate copies                             1,672
+port buffers                                                   1,090
 ties                                                           876
-buffers and ties added by the layout together     6,000        29,616
-total                                             55,500       88,870
+buffers and ties added by the layout together     6,000        23,441
+total                                             55,500       82,687
 ================================================  ===========  ==========
 
-The planned size is therefore about 89,000 placed cells. The sign-off's size check judges the synthesized netlist
-alone, which held 60,372 cells without buffers and ties against its bar of 150,000 (so_pd12).
+The planned size is therefore about 83,000 placed cells. The sign-off's size check judges the synthesized netlist
+alone, which held 60,383 cells without buffers and ties against its bar of 150,000 (so_rel1).
 
 18.3 Throughput
 ---------------
