@@ -440,7 +440,9 @@ clk_reg insertion, fall, late and early    1      1.7 ps             0.5 ps
 The read-back failed on one arc. At the slow corner the model gives mac_sop a setup requirement of 60.0 ps where flat
 timing gives 52.9 ps, in both instances, a difference of 7.0 ps against the tolerance of 5 ps. At the fast corner the
 two lie 3.7 ps apart. The model thus asks more of the MAC than the layout needs and is pessimistic on that arc. The
-cause in the timing model's tables was not traced, and the item stands in the list of open items. Every other figure
+layout tool, which writes the model, times one AO33x2 arc on the worst path at 92.3 ps where OpenSTA, which the flat
+side and the sign-off use, gives 82.0 ps at the same 78 ps input slew (traced on rel-1.0). The item stands in the list
+of open items. Every other figure
 agrees within 1.8 ps, and every other view passed its check (rel-1.0).
 
 10 Size

@@ -87,7 +87,17 @@ The read-back's failure, from its log::
     FAIL handoff_readback 2 problems
 
 Every other arc agreed within 5 ps at both corners, and the model is
-pessimistic on the one that failed.
+pessimistic on the one that failed. The cause was traced afterwards on the
+release database: the layout tool, which writes the model, times the
+AO33x2 arc of the worst mac_sop path at 92.3 ps, where OpenSTA, which the
+flat side and the sign-off use, gives 82.0 ps at the same 78 ps input
+slew::
+
+    layout tool  92.26  243.70 v _084691_/Y (AO33x2_ASAP7_75t_R)
+    OpenSTA      81.97  233.42 v _084691_/Y (AO33x2_ASAP7_75t_R)
+
+The other arcs of the path agree within 0.9 ps. Writing the
+model with OpenSTA was not tried.
 
 4 Placed cells and hold buffers
 ===============================
@@ -148,6 +158,5 @@ brecon_rxd_fast.spef    120,135,066  e6d6531dd2be69c74bc18088d9665f8fdd9ec01c558
 The sign-off's faults, levels, frozen, rebuilt and antenna checks had
 nothing to judge (no planted fault, no hardened block, no frozen or rebuilt
 view, no antenna rules in the kit), and record wrote the figures instead of
-comparing them. The cause of the mac_sop difference in the timing model was
-not traced. The two-instance placement in the integration notes is derived
+comparing them. The two-instance placement in the integration notes is derived
 from the outline and the grid pitch and was not laid out.

@@ -67,7 +67,8 @@ built by `make handoff` and read back by `make check-handoff`.
 
 One item stays open in `signoff/pending`: the hand-off read-back fails on one arc, where the Liberty model gives
 mac_sop a setup requirement of 60.0 ps at the slow corner against 52.9 ps in flat timing (tolerance 5 ps), so the model
-is pessimistic there. The cause in the timing model was not traced.
+is pessimistic there. The layout tool, which writes the model, times one AO33x2 arc of that path 10.3 ps slower than
+OpenSTA, which the sign-off uses.
 
 ## Status
 
