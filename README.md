@@ -46,8 +46,9 @@ are in the integration notes, section 10, and in `runs/rel-1.0.rst`.
 
 ## Testbench confirmation
 
-The testbench runs of the release sign-off confirm the latency bound and the revert behavior. Every run compares each
-frame out, each register read and the final tables with the reference model.
+The testbench runs of the release sign-off confirm the latency bound and the revert behavior. Each run compares every
+frame out with the reference model. The revert runs below also compare the flow lines, counters and statistics with it,
+and errors and review1 the meter's tokens too.
 
 | behavior | run | figure in so_rel1 |
 |---|---|---|
