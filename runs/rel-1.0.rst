@@ -96,8 +96,16 @@ slew::
     layout tool  92.26  243.70 v _084691_/Y (AO33x2_ASAP7_75t_R)
     OpenSTA      81.97  233.42 v _084691_/Y (AO33x2_ASAP7_75t_R)
 
-The other arcs of the path agree within 0.9 ps. Writing the
-model with OpenSTA was not tried.
+The other arcs of the path agree within 0.9 ps. A model written by
+OpenSTA on the same DEF, SPEF and constraints (one session a corner) was
+tried afterwards on a copy of the release database and not kept. It
+matched flat timing without derates on every mac_ and rst_ arc, mac_sop
+included, but it left out the derates of the constraints on every arc (the
+mac_sop setup requirement read 25.9 ps against 52.9), wrote no early
+output arcs, no arc on the reg_ ports, which clk_reg times, and no clk_core
+to clk_reg arc, and declared VDD and VSS as signal inputs. Its read-back
+failed on 4,340 arcs at the slow corner and missed 336, so the layout
+tool's model stays, with its one miss.
 
 4 Placed cells and hold buffers
 ===============================
