@@ -45,7 +45,10 @@ proc signoff_parasitics {def spef} {
     puts $out "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules"
     puts $out "write_spef $spef"
     close $out
-    exec openroad -no_init -no_splash -threads $::threads -exit $script >& [file rootname $spef].extract.log
+    # The layout tool's own settings are not OpenROAD's, so the child session
+    # goes without them.
+    exec env -u PNR_TOOL_SETUP openroad -no_init -no_splash -threads $::threads -exit $script \
+        >& [file rootname $spef].extract.log
     read_spef $spef
 }
 

@@ -8,6 +8,10 @@ set threads   $::env(THREADS)
 
 set_thread_count $threads
 
+# Settings that belong to the layout tool alone are kept with its other
+# files, and its command line names them.
+if {[info exists ::env(PNR_TOOL_SETUP)]} { source $::env(PNR_TOOL_SETUP) }
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
