@@ -30,7 +30,7 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
         check-floorplan-cases versions clean FORCE \
-        cts route eco finish layout picture check-layout check-layout-cases hold-count
+        cts route eco finish layout picture check-layout check-layout-cases hold-count hold-terms
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,7 +73,7 @@ $(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
 	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/eco: $(PNR_DIR)/7_route.def FORCE
-	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl flow/eco_guard.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl flow/eco_guard.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(PNR_SIGNOFF_SETUP))
 
 $(STAMPS)/finish: $(PNR_DIR)/7_eco.def FORCE
 	$(call stamp,,$(PNR_DIR)/7_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_SETTINGS))
@@ -164,7 +164,7 @@ $(PNR_DIR)/7_route.def: $(STAMPS)/route
 define eco_step
 	ECO_CORNER=fast ECO_MODE=$(1) ECO_SDC=$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)) \
 	    ECO_IN=$(PNR_DIR)/$(2).odb ECO_OUT=$(PNR_DIR)/$(3).odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
-	    $(PNR_RUN) flow/eco.tcl > $(PNR_DIR)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(3).log; exit 1; }
+	    $(PNR_SIGNOFF_RUN) flow/eco.tcl > $(PNR_DIR)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(3).log; exit 1; }
 	@grep -E "^eco:|^worst slack" $(PNR_DIR)/$(3).log | sed "s/^/eco $(1): /"
 endef
 
@@ -172,7 +172,7 @@ eco: $(PNR_DIR)/7_eco.def
 
 $(PNR_DIR)/7_eco.def: $(STAMPS)/eco
 	ECO_IN=$(PNR_DIR)/7_route.odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
-	    $(PNR_RUN) flow/eco_guard.tcl > $(PNR_DIR)/7_eco_guard.log 2>&1 || { tail -20 $(PNR_DIR)/7_eco_guard.log; exit 1; }
+	    $(PNR_SIGNOFF_RUN) flow/eco_guard.tcl > $(PNR_DIR)/7_eco_guard.log 2>&1 || { tail -20 $(PNR_DIR)/7_eco_guard.log; exit 1; }
 	@grep -E "^eco guard:" $(PNR_DIR)/7_eco_guard.log
 	$(call eco_step,shift,7_route,7_eco_shift)
 	$(call eco_step,func,7_eco_shift,7_eco)
@@ -246,16 +246,16 @@ CHECK_DB      ?= $(PNR_DIR)/final.odb
 CLOCK_PAIRS   := $(dir $(CHECK_DB))clock_pairs.rpt
 check-layout:
 	@status=0; \
-	CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/clock_tree.tcl > $(CLOCK_PAIRS:pairs.rpt=tree.log) 2>&1 || status=1; \
+	CHECK_DB=$(CHECK_DB) $(PNR_SIGNOFF_RUN) checks/clock_tree.tcl > $(CLOCK_PAIRS:pairs.rpt=tree.log) 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|info)" $(CLOCK_PAIRS:pairs.rpt=tree.log); \
-	CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/vt_share.tcl > $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log) 2>&1 || status=1; \
+	CHECK_DB=$(CHECK_DB) $(PNR_SIGNOFF_RUN) checks/vt_share.tcl > $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log) 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL)" $(CLOCK_PAIRS:clock_pairs.rpt=vt_share.log); \
 	for mode in func shift; do for corner in slow fast; do \
 	    session=$(CLOCK_PAIRS).$$mode.$$corner; rm -f $$session; \
 	    spef=$(SIGNOFF_OUT)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
 	    cmp -s $(SIGNOFF_OUT)/layout/final.def $(CHECK_DB:.odb=.def) && test -f $$spef || spef=; \
 	    CHECK_DB=$(CHECK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_REPORT=$$session \
-	        $(PNR_RUN) checks/clock_pairs.tcl > $$session.log 2>&1 || status=1; \
+	        $(PNR_SIGNOFF_RUN) checks/clock_pairs.tcl > $$session.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL)" $$session.log || tail -5 $$session.log; \
 	done; done; \
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_PAIRS).$(mode).$(corner))) > $(CLOCK_PAIRS); \
@@ -266,9 +266,21 @@ check-layout:
 hold-count:
 	@for mode in func shift; do \
 	    COUNT_MODE=$$mode COUNT_CORNER=fast COUNT_DB=$(CHECK_DB) COUNT_SPEF=$(PNR_DIR)/7_eco.spef \
-	        $(PNR_RUN) flow/hold_count.tcl > $(PNR_DIR)/hold_count_$$mode.log 2>&1 \
+	        $(PNR_SIGNOFF_RUN) flow/hold_count.tcl > $(PNR_DIR)/hold_count_$$mode.log 2>&1 \
 	        || { tail -20 $(PNR_DIR)/hold_count_$$mode.log; exit 1; }; \
 	    sed -n '/^hold buffers/,$$p' $(PNR_DIR)/hold_count_$$mode.log; \
+	done
+
+# Terms of the hold checks that the hold buffers serve, by the step that
+# added them, the clock pair and the end pin, at the fast corner in each
+# mode, with a sample of each large group and the spread between the
+# placement estimate and extraction (flow/hold_terms.tcl).
+hold-terms:
+	@for mode in func shift; do \
+	    TERMS_MODE=$$mode TERMS_CORNER=fast TERMS_DB=$(CHECK_DB) TERMS_SPEF=$(PNR_DIR)/7_eco.spef \
+	        $(PNR_SIGNOFF_RUN) flow/hold_terms.tcl > $(PNR_DIR)/hold_terms_$$mode.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/hold_terms_$$mode.log; exit 1; }; \
+	    sed -n '/^ends served/,$$p' $(PNR_DIR)/hold_terms_$$mode.log; \
 	done
 
 # A tap held back by eight buffers must fail on skew, and an all-SLVT copy
@@ -279,9 +291,9 @@ check-layout-cases:
 	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/tap_delayed.odb \
 	    $(PNR_RUN) tests/cases/tap_delayed.tcl > $(CASES)/tap_delayed_make.log 2>&1 \
 	    || { tail -20 $(CASES)/tap_delayed_make.log; exit 1; }
-	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb $(PNR_RUN) checks/clock_tree.tcl,tap_delayed,skew)
+	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb $(PNR_SIGNOFF_RUN) checks/clock_tree.tcl,tap_delayed,skew)
 	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb CHECK_MODE=func CHECK_CORNER=fast CHECK_REPORT=$(CASES)/tap_delayed_pairs.rpt \
-	    $(PNR_RUN) checks/clock_pairs.tcl,tap_delayed_pairs,clock_pairs)
+	    $(PNR_SIGNOFF_RUN) checks/clock_pairs.tcl,tap_delayed_pairs,clock_pairs)
 	$(call expect_failure,$(PYTHON_EXE) checks/clock_pair_table.py $(CASES)/tap_delayed_pairs.rpt $(CASES)/shift_missing.rst,shift_missing,clock_pairs shift slow: no report)
 	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/slvt_heavy.odb \
 	    $(PNR_RUN) tests/cases/slvt_heavy.tcl > $(CASES)/slvt_heavy_make.log 2>&1 \

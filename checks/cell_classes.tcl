@@ -8,7 +8,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
 proc is_gate {master} { string match ICG* [$master getName] }
-proc is_buffer {master} { regexp {^(BUF|INV|CKINV)} [$master getName] }
+proc is_buffer {master} { regexp {^(BUF|INV|CKINV|HB)} [$master getName] }
 
 proc has_clock_pin {master} {
     foreach mterm [$master getMTerms] {
@@ -206,6 +206,46 @@ puts [format "%-16s %8d %6.1f%%   %s" total $total 100.0 "placed cells, as the s
 foreach class {tap fill macro} {
     puts [format "%-16s %8d %7s   %s" [dict get $labels $class] [dict get $counts $class] "" [dict get $notes $class]]
 }
+
+# Repair cells by kind, from the names that the repair steps give them:
+# repair_design names its buffers load_slew (slew and capacitance; neither
+# Liberty nor the constraints limit fanout), setup repair names its buffers
+# and inverters rebuffer and its rebuilt logic remap. Tie cells by what
+# their nets drive.
+set repair_kinds [dict create]
+set tie_loads [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set class [class_of $inst]
+    if {$class eq "repair"} {
+        set name [$inst getName]
+        if {[regexp {^load_slew[0-9]+$} $name]} {
+            set kind "slew and capacitance, buffers"
+        } elseif {[regexp {^rebuffer[0-9]+$} $name]} {
+            set kind [expr {[string match INV* [[$inst getMaster] getName]] ? "setup, inverters" : "setup, buffers"}]
+        } elseif {[regexp {^remap[0-9]+$} $name]} {
+            set kind "setup, rebuilt logic"
+        } else {
+            set kind "other ([regsub -all {[0-9]+} $name #])"
+        }
+        dict incr repair_kinds $kind
+    } elseif {$class eq "tie"} {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads $load }
+            }
+        }
+        set master [[lindex $loads 0] getInst]
+        set kind [expr {[llength $loads] == 0 ? "nothing" : ([[$master getMaster] isBlock] ? "macro pins" : "cell pins")}]
+        dict incr tie_loads "$kind, [expr {[llength $loads] > 1 ? "shared" : "one pin"}]"
+    }
+}
+puts "repair cells by kind"
+foreach kind [lsort [dict keys $repair_kinds]] { puts [format "  %-40s %8d" $kind [dict get $repair_kinds $kind]] }
+puts "tie cells by what they drive"
+foreach kind [lsort [dict keys $tie_loads]] { puts [format "  %-40s %8d" $kind [dict get $tie_loads $kind]] }
 
 set failed 0
 if {[llength $unplaced]} {

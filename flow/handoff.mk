@@ -30,18 +30,18 @@ define handoff_step
 	@mkdir -p $(HANDOFF_WORK)
 	@start=$$(date +%s); \
 	HANDOFF_STEP=$(1) HANDOFF_SDC=$(2) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
+	    $(PNR_SIGNOFF_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }; \
 	grep -E "^handoff:" $(HANDOFF_WORK)/$(1).log; echo "handoff: $(1) in $$(( $$(date +%s) - start )) s"
 endef
 
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_lvs.v &: \
-        $(HANDOFF_DB) flow/handoff.tcl $(FLOW_SETTINGS)
+        $(HANDOFF_DB) flow/handoff.tcl $(FLOW_SETTINGS) $(PNR_SIGNOFF_SETUP)
 	$(call handoff_step,views,)
 
-$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(HANDOFF_DB) $(FUNC_SDC) flow/handoff.tcl $(FLOW_SETTINGS)
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(HANDOFF_DB) $(FUNC_SDC) flow/handoff.tcl $(FLOW_SETTINGS) $(PNR_SIGNOFF_SETUP)
 	$(call handoff_step,func,$(FUNC_SDC))
 
-$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(HANDOFF_DB) $(SHIFT_SDC) flow/handoff.tcl $(FLOW_SETTINGS)
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(HANDOFF_DB) $(SHIFT_SDC) flow/handoff.tcl $(FLOW_SETTINGS) $(PNR_SIGNOFF_SETUP)
 	$(call handoff_step,shift,$(SHIFT_SDC))
 
 # The timing model is written from the func constraints without their
@@ -53,7 +53,7 @@ $(HANDOFF_SDC): $(FUNC_SDC)
 	    echo "handoff: driving cells of $< not found on lines of their own"; rm -f $@; exit 1; \
 	fi
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_SETTINGS)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_SETTINGS) $(PNR_SIGNOFF_SETUP)
 	$(call handoff_step,$*,$(HANDOFF_SDC))
 
 # The flow's merged GDS is handed over as it is.
