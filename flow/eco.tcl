@@ -18,6 +18,8 @@ read_db $::env(ECO_IN)
 
 set_dont_use $dont_use_cells
 set_dont_use $lvt_only_cells
+# The kit's hold buffers serve hold repair alone.
+unset_dont_use [get_lib_cells $hold_cells]
 
 set block [ord::get_db_block]
 
@@ -113,6 +115,10 @@ for {set round 1} {$round <= $eco_own_rounds} {incr round} {
         set pin  [get_property $path_end endpoint]
         set name [get_full_name $pin]
         if {[string first / $name] < 0} continue
+        # A register held for setup takes no buffer at its pins; the repair
+        # below serves its end on other branches.
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {[string last / $name] - 1}]]]]
+        if {$inst ne "NULL" && [$inst isDoNotTouch]} continue
         set used  [expr {[dict exists $own_buffers $name] ? [dict get $own_buffers $name] : 0}]
         set slack [expr {[dict exists $func_slack $name] ? [dict get $func_slack $name] : 1e6}]
         if {$slack - $eco_buffer_cost * ($used + 1) < $eco_setup_floor} continue

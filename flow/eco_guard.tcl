@@ -30,6 +30,8 @@ foreach path_end $ends {
         set pin  [get_property $point pin]
         set net  [get_nets -quiet -of_objects $pin]
         if {$net ne ""} { dict set nets [[sta::sta_to_db_net $net] getName] 1 }
+        # A port has a net but no cell of its own.
+        if {[get_property $pin is_port]} continue
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell ne ""} { dict set insts [[sta::sta_to_db_inst $cell] getName] 1 }
     }

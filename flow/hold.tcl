@@ -24,6 +24,8 @@ read_sdc $::env(HOLD_SDC)
 
 set_dont_use $dont_use_cells
 set_dont_use $lvt_only_cells
+# The kit's hold buffers serve hold repair alone.
+unset_dont_use [get_lib_cells $hold_cells]
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -43,6 +43,94 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Tie cells at macro pins
+# ------------------------------------------------------------------------------
+
+# Repair at placement gives every constant pin a tie cell of its own (874 in
+# rel-1.0, 845 of them at macro pins: write masks and unused data bits of
+# the register files). Constant pins of one value on one macro instead
+# share a tie cell in groups of tie_group_size neighbouring pins, placed
+# beside the group on the macro's pin edge, and these nets are kept whole.
+# This is done after the tree and hold repair, so that placement and the
+# tree are those of a layout without it; only the new cells move.
+set dbu [$block getDbUnitsPerMicron]
+set groups [dict create]
+set old_ties {}
+foreach tie [$block getInsts] {
+    if {[[$tie getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+    foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} continue
+            set box [$load getBBox]
+            dict lappend groups [list [[$load getInst] getName] [[$tie getMaster] getName]] \
+                [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] $load]
+        }
+    }
+    lappend old_ties $tie
+}
+set tie_made 0
+set tie_pins 0
+set new_ties {}
+dict for {key entries} $groups {
+    lassign $key macro master_name
+    set master [[ord::get_db] findMaster $master_name]
+    set macro_box [[$block findInst $macro] getBBox]
+    set entries [lsort -integer -index 0 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first $tie_group_size} {
+        set group [lrange $entries $first [expr {$first + $tie_group_size - 1}]]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group]}]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group]}]
+        set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+        if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+            set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+        } else {
+            set x [expr {[$macro_box xMax] + $gap}]
+        }
+        set name tie_group$tie_made
+        set cell [odb::dbInst_create $block $master $name]
+        set net  [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
+        foreach entry $group {
+            set iterm [lindex $entry 2]
+            $iterm disconnect
+            $iterm connect $net
+            incr tie_pins
+        }
+        $cell setLocation $x [expr {int($y)}]
+        $cell setPlacementStatus PLACED
+        set_dont_touch [get_nets ${name}_net]
+        lappend new_ties $cell
+        incr tie_made
+    }
+}
+# Tie cells left with no load go, with their nets.
+set removed 0
+foreach tie $old_ties {
+    set loads 0
+    foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $tie
+        if {[$net getITerms] eq "" && [$net getBTerms] eq ""} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $new_ties && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "route: $tie_pins constant macro pins on $tie_made shared tie cells, $removed tie cells removed"
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
@@ -54,11 +142,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Slew is repaired again on the routes, before setup.
+# Slew is repaired again on the routes, before setup. Hold is not repaired
+# here: this session loads both corners, where a divided clock takes the
+# slow latency up to its divider at the fast corner too, and the ends that
+# it buffered read +9 to +11 ps without their buffers at sign-off (record
+# pd-15 hold). The ECO repairs hold on the sign-off's parasitics.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -78,7 +78,17 @@ set planar_pin_macros {fakeregfile_128x64}
 # ------------------------------------------------------------------------------
 
 set place_density    0.62
+
+# Constant pins of one macro that share a tie cell after the tree; pins
+# stand 0.096 um apart, so a group spans 1.5 um of the pin edge.
+set tie_group_size   16
+
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* ICG* SDF*}
+
+# Hold repair may use the kit's hold buffers, which the pattern *xp* above
+# bars, at the highest threshold: HB4xp67 gives 2.8 times the delay of
+# BUFx2 at the fast corner for 1.4 times its area (flow/hold_cells.py).
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Flops stay LVT through repair.
 set lvt_only_cells   {DFF*_R DFF*_SL}
@@ -92,23 +102,30 @@ set clock_port_buffer BUFx16f_ASAP7_75t_SL
 # Hold
 # ------------------------------------------------------------------------------
 
-set hold_margin            10
+# Hold margins come from the spread between each step's view and the
+# sign-off's, measured by make hold-terms (record pd-15 hold, section 3):
+# the slack on the placement estimate less the slack on extracted wires
+# reads +2.4 to +3.1 ps at the 90th percentile and +5.9 to +7.4 ps at the
+# 95th over the ends within 50 ps of hold. The hold steps aim at 5 ps,
+# between the two; the ends that still fall under zero once routed are left
+# to the ECO, which times the sign-off's parasitics.
+set hold_margin            5
 set hold_buffer_percent    30
 
-# In shift, the tester inputs count from the mean register arrival, which
-# the placement estimate puts early against extraction, and paths between
-# the trees gain skew from the estimate to extraction, so both are repaired
-# with wider margins. The base uncertainty is that of shift.sdc. A margin of
-# 40 ps between trees took 11,335 buffers at the fast corner and still left
-# misses after extraction; the rest is now repaired on the routed wires by
-# the ECO stage.
-set shift_port_margin      30
-set shift_tree_margin      10
+# In shift, the tester inputs count from the register nearest the mean
+# arrival, which the estimate moves: their spread reads +8.5 ps as a median
+# (rel-1.0), and the shift step aims at that, leaving the rest to the ECO.
+# Paths between trees take the general margin over the base uncertainty of
+# shift.sdc.
+set shift_port_margin      8
+set shift_tree_margin      5
 set shift_hold_uncertainty 10
 
 # ECO on the routed database: hold margin on extracted wires, and the
-# largest share of buffers that one round may add.
-set eco_hold_margin        8
+# largest share of buffers that one round may add. Its final reading and the
+# sign-off's agree within 0.04 ps (rel-1.0, pd-15), so 1 ps is left for what
+# its own rerouting changes.
+set eco_hold_margin        1
 set eco_buffer_percent     5
 
 # Func paths whose setup slack at the slow corner is under this (ps) keep

@@ -30,3 +30,12 @@ pd-14b,2026-12-22,route,,,,0,166,,,,"pd-14 flow on the RTL of the OW-1 fix: 166 
 pd-14c,2026-12-22,final,,,,0,0,,,,"pd-14 with M5 closed over the meter register files' pin columns, frozen RTL; own check: clk_core 329.0 ps, clk_div2 388.9 ps, clk_div4 346.6 ps, skew 77.7 ps"
 pd-14d,2026-12-22,final,,,,0,0,,,,"pd-14c on the RTL of the OW-1 fix; own check: clk_core 330.9 ps, clk_div2 367.5 ps, clk_div4 331.1 ps, skew 58.2 ps"
 rel-1.0,2026-12-23,final,33.7,0.0,8.0,0,0,82687,62.3,13340,"make signoff from a fresh clone of commit 7990541: SIGNOFF PASS (so_rel1, 28 checks, recorded); own checks pass but the hand-off read-back (mac_sop setup 7.0 ps over its tolerance at the slow corner); clk_core 330.9 ps, clk_div2 367.5 ps, clk_div4 331.1 ps, skew 58.2 ps, IR 1.85 %, power 140.8 mW"
+pd-15a,2026-12-23,final,66.8,0.0,1.9,0,0,73945,60.3,12583,"hold margins derived from the estimate-to-extraction spread (5, 8 on shift tester inputs, 1 in the ECO), kit hold buffers HB1-4xp67 RVT for hold repair, no hold repair at routing; so_15a (slack, clocks, electrical, power, placement): power 140.53 mW; hold buffers 4,880; clk_core 340.0 ps"
+pd-15b,2026-12-23,final,,,,0,0,75735,,,"pd-15a without the kit hold buffers; hold buffers 6,681; not timed by the sign-off"
+pd-15c,2026-12-23,final,61.2,0.0,2.4,0,0,74089,60.5,12646,"pd-15a with joint inputs timed one by one in every layout session and tie cells shared at placement; so_15c: power 141.03 mW (clock 9.15); hold buffers 5,305; clk_core 347.4 ps; hand-off read-back passes (2.1 ps worst)"
+pd-15d,2026-12-23,route,,,,0,0,,,,"pd-15c with power recovery on the global routes: 3 cells changed, 219 hold buffers added by the call on both corners; stopped"
+pd-15e,2026-12-23,final,95.5,0.0,0.5,0,0,73901,60.4,12611,"pd-15a with tie cells shared at placement; so_15e: power 140.53 mW; hold buffers 5,501; clk_core 348.3 ps; sign-off hold 0.5 ps under the ECO's 1.05 ps"
+pd-15f,2026-12-23,eco,,,,0,0,,,,"pd-15c with BUFx4 SLVT tap delays: ECO stopped on a buffer before a pin of a register held for setup (now skipped)"
+pd-15g,2026-12-23,final,,,,0,0,,,,"pd-15c with BUFx4 RVT tap delays: one delay step overshoots a tap by 50 ps; clk_core 397.1 ps, fails"
+pd-15h,2026-12-23,final,,,,0,0,74737,,,"joint inputs one by one in every session, tie cells shared after the tree: slowest tap 312 ps, clk_core 353.1 ps, fails; hold buffers 5,998"
+pd-15i,2026-12-23,final,96.4,0.0,1.2,0,0,73071,60.2,12534,"pd-15a with tie cells shared after the tree (54 for 845 macro pins) and joint inputs one by one in the ECO, hand-off and checks; so_15i: power 140.54 mW, leakage 2.745 mW; hold buffers 4,794; clk_core 344.5 ps, clk_div2 373.1, clk_div4 329.9, skew 55.7; read-back within 1.8 ps"
