@@ -573,7 +573,7 @@ session whose figures are held against the sign-off's takes it: the ECO
 and its setup guard, the hand-off views, and the layout checks and counts.
 The read-back of pd-15c passed with every arc of both corners within 2.1
 ps of flat timing, and that of pd-15i within 1.8 ps (mac_sop setup at the
-slow corner: model 8.0 ps, flat 7.9 ps).
+slow corner: model 7.9 ps, flat 8.0 ps).
 
 6 Results
 =========
@@ -685,7 +685,7 @@ routing 13, ECO 39. The sign-off's slack excerpt (so_15i)::
 Its own checks: clk_core 344.5 ps, clk_div2 373.1 ps, clk_div4 329.9 ps,
 worst skew 55.7 ps, scan 16 of 16 chains, four-state outputs, floorplan,
 and the hand-off read-back within 1.8 ps on every arc of both corners
-(mac_sop setup at the slow corner: model 8.0 ps, flat 7.9 ps).
+(mac_sop setup at the slow corner: model 7.9 ps, flat 8.0 ps).
 
 The clk_core insertion rose from 330.9 to 344.5 ps and stays under its 350
 ps limit. The tree is the same code; which tap is slowest and by how much

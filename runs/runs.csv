@@ -39,3 +39,4 @@ pd-15f,2026-12-23,eco,,,,0,0,,,,"pd-15c with BUFx4 SLVT tap delays: ECO stopped 
 pd-15g,2026-12-23,final,,,,0,0,,,,"pd-15c with BUFx4 RVT tap delays: one delay step overshoots a tap by 50 ps; clk_core 397.1 ps, fails"
 pd-15h,2026-12-23,final,,,,0,0,74737,,,"joint inputs one by one in every session, tie cells shared after the tree: slowest tap 312 ps, clk_core 353.1 ps, fails; hold buffers 5,998"
 pd-15i,2026-12-23,final,96.4,0.0,1.2,0,0,73071,60.2,12534,"pd-15a with tie cells shared after the tree (54 for 845 macro pins) and joint inputs one by one in the ECO, hand-off and checks; so_15i: power 140.54 mW, leakage 2.745 mW; hold buffers 4,794; clk_core 344.5 ps, clk_div2 373.1, clk_div4 329.9, skew 55.7; read-back within 1.8 ps"
+rel-1.1,2026-12-23,final,96.4,0.0,1.2,0,0,73071,60.2,12534,"make signoff from a fresh clone of commit 364ddd7: SIGNOFF PASS (so_rel11, 28 checks, recorded); every own check passes, hand-off read-back within 1.8 ps; final DEF equal to pd-15i; hold buffers 4,794; clk_core 344.5 ps, clk_div2 373.1 ps, clk_div4 329.9 ps, skew 55.7 ps, IR 1.85 %, power 140.54 mW"

@@ -1,16 +1,16 @@
 name,figure,value
 brecon_rxd,bench_latency_max_cycles,22
 brecon_rxd,bench_lookup_mps,531
-brecon_rxd,cell_area_um2,13339.7
+brecon_rxd,cell_area_um2,12534.2
 brecon_rxd,core_area_um2,38790
 brecon_rxd,die_area_um2,40613.3
 brecon_rxd,excepted_endpoints,20
 brecon_rxd,exceptions,8
-brecon_rxd,hold_slack_ns,0.008038
+brecon_rxd,hold_slack_ns,0.00119
 brecon_rxd,max_delays_ns,0.941
 brecon_rxd,period_ns,0.941
-brecon_rxd,power_mw,140.799
-brecon_rxd,setup_slack_ns,0.033709
+brecon_rxd,power_mw,140.544
+brecon_rxd,setup_slack_ns,0.096448
 brecon_rxd,synth_cells,60453
 brecon_rxd,timed_endpoints,80947
-brecon_rxd,wire_length_um,773641
+brecon_rxd,wire_length_um,763835
