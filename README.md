@@ -7,42 +7,45 @@ cache at one lookup every two cycles, applies its counters and token-bucket mete
 the inner frame east with its queue and flow metadata, 22 clk_core cycles after the first outer beat. A frame whose
 tail turns out bad leaves with its error flag set, and every table update that it made is reverted. The block is
 closed flat in ASAP7 at 1.0625 GHz with three related clocks, two modes (func and shift), 20 SRAMs at `WAYS` = 3
-and about 83,000 placed cells.
+and about 73,000 placed cells.
 
 ![Layout of brecon_rxd](runs/img/layout.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured by the named run. Runs are recorded in
-`runs/`. rel-1.0 is the release layout, built by `make signoff` from a fresh clone of commit 7990541 with an empty
-build folder, and so_rel1 is the full sign-off run within it, whose figures stand in `runs/signoff.csv`. The own
-checks ran in the same command (record `runs/rel-1.0.rst`).
+`runs/`. rel-1.1 is the release layout, built by `make signoff` from a fresh clone of commit 364ddd7 with an empty
+build folder, and so_rel11 is the full sign-off run within it, whose figures stand in `runs/signoff.csv`. The own
+checks ran in the same command (record `runs/rel-1.1.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per microsecond | at least 531 | 531 | bench workload, so_rel1 |
-| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, so_rel1 |
-| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, so_rel1 |
-| setup slack, all modes and corners | at least 0 | +33.7 ps | sign-off slack, so_rel1 |
-| hold slack, all modes and corners | at least 0 | +8.0 ps | sign-off slack, so_rel1 |
-| line and branch coverage | at least 90 % | 99.7 % and 99.3 % | sign-off coverage, so_rel1 |
-| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, so_rel1 |
-| router violations | 0 | 0 | sign-off routing, so_rel1 |
-| DRC | 0 | 0 | sign-off drc, so_rel1 |
-| IR drop | at most 3 % | 1.85 % | sign-off ir, so_rel1 |
-| clock-pin slew, typical corner | at most 60 ps | 41.7 ps | sign-off clocks, so_rel1 |
-| die area (outline fixed at RTL freeze) | 39,500 to 40,700 um2 | 40,613 um2 | sign-off goals, so_rel1 |
-| power, sustained workload | | 140.8 mW | sign-off power, so_rel1 |
-| clk_core insertion | at most 350 ps | 330.9 ps | own clock check, rel-1.0 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 367.5 ps and 331.1 ps | own clock check, rel-1.0 |
-| skew within and between clocks | at most 80 ps | 58.2 ps worst | own clock check, rel-1.0 |
-| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.0 |
-| SLVT share | at most 35 % | 5.4 % | own check, rel-1.0 |
-| placed cells | about 50,000 (WAYS 3 to 5) | 82,687 at WAYS = 3, the nearest | sign-off placement, so_rel1 |
+| lookups per microsecond | at least 531 | 531 | bench workload, so_rel11 |
+| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, so_rel11 |
+| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, so_rel11 |
+| setup slack, all modes and corners | at least 0 (+25 ps for release 1.1) | +96.4 ps | sign-off slack, so_rel11 |
+| hold slack, all modes and corners | at least 0 | +1.2 ps | sign-off slack, so_rel11 |
+| line and branch coverage | at least 90 % | 99.7 % and 99.3 % | sign-off coverage, so_rel11 |
+| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, so_rel11 |
+| router violations | 0 | 0 | sign-off routing, so_rel11 |
+| DRC | 0 | 0 | sign-off drc, so_rel11 |
+| IR drop | at most 3 % | 1.85 % | sign-off ir, so_rel11 |
+| clock-pin slew, typical corner | at most 60 ps | 41.5 ps | sign-off clocks, so_rel11 |
+| die area (outline fixed at RTL freeze) | 39,500 to 40,700 um2 | 40,613 um2 | sign-off goals, so_rel11 |
+| power, sustained workload | no rise over 140.8 mW (release 1.1) | 140.5 mW | sign-off power, so_rel11 |
+| leakage | no rise over 2.75 mW (release 1.1) | 2.75 mW (2.7452 against 2.7470) | sign-off power, so_rel11 |
+| clk_core insertion | at most 350 ps | 344.5 ps | own clock check, rel-1.1 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 373.1 ps and 329.9 ps | own clock check, rel-1.1 |
+| skew within and between clocks | at most 80 ps | 55.7 ps worst | own clock check, rel-1.1 |
+| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.1 |
+| SLVT share | at most 35 % | 6.3 % | own check, rel-1.1 |
+| placed cells | about 50,000 (WAYS 3 to 5); at most 76,000 for release 1.1 | 73,071 at WAYS = 3, the nearest | sign-off placement, so_rel11 |
+| hold buffers | at most 6,500 (release 1.1) | 4,794 | `make cell-classes`, rel-1.1 |
+| hand-off model against flat timing | every arc within 5 ps | 1.8 ps worst | own hand-off read-back, rel-1.1 |
 
 The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
-corners, is `runs/clock-pairs-rel-1.0.rst`. The placed cells by class (logic, scan, clock tree, hold, repair, tie)
-are in the integration notes, section 10, and in `runs/rel-1.0.rst`.
+corners, is `runs/clock-pairs-rel-1.1.rst`. The placed cells by class (logic, scan, clock tree, hold, repair, tie)
+are in the integration notes, section 10, and in `runs/rel-1.1.rst`.
 
 ## Testbench confirmation
 
@@ -50,26 +53,36 @@ The testbench runs of the release sign-off confirm the latency bound and the rev
 frame out with the reference model. The revert runs below also compare the flow lines, counters and statistics with it,
 and errors and review1 the meter's tokens too.
 
-| behavior | run | figure in so_rel1 |
+| behavior | run | figure in so_rel11 |
 |---|---|---|
 | latency at most 26 cycles without contention | workload | 22 cycles, 636 of 636 frames checked |
 | revert of counters, tokens and the insert | errors | 234 of 234 frames checked, then every set, the meter's tokens and the statistics |
 | revert of an insert into a full set | review1, case 1 (a bad 24-beat insert displaces a flow with a large count) | 220 of 220 frames checked |
 | reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames checked, reg_ack wait at most 17 clk_reg cycles |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7990541 with its records and documents. Every figure above comes from the rel-1.0 run of that
-commit. The sign-off command ended SIGNOFF PASS with 28 checks passed. Closed since the previous release candidate
-(pd-12): both clock insertion limits (clk_core 401.9 to 330.9 ps, clk_div2 428.2 to 367.5 ps), the hold margin that the
-ECO aims at is what the sign-off sees (8.04 against 8.0 ps), the hold buffers fell from 18,627 to 13,562, and OW-1 is
-fixed in the RTL (the bad-stream case of review2 waits 6 clk_reg cycles where it waited 136). The hand-off views are
-built by `make handoff` and read back by `make check-handoff`.
+Release 1.1 is commit 364ddd7, whose `make signoff` from a fresh clone with an empty build folder made every figure
+above (run rel-1.1, sign-off so_rel11, record `runs/rel-1.1.rst`); the commits after it add its records and documents.
+The sign-off command ended SIGNOFF PASS with 28 checks passed, and every own check passed. The RTL is that of release
+1.0. What changed, all in the layout flow and measured in the record `runs/pd-15-hold.rst`:
 
-One item stays open in `signoff/pending`: the hand-off read-back fails on one arc, where the Liberty model gives
-mac_sop a setup requirement of 60.0 ps at the slow corner against 52.9 ps in flat timing (tolerance 5 ps), so the model
-is pessimistic there. The layout tool, which writes the model, times one AO33x2 arc of that path 10.3 ps slower than
-OpenSTA, which the sign-off uses.
+- The hold buffers of release 1.0 were traced to their causes term by term (`make hold-terms`). Most served scan hops
+  and data paths that meet hold without them at sign-off, and were added to reach margins set before the ECO read the
+  sign-off's parasitics. The margins now come from the measured spread between each step's view and the sign-off's
+  (5 ps before routing, 8 ps on the shift tester inputs, 1 ps in the ECO), the kit's RVT hold buffers HB1xp67 to
+  HB4xp67 serve hold repair, and the routing step, which times both corners in one session, no longer repairs hold.
+  Hold buffers fell from 13,559 to 4,794 and placed cells from 82,687 to 73,071. Setup slack rose from +33.7 to
+  +96.4 ps, power fell from 140.8 to 140.5 mW, and hold slack fell from +8.0 to +1.2 ps, towards the ECO's margin.
+- Constant pins of one macro share a tie cell in groups of 16 (876 tie cells to 85).
+- The sessions whose figures are held against the sign-off's time the inputs of a gate that share a net one by one,
+  as the sign-off does. The hand-off model's mac_sop setup arc, 7.0 ps over its tolerance in release 1.0, now agrees
+  with flat timing, and every arc of both corners lies within 1.8 ps.
+
+Nothing is listed in `signoff/pending`. The clk_core insertion rose from 330.9 to 344.5 ps and lies 5.5 ps under its
+limit, and the setup repair's 6,034 cells were not reduced (record pd-15 hold, sections 4 and 6).
+
+Release 1.0 is commit 7990541 (run rel-1.0, sign-off so_rel1, record `runs/rel-1.0.rst`).
 
 ## Status
 
@@ -90,7 +103,8 @@ which builds the RTL with the testbench and runs all twelve testbench runs in Ve
 simulator. Other targets: `make synth`, `make place`, `make layout` (clock tree, routing, GDS and picture),
 `make signoff` (every stage from the sources, then the sign-off command, the project's own checks and the hand-off
 views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS, netlists, SDC, LEF, Liberty and SPEF
-of the final layout) and `make check-handoff`, `make cell-classes`, `make hold-count`, `make model`
+of the final layout) and `make check-handoff`, `make cell-classes`, `make hold-count`, `make hold-terms` (the terms of
+the hold checks that the hold buffers serve), `make model`
 (the Murphi models, outside CI; needs the Debian package rumur), `make flow-ci` (the CI subset of the flow).
 Stages rerun when the content of their inputs changes. The build folder is `build/`.
 
