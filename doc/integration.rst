@@ -10,8 +10,8 @@ port. The chip carries two instances, one for each port. The data enters at the 
 east edge toward the host queues, 22 clk_core cycles later. The ports, their protocol and the registers are given in the
 Brecon-RXD interface, and the design in the Brecon-RXD specification.
 
-The table gives the outline and contents of the block as laid out in rel-1.0, with the figures of its sign-off
-(so_rel1).
+The table gives the outline and contents of the block as laid out in rel-1.1, with the figures of its sign-off
+(so_rel11).
 
 =====================  ==================================================================================
 item                   figure
@@ -21,8 +21,8 @@ core                   278.424 um by 139.32 um, 38,790 um2, 2.16 um inside the o
 signal layers          M1 to M7
 supply pins            VDD and VSS straps on M8 and M9
 SRAM macros            20, at WAYS = 3, 10,627 um2
-placed cells           82,687 of 13,340 um2, without fill, decap, taps and macros (section 10)
-utilisation            62.3% of the core, by the placed cells, taps and macros
+placed cells           73,071 of 12,534 um2, without fill, decap, taps and macros (section 10)
+utilisation            60.2% of the core, by the placed cells, taps and macros
 clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10 ns) in for shift
 =====================  ==================================================================================
 
@@ -34,7 +34,7 @@ clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10
 
 Every signal pin is a shape of 24 nm by 84 nm on the outline, on M4 on the west and east edges and on M5 on the north
 and south edges. The table gives each group of pins with its edge, layer, count and span, measured from the southwest
-corner of the outline in rel-1.0.
+corner of the outline in rel-1.1.
 
 ===============================  ======  ======  =====  ==============================================
 pins                             edge    layer   count  span
@@ -94,57 +94,57 @@ pin, at every corner. Any difference comes out of the 400 ps input and 470 ps ou
 interface, section 1.2.
 
 The table gives the insertion of each clock at the slow corner, from the clk_core pin (scan_clk from its own pin). The
-latest and average figures come from the project's own clock check on extracted wires (rel-1.0). The mean arrival and
-the spread of the registers on port paths about it come from the sign-off's clocks check (so_rel1).
+latest and average figures come from the project's own clock check on extracted wires (rel-1.1). The mean arrival and
+the spread of the registers on port paths about it come from the sign-off's clocks check (so_rel11).
 
 ================  ==========  ==========  ==========  ============  =============  ==========
 clock             latest      average     limit       mean arrival  port spread    limit
 ================  ==========  ==========  ==========  ============  =============  ==========
-clk_core          330.9 ps    313.5 ps    350 ps      314.0 ps      13.8 ps        47.1 ps
-clk_div2          367.5 ps    358.1 ps    420 ps      342.6 ps      no port
-clk_div4          331.1 ps    327.3 ps    420 ps      306.5 ps      1.4 ps         188.2 ps
-scan_clk, shift                                       333.9 ps      29.7 ps        500 ps
+clk_core          344.5 ps    319.1 ps    350 ps      320.1 ps      17.5 ps        47.1 ps
+clk_div2          373.1 ps    360.7 ps    420 ps      345.0 ps      no port
+clk_div4          329.9 ps    325.7 ps    420 ps      306.5 ps      2.9 ps         188.2 ps
+scan_clk, shift                                       337.2 ps      29.6 ps        500 ps
 ================  ==========  ==========  ==========  ============  =============  ==========
 
-The mean arrivals at the other corners are given in the table (so_rel1).
+The mean arrivals at the other corners are given in the table (so_rel11).
 
 ================  ==========  ==========  ==========
 clock             slow        typical     fast
 ================  ==========  ==========  ==========
-clk_core          314.0 ps    251.4 ps    219.7 ps
-clk_div2          342.6 ps    265.4 ps    225.1 ps
-clk_div4          306.5 ps    235.3 ps    198.2 ps
-scan_clk, shift   333.9 ps    260.2 ps    221.1 ps
+clk_core          320.1 ps    257.0 ps    225.0 ps
+clk_div2          345.0 ps    267.2 ps    226.6 ps
+clk_div4          306.5 ps    235.0 ps    197.7 ps
+scan_clk, shift   337.2 ps    263.4 ps    224.2 ps
 ================  ==========  ==========  ==========
 
-Skew between registers that exchange data, within and between the three clocks, is at most 58.2 ps against the limit of
-80 ps (own clock check, rel-1.0). It lies inside the block, and the chip needs no budget for it. The clock slew at the
-18,503 register clock pins is at most 41.7 ps at the typical corner against the limit of 60 ps (so_rel1).
+Skew between registers that exchange data, within and between the three clocks, is at most 55.7 ps against the limit of
+80 ps (own clock check, rel-1.1). It lies inside the block, and the chip needs no budget for it. The clock slew at the
+18,503 register clock pins is at most 41.5 ps at the typical corner against the limit of 60 ps (so_rel11).
 
-No clock limit is missed on rel-1.0. The two insertion misses of pd-12 (clk_core 401.9 ps against 350 ps, clk_div2
-428.2 ps against 420 ps) have left the list of open items, since rel-1.0 meets both limits. The list now holds one item,
-the setup arc of mac_sop in the timing model (section 9.3).
+No clock limit is missed on rel-1.1, where the clk_core insertion lies 5.5 ps under its limit. The list of open items
+holds no item of rel-1.1's own checks. Its one item in rel-1.0, the setup arc of mac_sop in the timing model, passes the
+hand-off read-back in rel-1.1 (section 9.3).
 
 3.3 Forwarded clk_reg
 ---------------------
 
 clk_reg is taken from a leaf of the clk_div4 tree through the block's forwarding buffer, the port buffer and three delay
-buffers to the north edge (rel-1.0). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
+buffers to the north edge (rel-1.1). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
 leave after the registers that it times. The register port is timed at the pins against clk_reg (section 5), so the
 requester runs on clk_reg as received at the pin and needs no balance with clk_core. clk_reg is timed into 10 fF like
 every output, and the chip must buffer it right at the pin for a larger load.
 
 Where the chip relates clk_reg to its own clocks, it takes the insertion from the clk_core pin to the clk_reg pin from
 the timing model, which carries it as an arc from clk_core to clk_reg. The table gives each arc, early to late, of the
-hand-off model of rel-1.0 and of flat timing of its layout, from the hand-off read-back (section 9.2).
+hand-off model of rel-1.1 and of flat timing of its layout, from the hand-off read-back (section 9.2).
 
 =======  =======  ===================  ===================  ==========
 corner   edge     model                flat timing          run
 =======  =======  ===================  ===================  ==========
-slow     rise     398.2 to 455.4 ps    398.0 to 457.1 ps    rel-1.0
-slow     fall     424.5 to 488.7 ps    424.4 to 490.4 ps    rel-1.0
-fast     rise     248.6 to 283.3 ps    248.5 to 283.7 ps    rel-1.0
-fast     fall     254.8 to 293.2 ps    254.7 to 293.7 ps    rel-1.0
+slow     rise     395.2 to 451.8 ps    395.1 to 453.5 ps    rel-1.1
+slow     fall     420.3 to 483.5 ps    420.3 to 485.2 ps    rel-1.1
+fast     rise     243.2 to 276.7 ps    243.1 to 277.1 ps    rel-1.1
+fast     fall     248.5 to 285.3 ps    248.4 to 285.8 ps    rel-1.1
 =======  =======  ===================  ===================  ==========
 
 4 Resets and power-on
@@ -209,8 +209,8 @@ scan_out     16 chain outputs on the south edge, 0 while scan_mode is 0.
 scan_clk     10 ns. The tester side of shift is timed at 4 ns each way.
 ===========  ==============================================================================================
 
-The tester's 4 ns count from the mean scan_clk arrival at the registers, 333.9 ps at the slow corner (so_rel1). The
-table gives the chains of rel-1.0, from the stitch lines of its placement log.
+The tester's 4 ns count from the mean scan_clk arrival at the registers, 337.2 ps at the slow corner (so_rel11). The
+table gives the chains of rel-1.1, from the stitch lines of its placement log.
 
 =========  ==========  ===============
 chains     tree        flops each
@@ -223,7 +223,7 @@ chains     tree        flops each
 =========  ==========  ===============
 
 The 16 chains hold 18,501 flops, and a load of the longest takes 1,257 scan_clk cycles (12.6 us). The project's scan
-shift check passed on all 16 chains of rel-1.0, each with the length of the table, in a run of 1,513 scan_clk cycles.
+shift check passed on all 16 chains of rel-1.1, each with the length of the table, in a run of 1,513 scan_clk cycles.
 The two instances may share scan_clk, scan_mode and scan_en. Their chains are separate, and the chip may run them as 32
 chains or join them in pairs.
 
@@ -238,7 +238,7 @@ scan_mode and scan_en are 1 and only scan_clk is defined.
 
 The supply pins are the M8 and M9 straps of the block's grid, which the chip's own M8 and M9 straps join by overlap
 (section 8.3). Below them, the grid runs from M1 and M2 rails through M5 and M6 straps at 4.32 um to an M7, M8 and M9
-mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.0,
+mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.1,
 measured from the southwest corner of the outline to the lower or left edge of the first strap.
 
 =====  =====  ==========  =======  ========  ============  ======  ======================
@@ -254,7 +254,7 @@ VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280
 ---------------
 
 The block is held to a static drop of 3% of the supply on each rail, from its M9 straps to its cells (Brecon-RXD
-specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.0 (so_rel1)
+specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.1 (so_rel11)
 measured the drops in the table, with every M9 strap taken as an ideal source and the power of section 7.3.
 
 =====  =======  ==============  ===================================================================
@@ -272,22 +272,22 @@ most 2% at the straps.
 ---------
 
 The sign-off's power check takes its activity from the testbench's workload run (test=workload), simulated without cell
-delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 324,720 pins of rel-1.0. It
+delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 306,292 pins of rel-1.1. It
 loads the tenant table and a metered tenant, sets up 36 flows and then sends two bursts of 300 minimum frames back to
 back, one lookup every two cycles, above the input envelope, with new flows among them. Power is averaged over the whole
 run of 15.9 us at the typical corner, warm-up and drains included, so it lies below the power of the bursts alone. The
 SRAM power is taken from their Liberty views and the configuration's figures (3 mW for each of the ten 64x64 register
 files and 1.5 mW for every other macro), so the macro figure is an estimate. Glitch power is not counted. The table
-gives the power of rel-1.0 by group at the typical corner (so_rel1).
+gives the power of rel-1.1 by group at the typical corner (so_rel11).
 
 ================  ===========
 group             power
 ================  ===========
 SRAM macros       120.6 mW
 sequential        10.2 mW
-clock             8.8 mW
-combinational     1.3 mW
-total             140.8 mW
+clock             8.6 mW
+combinational     1.2 mW
+total             140.5 mW
 ================  ===========
 
 Leakage is 2.7 mW of the total. Each instance draws about 200 mA at 0.7 V, and the two instances take about 280 mW
@@ -368,23 +368,23 @@ parasitics         brecon_rxd_slow.spef,                 extraction of the route
 manifest           manifest.txt                          size and checksum of each view
 =================  ====================================  ===========================================================
 
-The table gives the size of each view of rel-1.0 and the first 16 digits of its SHA-256 checksum, from the manifest. The
-full checksums stand in the run record rel-1.0, section 5.
+The table gives the size of each view of rel-1.1 and the first 16 digits of its SHA-256 checksum, from the manifest,
+which also holds the full checksums.
 
-======================  ===========  ==================
+======================  ===========  =================================================
 file                    bytes        SHA-256, first 16
-======================  ===========  ==================
-brecon_rxd.gds          118,954,450  c721197907646bf6
+======================  ===========  =================================================
+brecon_rxd.gds          114,817,030  3c1cc0f1e7f8dccf
 brecon_rxd.lef              191,551  fcbfcb5a51233e82
-brecon_rxd.v             11,125,592  f386b967a3e3965a
-brecon_rxd_lvs.v         20,718,729  eacbe6c173f7813c
+brecon_rxd.v             10,371,068  c90c3d36560229b3
+brecon_rxd_lvs.v         19,824,550  3220afe7cac20111
 brecon_rxd_func.sdc         350,872  be90ceaf08024975
 brecon_rxd_shift.sdc        357,833  5178f406f229a890
-brecon_rxd_slow.lib       3,256,147  cee990e99e2df974
-brecon_rxd_fast.lib       3,131,368  d2ce95e91ba3a78c
-brecon_rxd_slow.spef    120,134,688  68a28607b7d84bb8
-brecon_rxd_fast.spef    120,135,066  e6d6531dd2be69c7
-======================  ===========  ==================
+brecon_rxd_slow.lib       3,284,117  afc2a58432a3947f
+brecon_rxd_fast.lib       3,179,309  88f58b1e3ecbc01d
+brecon_rxd_slow.spef    116,636,188  1598b6ff033be63d
+brecon_rxd_fast.spef    116,636,395  0441064bf25fa868
+======================  ===========  =================================================
 
 The port constraints count the port delays from the clk_core pin, so with the timing model the chip times mac\_ and
 dec\_ from its clk_core at the block's pin, and the block's insertion lies inside the arcs.
@@ -413,37 +413,36 @@ GDS                top cell brecon_rxd, extent within the outline
 
 The tolerance of 5 ps is half the 10 ps hold uncertainty of the constraints, so an error within it leaves the chip at
 least half that margin. ``make check-handoff-case`` shows that the comparison fails on a copy of the slow model without
-the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.0 (so_rel1).
+the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.1 (so_rel11).
 
 9.3 Model against flat timing
 -----------------------------
 
 The table gives the largest difference between the model and flat timing for each figure, over both instances and
-every port of the group, from ``make check-handoff`` on rel-1.0.
+every port of the group, from ``make check-handoff`` on rel-1.1.
 
 =========================================  =====  =================  =================
 figure                                     ports  slow               fast
 =========================================  =====  =================  =================
-mac\_ setup requirement                    522    7.0 ps             3.7 ps
-mac\_ hold requirement                     522    1.0 ps             0.3 ps
+mac\_ setup requirement                    522    0.2 ps             0.1 ps
+mac\_ hold requirement                     522    1.1 ps             0.3 ps
 dec\_ clock-to-output, late                560    1.0 ps             0.2 ps
 dec\_ clock-to-output, early               560    0.4 ps             0.2 ps
-reg\_ input setup requirement              50     0.2 ps             0.1 ps
+reg\_ input setup requirement              50     0.1 ps             0.2 ps
 reg\_ input hold requirement               50     1.8 ps             0.4 ps
 reg\_ clock-to-output, late                34     1.8 ps             0.2 ps
 reg\_ clock-to-output, early               34     0.5 ps             0.2 ps
-rst_*_n setup requirement                  3      0.1 ps             0.1 ps
+rst_*_n setup requirement                  3      0.0 ps             0.1 ps
 clk_reg insertion, rise, late and early    1      1.7 ps             0.4 ps
 clk_reg insertion, fall, late and early    1      1.7 ps             0.5 ps
 =========================================  =====  =================  =================
 
-The read-back failed on one arc. At the slow corner the model gives mac_sop a setup requirement of 60.0 ps where flat
-timing gives 52.9 ps, in both instances, a difference of 7.0 ps against the tolerance of 5 ps. At the fast corner the
-two lie 3.7 ps apart. The model thus asks more of the MAC than the layout needs and is pessimistic on that arc. The
-layout tool, which writes the model, times one AO33x2 arc on the worst path at 92.3 ps where OpenSTA, which the flat
-side and the sign-off use, gives 82.0 ps at the same 78 ps input slew (traced on rel-1.0). The item stands in the list
-of open items. Every other figure
-agrees within 1.8 ps, and every other view passed its check (rel-1.0).
+The read-back passed on every arc of rel-1.1. The largest difference is 1.8 ps, on the reg\_ input hold requirement and
+the reg\_ clock-to-output (late) at the slow corner, against the tolerance of 5 ps. mac_sop, whose setup arc failed the
+read-back of rel-1.0 by 7.0 ps, has a setup requirement of 7.9 ps in the model and 8.0 ps in flat timing at the slow
+corner, and of -41.0 ps and -40.9 ps at the fast corner. In rel-1.1 the layout tool, which writes the model, times the
+inputs of a gate that share one net as the sign-off does, and the model no longer asks more of the MAC on that arc than
+the layout needs. Every other view passed its check (rel-1.1).
 
 10 Size
 =======
@@ -451,29 +450,35 @@ agrees within 1.8 ps, and every other view passed its check (rel-1.0).
 ``make cell-classes`` counts the placed cells of a database by class. The clock tree is found by tracing from the clock
 pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, and the hold buffers by
 the names that hold repair and the ECO give them. The total equals the sign-off's placed-cell count, which leaves out
-fill, decap, taps and macros (82,687 on rel-1.0 in both, so_rel1). The table gives the classes of rel-1.0.
+fill, decap, taps and macros (73,071 on rel-1.1 in both, so_rel11). The table gives the classes of rel-1.0 and rel-1.1.
 
-===============  =======  =========================================================================================
-class            rel-1.0  contents
-===============  =======  =========================================================================================
-logic            40,675   cells of synthesis, with the clock gates, muxes and dividers, resized or not
-scan             18,571   18,501 scan flops, the scan gates and the scan_mode and scan port buffers
-clock tree       1,672    buffers and inverters on clock nets (551) and gate copies (1,121)
-hold             13,559   buffers of hold repair after placement, the tree and routing (13,547), and of the ECO (12)
-port buffers     1,090    buffers at the data and reset ports
-repair           6,244    setup and slew repair
-tie              876      tie cells
-total            82,687   placed cells, as the sign-off counts them
-taps             6,438    not counted
-fill and decap   101,534  not counted
-macros           20       not counted
-===============  =======  =========================================================================================
+===============  =======  =======  ==============================================================================
+class            rel-1.0  rel-1.1  contents
+===============  =======  =======  ==============================================================================
+logic            40,675   40,308   cells of synthesis, with the clock gates, muxes and dividers, resized or not
+scan             18,571   18,571   18,501 scan flops, the scan gates and the scan_mode and scan port buffers
+clock tree       1,672    1,669    buffers and inverters on clock nets (548 in rel-1.1) and gate copies (1,121)
+hold             13,559   4,794    buffers of hold repair after placement, the tree and routing (4,755 in
+                                   rel-1.1), and of the ECO (39 in rel-1.1)
+port buffers     1,090    1,147    buffers at the data and reset ports
+repair           6,244    6,497    setup and slew repair
+tie              876      85       tie cells, in rel-1.1 one for each group of up to 16 neighbouring constant
+                                   macro pins (54) and 31 at the pins of cells
+total            82,687   73,071   placed cells, as the sign-off counts them
+taps             6,438    6,438    not counted
+fill and decap   101,534  103,846  not counted
+macros           20       20       not counted
+===============  =======  =======  ==============================================================================
 
 The first plan of the Brecon-RXD specification, section 18.2, was 55,500 placed cells at WAYS = 4, with 49,500 cells of
-logic and scan and 6,000 repair and tree buffers. rel-1.0 has 59,246 cells of logic and scan and 23,441 cells added by
-the layout, 13,559 of them hold buffers, and the plan of that section now follows rel-1.0.
+logic and scan and 6,000 repair and tree buffers. rel-1.1 has 58,879 cells of logic and scan and 14,192 cells added by
+the layout, 4,794 of them hold buffers, against 59,246, 23,441 and 13,559 in rel-1.0. The plan of that section now
+follows rel-1.1. The layout flow of rel-1.1 repairs hold to margins measured against the sign-off's extraction and may
+use the kit's RVT hold buffers (HB1xp67 to HB4xp67), and its routing step adds hold buffers only where its own changes
+break hold.
 
-The flow's hold count by step (``make hold-count``) finds 13,562 hold buffers in rel-1.0. The steps timed in func added
-10,644 of them (102 after placement, 155 after the tree, 7,595 in hold repair and 2,792 after routing), and the steps
-timed in shift added 2,918 (2,906 in hold repair and 12 in the ECO). Three of the shift buffers are the delay buffers
-ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold class holds three buffers fewer.
+The flow's hold count by step (``make hold-count``) finds 4,797 hold buffers in rel-1.1, against 13,562 in rel-1.0. The
+steps timed in func added 3,897 of them (33 after placement, 79 after the tree, 3,772 in hold repair and 13 after
+routing), and the steps timed in shift added 900 (861 in hold repair and 39 in the ECO). Three of the shift buffers are
+the delay buffers ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold class holds three
+buffers fewer.

@@ -564,7 +564,7 @@ enable of every gate.
 
 The outline is 2:1, long from west to east, so that the data edges are short. The table gives the area of the first
 plan at WAYS = 4 and of the block as built at WAYS = 3. The standard cells of synthesis size the core, and the cells
-placed in rel-1.0 are given below them.
+placed in rel-1.1 are given below them.
 
 ===============================================  ==================  ==================
 item                                             first plan          WAYS = 3
@@ -578,8 +578,8 @@ standard cells of synthesis                      7,200 um2           9,727 um2
                                                  (55,500 cells)      (60,493, syn-02)
 cells and macros of synthesis                    19,934 um2          20,354 um2
 core at 53%                                      37,600 um2          38,404 um2
-standard cells placed                                                13,340 um2
-                                                                     (82,687, so_rel1)
+standard cells placed                                                12,534 um2
+                                                                     (73,071, so_rel11)
 ===============================================  ==================  ==================
 
 A 2:1 core of 37,600 um2 is 2h x h with h = 137 um, so the first plan's core is about 274 um by 137 um. The first
@@ -587,8 +587,9 @@ synthesis fixes the figure and sets WAYS. It gave 56,500 cells at WAYS = 3, 57,2
 the run table), so WAYS is 3, nearest the 50,000 estimate. With the model-checked rules of section 19 the count rose to
 60,500 at WAYS = 3, with 20,354 um2 of cells and macros together (run syn-02). The floorplan script sizes the core from
 the synthesized area at 53% and rounds it to rows and sites, which gave a core of 278.4 um by 139.3 um (38,790 um2) in
-rel-1.0. Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count and the cell
-area by 37% each (rel-1.0 against syn-02). In rel-1.0 the cells, taps and macros fill 62.3% of the core (so_rel1).
+rel-1.0 and rel-1.1. Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count by
+21% and the cell area by 29% (rel-1.1 against syn-02). In rel-1.1 the cells, taps and macros fill 60.2% of the core
+(so_rel11).
 
 16.2 Placement
 --------------
@@ -662,30 +663,30 @@ lookup 5,500, action and counters 5,500, checksums 4,000, learn 3,000, registers
 and latency-buffer control 1,000) and 6,000 to repair and tree buffers. Synthesis gave more, because the pending-insert
 table with its saved lines, the slot-B queue, the 64-entry result table of the shifter and the wide statistics make the
 table side about 27,000 cells and the data path about 31,000 (runs syn-01 and syn-02). WAYS moves the total by only
-about 700 cells a way, so it is set to 3. The layout then adds about four times the planned buffers (rel-1.0), mostly
-for hold in both modes at both corners.
+about 700 cells a way, so it is set to 3. The layout then adds about 2.4 times the planned buffers (rel-1.1, against
+about four times in rel-1.0), mostly for setup repair and for hold.
 
-The table gives the planned placed cells at WAYS = 3 by class, corrected to the count of rel-1.0
-(``make cell-classes``), whose total is the sign-off's placed-cell count (82,687 in so_rel1). Fill, decap, taps and the
-20 macros are not counted.
+The table gives the planned placed cells at WAYS = 3 by class, with the counts of rel-1.0 and rel-1.1
+(``make cell-classes``), whose totals are the sign-off's placed-cell counts (82,687 in so_rel1 and 73,071 in so_rel11).
+The plan follows rel-1.1. Fill, decap, taps and the 20 macros are not counted.
 
-================================================  ===========  ==========
-class                                             first plan   rel-1.0
-================================================  ===========  ==========
-logic, with the clock gates and muxes                          40,675
-scan flops, scan gates and scan buffers                        18,571
-logic and scan together                           49,500       59,246
-hold buffers                                                   13,559
-setup and slew repair                                          6,244
-clock tree buffers and gate copies                             1,672
-port buffers                                                   1,090
-ties                                                           876
-buffers and ties added by the layout together     6,000        23,441
-total                                             55,500       82,687
-================================================  ===========  ==========
+================================================  ===========  ==========  ==========
+class                                             first plan   rel-1.0     rel-1.1
+================================================  ===========  ==========  ==========
+logic, with the clock gates and muxes                          40,675      40,308
+scan flops, scan gates and scan buffers                        18,571      18,571
+logic and scan together                           49,500       59,246      58,879
+hold buffers                                                   13,559      4,794
+setup and slew repair                                          6,244       6,497
+clock tree buffers and gate copies                             1,672       1,669
+port buffers                                                   1,090       1,147
+ties                                                           876         85
+buffers and ties added by the layout together     6,000        23,441      14,192
+total                                             55,500       82,687      73,071
+================================================  ===========  ==========  ==========
 
-The planned size is therefore about 83,000 placed cells. The sign-off's size check judges the synthesized netlist
-alone, which held 60,383 cells without buffers and ties against its bar of 150,000 (so_rel1).
+The planned size is therefore about 73,000 placed cells. The sign-off's size check judges the synthesized netlist
+alone, which held 60,383 cells without buffers and ties against its bar of 150,000 (so_rel1 and so_rel11).
 
 18.3 Throughput
 ---------------
