@@ -176,6 +176,41 @@ The terms that make each class need buffers:
   by 27 ps as a median. The buffers are needed; what was not needed is
   their number, five BUFx2 of 14 ps each for 68 ps where 27 to 50 ps was
   missing, because the shift step aimed 30 ps past zero.
+  The table gives the ports and first registers that the fast shift step
+  buffered, by bus, with the buffers it added and the ends they serve
+  (shift, fast corner, worst path into each end on the final layout). The
+  mac_data bits feed the ingress registers ``in_data``, which sit on the
+  latest leaves of clk_core, 228 to 251 ps against the reference's 205 ps;
+  the reg\_ inputs go to their port registers on clk_div4.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port, register
+       - rel-1.0 buffers, ends
+       - pd-15i buffers, ends
+     * - mac_data, ``u_ingress.in_data[*]``
+       - 2,211, 469
+       - 651, 512
+     * - mac_empty, ``u_ingress.in_empty[*]``
+       - 28, 6
+       - 7, 6
+     * - mac_eop, mac_err, mac_valid, their flag registers
+       - 5, 2
+       - 4, 4
+     * - reg_wdata, ``u_regs.port_wdata_q[*]``
+       - 90, 30
+       - 27, 27
+     * - reg_addr, ``u_regs.port_addr_q[*]``
+       - 48, 16
+       - 16, 16
+     * - reg_req, reg_we, ``u_regs.port_req_q``, ``port_we_q``
+       - 6, 2
+       - 1, 1
+     * - scan_in, first flops of two chains
+       - 8, 2
+       - 0, 0
+
 - The routing step timed both corners in one session, where a divided
   clock takes the slow corner's latency up to its divider at the fast
   corner too, on the global-route estimate, with the 10 ps margin. Its
@@ -448,6 +483,20 @@ extracted wires, for every end within 50 ps of hold, on the same layout
      - +2.6
      - +7.2
      - +15.0
+   * - pd-15i (rel-1.1), func
+     - 27,779
+     - -2.5
+     - +0.3
+     - +2.6
+     - +8.5
+     - +18.7
+   * - pd-15i (rel-1.1), shift
+     - 28,709
+     - -2.5
+     - +0.3
+     - +2.8
+     - +9.1
+     - +19.0
 
 - Hold steps before routing (``hold_margin``), on the placement estimate:
   5 ps, between the 90th and 95th percentile of the spread, so that about
@@ -687,6 +736,15 @@ worst skew 55.7 ps, scan 16 of 16 chains, four-state outputs, floorplan,
 and the hand-off read-back within 1.8 ps on every arc of both corners
 (mac_sop setup at the slow corner: model 7.9 ps, flat 8.0 ps).
 
+``make hold-terms`` on rel-1.1, whose layout is pd-15i, finds 4,374 ends
+served by hold buffers in func (8,390 in rel-1.0). The fast func step's
+scan ends of clk_core fell from 3,591 to 2,038, and 833 of them miss
+without their buffer (777 in rel-1.0), so those buffers are the ones the
+skew between leaves needs; the rest sit within the 5 ps margin on the
+estimate. The clk_div2 scan ends fell from 1,735 to 750, and the tester
+inputs in shift take one buffer an end (511 ends, 471 of them missing by
+28.5 ps as a median without it).
+
 The clk_core insertion rose from 330.9 to 344.5 ps and stays under its 350
 ps limit. The tree is the same code; which tap is slowest and by how much
 follows the placement, and every change of placement repair moved it (pd-15c,
@@ -696,8 +754,9 @@ routing, with the tie cells changed, reads 4.5 ps more than pd-15a's.
 7 Not done, and open
 ====================
 
-- The samples of section 2 come from rel-1.0. The same report on pd-15i
-  (``make hold-terms``) was read for its spread only (table of section 3).
+- The samples of section 2 come from rel-1.0. The same report on rel-1.1
+  was read for its groups and spread (sections 3 and 6), not sample by
+  sample.
 - The setup repair's cells were not reduced (section 4).
 - The clk_core insertion margin is 5.5 ps in pd-15i; no change of the tree
   was made for it.
