@@ -109,7 +109,8 @@ code   meaning
 1      Geneve, looked up, inner frame sent
 8      plain, sent unchanged
 9      malformed or unsupported outer header (runt, eop inside the headers, outer IHL != 5, VXLAN I flag clear,
-       Geneve version != 0 or protocol != 0x6558)
+       Geneve version != 0 or protocol != 0x6558; from release 1.2 also Geneve with the O bit or the C bit set,
+       0x80 or 0x40 of Geneve byte 1, "Geneve: Generic Network Virtualization Encapsulation", IETF, section 3.4)
 10     fragmented outer IPv4 (protocol 17) or inner IPv4
 11     inner header unsupported (inner ethertype after at most one tag not IPv4 or IPv6, inner IHL != 5,
        Geneve options over 32 bytes)

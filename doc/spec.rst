@@ -113,7 +113,8 @@ code  class                                               east output           
 1     Geneve, looked up                                   inner frame                     yes
 8     plain (not IPv4/IPv6 UDP to the VXLAN or Geneve     whole outer frame with FCS      no
       port)
-9     malformed or unsupported outer header               unchanged                       no
+9     malformed or unsupported outer header; from         unchanged                       no
+      release 1.2 also Geneve with the O or C bit set
 10    fragmented outer or inner IPv4                      unchanged                       inner only: request,
                                                                                           no updates
 11    inner header unsupported                            unchanged                       request, no updates
@@ -144,6 +145,17 @@ The outer header is parsed as follows:
 * VXLAN (8 bytes) must have the I flag (0x08 in byte 0), else class 9.
 * Geneve must have version 0 and protocol type 0x6558, else class 9. An option length over 8 (32 bytes) is class 11.
   Options are skipped.
+* From release 1.2, Geneve must also have the O bit (0x80 of byte 1, a control packet) and the C bit (0x40 of byte 1,
+  critical options present) clear, else class 9. A tunnel endpoint must not forward the payload of a control packet,
+  and one that does not parse the options must not forward a packet whose C bit is set ("Geneve: Generic Network
+  Virtualization Encapsulation", IETF, section 3.4); the block parses no option, so both kinds reach the host unchanged.
+  The check stands with the version and protocol-type checks: a frame that it makes class 9 is class 9 whatever its
+  option length, and an outer IPv4 fragment (class 10) is never reached by it. The other six bits of byte 1 and byte 7
+  of the Geneve header are ignored, and VXLAN's reserved bytes are ignored as before: a VXLAN frame with 0xC0 in byte 1
+  is looked up. Such a frame leaves as class 9 frames do: unchanged, with dec_queue = EXC_QUEUE, no lookup request and
+  no table update, counted in FRAMES_IN and FRAMES_EXCEPTION. Release 1.1 classified these frames by the later rules,
+  so most of them were looked up. The block does not complete the endpoint's duty: the host that reads EXC_QUEUE must
+  drop such a frame or parse its options.
 * The VNI is bytes 4 to 6 of the tunnel header. The inner Ethernet header starts at the L4 offset plus 16 plus four
   times the Geneve option length (0 for VXLAN).
 
