@@ -323,3 +323,4 @@ FORCE:
 include checks/checks.mk
 include signoff/signoff.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -482,3 +482,17 @@ steps timed in func added 3,897 of them (33 after placement, 79 after the tree, 
 routing), and the steps timed in shift added 900 (861 in hold repair and 39 in the ECO). Three of the shift buffers are
 the delay buffers ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold class holds three
 buffers fewer.
+
+11 Release 1.1 base
+===================
+
+Release 1.2 is an ECO on the release 1.1 layout, which make rebuilds from the release 1.1 build commit (364ddd7). Before
+the ECO starts, ``make signoff`` compares the rebuilt final DEF and netlist with the SHA-256 checksums below, taken from
+rel-1.1, and stops when either differs. The GDS is not compared, since the GDS writer puts the time of writing into it.
+
+==================  ================================================================
+file                SHA-256
+==================  ================================================================
+final.def           e8f04607727040cf9805577cdc7c95e10a381dffda069ffbdb7e440215a25ccb
+final.v             ba3db1f436010aa2225b86f27d09768d248930edef9c41c5101ed3f7d0ddb471
+==================  ================================================================
