@@ -57,6 +57,26 @@ eco-test-frozen: eco-src
 	    tail -5 $(ECO_DIR)/tb_frozen.log; echo "eco-test-frozen: no class failure of an O or C frame"; exit 1; \
 	fi
 
+# Faulty versions of the RTL patch (tests/faults) must fail the geneve_oc
+# run: one tests the whole flag byte, one puts the O and C check ahead of the
+# outer fragment check.
+ECO_FAULTS := $(sort $(wildcard tests/faults/oc_*.patch))
+.PHONY: eco-test-faulty
+eco-test-faulty: eco-src
+	@status=0; for fault in $(ECO_FAULTS); do \
+	    name=$$(basename $$fault .patch); copy=$(ECO_DIR)/faulty/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $$copy/ && \
+	    patch --quiet --batch -p0 -d $$copy < $$fault || { echo "$$name: the patch does not apply"; status=1; continue; }; \
+	    $(MAKE) tb-verilator $(ECO_TB_ARGS) TB_RTL="$(addprefix $$copy/,$(RTL_FILES))" TB_RUNS=geneve_oc \
+	        TB_BUILD=$$copy/tb > $$copy/tb.log 2>&1; \
+	    log=$$copy/tb/verilator/geneve_oc.log; \
+	    if test -f $$log && grep -q "CHECK FAILED" $$log && ! $(call TB_VERDICT,$$log); then \
+	        grep -m1 "CHECK FAILED" $$log; echo "$$name: failed as expected"; \
+	    else \
+	        tail -3 $$copy/tb.log; echo "$$name: the faulty patch passed geneve_oc"; status=1; \
+	    fi; \
+	done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_layouts
 read_def $::env(ECO_SPLICED_DEF)
+# Cells added here take the supplies by the grid's rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

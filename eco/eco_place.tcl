@@ -130,6 +130,9 @@ foreach inst $new_insts {
 }
 
 filler_placement $fill_cells
+# Cells added here take the supplies by the grid's rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
