@@ -177,8 +177,21 @@ $(ECO_FINAL_GDS): $(STAMPS)/eco_finish
 	@grep -E "^eco_finish:" $(ECO_DIR)/finish.log
 	$(GDS_MERGE) flow/merge_gds.py $(ECO_FINAL_DEF) $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
+# Pictures: the ECO's cells and routed nets, and the whole layout as the
+# release's picture shows it
+ECO_PICTURES := $(ECO_DIR)/eco_cells.png $(ECO_DIR)/layout.png
+
+$(ECO_DIR)/eco_cells.png: $(ECO_FINAL_GDS) eco/eco_picture.tcl
+	cat $(ECO_DIR)/lists.txt $(ECO_DIR)/route_lists.txt > $(ECO_DIR)/picture_lists.txt
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_LISTS=$(ECO_DIR)/picture_lists.txt PICTURE_PNG=$@ \
+	    $(PICTURE_RUN) eco/eco_picture.tcl > $(ECO_DIR)/eco_picture.log 2>&1 || { tail -20 $(ECO_DIR)/eco_picture.log; exit 1; }
+
+$(ECO_DIR)/layout.png: $(ECO_FINAL_GDS) flow/picture.tcl
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+
 .PHONY: eco-layout
-eco-layout: $(ECO_FINAL_GDS)
+eco-layout: $(ECO_FINAL_GDS) $(ECO_PICTURES)
 
 # ------------------------------------------------------------------------------
 # Checks of the ECO layout
@@ -197,8 +210,7 @@ ECO_CHECK_VARS = CHECK_DB=$(ECO_DIR)/final.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 .PHONY: eco-checks eco-handoff eco-equivalence eco-equivalence-frozen check-clock-wiring check-clock-wiring-case
 
 eco-checks: $(ECO_FINAL_GDS)
-	$(MAKE) -k check-layout check-scan check-xprop cell-classes check-handoff check-clock-wiring eco-equivalence \
-	    $(ECO_CHECK_VARS)
+	$(MAKE) -k check-layout check-scan check-xprop cell-classes check-handoff check-clock-wiring $(ECO_CHECK_VARS)
 
 eco-handoff: $(ECO_FINAL_GDS)
 	$(MAKE) handoff $(ECO_CHECK_VARS)
@@ -246,12 +258,17 @@ eco-equivalence-frozen: $(ECO_FINAL_GDS)
 # Sign-off of the ECO
 # ------------------------------------------------------------------------------
 
-# The base check, the ECO's stages, the sign-off command on the ECO
-# configuration and the own checks, with the cases that must fail.
-.PHONY: eco-signoff
-eco-signoff:
-	status=0; \
+# The base check and the ECO's stages, with the proofs and the cases that
+# need no sign-off run; then the sign-off command on the ECO configuration and
+# the own checks that read its parasitics.
+.PHONY: eco-prepare eco-signoff
+eco-prepare:
 	$(MAKE) check-base eco-layout || exit 1; \
+	$(MAKE) -k eco-equivalence eco-equivalence-frozen eco-test-frozen eco-test-faulty check-base-case \
+	    check-clock-wiring-case
+
+eco-signoff: eco-layout
+	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-checks eco-equivalence-frozen eco-test-frozen check-base-case check-clock-wiring-case || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status

@@ -37,10 +37,17 @@ ci-coverage:
 # make fails if any part does. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # from the runs.
 SIGNOFF_FLAGS ?=
+#
+# The ECO's own stages and the checks that need no sign-off run (eco-prepare)
+# go beside the release's sign-off, and the ECO's sign-off follows it, since
+# two sign-off runs do not fit the machine's memory together.
 signoff: layout
 	status=0; \
+	$(MAKE) eco-prepare > $(BUILD)/eco_prepare.log 2>&1 & prepare=$$!; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k check-floorplan check-layout check-scan check-xprop cell-classes hold-count check-handoff || status=1; \
+	wait $$prepare || status=1; \
+	cat $(BUILD)/eco_prepare.log; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
