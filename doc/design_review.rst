@@ -233,3 +233,138 @@ change what is seen at the ports or registers, so no test is written for them. T
      - One stage-6 result goes to the shifter in the first clk_div2 cycle of a core reset
      - The shifter holds its result table invalid through the reset of at least 8 cycles, and the next result of that
        seq overwrites the entry before it becomes valid (seen once in reset_core)
+
+3 Release 1.2 review
+====================
+
+Before the ECO of release 1.2 was written, the requirements, the specification change (Brecon-RXD specification,
+sections 3 and 4.1) and the ECO plan (Brecon-RXD release 1.2 ECO plan) went to a reviewer who had no part in them. The
+review read those documents, the RTL patch and the released parser, and ran a directed parser testbench of 129 frames
+in an open simulator on the patched and the released parser (the patched parser passed every frame, and the released
+parser failed the 79 frames that the change reclassifies). It ran no layout, timing or equivalence check, since the
+layout stages did not exist then. Findings RV-1 to RV-14 come from that review. F-1 to F-4 are the four faults that an
+earlier review of the plan found. The table gives each finding with its failing case, severity, the fix or the reason
+for none, and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F-1
+     - The GDS writer puts the time of writing into the GDS, so a GDS checksum cannot show that the rebuilt release
+       1.1 database equals the released one.
+     - high
+     - The rebuilt final DEF and netlist are compared with SHA-256 checksums of rel-1.1 (Brecon-RXD integration notes,
+       section 11) before the ECO starts.
+     - check-base; check-base-case (a netlist with one master changed fails)
+   * - F-2
+     - Copying the changed registers' whole fan-in cones adds about 160 cells, since it brings in the shared port
+       comparators and offset multiplexers again, where the difference needs about 15.
+     - high
+     - The difference matches every node of the patched cone with a net of the routed netlist, each match proved,
+       and brings in only the nodes that match none.
+     - frozen check figure cells_added, goal of at most 100
+   * - F-3
+     - The first test list let an RTL patch pass that tests the whole flag byte, or that puts the O and C check ahead of
+       the outer fragment check.
+     - high
+     - The run has frames with the other six bits of byte 1 all set (still looked up) and outer IPv4 fragments with O
+       or C set (still class 10).
+     - review3 (the geneve_oc cases); the two faulty patches, run against it, fail
+   * - F-4
+     - An ECO routed as the flow's own routing step rips up clock trunks and neighbouring nets, whatever their wire
+       type.
+     - high
+     - The changed nets are routed in a scratch session in which every other net is special, with its wires as
+       special wires, and their wiring is spliced into the ECO's DEF.
+     - check-clock-wiring (every clock net's wiring and connections equal); check-clock-wiring-case; frozen check
+       figure nets_rerouted, goal of at most 300
+   * - RV-1
+     - In the ECO configuration the key ``design`` stood under ``[vars]``, so it was read as a variable and the
+       sign-off judged the released design description (its design check passed with 12 runs of the released bench).
+     - high
+     - ``design`` stands at the top of the configuration.
+     - the ECO configuration's design check reads the patched copies
+   * - RV-2
+     - A thirteenth bench run (geneve_oc) fails the design check, which allows at most 12 runs.
+     - high
+     - The geneve_oc cases run inside review3, the run of design-review cases, and ``+test=geneve_oc`` stays for
+       use alone.
+     - the ECO configuration's design and bench checks
+   * - RV-3
+     - ``[frozen]`` keeps placement, which also counts removed cells, but ``except`` was empty. The fill taken out for
+       new cells and the gates that drive nothing after the change (behind the hold buffer hold12889 at the input of
+       ``p2_code[1]``) would fail it.
+     - high
+     - ``except`` lists the fill and decap names and each removed gate, with the reason.
+     - frozen check of the ECO configuration
+   * - RV-4
+     - The plan cited checksums of the final DEF and netlist that no section of the integration notes held, and no
+       rule compared them.
+     - high
+     - Section 11 of the integration notes holds them, and check-base compares them before the ECO starts.
+     - check-base; check-base-case
+   * - RV-5
+     - The plan's layout stages had no make targets, and the own checks defaulted to the release database and the
+       released RTL.
+     - medium
+     - Each stage is a make target with a content stamp, and the own checks take the ECO's database, netlist and
+       patched RTL.
+     - make signoff (eco-signoff)
+   * - RV-6
+     - CI ran nothing of release 1.2.
+     - medium
+     - CI makes the patched sources, runs every bench run on them in both simulators, the released RTL against the
+       patched testbench (must fail), and the ECO configuration's design, bench, mutants and coverage.
+     - CI
+   * - RV-7
+     - The release 1.1 layout is filled, so with every other cell locked the legalizer finds no free site.
+     - medium
+     - Fill and decap are taken out in a window around each new cell's start point, and the gaps are filled again
+       after legalization.
+     - the placement stage's log; the sign-off's placement check
+   * - RV-8
+     - The source copy and the ECO's synthesis reran on a new date alone, and the synthesis did not rerun on a new
+       tool version or WAYS.
+     - low
+     - Both take content stamps, the synthesis with its version and WAYS.
+     - make eco-synth twice: the second does nothing
+   * - RV-9
+     - ``eco-test-frozen`` took any failure as the expected one, a build error included.
+     - low
+     - It asks for a class mismatch on an O or C frame in the run's log.
+     - eco-test-frozen
+   * - RV-10
+     - The cases lacked a shared VXLAN and Geneve port, an eop between byte 1 and the VNI end, runts, 63 option words
+       and a core reset with an O frame in flight.
+     - low
+     - Added to the geneve_oc cases. Frames in flight at the core reset may be lost, as the released reset runs
+       allow, and the frames after it are checked against the reference model.
+     - review3
+   * - RV-11
+     - The specification said that release 1.1 looked these frames up, but it classified them by the later rules,
+       so options over 32 bytes gave class 11.
+     - low
+     - Reworded (Brecon-RXD specification, section 4.1).
+     - none, documentation
+   * - RV-12
+     - The block forwards a C frame to EXC_QUEUE and does not drop it, and the specification did not say who completes
+       the endpoint's duty.
+     - low
+     - The specification says that the host that reads EXC_QUEUE must drop such a frame or parse its options.
+     - none, documentation
+   * - RV-13
+     - Software cannot tell release 1.1 from release 1.2, since ID reads the same in both.
+     - low
+     - None. Release 1.2 changes no register, as its request asks. The integration notes say so.
+     - none
+   * - RV-14
+     - The ECO plan named the equivalence tool by its product name.
+     - low
+     - Reworded.
+     - none, documentation

@@ -17,7 +17,8 @@ patch                  change
                        the same six offsets as the other tunnel fields; either bit set makes a Geneve frame's outer
                        code BAD, beside the version and protocol-type checks
 ``eco/model.patch``    the reference model classifies such frames as class 9
-``eco/tb.patch``       the bench run geneve_oc with the frames that the specification change names
+``eco/tb.patch``       the geneve_oc cases with the frames that the specification change names, run inside review3
+                       (the sign-off allows twelve runs) and alone as ``+test=geneve_oc``
 =====================  ==========================================================================================
 
 In the parser the check joins ``bad1``, the outer check of cycle 1, so the code registered at the end of cycle 1
@@ -43,18 +44,22 @@ Each stage writes a checkpoint in ``build/brecon_rxd/eco/`` and runs again only 
 1. Sources: the patches applied to a copy of ``rtl/``, ``model/`` and ``tb/``.
 2. Synthesis of the patched RTL with the release's script and constraints.
 3. Difference: the registers whose next state changes are those whose next-state cone differs between the synthesis
-   of the released RTL and that of the patched RTL, each difference confirmed by a proof. For each such register, the
-   nodes of its patched cone are matched with nets of the routed netlist, candidates by simulation and each match by a
-   proof; only the nodes that match no routed net are brought in, fed by the matched nets. The new logic drives the
-   register's functional input (the D pin of the scan flop, behind any hold buffers that already serve it), so the
-   scan chains are unchanged. Cells that then drive nothing are removed.
-4. Placement: the new cells start at the middle of the pins they connect and are legalized onto free sites, with
-   every other cell locked; fill is taken out only where a new cell needs its site, and the gaps are filled again.
-5. Routing: only the nets whose pins changed are routed. The router otherwise rips up neighbours and the clock
-   trunks, so the route runs in a scratch session from the DEF in which every other net's wiring stands as fixed
-   special wiring, and the routed nets' wiring is spliced into the ECO's DEF.
-6. Repair on the sign-off's parasitics of what the change breaks, in the same way, then the final database, netlist
-   and GDS.
+   of the released RTL and that of the patched RTL. A cone of the same structure is unchanged; the others are proved
+   equal in groups, and a group that fails is split until each difference stands alone. For each changed register,
+   the nodes of its patched cone are matched with nets of the routed netlist, candidates by simulation and each match
+   by a proof, and only the nodes that match no routed net are brought in, fed by the matched nets. Before that, the
+   new function is sought as the old one combined by one gate with a single node of the new cone, which would keep the
+   old logic. The new logic drives the register's functional input (the D pin of the scan flop, behind the hold buffers
+   that serve it alone), so the scan chains are unchanged. Gates that then drive nothing are removed.
+4. Placement: the new cells start at the middle of the placed cells they connect to. Fill and decap are taken out in a
+   window around each start point (the cell's width and 2 um each side, two rows up and down), the new cells are
+   legalized with every other cell locked, and the gaps are filled again.
+5. Routing: only the nets whose pins changed are routed, and the nets whose M1 or M2 wires cover a new cell's pin,
+   which would shut it off (clock nets never). The router otherwise rips up neighbours and the clock trunks, so the
+   route runs in a scratch session from the DEF in which every other net's wiring stands as fixed special wiring, and
+   the routed nets' entries are spliced into the ECO's DEF.
+6. Finish: the final database, DEF, netlist and GDS, and the pictures. The sign-off's slack check on the ECO's
+   parasitics decides whether a repair round is needed.
 
 4 Checks and targets
 ====================

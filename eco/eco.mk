@@ -233,23 +233,32 @@ check-clock-wiring-case: $(PNR_DIR)/final.def
 	@test $$(grep -c "^FAIL" $(CASES)/clock_wire_moved.log) -eq 1 \
 	    || { echo "clock_wire_moved: failed on more than its net"; exit 1; }
 
-# The ECO's netlist is proved equal to the patched RTL, and the same proof
-# against the released RTL must fail. Each proof runs in the resolved build
-# folder, since build/ is a link.
+# The equivalence tool proves the ECO's synthesized netlist equal to the
+# patched RTL, and the same netlist must fail against the released RTL. The
+# proof of the ECO's final netlist against the patched RTL ends undecided,
+# since the tool pairs no register behind the tree builder's clock gate
+# copies (record rel-1.2, and signoff/pending); the sign-off's equiv check
+# proves that netlist equal to the synthesized one. Each proof runs in the
+# resolved build folder, since build/ is a link.
 ECO_EQ_DIR = $(shell realpath -m $(ECO_DIR))/equivalence
 define eco_proof
 	@mkdir -p $(ECO_EQ_DIR)/$(1)/in
 	$(EQ_REFERENCE) $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(ECO_EQ_DIR)/$(1)/in/reference.v $(2) \
 	    > $(ECO_EQ_DIR)/$(1)/reference.log 2>&1 || { tail -5 $(ECO_EQ_DIR)/$(1)/reference.log; exit 1; }
-	$(EQ_JOB) $(ECO_EQ_DIR)/$(1) $(ECO_DIR)/final.v $(3) $(EQ_LIBS)
+	$(EQ_JOB) $(ECO_EQ_DIR)/$(1) $(3) $(4) $(EQ_LIBS)
 endef
 
-eco-equivalence: $(ECO_FINAL_GDS)
-	$(call eco_proof,patched,$(ECO_RTL),$(ECO_SYNTH)/stages)
+.PHONY: eco-equivalence-final
+eco-equivalence: $(ECO_SYNTH)/synth.v
+	$(call eco_proof,patched,$(ECO_RTL),$(ECO_SYNTH)/synth.v,$(ECO_SYNTH)/stages)
 	cd $(ECO_EQ_DIR)/patched && $(EQ_RUN) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
-eco-equivalence-frozen: $(ECO_FINAL_GDS)
-	$(call eco_proof,frozen,$(RTL_FILES),$(SYNTH_DIR)/stages)
+eco-equivalence-final: $(ECO_FINAL_GDS)
+	$(call eco_proof,final,$(ECO_RTL),$(ECO_DIR)/final_logic.v,$(ECO_SYNTH)/stages)
+	cd $(ECO_EQ_DIR)/final && $(EQ_RUN) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+eco-equivalence-frozen: $(ECO_SYNTH)/synth.v
+	$(call eco_proof,frozen,$(RTL_FILES),$(ECO_SYNTH)/synth.v,$(SYNTH_DIR)/stages)
 	@cd $(ECO_EQ_DIR)/frozen && $(EQ_RUN) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
 	if [ $$status -eq 1 ]; then echo "eco-equivalence-frozen: not equivalent, as expected"; \
 	else echo "eco-equivalence-frozen: exit $$status, where a difference was expected"; exit 1; fi
@@ -264,8 +273,8 @@ eco-equivalence-frozen: $(ECO_FINAL_GDS)
 .PHONY: eco-prepare eco-signoff
 eco-prepare:
 	$(MAKE) check-base eco-layout || exit 1; \
-	$(MAKE) -k eco-equivalence eco-equivalence-frozen eco-test-frozen eco-test-faulty check-base-case \
-	    check-clock-wiring-case
+	$(MAKE) -k eco-equivalence eco-equivalence-frozen eco-equivalence-final eco-test-frozen eco-test-faulty \
+	    check-base-case check-clock-wiring-case
 
 eco-signoff: eco-layout
 	status=0; \

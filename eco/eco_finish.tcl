@@ -28,3 +28,16 @@ set out_dir $::env(ECO_OUT_DIR)
 write_db  $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
+
+# The netlist for the proofs leaves out the cells with no signal pin (fill,
+# decap and taps).
+set physical {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {$signals == 0 && [$master getName] ni $physical} { lappend physical [$master getName] }
+}
+write_verilog -remove_cells $physical $out_dir/final_logic.v

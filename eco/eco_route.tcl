@@ -23,8 +23,10 @@ foreach line [split [read $lists] "\n"] {
 close $lists
 
 # Wires of other nets on M1 and M2 over a new cell's pins would shut the pin
-# off, so those nets are routed again too, unless they carry a clock.
-set reach 100
+# off, so those nets are routed again too, unless they carry a clock. With
+# none released, one pin had no access point; a reach of 100 nm
+# around the pins released 102 nets, and the pins' own boxes 49.
+set reach 0
 set pin_boxes {}
 foreach name $new_cells {
     foreach iterm [[$block findInst $name] getITerms] {
