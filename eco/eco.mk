@@ -263,6 +263,23 @@ eco-equivalence-frozen: $(ECO_SYNTH)/synth.v
 	if [ $$status -eq 1 ]; then echo "eco-equivalence-frozen: not equivalent, as expected"; \
 	else echo "eco-equivalence-frozen: exit $$status, where a difference was expected"; exit 1; fi
 
+# Slack of the changed paths before and after the ECO, each layout on its own
+# sign-off's parasitics (eco_paths.tcl). The registers are those that the
+# difference found.
+ECO_PATHS_REGISTERS = $$(sed -n 's/^  changed register //p' $(ECO_DIFF)/report.txt)
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL_GDS)
+	@status=0; for side in base eco; do for corner in slow fast; do \
+	    if [ $$side = base ]; then db=$(PNR_DIR)/final.odb; out=$(SIGNOFF_OUT); else db=$(ECO_DIR)/final.odb; out=$(ECO_SIGNOFF_OUT); fi; \
+	    spef=$$out/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    if ! test -f $$spef || ! cmp -s $$out/layout/final.def $${db%.odb}.def; then \
+	        echo "eco-paths: no sign-off parasitics of $${db%.odb}.def in $$out"; status=1; continue; fi; \
+	    log=$(ECO_DIR)/paths_$${side}_$$corner.log; \
+	    PATHS_CORNER=$$corner PATHS_DB=$$db PATHS_SPEF=$$spef PATHS_REGISTERS="$(ECO_PATHS_REGISTERS)" \
+	        $(PNR_SIGNOFF_RUN) eco/eco_paths.tcl > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+	    sed -n "s/^eco_paths: /$$side /p" $$log; \
+	done; done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Sign-off of the ECO
 # ------------------------------------------------------------------------------
@@ -280,4 +297,5 @@ eco-signoff: eco-layout
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	exit $$status
