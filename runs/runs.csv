@@ -40,3 +40,6 @@ pd-15g,2026-12-23,final,,,,0,0,,,,"pd-15c with BUFx4 RVT tap delays: one delay s
 pd-15h,2026-12-23,final,,,,0,0,74737,,,"joint inputs one by one in every session, tie cells shared after the tree: slowest tap 312 ps, clk_core 353.1 ps, fails; hold buffers 5,998"
 pd-15i,2026-12-23,final,96.4,0.0,1.2,0,0,73071,60.2,12534,"pd-15a with tie cells shared after the tree (54 for 845 macro pins) and joint inputs one by one in the ECO, hand-off and checks; so_15i: power 140.54 mW, leakage 2.745 mW; hold buffers 4,794; clk_core 344.5 ps, clk_div2 373.1, clk_div4 329.9, skew 55.7; read-back within 1.8 ps"
 rel-1.1,2026-12-23,final,96.4,0.0,1.2,0,0,73071,60.2,12534,"make signoff from a fresh clone of commit 364ddd7: SIGNOFF PASS (so_rel11, 28 checks, recorded); every own check passes, hand-off read-back within 1.8 ps; final DEF equal to pd-15i; hold buffers 4,794; clk_core 344.5 ps, clk_div2 373.1 ps, clk_div4 329.9 ps, skew 55.7 ps, IR 1.85 %, power 140.54 mW"
+eco-01,2026-12-23,eco,96.4,0.0,1.0,0,0,73074,60.2,12534,"release 1.2 ECO on the rebuilt rel-1.1 layout, nets over the new pins and 100 nm around them released (102), 268 nets routed; so_eco01: frozen, slack and every other finished check pass, nets_rerouted 298 of 300; stopped with the machine before power and gate-level runs ended"
+eco-02,2026-12-23,eco,,,,0,0,73074,,,"eco-01 with only the nets over the new pins released (49), 215 routed, no violation; own checks on extracted parasitics all pass; final DEF and netlist equal to rel-1.2's"
+rel-1.2,2026-12-23,final,96.4,0.0,1.2,0,0,73074,60.2,12534,"make signoff from a fresh clone of commit 5e79d84: base checksums pass, released configuration SIGNOFF PASS (28 checks), ECO configuration SIGNOFF PASS (so_rel12, 29 checks, recorded): 37 cells added, 34 removed, 0 moved, 249 nets rerouted, power 140.549 mW, leakage 2.7452 mW; every own check passes on both; the proof of the final netlist gave no answer (pending); make exit 1 for that alone"

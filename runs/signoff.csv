@@ -14,3 +14,20 @@ brecon_rxd,setup_slack_ns,0.096448
 brecon_rxd,synth_cells,60453
 brecon_rxd,timed_endpoints,80947
 brecon_rxd,wire_length_um,763835
+brecon_rxd_eco,bench_latency_max_cycles,22
+brecon_rxd_eco,bench_lookup_mps,531
+brecon_rxd_eco,cell_area_um2,12534.4
+brecon_rxd_eco,core_area_um2,38790
+brecon_rxd_eco,die_area_um2,40613.3
+brecon_rxd_eco,excepted_endpoints,20
+brecon_rxd_eco,exceptions,8
+brecon_rxd_eco,hold_slack_ns,0.001177
+brecon_rxd_eco,leakage_ratio,1.00001
+brecon_rxd_eco,max_delays_ns,0.941
+brecon_rxd_eco,period_ns,0.941
+brecon_rxd_eco,power_mw,140.549
+brecon_rxd_eco,power_ratio,1.00003
+brecon_rxd_eco,setup_slack_ns,0.096355
+brecon_rxd_eco,synth_cells,60733
+brecon_rxd_eco,timed_endpoints,80947
+brecon_rxd_eco,wire_length_um,764643
