@@ -59,7 +59,9 @@ Each stage writes a checkpoint in ``build/brecon_rxd/eco/`` and runs again only 
    route runs in a scratch session from the DEF in which every other net's wiring stands as fixed special wiring, and
    the routed nets' entries are spliced into the ECO's DEF.
 6. Finish: the final database, DEF, netlist and GDS, and the pictures. The sign-off's slack check on the ECO's
-   parasitics decides whether a repair round is needed.
+   parasitics decides whether a repair round is needed. In rel-1.2 it found no miss, and no repair round is written.
+   ``make eco-paths`` gives the slack of the changed registers' D pins before and after the ECO, each layout on its own
+   sign-off's parasitics.
 
 4 Checks and targets
 ====================
@@ -81,7 +83,9 @@ setup at least +25 ps (slow)       the sign-off's slack check, with the figure r
 hold at least 0, both modes        the sign-off's slack check
 equivalence                        the sign-off's equiv and rtl checks against the patched RTL; the
                                    equivalence tool on the ECO's netlist against the patched RTL, and
-                                   seen to fail against the released RTL
+                                   seen to fail against the released RTL; on the final netlist the tool
+                                   gives no answer (signoff/pending), so it proves the ECO's synthesized
+                                   netlist, from which the sign-off's equiv check proves the final one
 own checks of release 1.1          scan shift, four-state outputs, clock insertion and skew, clock pairs,
                                    SLVT share, cell classes, hand-off views with their read-back
 power and leakage within 0.5 %     against 140.54 mW and 2.745 mW of the release 1.1 sign-off

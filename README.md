@@ -14,38 +14,44 @@ and about 73,000 placed cells.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured by the named run. Runs are recorded in
-`runs/`. rel-1.1 is the release layout, built by `make signoff` from a fresh clone of commit 364ddd7 with an empty
-build folder, and so_rel11 is the full sign-off run within it, whose figures stand in `runs/signoff.csv`. The own
-checks ran in the same command (record `runs/rel-1.1.rst`).
+`runs/`. rel-1.2 is the release layout, the release 1.2 ECO on the rebuilt rel-1.1 layout, built by `make signoff` from
+a fresh clone of commit 5e79d84 with an empty build folder; so_rel12 is the full sign-off run of its ECO configuration
+(`signoff/brecon_rxd_eco.toml`), whose figures stand in `runs/signoff.csv` beside those of so_rel11. The own checks ran
+in the same command (record `runs/rel-1.2.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per microsecond | at least 531 | 531 | bench workload, so_rel11 |
-| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, so_rel11 |
+| lookups per microsecond | at least 531 | 531 | bench workload, so_rel12 |
+| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, so_rel12 |
 | register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, so_rel11 |
-| setup slack, all modes and corners | at least 0 (+25 ps for release 1.1) | +96.4 ps | sign-off slack, so_rel11 |
-| hold slack, all modes and corners | at least 0 | +1.2 ps | sign-off slack, so_rel11 |
-| line and branch coverage | at least 90 % | 99.7 % and 99.3 % | sign-off coverage, so_rel11 |
-| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, so_rel11 |
-| router violations | 0 | 0 | sign-off routing, so_rel11 |
-| DRC | 0 | 0 | sign-off drc, so_rel11 |
-| IR drop | at most 3 % | 1.85 % | sign-off ir, so_rel11 |
-| clock-pin slew, typical corner | at most 60 ps | 41.5 ps | sign-off clocks, so_rel11 |
-| die area (outline fixed at RTL freeze) | 39,500 to 40,700 um2 | 40,613 um2 | sign-off goals, so_rel11 |
-| power, sustained workload | no rise over 140.8 mW (release 1.1) | 140.5 mW | sign-off power, so_rel11 |
-| leakage | no rise over 2.75 mW (release 1.1) | 2.75 mW (2.7452 against 2.7470) | sign-off power, so_rel11 |
-| clk_core insertion | at most 350 ps | 344.5 ps | own clock check, rel-1.1 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 373.1 ps and 329.9 ps | own clock check, rel-1.1 |
-| skew within and between clocks | at most 80 ps | 55.7 ps worst | own clock check, rel-1.1 |
-| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.1 |
-| SLVT share | at most 35 % | 6.3 % | own check, rel-1.1 |
-| placed cells | about 50,000 (WAYS 3 to 5); at most 76,000 for release 1.1 | 73,071 at WAYS = 3, the nearest | sign-off placement, so_rel11 |
-| hold buffers | at most 6,500 (release 1.1) | 4,794 | `make cell-classes`, rel-1.1 |
-| hand-off model against flat timing | every arc within 5 ps | 1.8 ps worst | own hand-off read-back, rel-1.1 |
+| setup slack, all modes and corners | at least 0 (+25 ps at the slow corner for release 1.2) | +96.4 ps | sign-off slack, so_rel12 |
+| hold slack, all modes and corners | at least 0 | +1.2 ps | sign-off slack, so_rel12 |
+| line and branch coverage | at least 90 % | 99.7 % and 99.3 % | sign-off coverage, so_rel12 (patched RTL) |
+| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, so_rel12 (patched RTL) |
+| router violations | 0 | 0 | sign-off routing, so_rel12 |
+| DRC | 0 | 0 | sign-off drc, so_rel12 |
+| IR drop | at most 3 % | 1.85 % | sign-off ir, so_rel12 |
+| clock-pin slew, typical corner | at most 60 ps | 41.6 ps | sign-off clocks, so_rel12 |
+| die area (outline fixed at RTL freeze) | 39,500 to 40,700 um2 | 40,613 um2 | sign-off goals, so_rel12 |
+| power, sustained workload | within 0.5 % of so_rel11's 140.54 mW (release 1.2) | 140.549 mW, ratio 1.00003 | sign-off power and goals, so_rel12 |
+| leakage | within 0.5 % of so_rel11's 2.745 mW (release 1.2) | 2.7452 mW, ratio 1.00001 | sign-off power and goals, so_rel12 |
+| clk_core insertion | at most 350 ps | 344.5 ps | own clock check, rel-1.2 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 373.2 ps and 329.9 ps | own clock check, rel-1.2 |
+| skew within and between clocks | at most 80 ps | 55.6 ps worst | own clock check, rel-1.2 |
+| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.2 |
+| SLVT share | at most 35 % | 6.3 % | own check, rel-1.2 |
+| placed cells | about 50,000 (WAYS 3 to 5); at most 76,000 for release 1.1 | 73,074 at WAYS = 3, the nearest | sign-off placement, so_rel12 |
+| hold buffers | at most 6,500 (release 1.1) | 4,794 | `make cell-classes`, rel-1.2 |
+| hand-off model against flat timing | every arc within 5 ps | 1.8 ps worst | own hand-off read-back, rel-1.2 |
+| ECO cells added and moved (release 1.2) | at most 100, none moved | 37 added, 34 removed, 0 moved, 0 resized | sign-off frozen and goals, so_rel12 |
+| ECO nets rerouted (release 1.2) | at most 300 | 249 | sign-off frozen and goals, so_rel12 |
+| clock tree and clock wiring (release 1.2) | unchanged | clock tree 0 changes; 1,804 clock nets equal | sign-off frozen, so_rel12; own clock wiring check, rel-1.2 |
+| ECO netlist proved against the patched RTL (release 1.2) | proved by the equivalence tool | no answer: pending (see release 1.2) | `make eco-equivalence-final`, rel-1.2 |
 
-The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
-corners, is `runs/clock-pairs-rel-1.1.rst`. The placed cells by class (logic, scan, clock tree, hold, repair, tie)
-are in the integration notes, section 10, and in `runs/rel-1.1.rst`.
+The register wait figures come from so_rel11 and the released bench; so_rel12 ran the same review2 run on the patched
+RTL and passed it. The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both
+modes at both corners, is `runs/clock-pairs-rel-1.2.rst`. The placed cells by class (logic, scan, clock tree, hold,
+repair, tie) are in the integration notes, section 10.
 
 ## Testbench confirmation
 
@@ -59,6 +65,44 @@ and errors and review1 the meter's tokens too.
 | revert of counters, tokens and the insert | errors | 234 of 234 frames checked, then every set, the meter's tokens and the statistics |
 | revert of an insert into a full set | review1, case 1 (a bad 24-beat insert displaces a flow with a large count) | 220 of 220 frames checked |
 | reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames checked, reg_ack wait at most 17 clk_reg cycles |
+
+## Release 1.2
+
+Release 1.2 is commit 5e79d84, whose `make signoff` from a fresh clone with an empty build folder made the figures
+above (run rel-1.2, sign-off so_rel12, record `runs/rel-1.2.rst`); the commits after it add its records and documents,
+and `make eco-paths` (commit 9a3616f), which reported the changed path's slack on the release build. Release 1.2 makes a
+Geneve frame with the O or C bit of its header's second byte class 9 (Brecon-RXD specification, sections 3 and 4.1;
+Brecon-RXD interface, section 3.1), as "Geneve: Generic Network Virtualization Encapsulation" (IETF), section 3.4, asks
+of an endpoint that parses no options. It is an ECO on the release 1.1 layout:
+
+- The released RTL, model, testbench and constraints stay as they are and equal the lock. The change is a set of
+  patches in `eco/` that make applies to copies in the build folder (RTL, model, and the testbench's geneve_oc cases,
+  which run inside review3 to keep twelve runs). The patched testbench fails on the released RTL (`make eco-test-frozen`),
+  and two faulty RTL patches in `tests/faults/` fail it (`make eco-test-faulty`).
+- `make signoff` rebuilds release 1.1, checks its final DEF and netlist against the SHA-256 checksums of the integration
+  notes, section 11 (`make check-base`; `make check-base-case` and a changed finish stage show it failing), runs the
+  released configuration's sign-off and own checks, then the ECO stages (`make eco-layout`: synthesis of the patched
+  RTL, the difference with each reused net proved, placement on free sites with every cell locked, routing of the
+  changed nets with all others held, splice, fill), the ECO configuration's sign-off and every own check on the ECO's
+  layout (`make eco-checks`, `make eco-paths`). The stages are described in the Brecon-RXD release 1.2 ECO plan.
+- In rel-1.2 both configurations end SIGNOFF PASS (28 and 29 checks). The ECO adds 37 cells, removes 34, moves and
+  resizes none and reroutes 249 nets; the clock tree and the wiring of all 1,804 clock nets are unchanged. Setup is
+  +96.4 ps, hold +1.2 ps, and power and leakage lie within 0.01 % of rel-1.1. Every own check passes on the ECO's
+  layout, and the hand-off views, clock-pair report and layout picture are renewed from it.
+- The findings of the release 1.2 review, with the four faults of the plan's earlier review, stand in the Brecon-RXD
+  design review, section 3, each with the check that covers it.
+
+`signoff/pending` lists one own item: the equivalence tool gives no answer on the ECO's final netlist against the
+patched RTL, in eight job forms, since it pairs no register behind the clock tree's 1,121 gate copies. In its place
+stand the sign-off's equiv and rtl checks on that netlist, and the tool's proof of the patched synthesis against the
+patched RTL (`make eco-equivalence`) and its failure against the released RTL (`make eco-equivalence-frozen`). `make
+signoff` ends with exit 1 for that item alone. The ECO brings in 37 cells where a change by hand would need about 15,
+no repair stage is written (the sign-off found nothing that the change broke), and the clk_core insertion stays 5.5 ps
+under its limit.
+
+CI runs the ECO configuration's bench, coverage and mutants on the patched RTL; the released configuration's
+coverage and mutants, whose RTL and testbench are locked, moved to `make signoff`, and CI keeps its lock, design and
+bench checks.
 
 ## Release 1.1
 
@@ -82,12 +126,14 @@ The sign-off command ended SIGNOFF PASS with 28 checks passed, and every own che
 Nothing is listed in `signoff/pending`. The clk_core insertion rose from 330.9 to 344.5 ps and lies 5.5 ps under its
 limit, and the setup repair's 6,034 cells were not reduced (record pd-15 hold, sections 4 and 6).
 
-Release 1.0 is commit 7990541 (run rel-1.0, sign-off so_rel1, record `runs/rel-1.0.rst`).
+Its figures stand in `runs/rel-1.1.rst` and `runs/clock-pairs-rel-1.1.rst`. Release 1.0 is commit 7990541 (run
+rel-1.0, sign-off so_rel1, record `runs/rel-1.0.rst`).
 
 ## Status
 
 RTL freeze was declared at commit 7711bd6. The RTL changed once after it, at commit 7226c61, to fix OW-1, with the
-failing testbench run named in the commit. Coverage and the mutation check meet the sign-off's bars and run in CI.
+failing testbench run named in the commit. Release 1.2 changes the RTL only by the patch in `eco/`. Coverage and the mutation check meet the sign-off's
+bars on the released and on the patched RTL; CI runs them on the patched RTL.
 Three mutants of the mutation check survive; each is shown to change nothing at the ports or registers in the design
 review, section 2. Where the sign-off command checks nothing (scan chains, clock insertion and skew, clock-pair slack,
 four-state outputs, floorplan, hand-off views), the project's own checks in `checks/` stand in, run by `make signoff`.
@@ -105,13 +151,17 @@ simulator. Other targets: `make synth`, `make place`, `make layout` (clock tree,
 views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS, netlists, SDC, LEF, Liberty and SPEF
 of the final layout) and `make check-handoff`, `make cell-classes`, `make hold-count`, `make hold-terms` (the terms of
 the hold checks that the hold buffers serve), `make model`
-(the Murphi models, outside CI; needs the Debian package rumur), `make flow-ci` (the CI subset of the flow).
+(the Murphi models, outside CI; needs the Debian package rumur), `make flow-ci` (the CI subset of the flow). Release
+1.2: `make eco-test` (all runs on the patched sources), `make eco-test-frozen`, `make eco-test-faulty`, `make
+check-base`, `make eco-layout`, `make eco-checks`, `make eco-handoff`, `make eco-paths`, `make eco-equivalence`,
+`make eco-equivalence-frozen`, `make eco-equivalence-final` and `make check-clock-wiring`.
 Stages rerun when the content of their inputs changes. The build folder is `build/`.
 
 The project needs these tools, as installed on the build machine: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions, OpenROAD, Verilator, Yosys, KLayout and the ASAP7 platform
-of OpenROAD-flow-scripts under `$FLOW_HOME`.
+of OpenROAD-flow-scripts under `$FLOW_HOME`, with ABC (`yosys-abc`) for the ECO's difference, GNU patch and bc
+(which CI installs when missing).
 
 ## Repository
 
@@ -122,8 +172,9 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/` | one Tcl script per layout stage (OpenROAD commands) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `checks/` | the project's own checks: floorplan, clock tree, clock pairs, SLVT share, scan shift, four-state, hand-off read-back, cell classes |
+| `checks/` | the project's own checks: floorplan, clock tree, clock pairs, SLVT share, scan shift, four-state, hand-off read-back, cell classes, base checksums, clock wiring |
+| `eco/` | release 1.2: the RTL, model and testbench patches and the ECO's stages |
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each decisive run |
-| `tests/cases/` | inputs and generators for the checks' failing cases |
+| `tests/cases/`, `tests/faults/` | inputs and generators for the checks' failing cases; faulty RTL patches that the release 1.2 bench must catch |
