@@ -102,7 +102,9 @@ under its limit.
 
 CI runs the ECO configuration's bench, coverage and mutants on the patched RTL; the released configuration's
 coverage and mutants, whose RTL and testbench are locked, moved to `make signoff`, and CI keeps its lock, design and
-bench checks.
+bench checks. CI takes about 25 minutes on an idle machine (25.4 minutes at commit 378b4a5), over its aim of 20: the
+Verilator builds of the ECO configuration's coverage and mutation checks take about 23 minutes each, side by side.
+Moving the released configuration's bench out of CI as well left it at 25.5 minutes, so that bench stays in CI.
 
 ## Release 1.1
 
