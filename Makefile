@@ -323,4 +323,3 @@ FORCE:
 include checks/checks.mk
 include signoff/signoff.mk
 include flow/handoff.mk
-include eco/eco.mk

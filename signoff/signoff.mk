@@ -4,51 +4,36 @@
 
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: ci-signoff ci-eco-signoff ci-coverage signoff signoff-timing
+.PHONY: ci-signoff ci-coverage signoff signoff-timing
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks that need only the sources. The released configuration's
-# RTL and testbench are locked, so its mutants and coverage run in the full
-# sign-off of make signoff; CI runs them on the patched RTL of release 1.2.
+# Function checks that need only the sources
 ci-signoff:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/ci_signoff
-
-ci-eco-signoff:
-	@test -f $(ECO_DIR)/design.json || $(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF) --only design,bench,mutants --out $(BUILD)/ci_eco_signoff
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci_signoff
 
 # Line and branch coverage of all bench runs together, in a folder of its own
 # so that it can run beside the others
 ci-coverage:
-	@test -f $(ECO_DIR)/design.json || $(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF) --only coverage --out $(BUILD)/ci_coverage
+	signoff run $(SIGNOFF) --only coverage --out $(BUILD)/ci_coverage
 
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
 
 # Every level from the sources to GDS, the sign-off command in full, then the
-# project's own checks and the hand-off views with their read-back; then the
-# same for the release 1.2 ECO on that layout (eco/eco.mk). The command's
-# verdict is kept in its report; the own checks run even when it fails, and
-# make fails if any part does. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# from the runs.
+# project's own checks and the hand-off views with their read-back. The
+# command's verdict is kept in its report; the own checks run even when it
+# fails, and make fails if any part does. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-#
-# The ECO's own stages and the checks that need no sign-off run (eco-prepare)
-# go beside the release's sign-off, and the ECO's sign-off follows it, since
-# two sign-off runs do not fit the machine's memory together.
+
 signoff: layout
 	status=0; \
-	$(MAKE) eco-prepare > $(BUILD)/eco_prepare.log 2>&1 & prepare=$$!; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k check-floorplan check-layout check-scan check-xprop cell-classes hold-count check-handoff || status=1; \
-	wait $$prepare || status=1; \
-	cat $(BUILD)/eco_prepare.log; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts

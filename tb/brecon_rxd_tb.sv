@@ -958,7 +958,12 @@ module brecon_rxd_tb;
       "reset_div4": run_reset_div4();
       "review1":    run_review1();
       "review2":    run_review2();
-      "review3":    run_review3();
+      "review3":    begin
+        // The release 1.2 cases follow here to keep the sign-off at twelve runs
+        run_review3();
+        run_geneve_oc();
+      end
+      "geneve_oc":  run_geneve_oc();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

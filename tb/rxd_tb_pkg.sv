@@ -107,6 +107,9 @@ package rxd_tb_pkg;
     int        cut;           // nonzero: frame cut to this length (before FCS)
     bit        cut_inner;     // frame cut in the inner IP header
     int        cut_at;        // nonzero: frame cut this many bytes after the inner start
+    bit [7:0]  tunnel_b1;     // byte 1 of the tunnel header
+    bit [7:0]  tunnel_b7;     // byte 7 of the tunnel header
+    bit [12:0] outer_offset;  // outer IPv4 fragment offset
   } opts_t;
 
   function automatic opts_t no_opts();
@@ -269,7 +272,7 @@ package rxd_tb_pkg;
         b.push_back(8'h00);
         put16(b, 16'(total - l3 - 4 + (o.bad_len ? 4 : 0)));
         put16(b, 16'(serial));
-        put16(b, o.outer_frag ? 16'h2000 : 16'h0000);
+        put16(b, (o.outer_frag ? 16'h2000 : 16'h0000) | {3'b0, o.outer_offset});
         b.push_back(8'd64);
         b.push_back(8'd17);
         put16(b, 16'h0);
@@ -283,21 +286,21 @@ package rxd_tb_pkg;
       put16(b, 16'h0);
       if (f.kind == 0) begin
         b.push_back(o.vxlan_noi ? 8'h00 : 8'h08);
-        b.push_back(0);
+        b.push_back(o.tunnel_b1);
         b.push_back(0);
         b.push_back(0);
         b.push_back(f.tenant.vni[23:16]);
         b.push_back(f.tenant.vni[15:8]);
         b.push_back(f.tenant.vni[7:0]);
-        b.push_back(0);
+        b.push_back(o.tunnel_b7);
       end else begin
         b.push_back({o.geneve_ver ? 2'd1 : 2'd0, 6'(o.options)});
-        b.push_back(0);
+        b.push_back(o.tunnel_b1);
         put16(b, o.geneve_proto ? 16'h0800 : 16'h6558);
         b.push_back(f.tenant.vni[23:16]);
         b.push_back(f.tenant.vni[15:8]);
         b.push_back(f.tenant.vni[7:0]);
-        b.push_back(0);
+        b.push_back(o.tunnel_b7);
         for (int i = 0; i < 4 * o.options; i++) b.push_back(8'(rng.next()));
       end
       inner(f, inner_size, o, b);
