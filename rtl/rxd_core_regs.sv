@@ -5,6 +5,7 @@
 module rxd_core_regs (
   input  logic          clk_core_t,
   input  logic          rst_core,
+  input  logic          scan_en,
 
   // Request bundle from clk_div4
   input  logic          rq_core,
@@ -57,14 +58,27 @@ module rxd_core_regs (
 
   assign events = {ev_err_len, ev_err_l4, ev_err_ip, ev_err_fcs, ev_exception, ev_lookup, ev_frame};
 
-  always_ff @(posedge clk_core_t) begin
-    for (int i = 0; i < 7; i++) begin
+  // Each count holds between its events, so it sits behind its own gate.
+  for (genvar i = 0; i < 7; i++) begin : g_stat
+    logic        stat_clock;
+    logic [31:0] count_q;
+
+    rxd_clock_gate u_gate (
+      .clk     (clk_core_t),
+      .en      (rst_core | events[i]),
+      .test_en (scan_en),
+      .gclk    (stat_clock)
+    );
+
+    always_ff @(posedge stat_clock) begin
       if (rst_core) begin
-        stat_q[i] <= 32'd0;
-      end else if (events[i]) begin
-        stat_q[i] <= stat_q[i] + 32'd1;
+        count_q <= 32'd0;
+      end else begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign stat_q[i] = count_q;
   end
 
   // ==========================================================================
@@ -117,6 +131,24 @@ module rxd_core_regs (
   logic table_access;
   assign table_access = (addr_q == A_TBL_CMD) && write_q;
 
+  // The request is staged only when it is taken, so its registers sit behind
+  // a gate.
+  logic request_clock;
+
+  rxd_clock_gate u_request_gate (
+    .clk     (clk_core_t),
+    .en      (!rst_core && state_q == S_IDLE && rq_seen_q),
+    .test_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    addr_q         <= rq_addr;
+    write_q        <= rq_write;
+    wdata_q        <= rq_wdata;
+    core_ack_epoch <= rq_epoch;
+  end
+
   always_ff @(posedge clk_core_t) begin
     if (rst_core) begin
       state_q         <= S_IDLE;
@@ -129,11 +161,7 @@ module rxd_core_regs (
       case (state_q)
         S_IDLE: begin
           if (rq_seen_q) begin
-            addr_q         <= rq_addr;
-            write_q        <= rq_write;
-            wdata_q        <= rq_wdata;
-            core_ack_epoch <= rq_epoch;
-            state_q        <= S_WORK;
+            state_q <= S_WORK;
           end
         end
         S_WORK: begin

@@ -409,14 +409,15 @@ module rxd_datapath (
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_buffer
       rxd_rf_64x64 u_lane (
-      .wclk  (clk),
-      .wen   (lb_wen),
-      .waddr (lb_waddr),
-      .wdata (in_data[64*lane +: 64]),
-      .rclk  (clk),
-      .ren   (lb_ren),
-      .raddr (lb_raddr),
-      .rdata (lb_rdata[64*lane +: 64])
+      .test_en (scan_en),
+      .wclk    (clk),
+      .wen     (lb_wen),
+      .waddr   (lb_waddr),
+      .wdata   (in_data[64*lane +: 64]),
+      .rclk    (clk),
+      .ren     (lb_ren),
+      .raddr   (lb_raddr),
+      .rdata   (lb_rdata[64*lane +: 64])
     );
   end
 

@@ -5,6 +5,7 @@
 module rxd_div2_regs (
   input  logic          clk_div2,
   input  logic          rst_div2,
+  input  logic          scan_en,
 
   // Request bundle from clk_div4
   input  logic          rq_div2,
@@ -66,14 +67,27 @@ module rxd_div2_regs (
 
   assign events = {ev_update_drop, ev_unknown_vni, ev_revert, ev_insert_drop, ev_insert, ev_miss, ev_hit};
 
-  always_ff @(posedge clk_div2) begin
-    for (int i = 0; i < 7; i++) begin
+  // Each count holds between its events, so it sits behind its own gate.
+  for (genvar i = 0; i < 7; i++) begin : g_stat
+    logic        stat_clock;
+    logic [31:0] count_q;
+
+    rxd_clock_gate u_gate (
+      .clk     (clk_div2),
+      .en      (rst_div2 | events[i]),
+      .test_en (scan_en),
+      .gclk    (stat_clock)
+    );
+
+    always_ff @(posedge stat_clock) begin
       if (rst_div2) begin
-        stat_q[i] <= 32'd0;
-      end else if (events[i]) begin
-        stat_q[i] <= stat_q[i] + 32'd1;
+        count_q <= 32'd0;
+      end else begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign stat_q[i] = count_q;
   end
 
   // ==========================================================================
@@ -131,6 +145,25 @@ module rxd_div2_regs (
   assign is_pop   = addr_q == A_LEARN_0;
   assign is_meter = wdata_q[25:24] == 2'd3;
 
+  // The request is staged only when it is taken, so its registers sit behind
+  // a gate.
+  logic request_clock;
+
+  rxd_clock_gate u_request_gate (
+    .clk     (clk_div2),
+    .en      (!rst_div2 && state_q == S_IDLE && rq_seen_q),
+    .test_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    addr_q         <= rq_addr;
+    write_q        <= rq_write;
+    wdata_q        <= rq_wdata;
+    div2_ack_epoch <= rq_epoch;
+    table_wdata    <= tbl_data;
+  end
+
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
       state_q      <= S_IDLE;
@@ -144,12 +177,7 @@ module rxd_div2_regs (
       case (state_q)
         S_IDLE: begin
           if (rq_seen_q) begin
-            addr_q         <= rq_addr;
-            write_q        <= rq_write;
-            wdata_q        <= rq_wdata;
-            div2_ack_epoch <= rq_epoch;
-            table_wdata    <= tbl_data;
-            state_q        <= S_WORK;
+            state_q <= S_WORK;
           end
         end
         S_WORK: begin

@@ -4,6 +4,7 @@
 
 module rxd_ram_256x128 (
   input  logic           clk,
+  input  logic           test_en,
   input  logic           ce,
   input  logic           we,
   input  logic [7:0]     addr,
@@ -11,8 +12,18 @@ module rxd_ram_256x128 (
   output logic [127:0]   rdata
 );
 
-  fakeram_256x128 u_macro (
+  logic macro_clock;
+
+  // The macro is clocked only at an edge that it samples with ce high
+  rxd_clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (macro_clock)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clock),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

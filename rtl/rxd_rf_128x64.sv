@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rxd_rf_128x64 (
+  input  logic           test_en,
   input  logic           wclk,
   input  logic           wen,
   input  logic [6:0]     waddr,
@@ -13,14 +14,32 @@ module rxd_rf_128x64 (
   output logic [63:0]    rdata
 );
 
+  logic write_clock;
+  logic read_clock;
+
+  // Each port is clocked only at an edge that it samples with its enable high
+  rxd_clock_gate u_write_gate (
+    .clk     (wclk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (write_clock)
+  );
+
+  rxd_clock_gate u_read_gate (
+    .clk     (rclk),
+    .en      (ren),
+    .test_en (test_en),
+    .gclk    (read_clock)
+  );
+
   // Full-word writes only
   fakeregfile_128x64 u_macro (
-    .wclk      (wclk),
+    .wclk      (write_clock),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (read_clock),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata)

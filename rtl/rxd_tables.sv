@@ -325,23 +325,25 @@ module rxd_tables #(
 
   for (genvar t = 0; t < 2; t++) begin : g_tenant
     rxd_ram_256x64 u_ram (
-      .clk   (clk_div2),
-      .ce    (tt_ce[t]),
-      .we    (tt_we[t]),
-      .addr  (tt_addr),
-      .wdata (tt_wdata),
-      .rdata (tt_rdata[t*64 +: 64])
+      .test_en (scan_en),
+      .clk     (clk_div2),
+      .ce      (tt_ce[t]),
+      .we      (tt_we[t]),
+      .addr    (tt_addr),
+      .wdata   (tt_wdata),
+      .rdata   (tt_rdata[t*64 +: 64])
     );
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_flow
     rxd_ram_256x128 u_ram (
-      .clk   (clk_div2),
-      .ce    (fc_ce[w]),
-      .we    (fc_we[w]),
-      .addr  (fc_addr),
-      .wdata (fc_wdata),
-      .rdata (fc_rdata[w*128 +: 128])
+      .test_en (scan_en),
+      .clk     (clk_div2),
+      .ce      (fc_ce[w]),
+      .we      (fc_we[w]),
+      .addr    (fc_addr),
+      .wdata   (fc_wdata),
+      .rdata   (fc_rdata[w*128 +: 128])
     );
   end
 
@@ -409,37 +411,40 @@ module rxd_tables #(
 
   for (genvar b = 0; b < 2; b++) begin : g_meter
     rxd_rf_128x64 u_rf (
-      .wclk  (clk_div2),
-      .wen   (mt_wen[b]),
-      .waddr (mt_waddr[b*7 +: 7]),
-      .wdata (mt_wdata[b*64 +: 64]),
-      .rclk  (clk_div2),
-      .ren   (mt_ren[b]),
-      .raddr (mt_raddr[b*7 +: 7]),
-      .rdata (mt_rdata[b*64 +: 64])
+      .test_en (scan_en),
+      .wclk    (clk_div2),
+      .wen     (mt_wen[b]),
+      .waddr   (mt_waddr[b*7 +: 7]),
+      .wdata   (mt_wdata[b*64 +: 64]),
+      .rclk    (clk_div2),
+      .ren     (mt_ren[b]),
+      .raddr   (mt_raddr[b*7 +: 7]),
+      .rdata   (mt_rdata[b*64 +: 64])
     );
   end
 
   rxd_rf_64x64 u_undo_0 (
-    .wclk  (clk_div2),
-    .wen   (ud_wen),
-    .waddr (ud_waddr),
-    .wdata (ud_wdata0),
-    .rclk  (clk_div2),
-    .ren   (ud_ren),
-    .raddr (ud_raddr),
-    .rdata (ud_rdata0)
+    .test_en (scan_en),
+    .wclk    (clk_div2),
+    .wen     (ud_wen),
+    .waddr   (ud_waddr),
+    .wdata   (ud_wdata0),
+    .rclk    (clk_div2),
+    .ren     (ud_ren),
+    .raddr   (ud_raddr),
+    .rdata   (ud_rdata0)
   );
 
   rxd_rf_64x64 u_undo_1 (
-    .wclk  (clk_div2),
-    .wen   (ud_wen),
-    .waddr (ud_waddr),
-    .wdata (ud_wdata1),
-    .rclk  (clk_div2),
-    .ren   (ud_ren),
-    .raddr (ud_raddr),
-    .rdata (ud_rdata1)
+    .test_en (scan_en),
+    .wclk    (clk_div2),
+    .wen     (ud_wen),
+    .waddr   (ud_waddr),
+    .wdata   (ud_wdata1),
+    .rclk    (clk_div2),
+    .ren     (ud_ren),
+    .raddr   (ud_raddr),
+    .rdata   (ud_rdata1)
   );
 
   // ==========================================================================
@@ -482,12 +487,13 @@ module rxd_tables #(
 
   for (genvar w = 0; w < WAYS; w++) begin : g_count
     rxd_ram_256x64 u_ram (
-      .clk   (clk_core_t),
-      .ce    (cnt_ce[w]),
-      .we    (cnt_we[w]),
-      .addr  (cnt_addr[w*8 +: 8]),
-      .wdata (cnt_wdata[w*64 +: 64]),
-      .rdata (cnt_rdata[w*64 +: 64])
+      .test_en (scan_en),
+      .clk     (clk_core_t),
+      .ce      (cnt_ce[w]),
+      .we      (cnt_we[w]),
+      .addr    (cnt_addr[w*8 +: 8]),
+      .wdata   (cnt_wdata[w*64 +: 64]),
+      .rdata   (cnt_rdata[w*64 +: 64])
     );
   end
 
@@ -611,6 +617,7 @@ module rxd_tables #(
   rxd_core_regs u_core_regs (
     .clk_core_t      (clk_core_t),
     .rst_core        (rst_core),
+    .scan_en         (scan_en),
     .rq_core         (rq_core),
     .rq_epoch        (rq_epoch),
     .rq_addr         (rq_addr),
@@ -643,6 +650,7 @@ module rxd_tables #(
   rxd_div2_regs u_div2_regs (
     .clk_div2       (clk_div2),
     .rst_div2       (rst_div2),
+    .scan_en        (scan_en),
     .rq_div2        (rq_div2),
     .rq_epoch       (rq_epoch),
     .rq_addr        (rq_addr),
