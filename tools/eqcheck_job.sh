@@ -26,6 +26,16 @@ done
 # Both clock inputs are listed. The scan controls are held at 0, which is
 # func: the chains and the scan_mode gates on scan_in and scan_out then carry
 # nothing, and control_rule is off because several clocks are involved.
+# EQ_JOB_FORM=final pairs the registers one to one and lets a paired
+# register take a copy of its clock gate, as the layout's gate copies need;
+# the first ticks go unseen, so that the gates' latches settle.
+extra=""
+if [ "${EQ_JOB_FORM:-}" = final ]; then
+    extra="registers: paired
+cloned_gates: allow
+settle_ticks: 4"
+fi
+
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -43,6 +53,7 @@ ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['in/stages']
 threads: 8
 budget_wall_s: 1800
+${extra}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
