@@ -73,24 +73,56 @@ foreach clock $clocks {
         $longest $mean [llength $arrivals] $limit]
 }
 
-# SRAM clock pins, for the lead on their flops
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin, after its clock gate, counts in the insertion of its
+# clock and must lead the mean of that clock's flops by the designed lead,
+# within the window.
+set lead_low  [expr {$sram_lead - $sram_lead_window}]
+set lead_high [expr {$sram_lead + $sram_lead_window}]
+set mean_of [dict create]
+foreach clock $clocks {
+    set flops [lmap {inst value} $latency { if {[dict get $clock_of $inst] ne $clock} continue; set value }]
+    if {[llength $flops] > 0} { dict set mean_of $clock [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] }
+}
+set sram_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set sram_clocks [get_property $pin clocks]
-        if {[llength $sram_clocks] == 0} continue
-        dict lappend srams [get_name [lindex $sram_clocks 0]] [get_property $pin arrival_max_rise]
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins $name]
+        set pin_clocks [get_property $pin clocks]
+        if {[$iterm getNet] eq "NULL" || [llength $pin_clocks] != 1} {
+            verdict "sram lead" 0 "$name has [llength $pin_clocks] clocks"
+            continue
+        }
+        set clock [get_name [lindex $pin_clocks 0]]
+        set arrival [get_property $pin arrival_max_rise]
+        set lead [expr {[dict get $mean_of $clock] - $arrival}]
+        incr sram_pins
+        dict lappend sram_arrivals $clock $arrival
+        dict lappend sram_leads $clock $lead
+        if {$lead < $lead_low || $lead > $lead_high} {
+            verdict "sram lead" 0 [format "%s %.1f ps ahead of the %s flops, window %.0f to %.0f" $name $lead $clock $lead_low $lead_high]
+        }
     }
 }
+if {$sram_pins == 0} { verdict "sram lead" 0 "no SRAM clock pins found" }
 foreach clock $clocks {
-    if {![info exists srams] || ![dict exists $srams $clock]} continue
-    set arrivals [dict get $srams $clock]
-    set flops [lmap {inst value} $latency { if {[dict get $clock_of $inst] ne $clock} continue; set value }]
-    set lead [expr {[tcl::mathop::+ {*}$flops] / [llength $flops] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "info %-22s %d SRAM clock pins %.1f ps ahead of the flops on average, %.1f to %.1f ps" \
-        "sram $clock" [llength $arrivals] $lead [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    if {![info exists sram_leads] || ![dict exists $sram_leads $clock]} continue
+    set leads [dict get $sram_leads $clock]
+    set arrivals [dict get $sram_arrivals $clock]
+    set longest [tcl::mathfunc::max {*}$arrivals]
+    set limit [dict get $insertion_limits $clock]
+    verdict "insertion sram $clock" [expr {$longest <= $limit}] [format "%.1f ps at most over %d SRAM clock pins, limit %d" \
+        $longest [llength $arrivals] $limit]
+    verdict "sram lead $clock" [expr {[tcl::mathfunc::min {*}$leads] >= $lead_low && [tcl::mathfunc::max {*}$leads] <= $lead_high}] \
+        [format "%d pins %.1f to %.1f ps ahead of the flops (%.1f on average), window %.0f to %.0f" [llength $leads] \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] \
+        $lead_low $lead_high]
 }
 
 # ------------------------------------------------------------------------------
