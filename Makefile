@@ -30,7 +30,8 @@ export FUNC_SDC SHIFT_SDC
 
 .PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
         check-floorplan-cases versions clean FORCE \
-        cts route eco finish layout picture check-layout check-layout-cases hold-count hold-terms
+        cts route eco finish layout picture check-layout check-layout-cases hold-count hold-terms \
+        check-macro-gates check-macro-gates-case equivalence-final gate-timing power-table
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,12 +161,15 @@ $(PNR_DIR)/7_route.def: $(STAMPS)/route
 	@grep -E "^route:" $(PNR_DIR)/7_route.log
 
 # ECO on the routed database, one session for each mode at the fast corner,
-# shift first: mode, database in, database out.
+# shift first, then shift at the slow corner: the divided trees' scan leg
+# brings paths from clk_core into clk_div4 near their hold limit there (the
+# clock-pair check's own extraction read -3.4 ps on pd-16o, the sign-off's
+# extraction +8.6 ps on pd-16p). Corner, mode, database in, database out.
 define eco_step
-	ECO_CORNER=fast ECO_MODE=$(1) ECO_SDC=$(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)) \
-	    ECO_IN=$(PNR_DIR)/$(2).odb ECO_OUT=$(PNR_DIR)/$(3).odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
-	    $(PNR_SIGNOFF_RUN) flow/eco.tcl > $(PNR_DIR)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(3).log; exit 1; }
-	@grep -E "^eco:|^worst slack" $(PNR_DIR)/$(3).log | sed "s/^/eco $(1): /"
+	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SDC=$(if $(filter shift,$(2)),$(SHIFT_SDC),$(FUNC_SDC)) \
+	    ECO_IN=$(PNR_DIR)/$(3).odb ECO_OUT=$(PNR_DIR)/$(4).odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
+	    $(PNR_SIGNOFF_RUN) flow/eco.tcl > $(PNR_DIR)/$(4).log 2>&1 || { tail -20 $(PNR_DIR)/$(4).log; exit 1; }
+	@grep -E "^eco:|^worst slack" $(PNR_DIR)/$(4).log | sed "s/^/eco $(1) $(2): /"
 endef
 
 eco: $(PNR_DIR)/7_eco.def
@@ -174,8 +178,9 @@ $(PNR_DIR)/7_eco.def: $(STAMPS)/eco
 	ECO_IN=$(PNR_DIR)/7_route.odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
 	    $(PNR_SIGNOFF_RUN) flow/eco_guard.tcl > $(PNR_DIR)/7_eco_guard.log 2>&1 || { tail -20 $(PNR_DIR)/7_eco_guard.log; exit 1; }
 	@grep -E "^eco guard:" $(PNR_DIR)/7_eco_guard.log
-	$(call eco_step,shift,7_route,7_eco_shift)
-	$(call eco_step,func,7_eco_shift,7_eco)
+	$(call eco_step,fast,shift,7_route,7_eco_shift)
+	$(call eco_step,fast,func,7_eco_shift,7_eco_func)
+	$(call eco_step,slow,shift,7_eco_func,7_eco)
 
 $(FINAL_GDS): $(STAMPS)/finish
 	$(PNR_RUN) flow/finish.tcl > $(PNR_DIR)/8_finish.log 2>&1 || { tail -20 $(PNR_DIR)/8_finish.log; exit 1; }
@@ -240,6 +245,17 @@ equivalence: $(PNR_DIR)/4_global.def
 	$(EQ_JOB) $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
 	cd $(EQ_DIR) && $(EQ_RUN) job.yaml
 
+# The final netlist without physical cells against the RTL, in the job form
+# for the layout's clock gate copies. It runs on its own and is not part of
+# make signoff.
+EQ_FINAL_DIR = $(shell realpath -m $(BUILD))/equivalence_final
+equivalence-final: $(BUILD)/handoff/$(DESIGN).v
+	@mkdir -p $(EQ_FINAL_DIR)/in
+	$(EQ_REFERENCE) $(foreach lib,$(EQ_LIBS),--lib $(lib)) -o $(EQ_FINAL_DIR)/in/reference.v $(RTL_FILES) \
+	    > $(EQ_FINAL_DIR)/reference.log 2>&1 || { tail -5 $(EQ_FINAL_DIR)/reference.log; exit 1; }
+	EQ_JOB_FORM=final $(EQ_JOB) $(EQ_FINAL_DIR) $(BUILD)/handoff/$(DESIGN).v $(SYNTH_DIR)/stages $(EQ_LIBS)
+	cd $(EQ_FINAL_DIR) && $(EQ_RUN) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
 # Clock tree, threshold share and clock-pair slack on the clock tree or
 # routed database; the report of clock pairs goes beside it.
 CHECK_DB      ?= $(PNR_DIR)/final.odb
@@ -260,6 +276,52 @@ check-layout:
 	done; done; \
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_PAIRS).$(mode).$(corner))) > $(CLOCK_PAIRS); \
 	$(PYTHON_EXE) checks/clock_pair_table.py $(CLOCK_PAIRS) $(CLOCK_PAIRS:.rpt=.rst) || status=1; exit $$status
+
+# Clock-gating setup and hold of each SRAM gate's enable, the read data of
+# each macro into its first registers and the meter read-modify-write, in
+# both modes at both corners, on the sign-off's parasitics where they are of
+# this layout. The report goes beside the database.
+GATE_TIMING := $(dir $(CHECK_DB))gate_timing.rpt
+gate-timing:
+	@status=0; rm -f $(GATE_TIMING); \
+	for mode in func shift; do for corner in slow fast; do \
+	    session=$(GATE_TIMING).$$mode.$$corner; rm -f $$session; \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	    cmp -s $(SIGNOFF_OUT)/layout/final.def $(CHECK_DB:.odb=.def) && test -f $$spef || spef=; \
+	    CHECK_DB=$(CHECK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_REPORT=$$session \
+	        $(PNR_SIGNOFF_RUN) checks/gate_timing.tcl > $$session.log 2>&1 || status=1; \
+	    grep -E "^gate_timing:" $$session.log || tail -5 $$session.log; \
+	    cat $$session >> $(GATE_TIMING) 2>/dev/null || status=1; \
+	done; done; exit $$status
+
+# Power of the sign-off's workload run by macro and clock pin, by unit and
+# by clock gate, from its instance report and activity (reStructuredText).
+POWER_TABLE_DIR ?= $(SIGNOFF_OUT)
+power-table:
+	$(PYTHON_EXE) checks/power_table.py $(POWER_TABLE_DIR)/power/instances.tsv $(PNR_DIR)/final.v \
+	    --activity $(POWER_TABLE_DIR)/activity/activity.tcl \
+	    $(foreach lib,$(sort $(wildcard $(POWER_TABLE_DIR)/power/macro*.lib)),--liberty $(lib)) \
+	    --macro-mw fakeregfile_64x64=3.0 --macro-mw fakeregfile_128x64=1.5 \
+	    --macro-mw fakeram_256x128=1.5 --macro-mw fakeram_256x64=1.5 > $(POWER_TABLE_DIR)/power_table.rst
+	@head -3 $(POWER_TABLE_DIR)/power_table.rst
+
+# Every SRAM clock pin on a clock gate of its own, enabled by the enable that
+# the macro samples at that edge, with scan_en on its test enable.
+check-macro-gates:
+	CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/macro_gates.tcl > $(CHECK_DB:.odb=.macro_gates.log) 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $(CHECK_DB:.odb=.macro_gates.log) || tail -5 $(CHECK_DB:.odb=.macro_gates.log); exit $$status
+
+# A copy with one undo-record read pin moved onto its gate's clock must fail
+# on that pin alone.
+CASE_GATE_DB ?= $(CHECK_DB)
+check-macro-gates-case:
+	@mkdir -p $(CASES)
+	CASE_DB=$(CASE_GATE_DB) CASE_OUT=$(CASES)/macro_gate_bypassed.odb CASE_MACRO=u_tables.u_undo_1.u_macro CASE_PIN=rclk \
+	    $(PNR_RUN) tests/cases/macro_gate_bypassed.tcl > $(CASES)/macro_gate_bypassed_make.log 2>&1 \
+	    || { tail -20 $(CASES)/macro_gate_bypassed_make.log; exit 1; }
+	$(call expect_failure,CHECK_DB=$(CASES)/macro_gate_bypassed.odb $(PNR_RUN) checks/macro_gates.tcl,macro_gate_bypassed,macro_gates  u_tables.u_undo_1.u_macro/rclk: not driven by a clock gate)
+	@test $$(grep -c "^FAIL macro_gates  u_" $(CASES)/macro_gate_bypassed.log) -eq 1 \
+	    || { echo "macro_gate_bypassed: failed on more than its pin"; exit 1; }
 
 # Hold buffers of the final layout by the step that added them and by the
 # clock pair of their paths, at the fast corner in each mode.

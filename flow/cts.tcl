@@ -99,13 +99,25 @@ puts [format "cts: crossing band %.2f to %.2f um, trunk end at %.2f %.2f" $band_
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# The SRAMs are taken off the trees here and hung back on the register tree
-# once it is built, so that the tree builder makes no macro tree for them.
-set sram_clocks [dict create]
+# Every SRAM clock pin is driven by a clock gate of its own. The gates are
+# taken off the trees here and hung back on the register tree once it is
+# built, each beside its pin, so that the tree builder makes no macro tree.
+set sram_gates [dict create]
 foreach inst $srams {
-    dict set sram_clocks [$inst getName] [list $inst [clock_root $inst]]
-    foreach pin [clock_pins $inst] { $pin disconnect }
+    set root [clock_root $inst]
+    if {$root eq ""} { error "cts: no clock root for [$inst getName]" }
+    foreach pin [clock_pins $inst] {
+        set net [$pin getNet]
+        set gate [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            error "cts: [$inst getName]/[[$pin getMTerm] getName] is not driven by a clock gate of its own"
+        }
+        $gate swapMaster [$db findMaster $sram_gate_cell]
+        [$gate findITerm CLK] disconnect
+        dict set sram_gates [$gate getName] [list $gate $pin $root]
+    }
 }
+puts "cts: [dict size $sram_gates] SRAM clock gates"
 
 # ------------------------------------------------------------------------------
 # Trunk and H-tree cells
@@ -196,7 +208,9 @@ proc place_groups {sinks size reach} {
 
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates [$inst getName]]} {
+        lappend gates $inst
+    }
 }
 set copies 0
 foreach gate $gates {
@@ -342,9 +356,14 @@ foreach net $trunk_nets {
 }
 
 # Every other sink of clk_core goes to a tap nearby, with no tap taking
-# over a tenth more than its share, so that the leaf trees come out about
-# as deep. Sinks with the most to lose choose first.
+# more than its share of registers, so that the leaf trees come out about as
+# deep (a tenth more put 3,210 registers on three taps and 2,144 on the
+# fourth, and one tree a level deeper, run pd-16f). A gate copy weighs as the registers it drives: counted
+# as one sink, the copies gave one tap 4,292 registers against 1,843 on
+# another and a tree 30 ps later (run pd-16a). Sinks with the most to lose
+# choose first.
 set sinks {}
+set total 0
 foreach iterm [$core_root getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || [lsearch -exact [concat $tree_cells $early_cells] $inst] >= 0} continue
@@ -355,20 +374,25 @@ foreach iterm [$core_root getITerms] {
     }]
     set order [lsort -real -indices $distances]
     set regret [expr {[lindex $distances [lindex $order 1]] - [lindex $distances [lindex $order 0]]}]
-    lappend sinks [list $iterm $order $regret]
+    set weight 1
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set weight [expr {max(1, [llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1)}]
+    }
+    incr total $weight
+    lappend sinks [list $iterm $order $regret $weight]
 }
-set capacity [expr {int(ceil(1.1 * [llength $sinks] / [llength $taps]))}]
+set capacity [expr {int(ceil($total / [llength $taps]))}]
 set counts [lrepeat [llength $taps] 0]
 foreach sink [lsort -real -decreasing -index 2 $sinks] {
-    lassign $sink iterm order
+    lassign $sink iterm order regret weight
     foreach index $order {
-        if {[lindex $counts $index] < $capacity} break
+        if {[lindex $counts $index] + $weight <= $capacity} break
     }
-    lset counts $index [expr {[lindex $counts $index] + 1}]
+    lset counts $index [expr {[lindex $counts $index] + $weight}]
     $iterm disconnect
     $iterm connect [lindex $taps $index 0]
 }
-puts "cts: sinks by tap $counts"
+puts "cts: registers by tap $counts"
 
 detailed_placement
 foreach cell $tree_cells { $cell setPlacementStatus FIRM }
@@ -409,7 +433,7 @@ proc direct_net {net} {
     }
     if {[llength $xs] == 0 || [llength $xs] > $::gate_group_size} { return 0 }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    expr {$span <= $::gate_group_reach}
+    expr {$span <= $::gate_direct_reach}
 }
 
 set gated {}
@@ -453,9 +477,8 @@ proc net_root {net} {
         set driver [driver_of $net]
         if {$driver eq ""} { return "" }
         if {[regexp {u_clocks.(u_mux_[a-z0-9]+)} [$driver getName] -> mux]} { return $mux }
-        set master [[$driver getMaster] getName]
-        if {![regexp {^(BUF|INV|ICG)} $master]} { return "" }
-        set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+        if {![string match BUF* [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
     }
     return ""
 }
@@ -481,7 +504,7 @@ proc tree_clock_pins {net} {
                     lappend pins {*}[tree_clock_pins [$out getNet]]
                 }
             }
-        } elseif {[$master isSequential]} {
+        } elseif {[$master isSequential] && ![$master isBlock]} {
             lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
@@ -572,48 +595,210 @@ proc mean_arrival {clock} {
     expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
 }
 
-# Each SRAM clock pin hangs, through its own buffer, on the tree net of its
-# clock whose driver is near and reaches it about sram_lead before the flops.
+# The clock gates of each SRAM are placed at their pins and hang together,
+# through the macro's feed buffer, on the tree net of its clock that reaches
+# the pins about sram_lead before the flops. Placed beside the tree driver
+# instead, a gate took up to 159 ps over its wire to the pin (run pd-16k). A
+# candidate net comes from the mux through buffers alone, so that no register
+# gate lies ahead of a macro gate, and the read and write gates of a register
+# file share one feed, so that their edges stay together. A net feeds at most
+# sram_feeds_per_net macros.
 set targets [dict create]
 foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
     dict set targets $root [expr {[mean_arrival $clock] - $sram_lead}]
     puts [format "cts: %s flops at %.1f ps on average" $clock [expr {[dict get $targets $root] + $sram_lead}]]
 }
-set candidates {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    set root [net_root $net]
-    if {$root eq ""} continue
-    lappend candidates [list $inst $root [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+proc tree_candidates {} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [string match *_clock_feed [$inst getName]]} continue
+        set root [net_root $net]
+        if {$root eq ""} continue
+        lappend candidates [list $inst $root [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    }
+    return $candidates
 }
-dict for {name entry} $sram_clocks {
-    lassign $entry sram root
-    set pins [clock_pins $sram]
-    set box [[lindex $pins 0] getBBox]
-    set px [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set py [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set target [dict get $targets $root]
-    set best ""
-    set best_cost 1e12
-    foreach candidate $candidates {
+set candidates [tree_candidates]
+
+set macros [dict create]
+dict for {name entry} $sram_gates {
+    lassign $entry gate pin root
+    dict lappend macros [[$pin getInst] getName] $gate $pin
+    dict set macro_root [[$pin getInst] getName] $root
+}
+
+proc pin_centre {pin} {
+    set box [$pin getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro's gates hang on the tree net through a feed buffer of their
+# own beside its driver, so that the net carries one short stub and its
+# wire to the pins is the feed's: hung straight on the upper tree nets, the
+# gates' wires delayed the flops after them by 6 to 19 ps (runs pd-16d to
+# pd-16n). Trunk nets serve too, their rule unchanged.
+proc connect_pin {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+proc disconnect_pin {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+}
+
+proc connect_gates {pairs driver} {
+    set macro [[[lindex $pairs 1] getInst] getName]
+    set feed [dict get $::feeds $macro]
+    set input [$feed findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        dict incr ::net_feeds [driver_of [$input getNet]] -1
+        disconnect_pin $input
+    }
+    lassign [$driver getLocation] dx dy
+    move_cell $feed [um $dx] [um $dy]
+    connect_pin $input [[$driver findITerm Y] getNet]
+    dict incr ::net_feeds $driver
+}
+
+# The nearest candidates by an estimate of the pins' arrival are each tried
+# in turn and timed, and the gates stay on the one whose pins land nearest
+# their target.
+proc hang_gates {pairs root delay} {
+    set xs {}
+    set ys {}
+    foreach {gate pin} $pairs {
+        lassign [pin_centre $pin] px py
+        lappend xs $px
+        lappend ys $py
+    }
+    set px [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set py [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set target [dict get $::targets $root]
+    set ranked {}
+    foreach candidate $::candidates {
         lassign $candidate driver driver_root arrival
         if {$driver_root ne $root} continue
+        set load [expr {[dict exists $::net_feeds $driver] ? [dict get $::net_feeds $driver] : 0}]
+        if {$load >= $::sram_feeds_per_net} continue
         lassign [$driver getLocation] dx dy
         set distance [expr {abs([um $dx] - $px) + abs([um $dy] - $py)}]
-        # Wire to the SRAM's own buffer adds about a picosecond for each um.
-        set cost [expr {abs($arrival + $sram_buffer_delay + $distance - $target) + 0.2 * $distance}]
-        if {$cost < $best_cost} { set best $driver; set best_cost $cost }
+        lappend ranked [list $driver [expr {abs($arrival + $delay + $::sram_wire_delay * $distance - $target) + 0.2 * $distance}]]
     }
-    set clock_name [string map {. _ [ _ ] _ \\ {}} $name]_clk
-    set cell [place_cell $sram_buffer ${clock_name}_buf $px $py]
-    [$cell findITerm A] connect [[$best findITerm Y] getNet]
-    set net [odb::dbNet_create $block $clock_name]
-    [$cell findITerm Y] connect $net
-    foreach pin $pins { $pin connect $net }
+    if {[llength $ranked] == 0} { error "cts: no tree net of $root for the gates at $px $py" }
+    set best ""
+    set best_error 1e12
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$::sram_tries - 1}]] {
+        set driver [lindex $entry 0]
+        connect_gates $pairs $driver
+        estimate_parasitics -placement
+        set error 0.0
+        foreach {gate pin} $pairs {
+            set error [expr {max($error, abs([pin_arrival $pin] - $target))}]
+        }
+        if {$error < $best_error} { set best $driver; set best_error $error }
+    }
+    connect_gates $pairs $best
+    return $best_error
+}
+
+proc pin_arrival {pin} {
+    get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
+}
+
+set net_feeds [dict create]
+set feeds [dict create]
+dict for {macro pairs} $macros {
+    set name [string map {. _ [ _ ] _ \\ {}} $macro]_clock_feed
+    set feed [odb::dbInst_create $block [$db findMaster $sram_feed_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$feed findITerm Y] connect $net
+    foreach {gate pin} $pairs {
+        move_cell $gate {*}[pin_centre $pin]
+        [$gate findITerm CLK] connect $net
+    }
+    dict set feeds $macro $feed
+}
+dict for {macro pairs} $macros {
+    hang_gates $pairs [dict get $macro_root $macro] $sram_gate_delay
 }
 detailed_placement
+estimate_parasitics -placement
+
+# The feeds load the tree nets a little and move the flops after them: a
+# macro whose pins land off their target, on flops and arrivals read again
+# with every gate in place, is hung again with its feed's and gates' own
+# delay, for up to sram_rounds rounds.
+set rehung 0
+for {set round 0} {$round < $sram_rounds} {incr round} {
+    foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
+        dict set targets $root [expr {[mean_arrival $clock] - $sram_lead}]
+    }
+    set candidates [tree_candidates]
+    set moved 0
+    dict for {macro pairs} $macros {
+        set root [dict get $macro_root $macro]
+        set errors {}
+        set delays {}
+        foreach {gate pin} $pairs {
+            lappend errors [expr {abs([pin_arrival $pin] - [dict get $targets $root])}]
+            set feed [dict get $feeds $macro]
+            lappend delays [expr {[pin_arrival $pin] - [get_property [get_pins [$feed getName]/A] arrival_max_rise]}]
+        }
+        if {[tcl::mathfunc::max {*}$errors] <= $sram_lead_tolerance} continue
+        hang_gates $pairs $root [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+        incr moved
+    }
+    puts "cts: round $round, $moved macros hung again"
+    incr rehung $moved
+    if {$moved == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# The flops are read again, and a pin outside the lead window stops the
+# step.
+set outside 0
+foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
+    dict set means $root [mean_arrival $clock]
+    puts [format "cts: %s flops at %.1f ps on average with the SRAM gates hung" $clock [dict get $means $root]]
+}
+dict for {macro pairs} $macros {
+    set root [dict get $macro_root $macro]
+    foreach {gate pin} $pairs {
+        set arrival [pin_arrival $pin]
+        set lead [expr {[dict get $means $root] - $arrival}]
+        set driver [[driver_of [[[dict get $feeds $macro] findITerm A] getNet]] getName]
+        puts [format "cts: SRAM gate %s on %s at %.1f ps, pin %s/%s at %.1f ps, %.1f ps ahead" [$gate getName] $driver \
+            [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] $macro [[$pin getMTerm] getName] $arrival $lead]
+        if {abs($lead - $sram_lead) > $sram_lead_window} { incr outside }
+    }
+}
+puts "cts: [dict size $sram_gates] SRAM clock gates on [dict size $macros] macros hung on the register tree, $rehung hung again"
+if {$outside > 0} { error "cts: $outside SRAM clock pins outside the lead window" }
+
+# Repair and the later steps leave the SRAM gates, their feeds and their
+# nets as they are.
+dict for {name entry} $sram_gates {
+    lassign $entry gate pin root
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    [$pin getNet] setDoNotTouch 1
+}
+dict for {macro feed} $feeds {
+    $feed setPlacementStatus FIRM
+    $feed setDoNotTouch 1
+    [[$feed findITerm Y] getNet] setDoNotTouch 1
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -625,7 +810,7 @@ estimate_parasitics -placement
 report_clock_latency
 
 # Hold is repaired afterwards, one corner a session.
-repair_timing -setup
+repair_timing -setup -setup_margin $tree_setup_margin
 detailed_placement
 check_placement -verbose
 

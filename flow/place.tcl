@@ -16,7 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes run on a rough placement and kept 4,401 of
+# release 1.1's 6,034 setup repair cells, so it leaves the netlist alone and
+# repair starts from the legal placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # ------------------------------------------------------------------------------
 # Scan chains

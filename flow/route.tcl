@@ -149,7 +149,7 @@ report_worst_slack -min
 # pd-15 hold). The ECO repairs hold on the sign-off's parasitics.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 

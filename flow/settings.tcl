@@ -121,6 +121,15 @@ set shift_port_margin      8
 set shift_tree_margin      5
 set shift_hold_uncertainty 10
 
+# Setup margins (ps) of the repair after the tree and on the global routes:
+# the +25 ps that the sign-off keeps at the slow corner, less the spread of
+# each view to the sign-off at the 10th percentile of the endpoints under
+# 150 ps (+5.8 ps on the tree, +0.9 ps on the global routes, record pd-16
+# setup). Placement repair, whose ideal clocks give no steady spread, keeps
+# the tool's default.
+set tree_setup_margin      19
+set route_setup_margin     24
+
 # ECO on the routed database: hold margin on extracted wires, and the
 # largest share of buffers that one round may add. Its final reading and the
 # sign-off's agree within 0.04 ps (rel-1.0, pd-15), so 1 ps is left for what
@@ -194,14 +203,33 @@ set gate_cell        ICGx4_ASAP7_75t_SL
 set scan_leg_buffer  BUFx4_ASAP7_75t_R
 set scan_leg_buffers 3
 set gate_group_size  16
-# Largest half perimeter (um) of the registers that one gate copy drives
-set gate_group_reach 24
+# Largest half perimeter (um) of the registers that one gate copy drives.
+# Groups are cut to it before legalization, which took two groups 0.7 um past
+# it (run pd-16a), so a gate copy still drives a group within the second
+# figure directly.
+set gate_group_reach  24
+set gate_direct_reach 28
 
 # SRAM clock pins lead the flops of their clock by about their hold time.
-# Each pin loads 25 fF, and a register file has two.
-set sram_lead         50
-set sram_buffer       BUFx12f_ASAP7_75t_SL
-set sram_buffer_delay 25
+# Each pin loads 25 fF and has a clock gate of its own, which the tree step
+# hangs on the tree net that keeps the lead. A macro whose pins
+# land further than sram_lead_tolerance off their target is hung again, in
+# up to sram_rounds rounds, with its gates' own delay as measured.
+set sram_lead           50
+set sram_lead_tolerance 10
+set sram_rounds         2
+# Nets tried and timed for each macro
+set sram_tries          6
+set sram_feeds_per_net  10
+# Window of the lead at each pin (ps either side), as the clock check judges it
+set sram_lead_window    25
+set sram_gate_cell      ICGx4_ASAP7_75t_SL
+# Feed buffer and gate, from the tree net to the pin (ps)
+set sram_gate_delay     70
+set sram_feed_buffer    BUFx4f_ASAP7_75t_SL
+# Clock wire from a tree buffer to a gate (ps per um): 80 um took 15 ps on
+# the placement estimate (run pd-16a).
+set sram_wire_delay     0.2
 
 # ------------------------------------------------------------------------------
 # Libraries
