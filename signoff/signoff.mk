@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: ci-signoff ci-coverage signoff signoff-timing
+.PHONY: ci-signoff ci-coverage signoff signoff-timing power-bursts
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -30,11 +30,63 @@ ci-coverage:
 # runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
+#
+# The power of each burst at line rate (power-bursts) runs beside the own
+# checks, once the full run is over.
 signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k check-floorplan check-layout check-scan check-xprop cell-classes hold-count check-handoff || status=1; \
+	$(MAKE) power-bursts > $(BUILD)/power_bursts.log 2>&1 & bursts=$$!; \
+	$(MAKE) -k check-floorplan check-layout check-macro-gates check-macro-gates-case gate-timing power-table \
+	    check-scan check-xprop cell-classes hold-count check-handoff || status=1; \
+	wait $$bursts || status=1; \
+	cat $(BUILD)/power_bursts.log; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Power at line rate
+# ------------------------------------------------------------------------------
+
+# Each window runs in a sign-off run of its own, the two side by side, since
+# each builds and simulates the whole final netlist. Both run even if one
+# fails, and the sum then fails on that report, which the sign-off empties at
+# the start of every run.
+BURST_JOBS ?= 4
+power-bursts:
+	status=0; \
+	pids=; \
+	for burst in 1 2; do \
+	  signoff run signoff/$(DESIGN)_burst$$burst.toml --only power -j $(BURST_JOBS) \
+	    -D build=$(BUILD) --out $(BUILD)/signoff_burst$$burst > $(BUILD)/signoff_burst$$burst.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 3 $(BUILD)/signoff_burst1.log $(BUILD)/signoff_burst2.log; \
+	python3 -c "$$POWER_BURSTS_SUM" $(BUILD)/signoff_burst1/report.json $(BUILD)/signoff_burst2/report.json || status=1; \
+	exit $$status
+
+# Energy over time of both windows, in mW
+define POWER_BURSTS_SUM
+import json, sys
+
+energy = time = 0.0
+for path in sys.argv[1:]:
+    try:
+        report = json.load(open(path))
+        status = report["checks"]["power"]["status"]
+        figures = [float(report["figures"][name]) for name in ("workload_energy_nj", "workload_ns", "power_mw")]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"power-bursts: {path} gives no power figures ({error!r})")
+    if status != "pass":
+        sys.exit(f"power-bursts: the power check of {path} is {status}")
+    print(f"{path:50s} {figures[1]:10.3f} ns {figures[0]:10.3f} nJ {figures[2]:9.3f} mW")
+    energy += figures[0]
+    time += figures[1]
+
+if time <= 0:
+    sys.exit("power-bursts: the windows hold no time")
+print(f"line-rate power {1000 * energy / time:.3f} mW over {time:.3f} ns")
+endef
+export POWER_BURSTS_SUM
 
 # Timing and electrical checks alone, between layouts
 signoff-timing: layout
