@@ -368,3 +368,106 @@ for none, and the check or run that covers it.
      - low
      - Reworded.
      - none, documentation
+
+4 Release 1.3 review
+====================
+
+Before the macro clock gates and the new clock tree step were committed, the requirements, the specification's
+clocking change and the release 1.3 plan (macro clock gates, register gates, setup repair margins, targets) went to a
+reviewer who had written neither. The review read the plan, the RTL with the draft gate wrappers, the macro models, the
+clock tree step and its settings, the release 1.2 instance power report and activity, and ran a scratch testbench of
+one gated register-file wrapper in both simulators (unknown enables, a read and a write of one address at one edge,
+read data held while ren is low). It ran no layout or sign-off. Findings RV-15 to RV-22 come from that review. G-1 to
+G-5 are the five faults that an earlier review of the plan found. The table gives each with its failing case, severity,
+the fix or the reason for none, and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G-1
+     - The clock tree step took every macro clock pin off the trees and hung each macro on a buffer of its own, so
+       the new gates would drive nothing, the equivalence check would fail at the macro clock pins and the power
+       would not move.
+     - high
+     - The step takes each gate, not its pin, off the trees, places it at its pin and hangs it on the tree net that
+       keeps the lead. The gate drives its pin alone and is left as it is by the gate-copy and repair steps.
+     - check-macro-gates; check-macro-gates-case (one pin ungated fails); the sign-off's equiv check
+   * - G-2
+     - Macro pins counted in the skew of their clock break the designed lead, which puts them about 50 ps ahead of
+       their flops on purpose.
+     - medium
+     - The skew check leaves the macro pins out. They count in the insertion of their clock and have a window of
+       their own.
+     - the clock check's ``insertion sram`` and ``sram lead`` items
+   * - G-3
+     - One power window over both bursts counts the idle gap between them, in which the gated macros are still,
+       and favours the gated design.
+     - medium
+     - The line-rate figure comes from one window a burst, the same in ns for both netlists.
+     - power-bursts
+   * - G-4
+     - A repair margin taken from the spread alone aims at 0 ps at sign-off and moves the clk_core insertion.
+     - medium
+     - The margin is the +25 ps that the sign-off keeps less the spread, and the clk_core insertion stops a trial.
+     - the sign-off's setup goal; the clock check's insertion item on every trial
+   * - G-5
+     - One configuration still has the two long Verilator builds of the coverage and mutation checks, so CI may stay
+       over its aim.
+     - low
+     - CI is measured, and the README gives its time and what bounds it.
+     - the CI time in the README
+   * - RV-15
+     - A macro gate could be hung on a buffer behind a register clock gate, and would then lose every edge at which
+       that gate is closed.
+     - high
+     - A candidate net comes from the clock mux through buffers alone. The gate check traces each gate's clock to a
+       mux through buffers alone.
+     - check-macro-gates. No failing case with a gate behind a register gate was written; the one case moves a pin
+       onto its gate's clock
+   * - RV-16
+     - The read and write gates of one register file, hung one at a time, could reach their pins up to 50 ps apart
+       and shorten the meter read-modify-write.
+     - medium
+     - Both gates of a macro hang on one tree net, side by side.
+     - the tree step's log; gate-timing (meter read-modify-write in both modes at both corners)
+   * - RV-17
+     - The lead is set and judged at the slow corner, but the macros' 50 ps input hold holds at the fast corner too.
+     - medium
+     - None in the tree step. The lead window is judged at the slow corner only.
+     - the sign-off's hold check at the fast corner; hold cells counted by make cell-classes
+   * - RV-18
+     - The gates load the tree nets after the tap balance, and nothing read the tree again, so the flops and the
+       clk_core insertion could move unseen.
+     - high
+     - The step reads the flops again after the gates are hung, hangs again a macro whose pins are off target, keeps
+       the gates off the latest tap's tree and caps the gates on one clk_core net, and stops when a pin is outside
+       the lead window.
+     - the tree step's log; the clock check's insertion and lead items
+   * - RV-19
+     - The gate check passed with any number of pins and found them by their pin use.
+     - medium
+     - The check finds the pins by name and needs exactly 24 + 2 + 2 x WAYS of them. A duplicated enable cone fails it,
+       which errs on the safe side.
+     - check-macro-gates
+   * - RV-20
+     - A window fitted to the input beats of a burst leaves out the end of the burst's output and commit reads.
+     - medium
+     - Each window runs from the burst's first beat in to its last beat out.
+     - power-bursts
+   * - RV-21
+     - The undo read enable depends on the undo macro's own read data, a path from the macro clock pin to a gate
+       enable.
+     - low
+     - None needed in the RTL. The path is timed as a clock-gating check.
+     - gate-timing (the undo read gates' enables); the sign-off's slack check
+   * - RV-22
+     - Repair margins taken from release 1.1's spread belong to a clock structure that no longer exists.
+     - medium
+     - The spread was measured per endpoint on release 1.1. It is not measured again on the release 1.3 layout.
+     - record rel-1.3 (the sign-off's setup figure against the +25 ps goal)

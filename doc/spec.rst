@@ -542,8 +542,13 @@ flops that exchange data. The divider register and the mux take 110 to 130 ps at
 clk_core tree is at most 300 ps after its mux (340 ps from the port), and the divided trees are about 220 ps after theirs,
 so all three arrive together at crossing flops. One wire on M6 and M7 with double width and spacing runs from the corner
 to the middle of the crossing band. From there an H-tree gives taps at equal distance, and the tree builder works below
-the taps with the gated nets included. SRAM clock pins hang on the register tree and are clocked about 50 ps early, so
-that the macros' 50 ps hold requirement needs no buffer chains. Their input paths come from flops and have setup to spare.
+the taps with the gated nets included. Each SRAM clock pin is driven by a clock gate of its own (section 15), placed
+at the pin. The gates of one macro hang on the register tree of their clock through a feed buffer of the macro's own,
+placed beside the tree buffer that it taps, so that the long wire to the macro is the feed's and the upper tree nets
+carry one short stub each. The tree net is chosen so that every pin of the macro is clocked 50 ps ahead of the mean of
+its clock's flops, within 25 to 75 ps, and the macros' 50 ps hold requirement needs no buffer chains. The SRAM pins
+count in the insertion of their clock and are left out of the skew. Their input paths come from flops and have setup to
+spare.
 
 14.3 Port registers
 -------------------
@@ -565,8 +570,28 @@ replaced by scan flops after the floorplan and stitched by location after the fi
 each within one clock tree. scan_out is 0 in the RTL and is driven through an AND with scan_mode after stitching.
 
 Clock gates (rxd_clock_gate around the kit ICG) are used where a wide register bank has a rare enable, such as the
-latency-buffer read staging, the parser snapshot registers and the configuration registers. scan_en drives the test
-enable of every gate.
+latency-buffer read staging, the parser snapshot registers, the configuration registers, the statistics counts and the
+register-port request staging. scan_en drives the test enable of every gate.
+
+Every SRAM clock pin has a gate of its own inside the macro's wrapper. Its enable is the enable that the macro samples
+at that edge, so an edge is removed only where the macro would do nothing, and the function is cycle-equal. The table
+gives the gates. In shift, scan_en opens every gate.
+
+==================  ===========  =========  ================  ==============================
+macro               pin          clock      enable            gates
+==================  ===========  =========  ================  ==============================
+fakeram_256x128     clk          clk_div2   ce (fc_ce)        WAYS (flow cache)
+fakeram_256x64      clk          clk_core   ce (cnt_ce)       WAYS (counters)
+fakeram_256x64      clk          clk_div2   ce (tt_ce)        2 (tenant table)
+fakeregfile_128x64  wclk, rclk   clk_div2   wen, ren          4 (meters, mt_wen and mt_ren)
+fakeregfile_64x64   wclk, rclk   clk_div2   wen, ren          4 (undo records, ud_wen and ud_ren)
+fakeregfile_64x64   wclk, rclk   clk_core   wen, ren          16 (latency buffer, lb_wen and lb_ren)
+==================  ===========  =========  ================  ==============================
+
+Each gate's enable is checked for clock-gating setup and hold at the gate, which is clocked about 100 ps ahead of the
+flops of its clock (the lead and the gate's own delay). The undo records' read enable depends on their own read data
+(through the commit stall), and the meters' read-modify-write passes from the read data through the gated read clock
+to the write data of the same bank within one clk_div2 cycle.
 
 16 Floorplan
 ============
@@ -650,6 +675,16 @@ fakeregfile_128x64     2        1.5 mW       3 mW
 fakeram_256x128        3        1.5 mW       4.5 mW
 fakeram_256x64         5        1.5 mW       7.5 mW
 =====================  =======  ===========  ==========
+
+Beyond these figures, the kit's memory views charge 1.345 pJ to a clock pin at each edge it sees, whatever the enables,
+which is 2.86 mW a pin at clk_core and 1.43 mW at clk_div2. Ungated, the 32 pins drew 72.9 mW of release 1.2's
+140.5 mW on the workload run, and the macros are accessed in only 0 to 11 % of its cycles. The gates of section 15 take
+those edges away. Power is judged in two ways, both on the final netlist with extracted parasitics, at the typical corner and
+the signed-off period. The workload power is that of the whole workload run of the testbench, at most 100 mW, with at most
+2.80 mW of leakage. The line-rate power is the energy of the workload's two bursts, each in a window from its first
+beat in to its last beat out (4027.400 to 4612.400 ns and 4975.928 to 5560.928 ns of the run), added and divided by
+the summed length of the windows. It may be at most 1 % above release 1.2's, which the same windows give as
+164.015 mW. The idle time between the bursts, in which the gated macros are still, is left out of it.
 
 18 Timing budgets and sizes
 ===========================
