@@ -163,8 +163,8 @@ $(PNR_DIR)/7_route.def: $(STAMPS)/route
 # ECO on the routed database, one session for each mode at the fast corner,
 # shift first, then shift at the slow corner: the divided trees' scan leg
 # brings paths from clk_core into clk_div4 near their hold limit there (the
-# clock-pair check's own extraction read -3.4 ps on pd-16o, the sign-off's
-# extraction +8.6 ps on pd-16p). Corner, mode, database in, database out.
+# clock-pair check's own extraction read -3.4 ps on pd-16p, the sign-off's
+# extraction +8.6 ps on pd-16r). Corner, mode, database in, database out.
 define eco_step
 	ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SDC=$(if $(filter shift,$(2)),$(SHIFT_SDC),$(FUNC_SDC)) \
 	    ECO_IN=$(PNR_DIR)/$(3).odb ECO_OUT=$(PNR_DIR)/$(4).odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \

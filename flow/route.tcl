@@ -146,9 +146,15 @@ report_worst_slack -min
 # here: this session loads both corners, where a divided clock takes the
 # slow latency up to its divider at the fast corner too, and the ends that
 # it buffered read +9 to +11 ps without their buffers at sign-off (record
-# pd-15 hold). The ECO repairs hold on the sign-off's parasitics.
+# pd-15 hold). The ECO repairs hold on the sign-off's parasitics. The nets
+# of scan_mode are repaired too, with its case analysis lifted for the
+# repair, since the timer gives a constant net no slew and the sign-off
+# judges it: left alone, the scan_mode port buffer's net reached 0.40 ns of
+# slew at the slow corner against 0.32 (run rel-1.3a).
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_mode]
+repair_design -case_ports
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental

@@ -43,3 +43,21 @@ rel-1.1,2026-12-23,final,96.4,0.0,1.2,0,0,73071,60.2,12534,"make signoff from a 
 eco-01,2026-12-23,eco,96.4,0.0,1.0,0,0,73074,60.2,12534,"release 1.2 ECO on the rebuilt rel-1.1 layout, nets over the new pins and 100 nm around them released (102), 268 nets routed; so_eco01: frozen, slack and every other finished check pass, nets_rerouted 298 of 300; stopped with the machine before power and gate-level runs ended"
 eco-02,2026-12-23,eco,,,,0,0,73074,,,"eco-01 with only the nets over the new pins released (49), 215 routed, no violation; own checks on extracted parasitics all pass; final DEF and netlist equal to rel-1.2's"
 rel-1.2,2026-12-23,final,96.4,0.0,1.2,0,0,73074,60.2,12534,"make signoff from a fresh clone of commit 5e79d84: base checksums pass, released configuration SIGNOFF PASS (28 checks), ECO configuration SIGNOFF PASS (so_rel12, 29 checks, recorded): 37 cells added, 34 removed, 0 moved, 249 nets rerouted, power 140.549 mW, leakage 2.7452 mW; every own check passes on both; the proof of the final netlist gave no answer (pending); make exit 1 for that alone"
+pd-16a,2026-12-23,cts,,,,,,,,,"first tree with a gate on each of the 32 SRAM clock pins: taps read 267.6 280.9 328.2 291.9 ps, clk_core_tap_1_0 with 4,292 registers against 1,843 on tap 0_0 (gate copies counted as one sink), two gated nets given a tree after legalization took their groups to 24.7 and 24.0 um; SRAM leads 63 to 123 ps (clk_core) and -23 to 61 ps (clk_div2) on the placement estimate; gate delay about 52 ps, 80 um of clock wire 15 ps"
+pd-16b,2026-12-23,cts,,,,,,,,,"pd-16a with gate copies driving groups up to 28 um directly: no gated net with a tree, taps still 257.5 to 328.2 ps"
+pd-16c,2026-12-23,cts,45.3,0.0,,,,,,,"taps balanced by registers (3,210 3,210 2,042 3,210), wire slope 0.2 ps/um, nets read again before the second hang: taps 271.1 to 280.8 ps, clk_core flops 276.2 ps on average, SRAM leads 46.6 to 61.0 and 33.8 to 64.4 ps on the estimate"
+pd-16d,2026-12-23,cts,,,,,,,,,"pd-16c with the placer keeping none of its repair and setup margins of 19 and 24 ps: 1,308 gate copies; hanging the gates moved the flops from 280.6 to 294.0 ps (clk_core) and 352.0 to 370.1 ps (clk_div2); 3 pins outside the lead window, stopped in the tree step"
+pd-16e,2026-12-23,cts,,,,,,,,,"pairs of a register file on one net, nets from the mux through buffers alone, three rounds: 14 to 15 macros hung again in each round, 13 gates on the root buffer of one tap, flops 280.6 to 290.2 ps; 4 pins outside, stopped"
+pd-16f,2026-12-23,final,,,,0,,70512,,,"at most 4 gates a net, RTL with the statistics and request gates, complete layout: registers by tap 3,108 2,144 3,210 3,210, tap 0_0 a five-level tree at 311.4 ps; own checks on the final layout: clk_core insertion 353.5 ps (fail), clk_div2 381.1, clk_div4 345.4, SRAM leads 41.1 to 58.1 and 22.4 to 67.0 ps (undo_1 fails), clock pairs pass; setup repair 2,199, slew repair 2,300, hold 3,985"
+pd-16g,2026-12-23,cts,,,,,,,,,"gates hung ahead of the tap balance: tap 0_0 read 336.4 ps with the gates on its tree; 3 pins outside, stopped"
+pd-16h,2026-12-23,cts,,,,,,,,,"hung after the balance, 2 gates a clk_core net, none on the latest tap's tree: flops 303.5 to 320.3 ps, leads -11 to 86 ps, stopped"
+pd-16i,2026-12-23,cts,,,,,,,,,"pd-16h with each tap taking at most its share of registers (2,918 each): taps read 270.7 to 293.6 ps, flops 281.5 to 295.7 ps after hanging, leads -25 to 91 ps, stopped"
+pd-16j,2026-12-23,cts,,,,,,,,,"gates placed beside their tree driver, a tenth over the share: flops 303.5 to 309.3 ps, leads -5 to 62 ps, stopped"
+pd-16k,2026-12-23,cts,,,,,,,,,"pd-16j at the share: flops 281.5 to 287.6 ps, leads -24 to 62 ps, a counter gate 152 ps at its clock and 311 ps at its pin over its wire, stopped"
+pd-16l,2026-12-23,cts,,,,,,,,,"six nets tried and timed for each macro, gates beside the driver, a tenth over the share: 5 pins outside, stopped"
+pd-16m,2026-12-23,cts,,,,,,,,,"pd-16l at the share: 15 pins outside (latency-buffer gates clocked at 180 ps reached their pins at 296 ps), stopped"
+pd-16n,2026-12-23,final,,,,0,,71267,,,"gates at their pins, tried nets, taps at their share, 4 gates a clk_core net and 16 a divided one: flops 281.5 to 300.6 ps and clk_div2 344.0 to 362.1 ps; own checks: clk_core insertion 350.3 ps (fail), skew clk_core to clk_div2 +89.4 ps and -83.7 ps (fail), leads 33.8 to 65.9 and 38.3 to 57.5 ps; hold 4,706"
+pd-16o,2026-12-23,cts,,,,,,,,,"a feed buffer for each macro beside the tree buffer that it taps, trunk nets allowed, 4 feeds a net: flops 281.5 to 284.8 ps and 344.0 to 349.3 ps; 4 clk_div2 pins outside (13.9 to 26.3 ps) past the trunk net's four feeds, stopped"
+pd-16p,2026-12-23,final,80.2,0.0,3.2,0,0,70788,,,"pd-16o with up to 10 feeds a net: own checks on the final layout: clk_core insertion 327.3 ps, clk_div2 373.3, clk_div4 341.5, SRAM leads 36.1 to 64.4 and 27.4 to 64.7 ps, skew pass, SLVT 6.2 %; the clock-pair check's own extraction read shift hold -3.4 ps at the slow corner (clk_core into clk_div4); setup repair 2,359 (291 buffers, 776 inverters, 1,292 rebuilt), slew repair 2,298, hold 4,210, 1,262 gate copies"
+pd-16q,2026-12-23,cts,,,,,,,,,"pd-16p with 20 registers a gate copy: 4 pins outside the lead window (undo_0 23.1 ps), stopped; not kept"
+pd-16r,2026-12-23,final,,,,0,0,70788,,,"pd-16p with a shift hold ECO at the slow corner: on the sign-off's extraction the ECO read +8.6 ps and added no buffer; this is the flow of the release commit edac202"
