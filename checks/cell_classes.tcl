@@ -260,4 +260,22 @@ if {$total == 0} {
     puts "FAIL cell_classes: no placed cells"
     set failed 1
 }
+
+# Setup repair cells (rebuffer buffers and inverters, remap logic) against
+# the bound that CELL_SETUP_MAX gives, where it is set.
+if {[info exists ::env(CELL_SETUP_MAX)]} {
+    set setup 0
+    dict for {kind count} $repair_kinds {
+        if {[string match "setup, *" $kind]} { incr setup $count }
+    }
+    if {![string is integer -strict $::env(CELL_SETUP_MAX)]} {
+        puts "FAIL cell_classes: CELL_SETUP_MAX is not a number: $::env(CELL_SETUP_MAX)"
+        set failed 1
+    } elseif {$setup > $::env(CELL_SETUP_MAX)} {
+        puts "FAIL cell_classes: $setup setup repair cells, more than $::env(CELL_SETUP_MAX)"
+        set failed 1
+    } else {
+        puts "PASS cell_classes: $setup setup repair cells, at most $::env(CELL_SETUP_MAX)"
+    }
+}
 exit $failed

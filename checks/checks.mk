@@ -84,17 +84,25 @@ check-scan-case: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
 # ------------------------------------------------------------------------------
 
 # A report of the placed cells of CHECK_DB by class, whose total is the
-# sign-off's placed-cell count. It fails on a cell in no class.
+# sign-off's placed-cell count. It fails on a cell in no class, and on more
+# setup repair cells than SETUP_REPAIR_MAX (the specification's power and
+# area targets of release 1.3: at most 3,000).
 CELL_CLASSES_LOG = $(CHECK_DB:.odb=.cell_classes.log)
+SETUP_REPAIR_MAX ?= 3000
 
-.PHONY: cell-classes
+.PHONY: cell-classes cell-classes-case
 
 cell-classes:
 	@test -f $(CHECK_DB) || { echo "FAIL cell_classes: no database $(CHECK_DB)"; exit 1; }
-	@CHECK_DB=$(CHECK_DB) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
+	@CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=$(SETUP_REPAIR_MAX) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
 	if grep -q "^cell_classes:" $(CELL_CLASSES_LOG); then \
 	    sed -n '/^cell_classes:/,$$p' $(CELL_CLASSES_LOG); \
 	else \
 	    tail -5 $(CELL_CLASSES_LOG); \
 	fi; \
 	exit $$status
+
+# With a bound under the layout's own count the bound must fail.
+cell-classes-case:
+	@mkdir -p $(CASES)
+	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,setup_repair_bound,cell_classes: [0-9]* setup repair cells. more than 1000)

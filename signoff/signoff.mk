@@ -38,9 +38,10 @@ signoff: layout
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) power-bursts > $(BUILD)/power_bursts.log 2>&1 & bursts=$$!; \
 	$(MAKE) -k check-floorplan check-layout check-macro-gates check-macro-gates-case gate-timing power-table \
-	    check-scan check-xprop cell-classes hold-count check-handoff || status=1; \
+	    check-scan check-xprop cell-classes cell-classes-case hold-count check-handoff || status=1; \
 	wait $$bursts || status=1; \
 	cat $(BUILD)/power_bursts.log; \
+	$(MAKE) power-bursts-case || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -50,8 +51,12 @@ signoff: layout
 # Each window runs in a sign-off run of its own, the two side by side, since
 # each builds and simulates the whole final netlist. Both run even if one
 # fails, and the sum then fails on that report, which the sign-off empties at
-# the start of every run.
+# the start of every run. The line-rate power may be at most 1 % above
+# release 1.2's 164.015 mW (Brecon-RXD specification, section 17).
 BURST_JOBS ?= 4
+LINE_RATE_MAX_MW ?= 165.655
+BURST_REPORTS = $(BUILD)/signoff_burst1/report.json $(BUILD)/signoff_burst2/report.json
+.PHONY: power-bursts-case
 power-bursts:
 	status=0; \
 	pids=; \
@@ -61,12 +66,17 @@ power-bursts:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	tail -n 3 $(BUILD)/signoff_burst1.log $(BUILD)/signoff_burst2.log; \
-	python3 -c "$$POWER_BURSTS_SUM" $(BUILD)/signoff_burst1/report.json $(BUILD)/signoff_burst2/report.json || status=1; \
+	LINE_RATE_MAX_MW=$(LINE_RATE_MAX_MW) python3 -c "$$POWER_BURSTS_SUM" $(BURST_REPORTS) || status=1; \
 	exit $$status
+
+# The sum of the same reports against a bound of 100 mW must fail.
+power-bursts-case:
+	@mkdir -p $(CASES)
+	$(call expect_failure,LINE_RATE_MAX_MW=100 python3 -c "$$POWER_BURSTS_SUM" $(BURST_REPORTS),line_rate_bound,power-bursts: line-rate power [0-9.]* mW is over 100)
 
 # Energy over time of both windows, in mW
 define POWER_BURSTS_SUM
-import json, sys
+import json, os, sys
 
 energy = time = 0.0
 for path in sys.argv[1:]:
@@ -84,7 +94,15 @@ for path in sys.argv[1:]:
 
 if time <= 0:
     sys.exit("power-bursts: the windows hold no time")
-print(f"line-rate power {1000 * energy / time:.3f} mW over {time:.3f} ns")
+try:
+    bound = float(os.environ["LINE_RATE_MAX_MW"])
+except (KeyError, ValueError) as error:
+    sys.exit(f"power-bursts: no bound LINE_RATE_MAX_MW ({error!r})")
+power = 1000 * energy / time
+if power > bound:
+    print(f"FAIL power-bursts: line-rate power {power:.3f} mW is over {bound:.3f} mW, over {time:.3f} ns")
+    sys.exit(1)
+print(f"PASS power-bursts: line-rate power {power:.3f} mW, at most {bound:.3f} mW, over {time:.3f} ns")
 endef
 export POWER_BURSTS_SUM
 
