@@ -61,3 +61,5 @@ pd-16o,2026-12-23,cts,,,,,,,,,"a feed buffer for each macro beside the tree buff
 pd-16p,2026-12-23,final,80.2,0.0,3.2,0,0,70788,,,"pd-16o with up to 10 feeds a net: own checks on the final layout: clk_core insertion 327.3 ps, clk_div2 373.3, clk_div4 341.5, SRAM leads 36.1 to 64.4 and 27.4 to 64.7 ps, skew pass, SLVT 6.2 %; the clock-pair check's own extraction read shift hold -3.4 ps at the slow corner (clk_core into clk_div4); setup repair 2,359 (291 buffers, 776 inverters, 1,292 rebuilt), slew repair 2,298, hold 4,210, 1,262 gate copies"
 pd-16q,2026-12-23,cts,,,,,,,,,"pd-16p with 20 registers a gate copy: 4 pins outside the lead window (undo_0 23.1 ps), stopped; not kept"
 pd-16r,2026-12-23,final,,,,0,0,70788,,,"pd-16p with a shift hold ECO at the slow corner: on the sign-off's extraction the ECO read +8.6 ps and added no buffer; this is the flow of the release commit edac202"
+pd-16s,2026-12-23,place,,,,,,,,,"release 1.3 flow with repair_design planning the buffers of every net anew (-pre_placement) after legalization, aimed at the 2,478 slew and load buffers that placement adds: 2,598 buffers in 1,456 nets, 120 more; not kept"
+pd-16t,2026-12-23,cts,,,,,,,,,"release 1.3 flow with gate copies driving groups up to 32 um (direct 36 um), aimed at the 1,262 gate copies: 1,118 copies (144 fewer), clk_core taps 267.8 to 307.1 ps and flops 300.0 ps on average (285.0 in the release flow), flow cache pins 0 and 1 at 20.7 and 22.6 ps ahead, outside the lead window; stopped in the tree step, not kept"

@@ -68,3 +68,33 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
 modes  = ["func"]
 reason = "each reset input is asynchronous and reaches only the two-flop synchronizers of rxd_clocks"
+
+# ------------------------------------------------------------------------------
+# Release 1.3 targets
+# ------------------------------------------------------------------------------
+
+# Workload power and leakage (Brecon-RXD specification, section 17). The
+# line-rate power needs a run for each burst and is judged by make
+# power-bursts.
+[[goal]]
+figure = "power_mw"
+max    = 100
+
+[[goal]]
+figure = "leakage_power_mw"
+max    = 2.80
+
+# Setup slack at the slow corner in both modes, at least 25 ps.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.025
+
+# Placed cells as the placement check counts them. The setup repair cells
+# (at most 3,000) are counted by make cell-classes.
+[[goal]]
+figure = "placed_cells"
+max    = 70500
