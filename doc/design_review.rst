@@ -244,7 +244,9 @@ in an open simulator on the patched and the released parser (the patched parser 
 parser failed the 79 frames that the change reclassifies). It ran no layout, timing or equivalence check, since the
 layout stages did not exist then. Findings RV-1 to RV-14 come from that review. F-1 to F-4 are the four faults that an
 earlier review of the plan found. The table gives each finding with its failing case, severity, the fix or the reason
-for none, and the check or run that covers it.
+for none, and the check or run that covers it. The ECO's checks and targets named here (check-base, the ECO
+configuration, eco-test-frozen, the faulty patches, check-clock-wiring, eco-synth) belong to the release 1.2 build,
+commit 5e79d84, and left the build in release 1.3, when the patches became the source.
 
 .. list-table::
    :header-rows: 1

@@ -63,3 +63,4 @@ pd-16q,2026-12-23,cts,,,,,,,,,"pd-16p with 20 registers a gate copy: 4 pins outs
 pd-16r,2026-12-23,final,,,,0,0,70788,,,"pd-16p with a shift hold ECO at the slow corner: on the sign-off's extraction the ECO read +8.6 ps and added no buffer; this is the flow of the release commit edac202"
 pd-16s,2026-12-23,place,,,,,,,,,"release 1.3 flow with repair_design planning the buffers of every net anew (-pre_placement) after legalization, aimed at the 2,478 slew and load buffers that placement adds: 2,598 buffers in 1,456 nets, 120 more; not kept"
 pd-16t,2026-12-23,cts,,,,,,,,,"release 1.3 flow with gate copies driving groups up to 32 um (direct 36 um), aimed at the 1,262 gate copies: 1,118 copies (144 fewer), clk_core taps 267.8 to 307.1 ps and flops 300.0 ps on average (285.0 in the release flow), flow cache pins 0 and 1 at 20.7 and 22.6 ps ahead, outside the lead window; stopped in the tree step, not kept"
+pd-16u,2026-12-23,final,,,,0,0,71808,,,"release 1.3 flow with the outline of RTL freeze (core 278.424 x 139.32 um) and every signal pin placed where release 1.2 had it, from a pin table of its final DEF, so that the chip would keep the pin map: 1,327 gate copies, 4,570 hold buffers, 3,098 setup repair cells (2,083 rebuilt logic) and 71,808 placed cells, against 1,262, 4,209, 2,365 and 70,788 with the pins that the pin placer chooses for this netlist; SRAM leads 30.1 to 54.2 ps; not kept"
