@@ -74,7 +74,7 @@ $(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
 	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/eco: $(PNR_DIR)/7_route.def FORCE
-	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl flow/eco_guard.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(PNR_SIGNOFF_SETUP))
+	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl flow/eco_guard.tcl flow/eco_skew.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(PNR_SIGNOFF_SETUP))
 
 $(STAMPS)/finish: $(PNR_DIR)/7_eco.def FORCE
 	$(call stamp,,$(PNR_DIR)/7_eco.odb flow/finish.tcl flow/picture.tcl $(FLOW_SETTINGS))
@@ -178,7 +178,10 @@ $(PNR_DIR)/7_eco.def: $(STAMPS)/eco
 	ECO_IN=$(PNR_DIR)/7_route.odb ECO_GUARD=$(PNR_DIR)/7_eco_guard.txt \
 	    $(PNR_SIGNOFF_RUN) flow/eco_guard.tcl > $(PNR_DIR)/7_eco_guard.log 2>&1 || { tail -20 $(PNR_DIR)/7_eco_guard.log; exit 1; }
 	@grep -E "^eco guard:" $(PNR_DIR)/7_eco_guard.log
-	$(call eco_step,fast,shift,7_route,7_eco_shift)
+	ECO_IN=$(PNR_DIR)/7_route.odb ECO_OUT=$(PNR_DIR)/7_skew.odb \
+	    $(PNR_SIGNOFF_RUN) flow/eco_skew.tcl > $(PNR_DIR)/7_skew.log 2>&1 || { tail -20 $(PNR_DIR)/7_skew.log; exit 1; }
+	@grep -E "^eco skew:" $(PNR_DIR)/7_skew.log
+	$(call eco_step,fast,shift,7_skew,7_eco_shift)
 	$(call eco_step,fast,func,7_eco_shift,7_eco_func)
 	$(call eco_step,slow,shift,7_eco_func,7_eco)
 

@@ -155,6 +155,14 @@ set eco_end_budget         400
 set forwarded_clock        clk_reg
 set forwarded_delay_buffer BUFx4_ASAP7_75t_L
 
+# Crossing registers more than eco_skew_target apart on the sign-off's
+# extraction get a delay buffer ahead of the early register's clock pin
+# (eco_skew.tcl), 5 ps inside the specification's 80 ps.
+set eco_skew_clocks        {clk_core clk_div2 clk_div4}
+set eco_skew_target        75
+set eco_skew_buffer        BUFx4_ASAP7_75t_SL
+set eco_skew_rounds        3
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------

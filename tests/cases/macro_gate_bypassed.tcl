@@ -14,7 +14,9 @@ foreach iterm [[$pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
 }
 set clock [[$gate findITerm CLK] getNet]
+# The tree step holds the gate's output net and its feed net as they are.
 [$pin getNet] setDoNotTouch 0
+$clock setDoNotTouch 0
 $pin disconnect
 $pin connect $clock
 puts "macro_gate_bypassed: [$inst getName]/$::env(CASE_PIN) moved from [$gate getName] to [$clock getName]"
