@@ -64,3 +64,6 @@ pd-16r,2026-12-23,final,,,,0,0,70788,,,"pd-16p with a shift hold ECO at the slow
 pd-16s,2026-12-23,place,,,,,,,,,"release 1.3 flow with repair_design planning the buffers of every net anew (-pre_placement) after legalization, aimed at the 2,478 slew and load buffers that placement adds: 2,598 buffers in 1,456 nets, 120 more; not kept"
 pd-16t,2026-12-23,cts,,,,,,,,,"release 1.3 flow with gate copies driving groups up to 32 um (direct 36 um), aimed at the 1,262 gate copies: 1,118 copies (144 fewer), clk_core taps 267.8 to 307.1 ps and flops 300.0 ps on average (285.0 in the release flow), flow cache pins 0 and 1 at 20.7 and 22.6 ps ahead, outside the lead window; stopped in the tree step, not kept"
 pd-16u,2026-12-23,final,,,,0,0,71808,,,"release 1.3 flow with the outline of RTL freeze (core 278.424 x 139.32 um) and every signal pin placed where release 1.2 had it, from a pin table of its final DEF, so that the chip would keep the pin map: 1,327 gate copies, 4,570 hold buffers, 3,098 setup repair cells (2,083 rebuilt logic) and 71,808 placed cells, against 1,262, 4,209, 2,365 and 70,788 with the pins that the pin placer chooses for this netlist; SRAM leads 30.1 to 54.2 ps; not kept"
+rel-1.3a,2026-12-23,final,,,,0,0,70788,,,"make signoff from a fresh clone of commit edac202 (session before this one): every sign-off check passed but electrical (ten pins of the scan_mode port buffer's net at 0.40 to 0.47 ns against 0.32 at the slow corner), and the hand-off read-back failed on 172 slow clk_reg and reg_ arcs (about 6.4 ps); power about 72.3 mW, leakage 2.752 mW; not kept"
+rel-1.3b,2026-12-23,final,62.2,0.0,2.2,0,0,70788,60.2,12484,"make signoff from a fresh clone of commit 7cb9084: SIGNOFF PASS (28 checks, release 1.3 goals not yet in the configuration), power 72.30 mW, leakage 2.752 mW, line rate 150.651 mW; own clock check failed on skew, +80.3 ps clk_core to clk_div2 (lkq_b_fold[44] to s2_fold_q[44]), and the macro gate case stopped on a held feed net (ODB-0373); both mended in commit ab3faae"
+lr-1.2,2026-12-23,power,,,,,,73074,,,"the sign-off's power check alone on the rel-1.2 layout rebuilt from commit 5e79d84 (final DEF and netlist equal rel-1.2's), ECO configuration: whole workload 140.549 mW (leakage 2.745 mW), burst 1 (4027.400 to 4612.400 ns) 164.058 mW, burst 2 (4975.928 to 5560.928 ns) 163.972 mW, line rate 164.015 mW; power table runs/power-rel-1.2.rst"
