@@ -10,18 +10,18 @@ port. The chip carries two instances, one for each port. The data enters at the 
 east edge toward the host queues, 22 clk_core cycles later. The ports, their protocol and the registers are given in the
 Brecon-RXD interface, and the design in the Brecon-RXD specification.
 
-The table gives the outline and contents of the block as laid out in rel-1.2, the release 1.2 ECO on rel-1.1 (section
-12), with the figures of its sign-off (so_rel12).
+The table gives the outline and contents of the block as laid out in rel-1.3, the release 1.3 layout built from source
+(section 13), with the figures of its sign-off (rel-1.3).
 
 =====================  ==================================================================================
 item                   figure
 =====================  ==================================================================================
-outline                282.744 um by 143.64 um, 40,613 um2
-core                   278.424 um by 139.32 um, 38,790 um2, 2.16 um inside the outline on every side
+outline                282.69 um by 143.37 um, 40,529 um2
+core                   278.37 um by 139.05 um, 38,707 um2, 2.16 um inside the outline on every side
 signal layers          M1 to M7
 supply pins            VDD and VSS straps on M8 and M9
 SRAM macros            20, at WAYS = 3, 10,627 um2
-placed cells           73,074 of 12,534 um2, without fill, decap, taps and macros (section 10)
+placed cells           70,827 of 12,486 um2, without fill, decap, taps and macros (section 10)
 utilisation            60.2% of the core, by the placed cells, taps and macros
 clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10 ns) in for shift
 =====================  ==================================================================================
@@ -34,17 +34,18 @@ clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10
 
 Every signal pin is a shape of 24 nm by 84 nm on the outline, on M4 on the west and east edges and on M5 on the north
 and south edges. The table gives each group of pins with its edge, layer, count and span, measured from the southwest
-corner of the outline in rel-1.1; the ECO of rel-1.2 keeps every pin (section 12).
+corner of the outline in rel-1.3. Release 1.3 keeps each group on its edge and layer, but the outline is 0.054 um
+narrower and 0.27 um lower than release 1.2's and most pins moved along their edge (section 13).
 
 ===============================  ======  ======  =====  ==============================================
 pins                             edge    layer   count  span
 ===============================  ======  ======  =====  ==============================================
-mac\_, every port                west    M4      522    y 66.8 to 132.1 um
-dec\_, every port                east    M4      560    y 64.9 to 142.1 um
-reg\_, every port, and clk_reg   north   M5      85     x 141.4 to 153.8 um, clk_reg at 153.8 um
-clock, resets and scan control   north   M5      7      x 270.8 to 271.4 um
-scan_out                         south   M5      16     x 173.4 to 175.2 um
-scan_in                          south   M5      16     x 1.1 to 281.7 um
+mac\_, every port                west    M4      522    y 67.1 to 132.0 um
+dec\_, every port                east    M4      560    y 64.1 to 141.5 um
+reg\_, every port, and clk_reg   north   M5      85     x 141.4 to 159.0 um, clk_reg at 152.7 um
+clock, resets and scan control   north   M5      7      x 270.7 to 271.3 um
+scan_out                         south   M5      16     x 173.6 to 175.4 um
+scan_in                          south   M5      16     x 1.1 to 281.6 um
 VDD, VSS                         top     M8, M9  2      straps over the core (section 7.1)
 ===============================  ======  ======  =====  ==============================================
 
@@ -94,56 +95,60 @@ pin, at every corner. Any difference comes out of the 400 ps input and 470 ps ou
 interface, section 1.2.
 
 The table gives the insertion of each clock at the slow corner, from the clk_core pin (scan_clk from its own pin). The
-latest and average figures come from the project's own clock check on extracted wires (rel-1.2). The mean arrival and
-the spread of the registers on port paths about it come from the sign-off's clocks check (so_rel12).
+latest and average figures come from the project's own clock check on extracted wires (rel-1.3); since release 1.3 the
+SRAM clock pins count among the sinks of their clock. The mean arrival and the spread of the registers on port paths
+about it come from the sign-off's clocks check (rel-1.3).
 
 ================  ==========  ==========  ==========  ============  =============  ==========
 clock             latest      average     limit       mean arrival  port spread    limit
 ================  ==========  ==========  ==========  ============  =============  ==========
-clk_core          344.5 ps    319.2 ps    350 ps      320.2 ps      17.7 ps        47.1 ps
-clk_div2          373.2 ps    360.8 ps    420 ps      345.0 ps      no port
-clk_div4          329.9 ps    325.7 ps    420 ps      306.5 ps      2.9 ps         188.2 ps
-scan_clk, shift                                       337.2 ps      28.6 ps        500 ps
+clk_core          325.5 ps    300.8 ps    350 ps      302.9 ps      21.6 ps        47.1 ps
+clk_div2          372.6 ps    358.3 ps    420 ps      349.6 ps      no port
+clk_div4          341.0 ps    333.3 ps    420 ps      317.0 ps      1.8 ps         188.2 ps
+scan_clk, shift                                       329.2 ps      43.6 ps        500 ps
 ================  ==========  ==========  ==========  ============  =============  ==========
 
-The mean arrivals at the other corners are given in the table (so_rel12).
+The mean arrivals at the other corners are given in the table (rel-1.3).
 
 ================  ==========  ==========  ==========
 clock             slow        typical     fast
 ================  ==========  ==========  ==========
-clk_core          320.1 ps    257.0 ps    225.0 ps
-clk_div2          345.0 ps    267.2 ps    226.6 ps
-clk_div4          306.5 ps    235.0 ps    197.7 ps
-scan_clk, shift   337.2 ps    263.4 ps    224.2 ps
+clk_core          302.9 ps    243.5 ps    212.9 ps
+clk_div2          349.6 ps    272.1 ps    231.3 ps
+clk_div4          317.0 ps    243.9 ps    205.6 ps
+scan_clk, shift   329.2 ps    257.4 ps    218.9 ps
 ================  ==========  ==========  ==========
 
-Skew between registers that exchange data, within and between the three clocks, is at most 55.7 ps against the limit of
-80 ps (own clock check, rel-1.2). It lies inside the block, and the chip needs no budget for it. The clock slew at the
-18,503 register clock pins is at most 41.6 ps at the typical corner against the limit of 60 ps (so_rel12).
+Skew between registers that exchange data, within and between the three clocks, is at most 74.5 ps against the limit of
+80 ps (own clock check, rel-1.3), after the skew stage of the layout flow (Brecon-RXD specification, section 14.2). The
+SRAM clock pins lead the flops of their clock by 25.2 to 65.9 ps on purpose, within their window of 25 to 75 ps, and are
+left out of the skew. All of this lies inside the block, and the chip needs no budget for it. The clock slew at the
+18,503 register clock pins is at most 38.0 ps at the typical corner against the limit of 60 ps (rel-1.3).
 
-No clock limit is missed on rel-1.2, where the clk_core insertion lies 5.5 ps under its limit, as in rel-1.1. The ECO
-kept the clock tree and the wiring of every clock net, and the figures moved by at most 0.2 ps from rel-1.1. The list of open items holds no item of these checks.
+No clock limit is missed on rel-1.3. The clk_core insertion lies 24.5 ps under its limit (5.5 ps in release 1.2), and
+the mean arrivals moved by up to 17 ps from release 1.2 (clk_core 320.2 ps to 302.9 ps at the slow corner), which
+changes the port timing of the model (section 9).
 
 3.3 Forwarded clk_reg
 ---------------------
 
 clk_reg is taken from a leaf of the clk_div4 tree through the block's forwarding buffer, the port buffer and three delay
-buffers to the north edge (rel-1.1, unchanged in rel-1.2). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
+buffers to the north edge (rel-1.3, as in release 1.2). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
 leave after the registers that it times. The register port is timed at the pins against clk_reg (section 5), so the
 requester runs on clk_reg as received at the pin and needs no balance with clk_core. clk_reg is timed into 10 fF like
 every output, and the chip must buffer it right at the pin for a larger load.
 
 Where the chip relates clk_reg to its own clocks, it takes the insertion from the clk_core pin to the clk_reg pin from
 the timing model, which carries it as an arc from clk_core to clk_reg. The table gives each arc, early to late, of the
-hand-off model of rel-1.2 and of flat timing of its layout, from the hand-off read-back (section 9.2).
+hand-off model of rel-1.3 and of flat timing of its layout, from the hand-off read-back (section 9.2).
 
 =======  =======  ===================  ===================  ==========
 corner   edge     model                flat timing          run
 =======  =======  ===================  ===================  ==========
-slow     rise     395.2 to 451.8 ps    395.1 to 453.5 ps    rel-1.1
-slow     fall     420.3 to 483.5 ps    420.3 to 485.2 ps    rel-1.1
-fast     rise     243.2 to 276.7 ps    243.1 to 277.1 ps    rel-1.1
-fast     fall     248.5 to 285.3 ps    248.4 to 285.8 ps    rel-1.1
+slow     rise     400.3 to 458.4 ps    400.2 to 459.5 ps    rel-1.3
+slow     fall     424.5 to 488.8 ps    424.3 to 489.8 ps    rel-1.3
+fast     rise     247.0 to 281.3 ps    246.9 to 281.6 ps    rel-1.3
+fast     fall     253.4 to 291.3 ps    253.4 to 291.7 ps    rel-1.3
 =======  =======  ===================  ===================  ==========
 
 4 Resets and power-on
@@ -208,8 +213,8 @@ scan_out     16 chain outputs on the south edge, 0 while scan_mode is 0.
 scan_clk     10 ns. The tester side of shift is timed at 4 ns each way.
 ===========  ==============================================================================================
 
-The tester's 4 ns count from the mean scan_clk arrival at the registers, 337.2 ps at the slow corner (so_rel12). The
-table gives the chains of rel-1.1, from the stitch lines of its placement log, which the ECO of rel-1.2 keeps.
+The tester's 4 ns count from the mean scan_clk arrival at the registers, 329.2 ps at the slow corner (rel-1.3). The
+table gives the chains of rel-1.3, from the stitch lines of its placement log; they have the lengths of release 1.2's.
 
 =========  ==========  ===============
 chains     tree        flops each
@@ -222,7 +227,7 @@ chains     tree        flops each
 =========  ==========  ===============
 
 The 16 chains hold 18,501 flops, and a load of the longest takes 1,257 scan_clk cycles (12.6 us). The project's scan
-shift check passed on all 16 chains of rel-1.2, each with the length of the table, in a run of 1,513 scan_clk cycles.
+shift check passed on all 16 chains of rel-1.3, each with the length of the table, in a run of 1,513 scan_clk cycles.
 The two instances may share scan_clk, scan_mode and scan_en. Their chains are separate, and the chip may run them as 32
 chains or join them in pairs.
 
@@ -237,30 +242,31 @@ scan_mode and scan_en are 1 and only scan_clk is defined.
 
 The supply pins are the M8 and M9 straps of the block's grid, which the chip's own M8 and M9 straps join by overlap
 (section 8.3). Below them, the grid runs from M1 and M2 rails through M5 and M6 straps at 4.32 um to an M7, M8 and M9
-mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.1, kept in rel-1.2,
-measured from the southwest corner of the outline to the lower or left edge of the first strap.
+mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.3,
+measured from the southwest corner of the outline to the lower or left edge of the first strap. They lie where release
+1.2's did, in the same number; only their ends follow the smaller core.
 
 =====  =====  ==========  =======  ========  ============  ======  ======================
 net    layer  direction   width    pitch     first strap   straps  extent
 =====  =====  ==========  =======  ========  ============  ======  ======================
-VSS    M9     vertical    1.6 um   10.8 um   x 6.76 um     26      y 2.15 to 141.49 um
-VDD    M9     vertical    1.6 um   10.8 um   x 9.96 um     25      y 2.15 to 141.49 um
-VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     13      x 2.16 to 280.58 um
-VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280.58 um
+VSS    M9     vertical    1.6 um   10.8 um   x 6.76 um     26      y 2.15 to 141.22 um
+VDD    M9     vertical    1.6 um   10.8 um   x 9.96 um     25      y 2.15 to 141.22 um
+VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     13      x 2.16 to 280.53 um
+VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280.53 um
 =====  =====  ==========  =======  ========  ============  ======  ======================
 
 7.2 Static drop
 ---------------
 
 The block is held to a static drop of 3% of the supply on each rail, from its M9 straps to its cells (Brecon-RXD
-specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.2 (so_rel12)
-measured the drops in the table, with every M9 strap taken as an ideal source and the power of section 7.3.
+specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.3 measured the
+drops in the table, with every M9 strap taken as an ideal source and the power of section 7.3.
 
 =====  =======  ==============  ===================================================================
 net    drop     share of 0.7 V  worst point
 =====  =======  ==============  ===================================================================
-VDD    12.4 mV  1.77%           latency-buffer macro u_datapath.g_buffer[1], at (107.2, 127.4) um
-VSS    12.9 mV  1.85%           the same
+VDD    5.4 mV   0.77%           clk_core leaf buffer clkbuf_leaf_75_clk_core_tap_0_1, at (94.8, 121.2) um
+VSS    5.2 mV   0.75%           latency-buffer macro u_datapath.g_buffer[1], at (107.2, 127.1) um
 =====  =======  ==============  ===================================================================
 
 The chip's own drop from its bumps to the straps of each instance adds to this. The chip budgets against the block's 3%
@@ -271,26 +277,29 @@ most 2% at the straps.
 ---------
 
 The sign-off's power check takes its activity from the testbench's workload run (test=workload), simulated without cell
-delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 306,302 pins of rel-1.2. It
+delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 299,466 pins of rel-1.3. It
 loads the tenant table and a metered tenant, sets up 36 flows and then sends two bursts of 300 minimum frames back to
 back, one lookup every two cycles, above the input envelope, with new flows among them. Power is averaged over the whole
 run of 15.9 us at the typical corner, warm-up and drains included, so it lies below the power of the bursts alone. The
 SRAM power is taken from their Liberty views and the configuration's figures (3 mW for each of the ten 64x64 register
 files and 1.5 mW for every other macro), so the macro figure is an estimate. Glitch power is not counted. The table
-gives the power of rel-1.2 by group at the typical corner (so_rel12), within 0.01 % of rel-1.1 in each group.
+gives the power of rel-1.3 by group at the typical corner (rel-1.3), beside release 1.2's (lr-1.2, equal to so_rel12).
 
-================  ===========
-group             power
-================  ===========
-SRAM macros       120.6 mW
-sequential        10.2 mW
-clock             8.6 mW
-combinational     1.2 mW
-total             140.5 mW
-================  ===========
+================  ===========  ===========
+group             rel-1.2      rel-1.3
+================  ===========  ===========
+SRAM macros       120.6 mW     52.8 mW
+sequential        10.2 mW      9.6 mW
+clock             8.6 mW       8.7 mW
+combinational     1.2 mW       1.1 mW
+total             140.5 mW     72.3 mW
+================  ===========  ===========
 
-Leakage is 2.7 mW of the total. Each instance draws about 200 mA at 0.7 V, and the two instances take about 280 mW
-together.
+Leakage is 2.75 mW of the total. The SRAM clock gates take the edges at which a macro is not accessed off its clock
+pins (section 13). Over the two bursts of the workload alone, at line rate, the block draws 150.674 mW (164.0 mW in
+release 1.2; record rel-1.3, section 7.2), which is the figure for a port that is kept busy. On the workload each
+instance draws about 103 mA at 0.7 V, and the two instances take about 145 mW together; at line rate about
+215 mA and 301 mW.
 
 8 Two instances
 ===============
@@ -325,8 +334,9 @@ east     dec\_, toward the host queues               dec\_, toward the host queu
 =======  ==========================================  ==========================================
 
 The channel carries the 124 nets of its two edges toward its ends. At half use of the M4 and M6 tracks (pitch 48 nm and
-64 nm, 18.2 tracks per um together) they need 6.8 um. The channel is therefore 7.56 um wide, the least that puts the two
-origins 151.2 um apart, which is 14 times the strap pitch of section 8.3.
+64 nm, 18.2 tracks per um together) they need 6.8 um. The channel is therefore 7.83 um wide, the least that puts the two
+origins 151.2 um apart, which is 14 times the strap pitch of section 8.3 (7.56 um for release 1.2's outline, 0.27 um
+taller).
 
 8.3 Power grid alignment
 ------------------------
@@ -367,23 +377,23 @@ parasitics         brecon_rxd_slow.spef,                 extraction of the route
 manifest           manifest.txt                          size and checksum of each view
 =================  ====================================  ===========================================================
 
-The table gives the size of each view of rel-1.2 and the first 16 digits of its SHA-256 checksum, from the manifest
-of ``make eco-handoff`` on the release build, which also holds the full checksums. The abstract holds the same pins and
-shapes as rel-1.1's, with VDD and VSS written first; the constraints equal rel-1.1's.
+The table gives the size of each view of rel-1.3 and the first 16 digits of its SHA-256 checksum, taken from the views
+that ``make signoff`` wrote on the release build. The constraints equal release 1.2's; the abstract has the new outline
+and pins of section 2.1.
 
 ======================  ===========  =================================================
 file                    bytes        SHA-256, first 16
 ======================  ===========  =================================================
-brecon_rxd.gds          115,104,100  b0300c220987b2a3
-brecon_rxd.lef              191,551  b8c98420a6a2693b
-brecon_rxd.v             10,371,848  07db679449e68044
-brecon_rxd_lvs.v         19,828,005  375da5f34415f085
+brecon_rxd.gds          117,357,146  b590d2eeaa1f4dd7
+brecon_rxd.lef              191,440  211aebafab78777c
+brecon_rxd.v             10,273,745  296b212893be95e7
+brecon_rxd_lvs.v         19,400,777  26c6167bbcf824b9
 brecon_rxd_func.sdc         350,872  be90ceaf08024975
 brecon_rxd_shift.sdc        357,833  5178f406f229a890
-brecon_rxd_slow.lib       3,283,998  83c3a8c449d2e1eb
-brecon_rxd_fast.lib       3,179,654  1f66c7394444301d
-brecon_rxd_slow.spef    117,270,980  fa756ae2f926a23e
-brecon_rxd_fast.spef    117,271,186  1cb4d1afef1489f7
+brecon_rxd_slow.lib       3,262,703  74ec5939ab8c0e03
+brecon_rxd_fast.lib       3,143,677  e96787437908fe27
+brecon_rxd_slow.spef    121,488,388  1cac1b87f4fd0bd0
+brecon_rxd_fast.spef    121,488,672  f061c291f867ad9a
 ======================  ===========  =================================================
 
 The port constraints count the port delays from the clk_core pin, so with the timing model the chip times mac\_ and
@@ -413,37 +423,36 @@ GDS                top cell brecon_rxd, extent within the outline
 
 The tolerance of 5 ps is half the 10 ps hold uncertainty of the constraints, so an error within it leaves the chip at
 least half that margin. ``make check-handoff-case`` shows that the comparison fails on a copy of the slow model without
-the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.2 (so_rel12).
+the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.3.
 
 9.3 Model against flat timing
 -----------------------------
 
 The table gives the largest difference between the model and flat timing for each figure, over both instances and
-every port of the group, from the hand-off read-back of rel-1.2, whose figures equal those of rel-1.1.
+every port of the group, from the hand-off read-back of rel-1.3.
 
 =========================================  =====  =================  =================
 figure                                     ports  slow               fast
 =========================================  =====  =================  =================
 mac\_ setup requirement                    522    0.2 ps             0.1 ps
-mac\_ hold requirement                     522    1.1 ps             0.3 ps
-dec\_ clock-to-output, late                560    1.0 ps             0.2 ps
+mac\_ hold requirement                     522    0.7 ps             0.2 ps
+dec\_ clock-to-output, late                560    0.7 ps             0.2 ps
 dec\_ clock-to-output, early               560    0.4 ps             0.2 ps
-reg\_ input setup requirement              50     0.1 ps             0.2 ps
-reg\_ input hold requirement               50     1.8 ps             0.4 ps
-reg\_ clock-to-output, late                34     1.8 ps             0.2 ps
-reg\_ clock-to-output, early               34     0.5 ps             0.2 ps
-rst_*_n setup requirement                  3      0.0 ps             0.1 ps
-clk_reg insertion, rise, late and early    1      1.7 ps             0.4 ps
-clk_reg insertion, fall, late and early    1      1.7 ps             0.5 ps
+reg\_ input setup requirement              50     0.1 ps             0.1 ps
+reg\_ input hold requirement               50     1.3 ps             0.4 ps
+reg\_ clock-to-output, late                34     1.2 ps             0.1 ps
+reg\_ clock-to-output, early               34     0.4 ps             0.2 ps
+rst_*_n setup requirement                  3      0.1 ps             0.0 ps
+clk_reg insertion, rise, late and early    1      1.2 ps             0.3 ps
+clk_reg insertion, fall, late and early    1      1.0 ps             0.4 ps
 =========================================  =====  =================  =================
 
-The read-back passed on every arc of rel-1.2. The largest difference is 1.8 ps, on the reg\_ input hold requirement and
-the reg\_ clock-to-output (late) at the slow corner, against the tolerance of 5 ps. mac_sop, whose setup arc failed the
-read-back of rel-1.0 by 7.0 ps, has a setup requirement of 10.6 ps in the model and 10.7 ps in flat timing at the slow
-corner, and of -40.0 ps in both at the fast corner (7.9, 8.0, -41.0 and -40.9 ps in rel-1.1); the cause of the change
-was not traced. Since rel-1.1 the layout tool, which writes the model, times the
-inputs of a gate that share one net as the sign-off does, and the model no longer asks more of the MAC on that arc than
-the layout needs. Every other view passed its check (rel-1.2).
+The read-back passed on every arc of rel-1.3. The largest difference is 1.3 ps, on the reg\_ input hold requirement
+at the slow corner, against the tolerance of 5 ps. mac_sop, whose setup arc failed the read-back of rel-1.0 by 7.0 ps,
+has a setup requirement of 67.2 ps in the model and 67.4 ps in flat timing at the slow corner, and of -16.6 and
+-16.5 ps at the fast corner (10.6, 10.7, -40.0 and -40.0 ps in rel-1.2). The path inside the block is a new one of
+a new layout; the cause of the change was not traced, and the sign-off's timing of the port budgets passed. Every other
+view passed its check (rel-1.3).
 
 10 Size
 =======
@@ -451,45 +460,45 @@ the layout needs. Every other view passed its check (rel-1.2).
 ``make cell-classes`` counts the placed cells of a database by class. The clock tree is found by tracing from the clock
 pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, and the hold buffers by
 the names that hold repair and the ECO give them. The total equals the sign-off's placed-cell count, which leaves out
-fill, decap, taps and macros (73,074 on rel-1.2 in both, so_rel12). The table gives the classes of rel-1.0, rel-1.1
-and rel-1.2.
+fill, decap, taps and macros (70,827 on rel-1.3 in both). The table gives the classes of rel-1.1, rel-1.2 and rel-1.3;
+those of rel-1.0 are in the Brecon-RXD specification, section 18.2.
 
 ===============  =======  =======  =======  =====================================================================
-class            rel-1.0  rel-1.1  rel-1.2  contents
+class            rel-1.1  rel-1.2  rel-1.3  contents in rel-1.3
 ===============  =======  =======  =======  =====================================================================
-logic            40,675   40,308   40,311   cells of synthesis, with the clock gates, muxes and dividers, resized
-                                            or not; in rel-1.2 with the ECO's 37 cells and without its 34
+logic            40,308   40,311   40,217   cells of synthesis, with the clock gates (the 32 SRAM gates and the
+                                            register gates of release 1.3 among them), muxes and dividers
 scan             18,571   18,571   18,571   18,501 scan flops, the scan gates and the scan_mode and scan port
                                             buffers
-clock tree       1,672    1,669    1,669    buffers and inverters on clock nets (548) and gate copies (1,121)
-hold             13,559   4,794    4,794    buffers of hold repair after placement, the tree and routing (4,755),
-                                            and of the layout flow's ECO (39)
-port buffers     1,090    1,147    1,147    buffers at the data and reset ports
-repair           6,244    6,497    6,497    setup and slew repair
-tie              876      85       85       tie cells, one for each group of up to 16 neighbouring constant macro
+clock tree       1,669    1,669    1,877    buffers and inverters on clock nets (615, with the 20 SRAM feed
+                                            buffers and the 5 skew buffers) and gate copies (1,262)
+hold             4,794    4,794    4,243    buffers of hold repair after placement, the tree and routing, and of
+                                            the layout flow's ECO
+port buffers     1,147    1,147    1,145    buffers at the data and reset ports
+repair           6,497    6,497    4,689    setup repair 2,365 (291 buffers, 775 inverters, 1,299 rebuilt cells),
+                                            slew and load buffers 2,300, and 24 others
+tie              85       85       85       tie cells, one for each group of up to 16 neighbouring constant macro
                                             pins (54) and 31 at the pins of cells
-total            82,687   73,071   73,074   placed cells, as the sign-off counts them
-taps             6,438    6,438    6,438    not counted
-fill and decap   101,534  103,846  103,886  not counted
+total            73,071   73,074   70,827   placed cells, as the sign-off counts them
+taps             6,438    6,438    6,428    not counted
+fill and decap   103,846  103,886  99,872   not counted
 macros           20       20       20       not counted
 ===============  =======  =======  =======  =====================================================================
 
-The first plan of the Brecon-RXD specification, section 18.2, was 55,500 placed cells at WAYS = 4, with 49,500 cells of
-logic and scan and 6,000 repair and tree buffers. rel-1.1 has 58,879 cells of logic and scan and 14,192 cells added by
-the layout, 4,794 of them hold buffers, against 59,246, 23,441 and 13,559 in rel-1.0. The plan of that section now
-follows rel-1.1; the ECO of rel-1.2 adds three placed cells. The layout flow of rel-1.1 repairs hold to margins measured against the sign-off's extraction and may
-use the kit's RVT hold buffers (HB1xp67 to HB4xp67), and its routing step adds hold buffers only where its own changes
-break hold.
+Release 1.3 aimed at 70,500 placed cells and missed it by 327 (Brecon-RXD README, release 1.3). Its setup repair is a
+third of release 1.2's, since the placer keeps none of its own repair, but the slew repair that takes the placer's
+place adds 2,300 buffers, and the gates on the SRAM pins bring more gate copies.
 
-The flow's hold count by step (``make hold-count``) finds 4,797 hold buffers in rel-1.1, against 13,562 in rel-1.0. The
-steps timed in func added 3,897 of them (33 after placement, 79 after the tree, 3,772 in hold repair and 13 after
-routing), and the steps timed in shift added 900 (861 in hold repair and 39 in the ECO). Three of the shift buffers are
-the delay buffers ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold class holds three
-buffers fewer.
+The flow's hold count by step (``make hold-count``) finds 4,246 hold buffers in rel-1.3 (4,797 in rel-1.1). The steps
+timed in func added 3,561 of them (47 after placement, 62 after the tree, 3,433 in hold repair at both corners, 8 after
+routing and 11 in the ECO), and the steps timed in shift added 685 (656 in hold repair and 29 in the ECO). Three of the
+shift buffers are the delay buffers ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold
+class holds three buffers fewer.
 
 11 Release 1.1 base
 ===================
 
+This section belongs to the release 1.2 build (commit 5e79d84); release 1.3 is built from source and uses it no more.
 Release 1.2 is an ECO on the release 1.1 layout, which make rebuilds from the release 1.1 build commit (364ddd7). Before
 the ECO starts, ``make signoff`` compares the rebuilt final DEF and netlist with the SHA-256 checksums below, taken from
 rel-1.1, and stops when either differs. The GDS is not compared, since the GDS writer puts the time of writing into it.
@@ -519,3 +528,23 @@ the wiring of every clock net, and the place of every cell of rel-1.1 except the
 fill around its 37 new cells are those of rel-1.1 (the sign-off's frozen check and the own clock wiring check, rel-1.2).
 The pin map, supply pins and the two instances' placement (sections 2, 7.1 and 8) therefore stand as they are. The
 netlist, GDS, parasitics and timing models changed, so the chip takes every view of section 9 anew.
+
+13 Release 1.3
+==============
+
+Release 1.3 keeps release 1.2's function cycle for cycle: the ports, their protocol and timing budgets, the registers
+and ID (0x52584431) are those of release 1.2, so software cannot tell the two apart at the register port. It is a new
+layout built from source, and the chip takes every view of section 9 anew. For the chip:
+
+- The outline follows the synthesis at 53 % and is 282.69 um by 143.37 um, 0.054 um narrower and 0.27 um lower than
+  release 1.2's. Each pin group stays on its edge and layer, in the order of section 2.1, but most pins moved along
+  their edge (by about 9 um at the median). The supply straps lie where they did (section 7.1). Two stacked instances
+  keep their origins 151.2 um apart, with a channel of 7.83 um (section 8.2).
+- Every SRAM clock pin has a clock gate of its own, enabled by the macro's access enable, with scan_en on its test
+  enable (Brecon-RXD specification, section 15). In shift, scan_en opens every gate, so scan and the macro's clock in
+  test are as in release 1.2. The gates sit inside the block; the chip sees them only in the lower power of section
+  7.3 and in the clock figures of section 3.2, where the SRAM pins now count in the insertion.
+- The workload power fell from 140.5 mW to 72.3 mW, and the line-rate power from 164.0 mW to 150.674 mW (record
+  rel-1.3, section 7), so two instances draw about 145 mW on the workload.
+- The proof of the final netlist by the equivalence tool gave no answer (record rel-1.3, section 9); the sign-off's
+  equiv and rtl checks passed on it.
