@@ -98,8 +98,11 @@ checks it against the checksums of its integration notes and applies the ECO. Re
 release 1.0 commit 7990541, each built the same way.
 
 CI runs the testbench in both simulators, the sign-off's lock, design, bench and mutation checks, its coverage, and the
-flow to global placement with the equivalence proof, the floorplan cases and the four-state check. Its time on an idle
-machine is measured on this release's documents commit (figure below). What bounds it is the Verilator build of the
+flow to global placement with the equivalence proof, the floorplan cases and the four-state check. On an idle machine
+at commit 57e79c8, from a fresh clone with an empty HOME, it passed 7 of 7 steps in 29.8 minutes (1,785 s), over its
+aim of 20 minutes and over release 1.2's 25.4 minutes (the cause of that difference was not traced). The coverage
+step took 26.4 minutes and the sign-off's lock, design, bench and mutation step 26.9 minutes, side by side. What
+bounds it is the Verilator build of the
 testbench that the sign-off's coverage and mutation checks each make, side by side: the locked testbench declares its
 sender and checker classes inside its top module, so its main initial block is compiled into one process of about
 222,000 lines, which the C++ compiler optimizes for over 25 minutes (about two minutes with optimization off). No means was found that keeps every check in CI without changing the locked testbench
