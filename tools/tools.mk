@@ -7,14 +7,16 @@ SYNTH_VERSION  = gatesyn --version
 SYNTH_RUN      = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 SYNTH_SUMMARY  = grep -E "FLOW-040"
 
-# Layout: laypnr runs the flow's OpenROAD scripts. The sessions whose
+# Layout: laypnr runs the flow's OpenROAD scripts, with the tool's own
+# options of the layout steps in laypnr_steps.tcl. The sessions whose
 # figures are held against the sign-off's (the ECO and its setup guard, the
 # hand-off views, the layout checks and counts) first take the tool's own
-# settings in laypnr_setup.tcl, which flow/settings.tcl sources.
+# settings in laypnr_setup.tcl. flow/settings.tcl sources both.
 PNR_VERSION     = laypnr --version
-PNR_RUN         = laypnr -exit
+PNR_STEPS       = tools/laypnr_steps.tcl
+PNR_RUN         = PNR_TOOL_STEPS=$(PNR_STEPS) laypnr -exit
 PNR_SIGNOFF_SETUP = tools/laypnr_setup.tcl
-PNR_SIGNOFF_RUN = PNR_TOOL_SETUP=$(PNR_SIGNOFF_SETUP) laypnr -exit
+PNR_SIGNOFF_RUN = PNR_TOOL_STEPS=$(PNR_STEPS) PNR_TOOL_SETUP=$(PNR_SIGNOFF_SETUP) laypnr -exit
 PDN_SUMMARY    = grep -E "PSM-0040"
 
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist
