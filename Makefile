@@ -71,7 +71,7 @@ $(STAMPS)/cts: $(PNR_DIR)/5_place.def FORCE
 	$(call stamp,,$(PNR_DIR)/5_place.odb flow/cts.tcl flow/hold.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(STAMPS)/route: $(PNR_DIR)/6_cts.def FORCE
-	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
+	$(call stamp,,$(PNR_DIR)/6_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(PNR_STEPS))
 
 $(STAMPS)/eco: $(PNR_DIR)/7_route.def FORCE
 	$(call stamp,,$(PNR_DIR)/7_route.odb flow/eco.tcl flow/eco_guard.tcl flow/eco_skew.tcl $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(PNR_SIGNOFF_SETUP))

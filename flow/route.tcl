@@ -153,7 +153,11 @@ report_worst_slack -min
 # slew at the slow corner against 0.32 (run rel-1.3a).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
-repair_design -case_ports
+if {[llength [info procs repair_design_case_ports]]} {
+    repair_design_case_ports
+} else {
+    repair_design
+}
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement

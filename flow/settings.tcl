@@ -10,6 +10,7 @@ set_thread_count $threads
 
 # Settings that belong to the layout tool alone are kept with its other
 # files, and its command line names them.
+if {[info exists ::env(PNR_TOOL_STEPS)]} { source $::env(PNR_TOOL_STEPS) }
 if {[info exists ::env(PNR_TOOL_SETUP)]} { source $::env(PNR_TOOL_SETUP) }
 
 # ------------------------------------------------------------------------------
