@@ -31,7 +31,8 @@ export FUNC_SDC SHIFT_SDC
 .PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
         check-floorplan-cases versions clean FORCE \
         cts route eco finish layout picture check-layout check-layout-cases hold-count hold-terms \
-        check-macro-gates check-macro-gates-case equivalence-final gate-timing power-table
+        check-macro-gates check-macro-gates-case equivalence-final gate-timing power-table \
+        check-abstract check-abstract-case
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,8 +205,8 @@ $(PICTURE): $(FINAL_DEF) flow/picture.tcl
 # The CI subset: synthesis, floorplan and global placement, then the early
 # sign-off on constraints and taps, and the floorplan and scan targets.
 flow-ci: $(PNR_DIR)/4_global.def
-	$(MAKE) early check-floorplan EARLY_DEF=$(PNR_DIR)/4_global.def \
-	    CHECK_DEF=$(PNR_DIR)/4_global.def CHECK_STAGE=global
+	$(MAKE) early check-floorplan check-abstract EARLY_DEF=$(PNR_DIR)/4_global.def \
+	    CHECK_DEF=$(PNR_DIR)/4_global.def CHECK_STAGE=global ABSTRACT_DEF=$(PNR_DIR)/4_global.def
 
 EARLY_DEF ?= $(PNR_DIR)/5_place.def
 early: $(EARLY_DEF)
@@ -238,6 +239,26 @@ check-floorplan-cases: $(CASE_PLACED_DEF)
 	    || { tail -20 $(CASES)/macro_flipped_make.log; exit 1; }
 	$(call expect_failure,CHECK_DEF=$(CASES)/macro_flipped.def CHECK_STAGE=global \
 	    $(PNR_RUN) checks/floorplan_check.tcl,macro_flipped,orientation)
+
+# Die, core and every pin against the abstract kept since release 1.3
+# (flow/abstract.tsv); a copy with one pin moved by 0.48 um, and one with a
+# pin put on M5 in its place, must each fail on that pin alone.
+ABSTRACT_DEF      ?= $(FINAL_DEF)
+CASE_ABSTRACT_DEF ?= $(PNR_DIR)/4_global.def
+check-abstract: $(ABSTRACT_DEF)
+	CHECK_DEF=$(ABSTRACT_DEF) $(PNR_RUN) checks/abstract_check.tcl > $(ABSTRACT_DEF:.def=.abstract.log) 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $(ABSTRACT_DEF:.def=.abstract.log) || tail -5 $(ABSTRACT_DEF:.def=.abstract.log); exit $$status
+
+check-abstract-case: $(CASE_ABSTRACT_DEF)
+	@mkdir -p $(CASES)
+	$(PYTHON_EXE) tests/cases/pin_moved.py $(CASE_ABSTRACT_DEF) $(CASES)/pin_moved.def "mac_data[0]" 480
+	$(call expect_failure,CHECK_DEF=$(CASES)/pin_moved.def $(PNR_RUN) checks/abstract_check.tcl,pin_moved,abstract  mac_data\[0\]:)
+	@test $$(grep -c "^FAIL abstract" $(CASES)/pin_moved.log) -eq 1 \
+	    || { echo "pin_moved: failed on more than its pin"; exit 1; }
+	$(PYTHON_EXE) tests/cases/pin_moved.py $(CASE_ABSTRACT_DEF) $(CASES)/pin_layer.def "dec_valid" M5
+	$(call expect_failure,CHECK_DEF=$(CASES)/pin_layer.def $(PNR_RUN) checks/abstract_check.tcl,pin_layer,abstract  dec_valid:)
+	@test $$(grep -c "^FAIL abstract" $(CASES)/pin_layer.log) -eq 1 \
+	    || { echo "pin_layer: failed on more than its pin"; exit 1; }
 
 # The proof runs in the resolved build folder, since build/ is a link.
 EQ_DIR     = $(shell realpath -m $(BUILD))/equivalence

@@ -29,23 +29,33 @@ foreach inst [$block getInsts] {
     }
 }
 
-set row_height 0.27
-set site_width 0.054
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
-
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $core_margin}]
-set die_y1  [expr {$core_y1 + $core_margin}]
+# Die, core and signal pins are those of release 1.3 (flow/abstract.tsv), so
+# chip keeps its abstract whatever synthesis gives: sized from the netlist,
+# one site of core width follows about 25 cells.
+set abstract [dict create]
+set pin_rows {}
+set table [open $abstract_table]
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        die - core { dict set abstract [lindex $fields 0] [lmap value [lrange $fields 1 4] { expr {$value / double($dbu)} }] }
+        pin        { lappend pin_rows [lrange $fields 1 end] }
+        supply     {}
+        default    { error "floorplan: unknown row in $abstract_table: $line" }
+    }
+}
+close $table
+lassign [dict get $abstract die] die_x0 die_y0 die_x1 die_y1
+lassign [dict get $abstract core] core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f %% (%.0f %% planned)" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $core_utilization}]]
 
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -die_area  [list $die_x0 $die_y0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
@@ -198,26 +208,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Pins
 # ------------------------------------------------------------------------------
 
-proc ports_like {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
-        }
-    }
-    return $names
+# Every port takes its shape from the table, and the table has no other pin.
+set ports [lsort [lmap bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]]
+set table_ports [lsort -unique [lmap row $pin_rows { lindex $row 0 }]]
+if {$ports ne $table_ports} {
+    set missing [lmap name $ports { if {$name in $table_ports} continue; set name }]
+    set extra [lmap name $table_ports { if {$name in $ports} continue; set name }]
+    error "floorplan: ports and $abstract_table differ: not in the table [lrange $missing 0 4], not in the netlist [lrange $extra 0 4]"
 }
-
-set corner_start [expr {$die_x1 - 12.0}]
-set half_width   [expr {$die_x1 / 2}]
-
-set_io_pin_constraint -pin_names [ports_like {mac_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_like {dec_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_like {reg_* clk_reg}] -region top:$half_width-$corner_start
-set_io_pin_constraint -pin_names [ports_like {clk_core scan_clk rst_* scan_mode scan_en}] -region top:$corner_start-[expr {$die_x1 - 1.0}]
-set_io_pin_constraint -pin_names [ports_like {scan_in* scan_out*}] -region bottom:*
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 1.0
+foreach row $pin_rows {
+    lassign $row name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
+puts "floorplan: [llength $pin_rows] pins from $abstract_table"
 
 # ------------------------------------------------------------------------------
 # Save

@@ -17,9 +17,11 @@ if {[info exists ::env(PNR_TOOL_SETUP)]} { source $::env(PNR_TOOL_SETUP) }
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Die, core and signal pins come from the abstract kept since release 1.3;
+# the planned utilization and aspect are what that outline was sized for.
+set abstract_table   [file join [file dirname [info script]] abstract.tsv]
 set core_utilization 0.53
 set core_aspect      0.5
-set core_margin      2.16
 set site_name        asap7sc7p5t
 
 # Macro keep-outs: the halo stays free of rows, the channel between facing pin
