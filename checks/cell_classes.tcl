@@ -117,7 +117,8 @@ proc on_port {inst} {
 }
 
 # Names that the flow gives: scan gates and scan_mode buffers (place.tcl),
-# hold buffers of the repair and of the ECO (hold.tcl, eco.tcl).
+# the planned trees (cts.tcl), hold buffers of the repair and of the ECO
+# (hold.tcl, eco.tcl).
 proc class_of {inst} {
     set master [$inst getMaster]
     set type   [$master getType]
@@ -131,6 +132,7 @@ proc class_of {inst} {
         if {[is_buffer $master]}                       { return clock }
         if {[dict exists $::gate_copies [$inst getId]]} { return clock }
     }
+    if {[regexp {^planned_} $name]}                    { return planned }
     if {[string match SDF* [$master getName]]}         { return scan }
     if {[regexp {^scan_(in|out)_gate_[0-9]+$|^scan_mode_south[0-9]+$} $name]} { return scan }
     set port [on_port $inst]
@@ -143,7 +145,7 @@ proc class_of {inst} {
 }
 
 set counts [dict create]
-foreach class {logic scan clock hold port repair tie tap fill macro} { dict set counts $class 0 }
+foreach class {logic scan clock planned hold port repair tie tap fill macro} { dict set counts $class 0 }
 set clock_buffers 0
 set eco_hold 0
 set unclassed {}
@@ -169,12 +171,13 @@ foreach inst [$block getInsts] {
 
 # The total is the sign-off's placed-cell count, which leaves out fill,
 # decap, taps and macros.
-set counted {logic scan clock hold port repair tie}
+set counted {logic scan clock planned hold port repair tie}
 set total [tcl::mathop::+ {*}[lmap class $counted { dict get $counts $class }]]
 set labels {
     logic  "logic"
     scan   "scan"
     clock  "clock tree"
+    planned "planned trees"
     hold   "hold"
     port   "port buffers"
     repair "repair"
@@ -187,6 +190,7 @@ set notes [dict create \
     logic  "from synthesis, with its clock gates and muxes" \
     scan   "scan flops, scan gates, scan_mode and scan port buffers" \
     clock  "$clock_buffers buffers and inverters, [dict size $gate_copies] gate copies" \
+    planned "buffers and repeaters of the scan_en tree (place.tcl)" \
     hold   "[expr {[dict get $counts hold] - $eco_hold}] from hold repair, $eco_hold from the ECO" \
     port   "data and reset ports" \
     repair "setup and slew repair" \

@@ -106,3 +106,23 @@ cell-classes:
 cell-classes-case:
 	@mkdir -p $(CASES)
 	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,setup_repair_bound,cell_classes: [0-9]* setup repair cells. more than 1000)
+
+# ------------------------------------------------------------------------------
+# Buffers by net
+# ------------------------------------------------------------------------------
+
+# Slew and load buffers of each stage by the net that they serve, joined
+# into one table by kind of net with the step that added each buffer.
+BUFFER_DIR    = $(BUILD)/buffers
+BUFFER_STAGES = 5_place 6_cts 7_route final
+
+.PHONY: buffer-table
+buffer-table:
+	@mkdir -p $(BUFFER_DIR)
+	@for stage in $(BUFFER_STAGES); do \
+	    CHECK_DB=$(PNR_DIR)/$$stage.odb BUFFER_TSV=$(BUFFER_DIR)/$$stage.tsv $(PNR_RUN) checks/buffer_nets.tcl \
+	        > $(BUFFER_DIR)/$$stage.log 2>&1 || { tail -5 $(BUFFER_DIR)/$$stage.log; exit 1; }; \
+	    grep "^buffer_nets:" $(BUFFER_DIR)/$$stage.log; \
+	done
+	$(PYTHON_EXE) checks/buffer_table.py $(BUFFER_DIR)/buffer_table.rst \
+	    $(foreach stage,$(BUFFER_STAGES),$(stage) $(BUFFER_DIR)/$(stage).tsv)

@@ -192,20 +192,6 @@ foreach side {0 1} {
 # median of their longer side until they are small and compact: strips of
 # sixteen learn-record registers ran 100 um tall, and a gate driving one
 # alone reached 124 ps of slew (run pd-13a).
-proc place_groups {sinks size reach} {
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $width + $height <= $reach)} {
-        return [list $sinks]
-    }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
-           [place_groups [lrange $sorted $half end] $size $reach]
-}
-
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates [$inst getName]]} {
@@ -233,7 +219,11 @@ foreach gate $gates {
         } else {
             set copy [place_cell $gate_cell [$gate getName]_copy$index $x $y]
             foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                set net [[$gate findITerm $pin] getNet]
+                set held [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                [$copy findITerm $pin] connect $net
+                $net setDoNotTouch $held
             }
             set net [odb::dbNet_create $block [$gate getName]_copy${index}_clk]
             [$copy findITerm GCLK] connect $net
@@ -248,6 +238,43 @@ foreach gate $gates {
     }
 }
 puts "cts: [llength $gates] clock gates, $copies copies"
+
+# ------------------------------------------------------------------------------
+# scan_en leaves
+# ------------------------------------------------------------------------------
+
+# Each gate copy's test enable joins the nearest leaf of the scan_en tree
+# that placement planned, since the copies come after it, and so does each
+# gate that the copy step moved.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^planned_scan_en_0_[0-9]+$} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list [[$inst findITerm Y] getNet] [um $x] [um $y]]
+    }
+}
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_gates [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distances [lmap leaf $leaves { expr {abs([lindex $leaf 1] - [um $x]) + abs([lindex $leaf 2] - [um $y])} }]
+    set leaf [lindex $leaves [lindex [lsort -real -indices $distances] 0] 0]
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $leaf} continue
+    $net setDoNotTouch 0
+    $pin disconnect
+    $net setDoNotTouch 1
+    $leaf setDoNotTouch 0
+    $pin connect $leaf
+    $leaf setDoNotTouch 1
+    incr joined
+}
+puts "cts: $joined test enables of clock gates and their copies moved to the nearest of [llength $leaves] scan_en leaves"
+set scan_tree_nets [list [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y] getNet]]
+foreach net [$block getNets] {
+    if {[regexp {^planned_scan_en_} [$net getName]]} { lappend scan_tree_nets $net }
+}
 
 # ------------------------------------------------------------------------------
 # Sinks to taps
@@ -597,7 +624,7 @@ proc mean_arrival {clock} {
 
 # The clock gates of each SRAM are placed at their pins and hang together,
 # through the macro's feed buffer, on the tree net of its clock that reaches
-# the pins about sram_lead before the flops. Placed beside the tree driver
+# the pins about sram_lead_aim before the flops. Placed beside the tree driver
 # instead, a gate took up to 159 ps over its wire to the pin (run pd-16k). A
 # candidate net comes from the mux through buffers alone, so that no register
 # gate lies ahead of a macro gate, and the read and write gates of a register
@@ -605,8 +632,8 @@ proc mean_arrival {clock} {
 # sram_feeds_per_net macros.
 set targets [dict create]
 foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
-    dict set targets $root [expr {[mean_arrival $clock] - $sram_lead}]
-    puts [format "cts: %s flops at %.1f ps on average" $clock [expr {[dict get $targets $root] + $sram_lead}]]
+    dict set targets $root [expr {[mean_arrival $clock] - $sram_lead_aim}]
+    puts [format "cts: %s flops at %.1f ps on average" $clock [expr {[dict get $targets $root] + $sram_lead_aim}]]
 }
 proc tree_candidates {} {
     set candidates {}
@@ -672,7 +699,8 @@ proc connect_gates {pairs driver} {
 # The nearest candidates by an estimate of the pins' arrival are each tried
 # in turn and timed, and the gates stay on the one whose pins land nearest
 # their target.
-proc hang_gates {pairs root delay} {
+proc hang_gates {pairs root delay {tries 0}} {
+    if {$tries == 0} { set tries $::sram_tries }
     set xs {}
     set ys {}
     foreach {gate pin} $pairs {
@@ -696,7 +724,7 @@ proc hang_gates {pairs root delay} {
     if {[llength $ranked] == 0} { error "cts: no tree net of $root for the gates at $px $py" }
     set best ""
     set best_error 1e12
-    foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$::sram_tries - 1}]] {
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]] {
         set driver [lindex $entry 0]
         connect_gates $pairs $driver
         estimate_parasitics -placement
@@ -737,11 +765,13 @@ estimate_parasitics -placement
 # The feeds load the tree nets a little and move the flops after them: a
 # macro whose pins land off their target, on flops and arrivals read again
 # with every gate in place, is hung again with its feed's and gates' own
-# delay, for up to sram_rounds rounds.
+# delay, for up to sram_rounds rounds. A macro hung again tries more nets
+# each time, so that the rounds end with every pin near its target.
 set rehung 0
+set hangs [dict create]
 for {set round 0} {$round < $sram_rounds} {incr round} {
     foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
-        dict set targets $root [expr {[mean_arrival $clock] - $sram_lead}]
+        dict set targets $root [expr {[mean_arrival $clock] - $sram_lead_aim}]
     }
     set candidates [tree_candidates]
     set moved 0
@@ -755,7 +785,9 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
             lappend delays [expr {[pin_arrival $pin] - [get_property [get_pins [$feed getName]/A] arrival_max_rise]}]
         }
         if {[tcl::mathfunc::max {*}$errors] <= $sram_lead_tolerance} continue
-        hang_gates $pairs $root [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+        dict incr hangs $macro
+        hang_gates $pairs $root [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] \
+            [expr {$sram_tries * (1 + [dict get $hangs $macro])}]
         incr moved
     }
     puts "cts: round $round, $moved macros hung again"
@@ -765,9 +797,11 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
-# The flops are read again, and a pin outside the lead window stops the
-# step.
+# The flops are read again. A pin outside the lead window stops the step,
+# and one within sram_lead_tolerance of its edge is named.
 set outside 0
+set near_edge 0
+set leads {}
 foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div4} {
     dict set means $root [mean_arrival $clock]
     puts [format "cts: %s flops at %.1f ps on average with the SRAM gates hung" $clock [dict get $means $root]]
@@ -780,10 +814,17 @@ dict for {macro pairs} $macros {
         set driver [[driver_of [[[dict get $feeds $macro] findITerm A] getNet]] getName]
         puts [format "cts: SRAM gate %s on %s at %.1f ps, pin %s/%s at %.1f ps, %.1f ps ahead" [$gate getName] $driver \
             [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] $macro [[$pin getMTerm] getName] $arrival $lead]
-        if {abs($lead - $sram_lead) > $sram_lead_window} { incr outside }
+        lappend leads $lead
+        if {abs($lead - $sram_lead) > $sram_lead_window} {
+            incr outside
+        } elseif {abs($lead - $sram_lead) > $sram_lead_window - $sram_lead_tolerance} {
+            incr near_edge
+        }
     }
 }
 puts "cts: [dict size $sram_gates] SRAM clock gates on [dict size $macros] macros hung on the register tree, $rehung hung again"
+puts [format "cts: SRAM leads %.1f to %.1f ps, %d pins within %g ps of the window's edge" \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $near_edge $sram_lead_tolerance]
 if {$outside > 0} { error "cts: $outside SRAM clock pins outside the lead window" }
 
 # Repair and the later steps leave the SRAM gates, their feeds and their
@@ -809,6 +850,31 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_latency
 
+# The gate copies put the enables of their gates on 30 and more gate pins
+# across the die after placement, over the slew limit at the copies (914 ps
+# on release 1.3's tree): these nets are buffered before setup repair. The
+# clock nets and the held scan_en tree are left as they are.
+repair_design
+
+# Slew of the planned scan_en tree on the estimate at the slow corner: the
+# tree is held against repair, so a net over scan_tree_max_slew stops the step.
+proc planned_slew {nets} {
+    set worst 0.0
+    set worst_pin ""
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew > $worst} { set worst $slew; set worst_pin $name }
+        }
+    }
+    list $worst $worst_pin
+}
+lassign [planned_slew $scan_tree_nets] worst worst_pin
+puts [format "cts: scan_en tree slew at most %.1f ps (%s), limit %g" $worst $worst_pin $scan_tree_max_slew]
+if {$worst > $scan_tree_max_slew} { error "cts: scan_en tree slew over $scan_tree_max_slew ps" }
+
 # Hold is repaired afterwards, one corner a session.
 repair_timing -setup -setup_margin $tree_setup_margin
 detailed_placement
@@ -832,3 +898,17 @@ foreach corner {slow fast} {
 report_design_area
 
 write_db $build_dir/6_tree.odb
+
+# Time from the scan_en port to its last load, for the tester's wait
+# between the last shift edge and capture: the constraints hold scan_en
+# constant, so this reading is taken after the save.
+set_input_delay 0 -clock clk_core [get_ports scan_en]
+set latest 0.0
+foreach net $scan_tree_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+    }
+}
+puts [format "cts: scan_en reaches its last load %.1f ps after the port, slow corner" $latest]

@@ -74,7 +74,8 @@ report_worst_slack -max
 
 # Nets and cells on func paths near their setup limit at the slow corner
 # (eco_guard.tcl) are held, so that hold buffers go on other branches. The
-# hold is taken off again before the database is saved.
+# hold is taken off again before the database is saved, from these objects
+# alone: the tree step's held nets and cells keep theirs.
 set held {}
 set func_slack [dict create]
 set guard [open $::env(ECO_GUARD)]
@@ -89,7 +90,7 @@ foreach line [split [read $guard] "\n"] {
         continue
     }
     set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
-    if {$object eq "NULL"} continue
+    if {$object eq "NULL" || [$object isDoNotTouch]} continue
     $object setDoNotTouch 1
     lappend held $object
 }

@@ -168,6 +168,146 @@ for {set first 0} {$first < [llength $scan_gates]} {incr first 8} {
 }
 
 # ------------------------------------------------------------------------------
+# scan_en tree
+# ------------------------------------------------------------------------------
+
+# scan_en is held constant in both sign-off modes and needs slew and load
+# alone, but reaches every scan flop and every clock gate's test enable.
+# Its loads are cut into compact groups, each driven by a buffer at its
+# centre, and the buffers into groups again, level by level. The top buffers
+# hang on a chain of repeaters that starts at the port buffer and visits
+# them nearest first, no two repeaters further apart than scan_tree_step:
+# one buffer at the centre of them all drove 464 ps of slew over the
+# estimate's resistive wires. The tree is held, so that repair leaves it,
+# and the tree step hangs the test enables of the gate copies on its leaves.
+# SRAM gates count at their macro pins, where the tree step places them.
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+set core    [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set macros  [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+
+# A point over a macro or its halo moves to the nearest free side of it, so
+# that legalization does not carry the buffer tens of microns away.
+proc clear_of_macros {x y} {
+    set margin [expr {$::macro_halo + 1.0}]
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        set x0 [expr {[um [$box xMin]] - $margin}]
+        set x1 [expr {[um [$box xMax]] + $margin}]
+        set y0 [expr {[um [$box yMin]] - $margin}]
+        set y1 [expr {[um [$box yMax]] + $margin}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        foreach move [lsort -real -index 0 $moves] {
+            lassign $move -> mx my
+            if {$mx > $::core_x0 && $mx < $::core_x1 && $my > $::core_y0 && $my < $::core_y1} {
+                set x $mx
+                set y $my
+                break
+            }
+        }
+    }
+    list $x $y
+}
+
+proc tree_buffer {master name x y} {
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+set scan_en_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_en_net [[$scan_en_port_buffer findITerm Y] getNet]
+$scan_en_port_buffer swapMaster [[ord::get_db] findMaster $scan_tree_root_buffer]
+set sinks {}
+foreach iterm [$scan_en_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![[[$load getInst] getMaster] isBlock]} continue
+            set box [$load getBBox]
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    lappend sinks [list $iterm $x $y]
+}
+set scan_tree_cells [list $scan_en_port_buffer]
+set scan_tree_nets [list $scan_en_net]
+set level 0
+foreach {size reach master} [concat {*}$scan_tree_levels] {
+    set next {}
+    set index 0
+    foreach group [place_groups $sinks $size $reach] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        set name planned_scan_en_${level}_$index
+        set cell [tree_buffer $master $name {*}[clear_of_macros $x $y]]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm Y] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$cell findITerm A] connect $scan_en_net
+        lappend scan_tree_cells $cell
+        lappend scan_tree_nets $net
+        lappend next [list [$cell findITerm A] $x $y]
+        incr index
+    }
+    puts "place: scan_en level $level, [llength $sinks] loads in [llength $next] groups of $master"
+    set sinks $next
+    incr level
+}
+
+lassign [$scan_en_port_buffer getLocation] x y
+set here [list [um $x] [um $y]]
+set driver_net $scan_en_net
+set repeaters 0
+set chain_length 0.0
+while {[llength $sinks]} {
+    lassign $here hx hy
+    set distances [lmap sink $sinks { expr {abs([lindex $sink 1] - $hx) + abs([lindex $sink 2] - $hy)} }]
+    set nearest [lindex [lsort -real -indices $distances] 0]
+    lassign [lindex $sinks $nearest] iterm tx ty
+    set sinks [lreplace $sinks $nearest $nearest]
+    set distance [lindex $distances $nearest]
+    set chain_length [expr {$chain_length + $distance}]
+    set hops [expr {max(1, int(ceil($distance / $scan_tree_step)))}]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set along [expr {double($hop) / $hops}]
+        set name planned_scan_en_trunk_$repeaters
+        set cell [tree_buffer $scan_tree_repeater $name {*}[clear_of_macros \
+            [expr {$hx + ($tx - $hx) * $along}] [expr {$hy + ($ty - $hy) * $along}]]]
+        [$cell findITerm A] connect $driver_net
+        set driver_net [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm Y] connect $driver_net
+        lappend scan_tree_cells $cell
+        lappend scan_tree_nets $driver_net
+        incr repeaters
+    }
+    $iterm disconnect
+    $iterm connect $driver_net
+    set here [list $tx $ty]
+}
+puts [format "place: scan_en tree of %d buffers, %d of them repeaters over %.0f um from the port buffer" \
+    [expr {[llength $scan_tree_cells] - 1}] $repeaters $chain_length]
+set_dont_touch [lmap cell $scan_tree_cells { $cell getName }]
+set_dont_touch [lmap net $scan_tree_nets { $net getName }]
+
+# ------------------------------------------------------------------------------
 # Legalization and repair
 # ------------------------------------------------------------------------------
 

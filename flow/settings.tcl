@@ -213,7 +213,10 @@ set gate_cell        ICGx4_ASAP7_75t_SL
 # divided trees 43 and 17 ps late in shift (run pd-14a).
 set scan_leg_buffer  BUFx4_ASAP7_75t_R
 set scan_leg_buffers 3
-set gate_group_size  16
+# Registers a gate copy drives: 20 gave 1,177 copies against 1,262 at 16
+# (pd-17j). It stopped on an SRAM lead in pd-16q, before the tree step hung
+# macros again until their pins came near the aim.
+set gate_group_size  20
 # Largest half perimeter (um) of the registers that one gate copy drives.
 # Groups are cut to it before legalization, which took two groups 0.7 um past
 # it (run pd-16a), so a gate copy still drives a group within the second
@@ -221,14 +224,39 @@ set gate_group_size  16
 set gate_group_reach  24
 set gate_direct_reach 28
 
+# scan_en tree: loads a group, reach (half perimeter, um) and buffer of each
+# level from the leaves up, then the port buffer and the chain of repeaters
+# that carries scan_en to the top buffers, at most scan_tree_step (um) apart.
+# Leaves of 96 pins read 162 ps of slew with BUFx12f and 233 ps with BUFx8
+# (pd-17j, pd-17h); leaves of 64 took 536 buffers against 277.
+set scan_tree_levels {
+    {96 48  BUFx12f_ASAP7_75t_R}
+    {12 100 BUFx12f_ASAP7_75t_R}
+    {12 100 BUFx12f_ASAP7_75t_R}
+}
+set scan_tree_root_buffer BUFx16f_ASAP7_75t_R
+set scan_tree_repeater    BUFx16f_ASAP7_75t_R
+set scan_tree_step        90
+# Slew (ps) that the planned tree may reach on the placement estimate, 100 ps
+# inside the library's 320 for the routed wires.
+set scan_tree_max_slew    220
+
 # SRAM clock pins lead the flops of their clock by about their hold time.
 # Each pin loads 25 fF and has a clock gate of its own, which the tree step
 # hangs on the tree net that keeps the lead. A macro whose pins
 # land further than sram_lead_tolerance off their target is hung again, in
 # up to sram_rounds rounds, with its gates' own delay as measured.
+# The window is 50 +- 25 ps on the final layout. From this step's estimate
+# to the final clock check a pin's lead moved by -8.3 to +23.2 ps (runs
+# rel-1.3, pd-17g and pd-17j), most on the undo records' long feeds, and
+# every ps of lead is taken from the setup of the macro inputs: aimed at
+# 50 ps, the pins averaged 52.2 ps against 41.1 and the tree step's setup
+# repair added about 1,100 cells more (trials pd-17d and pd-17e). The step
+# aims at 43 ps, which put the final leads at 32.5 to 68.9 ps (pd-17j).
 set sram_lead           50
+set sram_lead_aim       43
 set sram_lead_tolerance 10
-set sram_rounds         2
+set sram_rounds         6
 # Nets tried and timed for each macro
 set sram_tries          6
 set sram_feeds_per_net  10
@@ -237,7 +265,7 @@ set sram_lead_window    25
 set sram_gate_cell      ICGx4_ASAP7_75t_SL
 # Feed buffer and gate, from the tree net to the pin (ps)
 set sram_gate_delay     70
-set sram_feed_buffer    BUFx4f_ASAP7_75t_SL
+set sram_feed_buffer    BUFx12f_ASAP7_75t_SL
 # Clock wire from a tree buffer to a gate (ps per um): 80 um took 15 ps on
 # the placement estimate (run pd-16a).
 set sram_wire_delay     0.2
@@ -310,6 +338,26 @@ proc clock_root {inst} {
         }
     }
     return ""
+}
+
+# ------------------------------------------------------------------------------
+# Grouping by place
+# ------------------------------------------------------------------------------
+
+# Sinks ({item x y} in um) cut at the median of their longer side until each
+# group holds at most size sinks within a half perimeter of reach.
+proc place_groups {sinks size reach} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $width + $height <= $reach)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+           [place_groups [lrange $sorted $half end] $size $reach]
 }
 
 # ------------------------------------------------------------------------------

@@ -38,7 +38,7 @@ signoff: layout
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) power-bursts > $(BUILD)/power_bursts.log 2>&1 & bursts=$$!; \
 	$(MAKE) -k check-floorplan check-abstract check-layout check-macro-gates check-macro-gates-case gate-timing power-table \
-	    check-scan check-xprop cell-classes cell-classes-case hold-count check-handoff || status=1; \
+	    check-scan check-xprop cell-classes cell-classes-case hold-count buffer-table check-handoff || status=1; \
 	wait $$bursts || status=1; \
 	cat $(BUILD)/power_bursts.log; \
 	$(MAKE) power-bursts-case || status=1; \
