@@ -70,15 +70,15 @@ modes  = ["func"]
 reason = "each reset input is asynchronous and reaches only the two-flop synchronizers of rxd_clocks"
 
 # ------------------------------------------------------------------------------
-# Release 1.3 targets
+# Release 1.4 targets
 # ------------------------------------------------------------------------------
 
-# Workload power and leakage (Brecon-RXD specification, section 17). The
-# line-rate power needs a run for each burst and is judged by make
-# power-bursts.
+# Workload power at most 1 % above release 1.3's 72.319 mW, and leakage
+# (Brecon-RXD specification, section 17). The line-rate power needs a run for
+# each burst and is judged by make power-bursts.
 [[goal]]
 figure = "power_mw"
-max    = 100
+max    = 73.04
 
 [[goal]]
 figure = "leakage_power_mw"

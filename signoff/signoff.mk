@@ -52,9 +52,9 @@ signoff: layout
 # each builds and simulates the whole final netlist. Both run even if one
 # fails, and the sum then fails on that report, which the sign-off empties at
 # the start of every run. The line-rate power may be at most 1 % above
-# release 1.2's 164.015 mW (Brecon-RXD specification, section 17).
+# release 1.3's 150.674 mW (Brecon-RXD specification, section 17).
 BURST_JOBS ?= 4
-LINE_RATE_MAX_MW ?= 165.655
+LINE_RATE_MAX_MW ?= 152.18
 BURST_REPORTS = $(BUILD)/signoff_burst1/report.json $(BUILD)/signoff_burst2/report.json
 .PHONY: power-bursts-case
 power-bursts:
