@@ -473,3 +473,112 @@ the fix or the reason for none, and the check or run that covers it.
      - medium
      - The spread was measured per endpoint on release 1.1. It is not measured again on the release 1.3 layout.
      - record rel-1.3 (the sign-off's setup figure against the +25 ps goal)
+
+5 Release 1.4 review
+====================
+
+Before the flow changes of release 1.4 were settled, the requirements, the specification's clocking, scan, floorplan and
+power sections, the release 1.4 plan (area closure on release 1.3's abstract) and an outline of its implementation went
+to a reviewer who had written neither. The review read the draft flow scripts, the constraints, the sign-off limits and
+release 1.3's table of slew and load buffers by net, and ran short timing queries on release 1.3's saved layout
+databases (a scan_en tree of the draft's shape placed in memory, the slew of the gate copies' enables, the hold state of
+the SRAM gates). It ran no layout or sign-off. Findings RV-23 to RV-32 come from that review. G-6 to G-10 are the five
+faults that an earlier review of the plan found. The table gives each with its failing case, severity, the fix or the
+reason for none, and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G-6
+     - A tree built after the repair that it should replace leaves that repair's buffers in place.
+     - high
+     - The scan_en tree is built at placement, ahead of repair_design, and held, so repair never buffers scan_en.
+     - the table of buffers by kind of net (no slew or setup repair cell on scan_en, record rel-1.4)
+   * - G-7
+     - The gate copies add enable and test-enable loads after placement.
+     - high
+     - The test enables of the copies, and of the gates that the copy step moves, join the nearest scan_en leaf, and
+       the tree step stops on a planned pin over 220 ps of slew. The enables are repaired by repair_design in the tree
+       step, ahead of setup repair.
+     - the tree step's slew item; the table of buffers by kind of net; the sign-off's electrical check
+   * - G-8
+     - A stop on the lead window leaves nothing to release.
+     - medium
+     - The tree step hangs a macro again, with more nets each round, for up to six rounds. Every trial's lowest lead is
+       in the run table, and the fallback is release 1.3's flow with the pin table.
+     - runs.csv (trials pd-17a to pd-17l); the clock check's lead items
+   * - G-9
+     - An RTL change moves an outline that is sized from synthesis.
+     - high
+     - Die, core and pins come from a table of rel-1.3's final layout. A check compares each DEF with it.
+     - check-abstract in CI (placed DEF) and in make signoff (final DEF); check-abstract-case
+   * - G-10
+     - The cost of freezing the pins is not measured.
+     - low
+     - Release 1.4 changes no RTL, so its netlist is rel-1.3's and the table's pins are the pin placer's own choice for
+       it. The trial with the pin placer's pins was therefore not run.
+     - record rel-1.4 (synthesis stamp equal to rel-1.3's)
+   * - RV-23
+     - One buffer at the centre of the scan_en tree, driving buffers 130 um away, read 464 ps of slew on the estimate
+       against 320 ps, and the held tree can be repaired by nothing later.
+     - high
+     - Each level is bounded to 100 um, the top buffers hang on a chain of repeaters at most 90 um apart, and the tree
+       step stops above 220 ps on its estimate.
+     - the tree step's slew item; the sign-off's electrical check
+   * - RV-24
+     - Each gate copy joins its gate's enable net, which grows to 32 to 34 gate pins after placement, and 108 enable
+       pins of release 1.3's tree step were over the slew limit during setup repair.
+     - high
+     - repair_design runs in the tree step before setup repair (105 buffers on 42 nets in pd-17d). The enable nets
+       are not held.
+     - the tree step's log; the table of buffers by kind of net (gate_enable row)
+   * - RV-25
+     - A lead margin judged on the tree step's estimate need not hold on the final layout, and the candidate nets may
+       not reach a narrow band.
+     - medium
+     - The lead's change from the estimate to the final check was measured pin by pin (-8.3 to +23.2 ps over rel-1.3,
+       pd-17g and pd-17j). The step aims at 43 ps, the rounds are bounded, and a pin outside the window stops it. The
+       margin that is left (about 7 ps at either edge in pd-17j) is listed in the record.
+     - the clock check's lead items; the tree step's log
+   * - RV-26
+     - Held functional trees stop setup repair from sizing or buffering them, and release 1.3's tree step put 134
+       setup cells on select and enable trees.
+     - medium
+     - Only the scan_en tree is held, and no timed path runs through it. Functional nets stay with repair.
+     - the table of buffers by kind of net
+   * - RV-27
+     - The ECO took the hold off every object on its guard list when it saved, including holds set by earlier steps.
+     - low
+     - The ECO now holds and frees only objects that were not held already.
+     - the planned-tree class of make cell-classes, equal on the routed and the final layout
+   * - RV-28
+     - Larger buffers on switching nets could spend the 1 % of power that the plan allows.
+     - medium
+     - No functional tree is planned. The scan_en tree does not switch in the workload.
+     - the sign-off's power goal (73.04 mW); make power-bursts (152.18 mW)
+   * - RV-29
+     - Planned buffers at group centres can land on macros and be carried tens of microns by legalization.
+     - medium
+     - Each planned buffer is moved off any macro and its halo before it is connected.
+     - the tree step's slew item. The displacement itself is not reported
+   * - RV-30
+     - The abstract check left out the supply pins and had one case only.
+     - low
+     - The table and the check hold the supply pins, and a second case puts one pin on M5 in its place.
+     - check-abstract; check-abstract-case (pin_moved, pin_layer)
+   * - RV-31
+     - No view times scan_en from its port to its last pin, which is the tester's wait before capture.
+     - low
+     - The tree step reports that time at the slow corner, and the specification (section 15) gives the tester's wait.
+     - the tree step's log
+   * - RV-32
+     - The SRAM gates are held once the lead step ends, and their test enables cannot then be moved.
+     - low
+     - The tree is built at placement with the SRAM gates counted at their pins. Later steps leave their leaves.
+     - the tree step completes (the database refuses the move with an error)

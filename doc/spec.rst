@@ -545,8 +545,12 @@ to the middle of the crossing band. From there an H-tree gives taps at equal dis
 the taps with the gated nets included. Each SRAM clock pin is driven by a clock gate of its own (section 15), placed
 at the pin. The gates of one macro hang on the register tree of their clock through a feed buffer of the macro's own,
 placed beside the tree buffer that it taps, so that the long wire to the macro is the feed's and the upper tree nets
-carry one short stub each. The tree net is chosen so that every pin of the macro is clocked 50 ps ahead of the mean of
-its clock's flops, within 25 to 75 ps, and the macros' 50 ps hold requirement needs no buffer chains. The SRAM pins
+carry one short stub each. Every pin of the macro must be clocked 25 to 75 ps ahead of the mean of its clock's flops on
+the final layout, about the macros' 50 ps hold requirement, so that it needs no buffer chains. The tree step aims at
+43 ps on its placement estimate, since a pin's lead moved by -8 to +23 ps from that estimate to the final layout
+(trials of release 1.4) and every ps of lead is taken from the setup of the macro inputs. A macro whose pins land more
+than 10 ps off the aim is hung again on another net, with more nets tried in each round, for up to six rounds, and a
+pin outside the window stops the step. Each feed is a BUFx12f. The SRAM pins
 count in the insertion of their clock and are left out of the skew. Their input paths come from flops and have setup to
 spare. The taps are balanced by their mean arrival, so registers at the two ends of a crossing can still lie further
 apart: on the routed layout, the clock net of each register at the early end of a crossing pair more than 75 ps apart
@@ -574,6 +578,15 @@ each within one clock tree. scan_out is 0 in the RTL and is driven through an AN
 Clock gates (rxd_clock_gate around the kit ICG) are used where a wide register bank has a rare enable, such as the
 latency-buffer read staging, the parser snapshot registers, the configuration registers, the statistics counts and the
 register-port request staging. scan_en drives the test enable of every gate.
+
+scan_en reaches every scan flop and the test enable of every clock gate and gate copy, about 20,000 pins. Both modes
+hold it constant, so its buffers are planned for slew and load alone. Placement cuts its loads into compact groups of at
+most 96 pins within 48 um, each driven by a buffer at its centre, groups those buffers twice more within 100 um, and
+joins the top buffers by a chain of repeaters from the port buffer, no two more than 90 um apart. The tree is held
+against repair. The tree step hangs the test enables of the gate copies, and of the gates that it moves, on the nearest
+leaf, and stops if any pin of the tree exceeds 220 ps of slew on its estimate, 100 ps inside the library's limit. The
+tester must hold scan_en steady for at least 1 ns before a capture edge, which covers the time from the port to its
+last pin.
 
 Every SRAM clock pin has a gate of its own inside the macro's wrapper. Its enable is the enable that the macro samples
 at that edge, so an edge is removed only where the macro would do nothing, and the function is cycle-equal. The table
@@ -624,9 +637,12 @@ standard cells placed                                                12,534 um2
 A 2:1 core of 37,600 um2 is 2h x h with h = 137 um, so the first plan's core is about 274 um by 137 um. The first
 synthesis fixes the figure and sets WAYS. It gave 56,500 cells at WAYS = 3, 57,200 at 4 and 58,100 at 5 (runs syn-01 in
 the run table), so WAYS is 3, nearest the 50,000 estimate. With the model-checked rules of section 19 the count rose to
-60,500 at WAYS = 3, with 20,354 um2 of cells and macros together (run syn-02). The floorplan script sizes the core from
-the synthesized area at 53% and rounds it to rows and sites, which gave a core of 278.4 um by 139.3 um (38,790 um2) in
-rel-1.0 and rel-1.1. Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count by
+60,500 at WAYS = 3, with 20,354 um2 of cells and macros together (run syn-02). Up to release 1.3 the floorplan script
+sized the core from the synthesized area at 53% and rounded it to rows and sites, which gave a core of 278.4 um by
+139.3 um (38,790 um2) in rel-1.0 and rel-1.1 and 278.37 um by 139.05 um in rel-1.3. From release 1.4 on, the die
+(282.69 um by 143.37 um), the core and every pin are read from a table of rel-1.3's final layout, so that the chip keeps
+the block's abstract whatever synthesis gives. The synthesized netlist of release 1.4 fills that core to 53.0% at the
+start, as it did in rel-1.3. Placement then adds the scan, tree, hold and repair cells of section 18.2, which raise the count by
 21% and the cell area by 29% (rel-1.1 against syn-02). In rel-1.1 the cells, taps and macros fill 60.2% of the core
 (so_rel11).
 
@@ -682,11 +698,11 @@ Beyond these figures, the kit's memory views charge 1.345 pJ to a clock pin at e
 which is 2.86 mW a pin at clk_core and 1.43 mW at clk_div2. Ungated, the 32 pins drew 72.9 mW of release 1.2's
 140.5 mW on the workload run, and the macros are accessed in only 0 to 11 % of its cycles. The gates of section 15 take
 those edges away. Power is judged in two ways, both on the final netlist with extracted parasitics, at the typical corner and
-the signed-off period. The workload power is that of the whole workload run of the testbench, at most 100 mW, with at most
-2.80 mW of leakage. The line-rate power is the energy of the workload's two bursts, each in a window from its first
+the signed-off period. The workload power is that of the whole workload run of the testbench, with at most 2.80 mW of leakage. The line-rate power is the energy of the workload's two bursts, each in a window from its first
 beat in to its last beat out (4027.400 to 4612.400 ns and 4975.928 to 5560.928 ns of the run), added and divided by
-the summed length of the windows. It may be at most 1 % above release 1.2's, which the same windows give as
-164.015 mW. The idle time between the bursts, in which the gated macros are still, is left out of it.
+the summed length of the windows. The idle time between the bursts, in which the gated macros are still, is left out of
+it. Release 1.3 took the workload power to 72.319 mW and the line-rate power to 150.674 mW, against release 1.2's
+140.549 mW and 164.015 mW. Release 1.4 may be at most 1 % above release 1.3 in both, that is 73.04 mW and 152.18 mW.
 
 18 Timing budgets and sizes
 ===========================
