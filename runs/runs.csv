@@ -67,3 +67,15 @@ pd-16u,2026-12-23,final,,,,0,0,71808,,,"release 1.3 flow with the outline of RTL
 rel-1.3a,2026-12-23,final,,,,0,0,70788,,,"make signoff from a fresh clone of commit edac202 (session before this one): every sign-off check passed but electrical (ten pins of the scan_mode port buffer's net at 0.40 to 0.47 ns against 0.32 at the slow corner), and the hand-off read-back failed on 172 slow clk_reg and reg_ arcs (about 6.4 ps); power about 72.3 mW, leakage 2.752 mW; not kept"
 rel-1.3b,2026-12-23,final,62.2,0.0,2.2,0,0,70788,60.2,12484,"make signoff from a fresh clone of commit 7cb9084: SIGNOFF PASS (28 checks, release 1.3 goals not yet in the configuration), power 72.30 mW, leakage 2.752 mW, line rate 150.651 mW; own clock check failed on skew, +80.3 ps clk_core to clk_div2 (lkq_b_fold[44] to s2_fold_q[44]), and the macro gate case stopped on a held feed net (ODB-0373); both mended in commit ab3faae"
 lr-1.2,2026-12-23,power,,,,,,73074,,,"the sign-off's power check alone on the rel-1.2 layout rebuilt from commit 5e79d84 (final DEF and netlist equal rel-1.2's), ECO configuration: whole workload 140.549 mW (leakage 2.745 mW), burst 1 (4027.400 to 4612.400 ns) 164.058 mW, burst 2 (4975.928 to 5560.928 ns) 163.972 mW, line rate 164.015 mW; power table runs/power-rel-1.2.rst"
+pd-17a,2026-12-24,cts,,,,,,,,,"scan_en held through placement and its tree built in the tree step after the gate copies (543 leaves of 64 pins within 40 um on BUFx6f, 64 and 8 upper buffers, one at the centre on top, 618 buffers), six rounds of SRAM hanging: leads 31.3 to 59.3 ps on the estimate; the review measured 464 ps of slew for the top level; not continued"
+pd-17b,2026-12-24,cts,,,,,,,,,"pd-17a with every level bounded to 100 um and a chain of repeaters from the port buffer (631 buffers, 13 repeaters): undo record 0 pins 21.7 ps ahead, outside the lead window; stopped"
+pd-17c,2026-12-24,final,,,,0,0,72007,,,"pd-17b with BUFx12f feeds: 631 planned cells, 3,603 setup repair cells, 4,810 hold buffers; with scan_en unbuffered through placement its setup repair added 731 buffers and rebuilt 554 cones (rel-1.3: none and 298); not kept"
+pd-17d,2026-12-24,final,,,,0,0,72026,,,"scan_en tree built at placement (623 cells), test enables of the copies and moved gates on the nearest leaf, enables repaired in the tree step: 2,977 setup repair cells, 4,848 hold buffers, leads 36.8 to 59.3 ps on the estimate (52.2 on average), scan_en slew 144.7 ps; not kept"
+pd-17e,2026-12-24,cts,,,,,,,,,"pd-17d's placement with BUFx4f feeds and two rounds, tree and hold steps only: 1,790 setup repair cells against 2,915, leads 20.9 to 51.3 ps (41.1 on average), outside the window; not kept"
+pd-17f,2026-12-24,cts,,,,,,,,,"pd-17d's placement without the tree step's repair of the gate enables, tree and hold steps only: 72,460 cells after the tree against 72,638, 2,395 rebuilt-logic cells; not kept"
+pd-17g,2026-12-24,final,,,,0,0,71248,,,"pd-17d with the SRAM step aimed at 43 ps: 1,879 setup repair cells, 4,796 hold buffers; own clock check failed, latency buffer 0 pins 22.4 ps ahead (30.7 on the estimate), clk_div2 pins up to 71.2 ps; not kept"
+pd-17h,2026-12-24,cts,,,,,,,,,"pd-17g with scan_en leaves of 96 pins within 48 um on BUFx8: slew 232.7 ps on the estimate, over 220; stopped"
+pd-17i,2026-12-24,cts,,,,,,,,,"pd-17h with leaves on BUFx12f: 3 SRAM pins outside the lead window (22.3 ps); stopped"
+pd-17j,2026-12-24,final,83.5,0.0,3.2,0,0,70370,,,"pd-17i with gate copies of 20 registers: 329 planned cells, 1,177 gate copies, 2,398 setup repair cells, 4,128 hold buffers; own clock check: clk_core insertion 337.6 ps, SRAM leads 35.7 to 52.5 and 32.5 to 68.9 ps, skew 72.4 ps; scan_en slew 162.1 ps; sign-off slack and electrical alone passed (setup +83.5 ps func SS, hold +3.2 ps); the flow of commit 30cbe76"
+pd-17k,2026-12-24,final,,,,0,0,71189,,,"pd-17g with the SRAM step aimed at 45 ps on clock wires priced as on M5: final leads 47.0 to 56.7 and 36.7 to 70.5 ps, change from the estimate -1.0 to +18.8 ps; not kept"
+pd-17l,2026-12-24,final,,,,0,0,71979,,,"pd-17k with pd-17j's leaves: 3,161 setup repair cells, 2,202 clock tree cells, 288 ECO hold buffers; not kept"
