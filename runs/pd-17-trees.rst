@@ -21,18 +21,18 @@ The kind of a net comes from its end pins: scan_en (SE of a scan flop), test_ena
 clock gate), register_enable (a pin whose cell feeds a register that feeds the cell back), select (the other inputs of
 AND-OR and OR-AND cells) and data. The table gives release 1.3's final layout.
 
-===============  ====  ======  =======  ===========  ==========  =============  ============  ============
-kind             nets  ends    buffers  setup cells  nets >= 64  buffers there  from place    from route
-===============  ====  ======  =======  ===========  ==========  =============  ============  ============
-scan_en          1     19,948  513      468          1           513            513           0
-gate_enable      6     121     7        0            0           0              3             4
-register_enable  71    3,311   156      14           16          88             144           12
-select           543   23,874  932      147          128         469            918           14
-reset            1     10      1        0            0           0              1             0
-macro            184   474     184      0            0           0              184           0
-data             465   7,242   507      26           39          47             500           7
-all              1,271 54,980  2,300    655          184         1,117          2,263         37
-===============  ====  ======  =======  ===========  ==========  =============  ============  ============
+===============  =====  ======  =======  ===========  ==========  =============  ==========  ==========
+kind             nets   ends    buffers  setup cells  nets >= 64  buffers there  from place  from route
+===============  =====  ======  =======  ===========  ==========  =============  ==========  ==========
+scan_en          1      19,948  513      468          1           513            513         0
+gate_enable      6      121     7        0            0           0              3           4
+register_enable  71     3,311   156      14           16          88             144         12
+select           543    23,874  932      147          128         469            918         14
+reset            1      10      1        0            0           0              1           0
+macro            184    474     184      0            0           0              184         0
+data             465    7,242   507      26           39          47             500         7
+all              1,271  54,980  2,300    655          184         1,117          2,263       37
+===============  =====  ======  =======  ===========  ==========  =============  ==========  ==========
 
 One net dominates. scan_en reaches 18,501 scan flops and 1,447 clock-gate test enables through 513 slew buffers in up to
 20 stages, and the tree step's setup repair added 468 buffers and inverters to it, once the gate copies had added 1,262

@@ -1,19 +1,19 @@
 name,figure,value
 brecon_rxd,bench_latency_max_cycles,22
 brecon_rxd,bench_lookup_mps,531
-brecon_rxd,cell_area_um2,12486.4
+brecon_rxd,cell_area_um2,12511.2
 brecon_rxd,core_area_um2,38707.3
 brecon_rxd,die_area_um2,40529.3
 brecon_rxd,excepted_endpoints,20
 brecon_rxd,exceptions,8
-brecon_rxd,hold_slack_ns,0.002303
+brecon_rxd,hold_slack_ns,0.003184
 brecon_rxd,max_delays_ns,0.941
 brecon_rxd,period_ns,0.941
-brecon_rxd,power_mw,72.3193
-brecon_rxd,setup_slack_ns,0.062151
+brecon_rxd,power_mw,71.6939
+brecon_rxd,setup_slack_ns,0.08348
 brecon_rxd,synth_cells,60114
-brecon_rxd,timed_endpoints,81325
-brecon_rxd,wire_length_um,800751
+brecon_rxd,timed_endpoints,81155
+brecon_rxd,wire_length_um,804284
 brecon_rxd_eco,bench_latency_max_cycles,22
 brecon_rxd_eco,bench_lookup_mps,531
 brecon_rxd_eco,cell_area_um2,12534.4
