@@ -523,7 +523,7 @@ reason for none, and the check or run that covers it.
      - low
      - Release 1.4 changes no RTL, so its netlist is rel-1.3's and the table's pins are the pin placer's own choice for
        it. The trial with the pin placer's pins was therefore not run.
-     - record rel-1.4 (synthesis stamp equal to rel-1.3's)
+     - record rel-1.4 (the synthesized netlist equals rel-1.3's, SHA-256 9d164c1883dcfdaf)
    * - RV-23
      - One buffer at the centre of the scan_en tree, driving buffers 130 um away, read 464 ps of slew on the estimate
        against 320 ps, and the held tree can be repaired by nothing later.

@@ -10,8 +10,8 @@ port. The chip carries two instances, one for each port. The data enters at the 
 east edge toward the host queues, 22 clk_core cycles later. The ports, their protocol and the registers are given in the
 Brecon-RXD interface, and the design in the Brecon-RXD specification.
 
-The table gives the outline and contents of the block as laid out in rel-1.3, the release 1.3 layout built from source
-(section 13), with the figures of its sign-off (rel-1.3).
+The table gives the outline and contents of the block as laid out in rel-1.4, the release 1.4 layout built from source
+(section 14), with the figures of its sign-off (rel-1.4).
 
 =====================  ==================================================================================
 item                   figure
@@ -21,8 +21,8 @@ core                   278.37 um by 139.05 um, 38,707 um2, 2.16 um inside the ou
 signal layers          M1 to M7
 supply pins            VDD and VSS straps on M8 and M9
 SRAM macros            20, at WAYS = 3, 10,627 um2
-placed cells           70,827 of 12,486 um2, without fill, decap, taps and macros (section 10)
-utilisation            60.2% of the core, by the placed cells, taps and macros
+placed cells           70,370 of 12,511 um2, without fill, decap, taps and macros (section 10)
+utilisation            60.3% of the core, by the placed cells, taps and macros
 clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10 ns) in for shift
 =====================  ==================================================================================
 
@@ -34,8 +34,9 @@ clocks                 clk_core (941 ps) in, clk_reg (3764 ps) out, scan_clk (10
 
 Every signal pin is a shape of 24 nm by 84 nm on the outline, on M4 on the west and east edges and on M5 on the north
 and south edges. The table gives each group of pins with its edge, layer, count and span, measured from the southwest
-corner of the outline in rel-1.3. Release 1.3 keeps each group on its edge and layer, but the outline is 0.054 um
-narrower and 0.27 um lower than release 1.2's and most pins moved along their edge (section 13).
+corner of the outline. Release 1.4 keeps the outline and every pin of release 1.3 exactly (section 14). Release 1.3 kept
+each group on its edge and layer, but its outline is 0.054 um narrower and 0.27 um lower than release 1.2's and most
+pins moved along their edge (section 13).
 
 ===============================  ======  ======  =====  ==============================================
 pins                             edge    layer   count  span
@@ -95,60 +96,60 @@ pin, at every corner. Any difference comes out of the 400 ps input and 470 ps ou
 interface, section 1.2.
 
 The table gives the insertion of each clock at the slow corner, from the clk_core pin (scan_clk from its own pin). The
-latest and average figures come from the project's own clock check on extracted wires (rel-1.3); since release 1.3 the
+latest and average figures come from the project's own clock check on extracted wires (rel-1.4); since release 1.3 the
 SRAM clock pins count among the sinks of their clock. The mean arrival and the spread of the registers on port paths
-about it come from the sign-off's clocks check (rel-1.3).
+about it come from the sign-off's clocks check (rel-1.4).
 
 ================  ==========  ==========  ==========  ============  =============  ==========
 clock             latest      average     limit       mean arrival  port spread    limit
 ================  ==========  ==========  ==========  ============  =============  ==========
-clk_core          325.5 ps    300.8 ps    350 ps      302.9 ps      21.6 ps        47.1 ps
-clk_div2          372.6 ps    358.3 ps    420 ps      349.6 ps      no port
-clk_div4          341.0 ps    333.3 ps    420 ps      317.0 ps      1.8 ps         188.2 ps
-scan_clk, shift                                       329.2 ps      43.6 ps        500 ps
+clk_core          337.6 ps    311.2 ps    350 ps      308.6 ps      26.9 ps        47.1 ps
+clk_div2          395.6 ps    360.4 ps    420 ps      340.8 ps      no port
+clk_div4          335.8 ps    329.3 ps    420 ps      312.9 ps      2.3 ps         188.2 ps
+scan_clk, shift                                       330.1 ps      57.3 ps        500 ps
 ================  ==========  ==========  ==========  ============  =============  ==========
 
-The mean arrivals at the other corners are given in the table (rel-1.3).
+The mean arrivals at the other corners are given in the table (rel-1.4).
 
 ================  ==========  ==========  ==========
 clock             slow        typical     fast
 ================  ==========  ==========  ==========
-clk_core          302.9 ps    243.5 ps    212.9 ps
-clk_div2          349.6 ps    272.1 ps    231.3 ps
-clk_div4          317.0 ps    243.9 ps    205.6 ps
-scan_clk, shift   329.2 ps    257.4 ps    218.9 ps
+clk_core          308.6 ps    245.9 ps    213.5 ps
+clk_div2          340.8 ps    263.0 ps    222.4 ps
+clk_div4          312.9 ps    241.6 ps    204.3 ps
+scan_clk, shift   330.1 ps    256.0 ps    216.3 ps
 ================  ==========  ==========  ==========
 
-Skew between registers that exchange data, within and between the three clocks, is at most 74.5 ps against the limit of
-80 ps (own clock check, rel-1.3), after the skew stage of the layout flow (Brecon-RXD specification, section 14.2). The
-SRAM clock pins lead the flops of their clock by 25.2 to 65.9 ps on purpose, within their window of 25 to 75 ps, and are
+Skew between registers that exchange data, within and between the three clocks, is at most 72.4 ps against the limit of
+80 ps (own clock check, rel-1.4), after the skew stage of the layout flow (Brecon-RXD specification, section 14.2). The
+SRAM clock pins lead the flops of their clock by 32.5 to 68.9 ps on purpose, within their window of 25 to 75 ps, and are
 left out of the skew. All of this lies inside the block, and the chip needs no budget for it. The clock slew at the
-18,503 register clock pins is at most 38.0 ps at the typical corner against the limit of 60 ps (rel-1.3).
+18,503 register clock pins is at most 38.7 ps at the typical corner against the limit of 60 ps (rel-1.4).
 
-No clock limit is missed on rel-1.3. The clk_core insertion lies 24.5 ps under its limit (5.5 ps in release 1.2), and
-the mean arrivals moved by up to 17 ps from release 1.2 (clk_core 320.2 ps to 302.9 ps at the slow corner), which
+No clock limit is missed on rel-1.4. The clk_core insertion lies 12.4 ps under its limit (24.5 ps in rel-1.3), and
+the mean arrivals moved by up to 8.8 ps from release 1.3 (clk_div2 349.6 ps to 340.8 ps at the slow corner), which
 changes the port timing of the model (section 9).
 
 3.3 Forwarded clk_reg
 ---------------------
 
 clk_reg is taken from a leaf of the clk_div4 tree through the block's forwarding buffer, the port buffer and three delay
-buffers to the north edge (rel-1.3, as in release 1.2). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
+buffers to the north edge (rel-1.4, as in release 1.2). The delay buffers hold it back in shift, where clk_reg carries scan_clk and must
 leave after the registers that it times. The register port is timed at the pins against clk_reg (section 5), so the
 requester runs on clk_reg as received at the pin and needs no balance with clk_core. clk_reg is timed into 10 fF like
 every output, and the chip must buffer it right at the pin for a larger load.
 
 Where the chip relates clk_reg to its own clocks, it takes the insertion from the clk_core pin to the clk_reg pin from
 the timing model, which carries it as an arc from clk_core to clk_reg. The table gives each arc, early to late, of the
-hand-off model of rel-1.3 and of flat timing of its layout, from the hand-off read-back (section 9.2).
+hand-off model of rel-1.4 and of flat timing of its layout, from the hand-off read-back (section 9.2).
 
 =======  =======  ===================  ===================  ==========
 corner   edge     model                flat timing          run
 =======  =======  ===================  ===================  ==========
-slow     rise     400.3 to 458.4 ps    400.2 to 459.5 ps    rel-1.3
-slow     fall     424.5 to 488.8 ps    424.3 to 489.8 ps    rel-1.3
-fast     rise     247.0 to 281.3 ps    246.9 to 281.6 ps    rel-1.3
-fast     fall     253.4 to 291.3 ps    253.4 to 291.7 ps    rel-1.3
+slow     rise     398.1 to 456.7 ps    398.0 to 457.9 ps    rel-1.4
+slow     fall     422.2 to 487.0 ps    422.1 to 488.1 ps    rel-1.4
+fast     rise     246.2 to 280.8 ps    246.2 to 281.2 ps    rel-1.4
+fast     fall     252.6 to 290.7 ps    252.5 to 291.1 ps    rel-1.4
 =======  =======  ===================  ===================  ==========
 
 4 Resets and power-on
@@ -207,14 +208,16 @@ ports and their use.
 port         use
 ===========  ==============================================================================================
 scan_mode    Static. 0 in functional mode. 1 in test, where scan_clk drives all three trees.
-scan_en      1 while shifting. Also the test enable of every clock gate.
+scan_en      1 while shifting. Also the test enable of every clock gate. Hold it steady for at least 1 ns
+             before a capture edge: it reaches its last pin 778 ps after the port at the slow corner
+             (tree step, rel-1.4).
 scan_in      16 chain inputs on the south edge, ignored while scan_mode is 0.
 scan_out     16 chain outputs on the south edge, 0 while scan_mode is 0.
 scan_clk     10 ns. The tester side of shift is timed at 4 ns each way.
 ===========  ==============================================================================================
 
-The tester's 4 ns count from the mean scan_clk arrival at the registers, 329.2 ps at the slow corner (rel-1.3). The
-table gives the chains of rel-1.3, from the stitch lines of its placement log; they have the lengths of release 1.2's.
+The tester's 4 ns count from the mean scan_clk arrival at the registers, 330.1 ps at the slow corner (rel-1.4). The
+table gives the chains of rel-1.4, from the stitch lines of its placement log; they have the lengths of release 1.2's.
 
 =========  ==========  ===============
 chains     tree        flops each
@@ -227,7 +230,7 @@ chains     tree        flops each
 =========  ==========  ===============
 
 The 16 chains hold 18,501 flops, and a load of the longest takes 1,257 scan_clk cycles (12.6 us). The project's scan
-shift check passed on all 16 chains of rel-1.3, each with the length of the table, in a run of 1,513 scan_clk cycles.
+shift check passed on all 16 chains of rel-1.4, each with the length of the table, in a run of 1,513 scan_clk cycles.
 The two instances may share scan_clk, scan_mode and scan_en. Their chains are separate, and the chip may run them as 32
 chains or join them in pairs.
 
@@ -242,9 +245,9 @@ scan_mode and scan_en are 1 and only scan_clk is defined.
 
 The supply pins are the M8 and M9 straps of the block's grid, which the chip's own M8 and M9 straps join by overlap
 (section 8.3). Below them, the grid runs from M1 and M2 rails through M5 and M6 straps at 4.32 um to an M7, M8 and M9
-mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.3,
-measured from the southwest corner of the outline to the lower or left edge of the first strap. They lie where release
-1.2's did, in the same number; only their ends follow the smaller core.
+mesh at 10.8 um, and the macros join it through M5 straps over their M4 pins. The table gives the straps of rel-1.3
+and rel-1.4, which are equal, measured from the southwest corner of the outline to the lower or left edge of the first
+strap. They lie where release 1.2's did, in the same number; only their ends follow the smaller core of release 1.3.
 
 =====  =====  ==========  =======  ========  ============  ======  ======================
 net    layer  direction   width    pitch     first strap   straps  extent
@@ -259,14 +262,14 @@ VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     13      x 2.16 to 280
 ---------------
 
 The block is held to a static drop of 3% of the supply on each rail, from its M9 straps to its cells (Brecon-RXD
-specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.3 measured the
+specification, section 17). This is the block's share of the chip's budget only. The sign-off of rel-1.4 measured the
 drops in the table, with every M9 strap taken as an ideal source and the power of section 7.3.
 
 =====  =======  ==============  ===================================================================
 net    drop     share of 0.7 V  worst point
 =====  =======  ==============  ===================================================================
-VDD    5.4 mV   0.77%           clk_core leaf buffer clkbuf_leaf_75_clk_core_tap_0_1, at (94.8, 121.2) um
-VSS    5.2 mV   0.75%           latency-buffer macro u_datapath.g_buffer[1], at (107.2, 127.1) um
+VDD    6.1 mV   0.88%           clk_core leaf buffer clkbuf_leaf_66_clk_core_tap_0_1, at (94.8, 119.6) um
+VSS    6.1 mV   0.86%           clk_core leaf buffer clkbuf_leaf_66_clk_core_tap_0_1, at (94.8, 119.3) um
 =====  =======  ==============  ===================================================================
 
 The chip's own drop from its bumps to the straps of each instance adds to this. The chip budgets against the block's 3%
@@ -277,29 +280,30 @@ most 2% at the straps.
 ---------
 
 The sign-off's power check takes its activity from the testbench's workload run (test=workload), simulated without cell
-delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 299,466 pins of rel-1.3. It
+delays on the final netlist with clk_core at 941 ps. That run annotated every one of the 298,688 pins of rel-1.4. It
 loads the tenant table and a metered tenant, sets up 36 flows and then sends two bursts of 300 minimum frames back to
 back, one lookup every two cycles, above the input envelope, with new flows among them. Power is averaged over the whole
 run of 15.9 us at the typical corner, warm-up and drains included, so it lies below the power of the bursts alone. The
 SRAM power is taken from their Liberty views and the configuration's figures (3 mW for each of the ten 64x64 register
 files and 1.5 mW for every other macro), so the macro figure is an estimate. Glitch power is not counted. The table
-gives the power of rel-1.3 by group at the typical corner (rel-1.3), beside release 1.2's (lr-1.2, equal to so_rel12).
+gives the power of rel-1.4 by group at the typical corner, beside release 1.3's (rel-1.3) and release 1.2's (lr-1.2,
+equal to so_rel12).
 
-================  ===========  ===========
-group             rel-1.2      rel-1.3
-================  ===========  ===========
-SRAM macros       120.6 mW     52.8 mW
-sequential        10.2 mW      9.6 mW
-clock             8.6 mW       8.7 mW
-combinational     1.2 mW       1.1 mW
-total             140.5 mW     72.3 mW
-================  ===========  ===========
+================  ===========  ===========  ===========
+group             rel-1.2      rel-1.3      rel-1.4
+================  ===========  ===========  ===========
+SRAM macros       120.6 mW     52.8 mW      52.8 mW
+sequential        10.2 mW      9.6 mW       9.6 mW
+clock             8.6 mW       8.7 mW       8.1 mW
+combinational     1.2 mW       1.1 mW       1.1 mW
+total             140.5 mW     72.3 mW      71.7 mW
+================  ===========  ===========  ===========
 
-Leakage is 2.75 mW of the total. The SRAM clock gates take the edges at which a macro is not accessed off its clock
-pins (section 13). Over the two bursts of the workload alone, at line rate, the block draws 150.674 mW (164.0 mW in
-release 1.2; record rel-1.3, section 7.2), which is the figure for a port that is kept busy. On the workload each
-instance draws about 103 mA at 0.7 V, and the two instances take about 145 mW together; at line rate about
-215 mA and 301 mW.
+Leakage is 2.74 mW of the total. The SRAM clock gates take the edges at which a macro is not accessed off its clock
+pins (section 13). Over the two bursts of the workload alone, at line rate, the block draws 149.965 mW (150.674 mW in
+release 1.3 and 164.0 mW in release 1.2; record rel-1.4, section 7), which is the figure for a port that is kept busy.
+On the workload each instance draws about 102 mA at 0.7 V, and the two instances take about 143 mW together; at line
+rate about 214 mA and 300 mW.
 
 8 Two instances
 ===============
@@ -377,23 +381,23 @@ parasitics         brecon_rxd_slow.spef,                 extraction of the route
 manifest           manifest.txt                          size and checksum of each view
 =================  ====================================  ===========================================================
 
-The table gives the size of each view of rel-1.3 and the first 16 digits of its SHA-256 checksum, taken from the views
-that ``make signoff`` wrote on the release build. The constraints equal release 1.2's; the abstract has the new outline
-and pins of section 2.1.
+The table gives the size of each view of rel-1.4 and the first 16 digits of its SHA-256 checksum, taken from the views
+that ``make signoff`` wrote on the release build. The constraints equal release 1.2's and 1.3's, and the abstract
+equals release 1.3's byte for byte.
 
 ======================  ===========  =================================================
 file                    bytes        SHA-256, first 16
 ======================  ===========  =================================================
-brecon_rxd.gds          117,357,146  b590d2eeaa1f4dd7
+brecon_rxd.gds          119,497,960  763518425022d49a
 brecon_rxd.lef              191,440  211aebafab78777c
-brecon_rxd.v             10,273,745  296b212893be95e7
-brecon_rxd_lvs.v         19,400,777  26c6167bbcf824b9
+brecon_rxd.v             10,562,891  616b586cc8db797b
+brecon_rxd_lvs.v         19,656,730  f6094d840c337c0c
 brecon_rxd_func.sdc         350,872  be90ceaf08024975
 brecon_rxd_shift.sdc        357,833  5178f406f229a890
-brecon_rxd_slow.lib       3,262,703  74ec5939ab8c0e03
-brecon_rxd_fast.lib       3,143,677  e96787437908fe27
-brecon_rxd_slow.spef    121,488,388  1cac1b87f4fd0bd0
-brecon_rxd_fast.spef    121,488,672  f061c291f867ad9a
+brecon_rxd_slow.lib       3,258,500  07129606a5c407ef
+brecon_rxd_fast.lib       3,151,182  0815736449620db9
+brecon_rxd_slow.spef    123,265,170  257c17b51d1f4590
+brecon_rxd_fast.spef    123,265,458  bae3a9a3b091dddb
 ======================  ===========  =================================================
 
 The port constraints count the port delays from the clk_core pin, so with the timing model the chip times mac\_ and
@@ -423,77 +427,77 @@ GDS                top cell brecon_rxd, extent within the outline
 
 The tolerance of 5 ps is half the 10 ps hold uncertainty of the constraints, so an error within it leaves the chip at
 least half that margin. ``make check-handoff-case`` shows that the comparison fails on a copy of the slow model without
-the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.3.
+the setup arc of mac_sop. DRC and LVS of the layout are the sign-off's own checks, which passed on rel-1.4.
 
 9.3 Model against flat timing
 -----------------------------
 
 The table gives the largest difference between the model and flat timing for each figure, over both instances and
-every port of the group, from the hand-off read-back of rel-1.3.
+every port of the group, from the hand-off read-back of rel-1.4.
 
 =========================================  =====  =================  =================
 figure                                     ports  slow               fast
 =========================================  =====  =================  =================
-mac\_ setup requirement                    522    0.2 ps             0.1 ps
-mac\_ hold requirement                     522    0.7 ps             0.2 ps
-dec\_ clock-to-output, late                560    0.7 ps             0.2 ps
+mac\_ setup requirement                    522    0.1 ps             0.1 ps
+mac\_ hold requirement                     522    0.9 ps             0.2 ps
+dec\_ clock-to-output, late                560    0.8 ps             0.2 ps
 dec\_ clock-to-output, early               560    0.4 ps             0.2 ps
 reg\_ input setup requirement              50     0.1 ps             0.1 ps
 reg\_ input hold requirement               50     1.3 ps             0.4 ps
-reg\_ clock-to-output, late                34     1.2 ps             0.1 ps
-reg\_ clock-to-output, early               34     0.4 ps             0.2 ps
-rst_*_n setup requirement                  3      0.1 ps             0.0 ps
-clk_reg insertion, rise, late and early    1      1.2 ps             0.3 ps
-clk_reg insertion, fall, late and early    1      1.0 ps             0.4 ps
+reg\_ clock-to-output, late                34     1.3 ps             0.2 ps
+reg\_ clock-to-output, early               34     0.5 ps             0.2 ps
+rst_*_n setup requirement                  3      0.0 ps             0.1 ps
+clk_reg insertion, rise, late and early    1      1.2 ps             0.4 ps
+clk_reg insertion, fall, late and early    1      1.1 ps             0.4 ps
 =========================================  =====  =================  =================
 
-The read-back passed on every arc of rel-1.3. The largest difference is 1.3 ps, on the reg\_ input hold requirement
-at the slow corner, against the tolerance of 5 ps. mac_sop, whose setup arc failed the read-back of rel-1.0 by 7.0 ps,
-has a setup requirement of 67.2 ps in the model and 67.4 ps in flat timing at the slow corner, and of -16.6 and
--16.5 ps at the fast corner (10.6, 10.7, -40.0 and -40.0 ps in rel-1.2). The path inside the block is a new one of
-a new layout; the cause of the change was not traced, and the sign-off's timing of the port budgets passed. Every other
-view passed its check (rel-1.3).
+The read-back passed on every arc of rel-1.4. The largest difference is 1.3 ps, on the reg\_ input hold requirement
+and the late reg\_ clock-to-output at the slow corner, against the tolerance of 5 ps. mac_sop, whose setup arc failed
+the read-back of rel-1.0 by 7.0 ps, has a setup requirement of 58.3 ps in the model and 58.2 ps in flat timing at the
+slow corner, and of -14.6 and -14.5 ps at the fast corner (67.2, 67.4, -16.6 and -16.5 ps in rel-1.3). Every other view
+passed its check (rel-1.4).
 
 10 Size
 =======
 
 ``make cell-classes`` counts the placed cells of a database by class. The clock tree is found by tracing from the clock
-pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, and the hold buffers by
-the names that hold repair and the ECO give them. The total equals the sign-off's placed-cell count, which leaves out
-fill, decap, taps and macros (70,827 on rel-1.3 in both). The table gives the classes of rel-1.1, rel-1.2 and rel-1.3;
-those of rel-1.0 are in the Brecon-RXD specification, section 18.2.
+pins through buffers, muxes and the clock pins of gates up to the register and SRAM clock pins, the planned scan_en tree
+by the names that placement gives it, and the hold buffers by the names that hold repair and the ECO give them. The
+total equals the sign-off's placed-cell count, which leaves out fill, decap, taps and macros (70,370 on rel-1.4 in
+both). The table gives the classes of rel-1.2, rel-1.3 and rel-1.4; those of rel-1.0 and rel-1.1 are in the
+Brecon-RXD specification, section 18.2.
 
 ===============  =======  =======  =======  =====================================================================
-class            rel-1.1  rel-1.2  rel-1.3  contents in rel-1.3
+class            rel-1.2  rel-1.3  rel-1.4  contents in rel-1.4
 ===============  =======  =======  =======  =====================================================================
-logic            40,308   40,311   40,217   cells of synthesis, with the clock gates (the 32 SRAM gates and the
+logic            40,311   40,217   39,876   cells of synthesis, with the clock gates (the 32 SRAM gates and the
                                             register gates of release 1.3 among them), muxes and dividers
 scan             18,571   18,571   18,571   18,501 scan flops, the scan gates and the scan_mode and scan port
                                             buffers
-clock tree       1,669    1,669    1,877    buffers and inverters on clock nets (615, with the 20 SRAM feed
-                                            buffers and the 5 skew buffers) and gate copies (1,262)
-hold             4,794    4,794    4,243    buffers of hold repair after placement, the tree and routing, and of
+clock tree       1,669    1,877    1,723    buffers and inverters on clock nets (546, with the 20 SRAM feed
+                                            buffers and the skew buffer) and gate copies (1,177)
+planned trees    0        0        329      the scan_en tree: 277 leaves, 41 upper buffers and 11 repeaters
+hold             4,794    4,243    4,128    buffers of hold repair after placement, the tree and routing, and of
                                             the layout flow's ECO
-port buffers     1,147    1,147    1,145    buffers at the data and reset ports
-repair           6,497    6,497    4,689    setup repair 2,365 (291 buffers, 775 inverters, 1,299 rebuilt cells),
-                                            slew and load buffers 2,300, and 24 others
+port buffers     1,147    1,145    1,162    buffers at the data and reset ports
+repair           6,497    4,689    4,496    setup repair 2,398 (41 buffers, 21 inverters, 2,336 rebuilt cells),
+                                            slew and load buffers 2,091, and 7 others
 tie              85       85       85       tie cells, one for each group of up to 16 neighbouring constant macro
                                             pins (54) and 31 at the pins of cells
-total            73,071   73,074   70,827   placed cells, as the sign-off counts them
-taps             6,438    6,438    6,428    not counted
-fill and decap   103,846  103,886  99,872   not counted
+total            73,074   70,827   70,370   placed cells, as the sign-off counts them
+taps             6,438    6,428    6,428    not counted
+fill and decap   103,886  99,872   99,588   not counted
 macros           20       20       20       not counted
 ===============  =======  =======  =======  =====================================================================
 
-Release 1.3 aimed at 70,500 placed cells and missed it by 327 (Brecon-RXD README, release 1.3). Its setup repair is a
-third of release 1.2's, since the placer keeps none of its own repair, but the slew repair that takes the placer's
-place adds 2,300 buffers, and the gates on the SRAM pins bring more gate copies.
+Release 1.4 meets the goal of 70,500 placed cells that release 1.3 missed by 327. scan_en, which repair had given 981
+cells in rel-1.3, takes 329 in its planned tree, and the gate copies fell by 85 (Brecon-RXD README, release 1.4).
 
-The flow's hold count by step (``make hold-count``) finds 4,246 hold buffers in rel-1.3 (4,797 in rel-1.1). The steps
-timed in func added 3,561 of them (47 after placement, 62 after the tree, 3,433 in hold repair at both corners, 8 after
-routing and 11 in the ECO), and the steps timed in shift added 685 (656 in hold repair and 29 in the ECO). Three of the
-shift buffers are the delay buffers ahead of clk_reg, which drive a clock and count in the clock tree here, so the hold
-class holds three buffers fewer.
+The flow's hold count by step (``make hold-count``) finds 4,131 hold buffers in rel-1.4 (4,246 in rel-1.3). The steps
+timed in func added 3,125 of them (50 after placement, 74 after the tree, 2,910 in hold repair, 64 after routing and 27
+in the ECO), and the steps timed in shift added 1,006 (935 in hold repair and 15 in the ECO at the fast corner, 56 in
+hold repair at the slow corner). Three of the shift buffers are the delay buffers ahead of clk_reg, which drive a clock
+and count in the clock tree here, so the hold class holds three buffers fewer.
 
 11 Release 1.1 base
 ===================
@@ -548,3 +552,21 @@ layout built from source, and the chip takes every view of section 9 anew. For t
   rel-1.3, section 7), so two instances draw about 145 mW on the workload.
 - The proof of the final netlist by the equivalence tool gave no answer (record rel-1.3, section 9); the sign-off's
   equiv and rtl checks passed on it.
+
+14 Release 1.4
+==============
+
+Release 1.4 keeps release 1.3's function cycle for cycle, and its abstract exactly. The RTL, the ports, their protocol
+and timing budgets, the registers and ID are release 1.3's. For the chip:
+
+- The outline, the core, every signal pin and the supply straps are rel-1.3's, read from a table of its final layout,
+  and the abstract LEF and both port constraint files are equal byte for byte (section 9.1). A chip that placed
+  release 1.3 places release 1.4 unchanged, with the same channel and origins (section 8).
+- The timing model, the netlists, the parasitics and the GDS are new (section 9.1). The mean clock arrivals moved by
+  up to 8.8 ps (section 3.2) and the clk_reg insertion by up to 2.3 ps (section 3.3).
+- scan_en is buffered inside the block by a tree of its own. The tester must hold scan_en steady for at least 1 ns
+  before a capture edge (section 6).
+- The workload power fell from 72.3 mW to 71.7 mW and the line-rate power is 149.965 mW (section 7.3). The static
+  drop rose from 0.77 % to 0.88 % of the supply, within the block's 3 % (section 7.2).
+- The proof of the final netlist by the equivalence tool was not run on rel-1.4; the sign-off's equiv and rtl checks
+  passed on it.

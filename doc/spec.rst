@@ -731,27 +731,29 @@ table side about 27,000 cells and the data path about 31,000 (runs syn-01 and sy
 about 700 cells a way, so it is set to 3. The layout then adds about 2.4 times the planned buffers (rel-1.1, against
 about four times in rel-1.0), mostly for setup repair and for hold.
 
-The table gives the planned placed cells at WAYS = 3 by class, with the counts of rel-1.0, rel-1.1 and rel-1.3
-(``make cell-classes``), whose totals are the sign-off's placed-cell counts (82,687 in so_rel1, 73,071 in so_rel11 and
-70,827 in rel-1.3). The plan follows rel-1.1; release 1.3 aimed at 70,500 and missed it (Brecon-RXD README, release
-1.3). Fill, decap, taps and the 20 macros are not counted.
+The table gives the planned placed cells at WAYS = 3 by class, with the counts of rel-1.0, rel-1.1, rel-1.3 and rel-1.4
+(``make cell-classes``), whose totals are the sign-off's placed-cell counts (82,687 in so_rel1, 73,071 in so_rel11,
+70,827 in rel-1.3 and 70,370 in rel-1.4). Release 1.3 aimed at 70,500 and missed it, and release 1.4 met it with the
+planned scan_en tree of section 15 (Brecon-RXD README, release 1.4). Fill, decap, taps and the 20 macros are not
+counted.
 
-================================================  ===========  ==========  ==========  ==========
-class                                             first plan   rel-1.0     rel-1.1     rel-1.3
-================================================  ===========  ==========  ==========  ==========
-logic, with the clock gates and muxes                          40,675      40,308      40,217
-scan flops, scan gates and scan buffers                        18,571      18,571      18,571
-logic and scan together                           49,500       59,246      58,879      58,788
-hold buffers                                                   13,559      4,794       4,243
-setup and slew repair                                          6,244       6,497       4,689
-clock tree buffers and gate copies                             1,672       1,669       1,877
-port buffers                                                   1,090       1,147       1,145
-ties                                                           876         85          85
-buffers and ties added by the layout together     6,000        23,441      14,192      12,039
-total                                             55,500       82,687      73,071      70,827
-================================================  ===========  ==========  ==========  ==========
+================================================  ===========  ==========  ==========  ==========  ==========
+class                                             first plan   rel-1.0     rel-1.1     rel-1.3     rel-1.4
+================================================  ===========  ==========  ==========  ==========  ==========
+logic, with the clock gates and muxes                          40,675      40,308      40,217      39,876
+scan flops, scan gates and scan buffers                        18,571      18,571      18,571      18,571
+logic and scan together                           49,500       59,246      58,879      58,788      58,447
+hold buffers                                                   13,559      4,794       4,243       4,128
+setup and slew repair                                          6,244       6,497       4,689       4,496
+planned scan_en tree                                           0           0           0           329
+clock tree buffers and gate copies                             1,672       1,669       1,877       1,723
+port buffers                                                   1,090       1,147       1,145       1,162
+ties                                                           876         85          85          85
+buffers and ties added by the layout together     6,000        23,441      14,192      12,039      11,923
+total                                             55,500       82,687      73,071      70,827      70,370
+================================================  ===========  ==========  ==========  ==========  ==========
 
-The planned size is therefore about 73,000 placed cells. The sign-off's size check judges the synthesized netlist
+The planned size is therefore about 70,500 placed cells. The sign-off's size check judges the synthesized netlist
 alone, which held 60,383 cells without buffers and ties against its bar of 150,000 (so_rel1 and so_rel11).
 
 18.3 Throughput

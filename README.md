@@ -7,54 +7,55 @@ cache at one lookup every two cycles, applies its counters and token-bucket mete
 the inner frame east with its queue and flow metadata, 22 clk_core cycles after the first outer beat. A frame whose
 tail turns out bad leaves with its error flag set, and every table update that it made is reverted. The block is
 closed flat in ASAP7 at 1.0625 GHz with three related clocks, two modes (func and shift), 20 SRAMs at `WAYS` = 3
-and about 71,000 placed cells.
+and about 70,400 placed cells.
 
 ![Layout of brecon_rxd](runs/img/layout.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured by the named run. Runs are recorded in
-`runs/`. rel-1.3 is the release layout, built by `make signoff` from a fresh clone of commit ab3faae with an empty
+`runs/`. rel-1.4 is the release layout, built by `make signoff` from a fresh clone of commit 30cbe76 with an empty
 build folder; its full sign-off run recorded its figures in `runs/signoff.csv`, and the own checks and the line-rate
-power ran in the same command (record `runs/rel-1.3.rst`). Release 1.2 figures come from rel-1.2 and from lr-1.2, the
-power check alone on the rebuilt rel-1.2 layout (same record, section 1).
+power ran in the same command (record `runs/rel-1.4.rst`). Release 1.3 figures come from rel-1.3 (record
+`runs/rel-1.3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per microsecond | at least 531 | 531 | bench workload, rel-1.3 |
-| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.3 |
-| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.3 |
-| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +62.2 ps and +498.2 ps | sign-off slack and goals, rel-1.3 |
-| setup slack, all modes and corners | at least 0 | +62.2 ps (func, slow corner) | sign-off slack, rel-1.3 |
-| hold slack, all modes and corners | at least 0 | +2.3 ps (shift, fast corner) | sign-off slack, rel-1.3 |
-| line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.3 |
-| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.3 |
-| router violations | 0 | 0 | sign-off routing, rel-1.3 |
-| DRC | 0 | 0 | sign-off drc, rel-1.3 |
-| IR drop | at most 3 % | 0.77 % | sign-off ir, rel-1.3 |
-| clock-pin slew, typical corner | at most 60 ps | 38.0 ps | sign-off clocks, rel-1.3 |
-| die area (outline from the synthesis at 53 %) | 39,500 to 40,700 um2 | 40,529 um2 | sign-off goals, rel-1.3 |
-| power, sustained workload | at most 100 mW (release 1.3) | 72.319 mW (release 1.2: 140.549) | sign-off power and goals, rel-1.3 |
-| leakage | at most 2.80 mW (release 1.3) | 2.752 mW (release 1.2: 2.745) | sign-off power and goals, rel-1.3 |
-| power at line rate, both bursts | at most 1 % over release 1.2's 164.015 mW, 165.655 mW | 150.674 mW, ratio 0.919 | `make power-bursts`, rel-1.3 and lr-1.2 |
-| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 325.5 ps | own clock check, rel-1.3 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 372.6 ps and 341.0 ps | own clock check, rel-1.3 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps | 36.5 to 64.4 ps (clk_core), 25.2 to 65.9 ps (clk_div2) | own clock check, rel-1.3 |
-| skew at flops that exchange data, within and between clocks | at most 80 ps | 74.5 ps worst | own clock check, rel-1.3 |
-| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.3 |
-| every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.3 |
-| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners | own gate timing, rel-1.3 |
-| SLVT share | at most 35 % | 6.3 % | own check, rel-1.3 |
-| placed cells | at most 70,500 (release 1.3) | 70,827: missed, pending | sign-off placement and goals, rel-1.3 |
-| setup repair cells | at most 3,000 (release 1.3) | 2,365 | `make cell-classes`, rel-1.3 |
-| hold buffers | at most 6,500 (release 1.1) | 4,243 | `make cell-classes`, rel-1.3 |
-| hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.3 |
-| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer (record rel-1.3, section 9) | `make equivalence-final`, rel-1.3 layout |
+| lookups per microsecond | at least 531 | 531 | bench workload, rel-1.4 |
+| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.4 |
+| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.4 |
+| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +83.5 ps and +502.6 ps | sign-off slack and goals, rel-1.4 |
+| setup slack, all modes and corners | at least 0 | +83.5 ps (func, slow corner) | sign-off slack, rel-1.4 |
+| hold slack, all modes and corners | at least 0 | +3.2 ps (shift, fast corner) | sign-off slack, rel-1.4 |
+| line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.4 |
+| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.4 |
+| router violations | 0 | 0 | sign-off routing, rel-1.4 |
+| DRC | 0 | 0 | sign-off drc, rel-1.4 |
+| IR drop | at most 3 % | 0.88 % | sign-off ir, rel-1.4 |
+| clock-pin slew, typical corner | at most 60 ps | 38.7 ps | sign-off clocks, rel-1.4 |
+| die area | 39,500 to 40,700 um2 | 40,529 um2 | sign-off goals, rel-1.4 |
+| die, core and pins equal to rel-1.3's (release 1.4) | equal | equal; abstract LEF equal byte for byte | own abstract check, rel-1.4 |
+| power, sustained workload | at most 73.04 mW (release 1.4) | 71.694 mW (release 1.3: 72.319) | sign-off power and goals, rel-1.4 |
+| leakage | at most 2.80 mW (release 1.3) | 2.737 mW (release 1.3: 2.752) | sign-off power and goals, rel-1.4 |
+| power at line rate, both bursts | at most 152.18 mW (release 1.4) | 149.965 mW (release 1.3: 150.674) | `make power-bursts`, rel-1.4 |
+| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 337.6 ps | own clock check, rel-1.4 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 395.6 ps and 335.8 ps | own clock check, rel-1.4 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2) | own clock check, rel-1.4 |
+| skew at flops that exchange data, within and between clocks | at most 80 ps | 72.4 ps worst | own clock check, rel-1.4 |
+| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.4 |
+| every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.4 |
+| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners | own gate timing, rel-1.4 |
+| SLVT share | at most 35 % | 5.0 % | own check, rel-1.4 |
+| placed cells | at most 70,500 (release 1.3) | 70,370 | sign-off placement and goals, rel-1.4 |
+| setup repair cells | at most 3,000 (release 1.3) | 2,398 | `make cell-classes`, rel-1.4 |
+| hold buffers | at most 6,500 (release 1.1) | 4,128 | `make cell-classes`, rel-1.4 |
+| hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.4 |
+| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer on rel-1.3 (record rel-1.3, section 9); not run on rel-1.4 | `make equivalence-final` |
 
 The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
-corners, is `runs/clock-pairs-rel-1.3.rst`. The power tables by macro and clock pin, by unit and by gate are
-`runs/power-rel-1.3.rst` and, for release 1.2, `runs/power-rel-1.2.rst`. The placed cells by class are in the
-integration notes, section 10.
+corners, is `runs/clock-pairs-rel-1.4.rst`. The power tables by macro and clock pin, by unit and by gate are
+`runs/power-rel-1.4.rst` and, for the earlier releases, `runs/power-rel-1.3.rst` and `runs/power-rel-1.2.rst`. The
+placed cells by class are in the integration notes, section 10.
 
 ## Testbench confirmation
 
@@ -62,18 +63,48 @@ The testbench runs of the release sign-off confirm the latency bound and the rev
 frame out with the reference model. The revert runs below also compare the flow lines, counters and statistics with it,
 and errors and review1 the meter's tokens too.
 
-| behavior | run | figure in rel-1.3 |
+| behavior | run | figure in rel-1.4 |
 |---|---|---|
 | latency at most 26 cycles without contention | workload | 22 cycles, 636 of 636 frames checked |
 | revert of counters, tokens and the insert | errors | 234 of 234 frames checked, then every set, the meter's tokens and the statistics |
 | revert of an insert into a full set | review1, case 1 (a bad 24-beat insert displaces a flow with a large count) | 220 of 220 frames checked |
 | reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames checked, reg_ack wait at most 17 clk_reg cycles (6 under the bad stream) |
 
+## Release 1.4
+
+Release 1.4 is commit 30cbe76, whose `make signoff` from a fresh clone with an empty build folder made the figures
+above (run rel-1.4, record `runs/rel-1.4.rst`); the commits after it add records and documents. The RTL, testbench,
+model, constraints and limits are release 1.3's, and the function is release 1.3's cycle for cycle. What changed:
+
+- The floorplan reads the die, the core and every pin from a table of rel-1.3's final layout (`flow/abstract.tsv`),
+  so the abstract that the chip holds does not move with synthesis. `make check-abstract` compares a DEF with it, in CI
+  on the placed DEF and in `make signoff` on the final DEF, and `make check-abstract-case` shows it failing on one
+  moved pin and on one pin put on another layer. The abstract LEF of rel-1.4 equals rel-1.3's byte for byte.
+- scan_en, which both modes hold constant, gets a tree planned at placement for slew and load alone and held against
+  repair, and the gate copies' test enables join its nearest leaf in the tree step (Brecon-RXD specification,
+  section 15). It takes 329 cells where repair gave it 981 in rel-1.3 (record `runs/pd-17-trees.rst`, with the table
+  of buffers by net that `make buffer-table` writes).
+- The tree step hangs an SRAM again, with more nets each round, until its pins come near an aim of 43 ps, for up to
+  six rounds; the feeds are BUFx12f, and a gate copy drives up to 20 registers (specification, section 14.2).
+
+The sign-off verdict of rel-1.4 is SIGNOFF PASS: 28 checks passed, with every goal of the configuration met (placed
+cells 70,370 against 70,500, workload power 71.694 mW against 73.04, leakage 2.737 mW, setup +83.5 ps and +502.6 ps at
+the slow corner), and nothing in `signoff/pending`. Every own check passes, and the line-rate power is 149.965 mW
+against 152.18. The SRAM leads keep about 7 ps to either edge of their window, and the proof of the final netlist by
+the equivalence tool, which gave no answer on rel-1.3, was not run on rel-1.4 (record rel-1.4, section 9).
+
+CI runs the testbench in both simulators, the sign-off's lock, design, bench and mutation checks, its coverage, and the
+flow to global placement with the equivalence proof, the floorplan and abstract cases and the four-state check. Its
+time was last measured on an idle machine at commit 57e79c8 (release 1.3): 7 of 7 steps passed in 29.8 minutes, over
+the aim of 20 minutes. What bounds it is the Verilator build of the testbench that the sign-off's coverage and mutation
+checks each make: the locked testbench's main initial block is compiled into one process of about 222,000 lines, which
+the C++ compiler optimizes for over 25 minutes. No means was found that keeps every check in CI without changing the
+locked testbench or the sign-off's build settings, so the time stands.
+
 ## Release 1.3
 
-Release 1.3 is commit ab3faae, whose `make signoff` from a fresh clone with an empty build folder made the figures
-above (run rel-1.3, record `runs/rel-1.3.rst`); the commits after it add records and documents. Its function is
-release 1.2's, cycle for cycle, and its ports, registers and ID are unchanged. What changed:
+Release 1.3 is commit ab3faae (run rel-1.3, record `runs/rel-1.3.rst`). Its function is release 1.2's, cycle for
+cycle, and its ports, registers and ID are unchanged. What changed:
 
 - Release 1.2's patches are the source (`rtl/`, `model/`, `tb/`); its ECO configuration, stages and faulty patches left
   the build, and CI runs one configuration.
@@ -87,26 +118,11 @@ release 1.2's, cycle for cycle, and its ports, registers and ID are unchanged. W
 - The placer keeps none of its own repair, and setup repair aims at margins taken from the per-endpoint spread of each
   stage against the sign-off (record pd-16 setup): setup repair cells fell from 6,034 to 2,365.
 
-The sign-off verdict of rel-1.3 is SIGNOFF OPEN, not SIGNOFF PASS: 27 checks passed, and the goals check is open on
-its one failing item, the placed cells (70,827 against 70,500), which `signoff/pending` lists with its cause and the
-three attempts that missed it. Every other target of the table is met, and every own check passes. The proof of the
-final netlist by the equivalence tool, which release 1.3 asked to be run once and recorded, gave no answer and is not
-part of `make signoff` (record rel-1.3, section 9).
+Its sign-off verdict was SIGNOFF OPEN on the placed cells alone (70,827 against 70,500), which release 1.4 closed.
 
-To build release 1.2, check out commit 5e79d84 and follow its README: `make signoff` there rebuilds release 1.1,
-checks it against the checksums of its integration notes and applies the ECO. Release 1.1 is commit 364ddd7 and
-release 1.0 commit 7990541, each built the same way.
-
-CI runs the testbench in both simulators, the sign-off's lock, design, bench and mutation checks, its coverage, and the
-flow to global placement with the equivalence proof, the floorplan cases and the four-state check. On an idle machine
-at commit 57e79c8, from a fresh clone with an empty HOME, it passed 7 of 7 steps in 29.8 minutes (1,785 s), over its
-aim of 20 minutes and over release 1.2's 25.4 minutes (the cause of that difference was not traced). The coverage
-step took 26.4 minutes and the sign-off's lock, design, bench and mutation step 26.9 minutes, side by side. What
-bounds it is the Verilator build of the
-testbench that the sign-off's coverage and mutation checks each make, side by side: the locked testbench declares its
-sender and checker classes inside its top module, so its main initial block is compiled into one process of about
-222,000 lines, which the C++ compiler optimizes for over 25 minutes (about two minutes with optimization off). No means was found that keeps every check in CI without changing the locked testbench
-or the sign-off's build settings, so the time stands.
+To build release 1.3, check out commit ab3faae and follow its README. To build release 1.2, check out commit 5e79d84
+and follow its README: `make signoff` there rebuilds release 1.1, checks it against the checksums of its integration
+notes and applies the ECO. Release 1.1 is commit 364ddd7 and release 1.0 commit 7990541, each built the same way.
 
 ## Release 1.2 and earlier
 
@@ -124,8 +140,8 @@ testbench run named in the commit, in release 1.2 by the Geneve O and C rule, an
 register clock gates (commit d0fe969), which change no cycle at the ports. Coverage and the mutation check meet the
 sign-off's bars. Three mutants of the mutation check survive; each is shown to change nothing at the ports or
 registers in the design review, section 2. Where the sign-off command checks nothing (scan chains, clock insertion,
-SRAM lead and skew, clock-pair slack, the macro gates and their timing, four-state outputs, floorplan, setup repair
-cells, line-rate power, hand-off views), the project's own checks in `checks/` and `make power-bursts` stand in, run by
+SRAM lead and skew, clock-pair slack, the macro gates and their timing, four-state outputs, floorplan, the kept
+abstract, setup repair cells, line-rate power, hand-off views), the project's own checks in `checks/` and `make power-bursts` stand in, run by
 `make signoff`. The block is closed flat, so the sign-off command's own timing is its flat timing.
 
 ## Use
@@ -139,8 +155,9 @@ simulator. Other targets: `make synth`, `make place`, `make layout` (clock tree,
 picture), `make signoff` (every stage from the sources, then the sign-off command, the project's own checks, the
 hand-off views and the line-rate power; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS,
 netlists, SDC, LEF, Liberty and SPEF of the final layout) and `make check-handoff`, `make check-macro-gates` and
-`make check-macro-gates-case`, `make gate-timing`, `make power-table`, `make power-bursts` and `make
-power-bursts-case`, `make cell-classes` and `make cell-classes-case`, `make hold-count`, `make hold-terms` (the terms
+`make check-macro-gates-case`, `make check-abstract` and `make check-abstract-case`, `make gate-timing`, `make
+power-table`, `make power-bursts` and `make power-bursts-case`, `make cell-classes` and `make cell-classes-case`, `make
+buffer-table` (slew and load buffers by the net they serve), `make hold-count`, `make hold-terms` (the terms
 of the hold checks that the hold buffers serve), `make equivalence` (the CI flow's netlist against the RTL), `make
 equivalence-final` (the final netlist, outside `make signoff`), `make model` (the Murphi models, outside CI; needs the
 Debian package rumur), `make flow-ci` (the CI subset of the flow). Stages rerun when the content of their inputs
