@@ -94,9 +94,10 @@ against 152.18. The SRAM leads keep about 7 ps to either edge of their window, a
 the equivalence tool, which gave no answer on rel-1.3, was not run on rel-1.4 (record rel-1.4, section 9).
 
 CI runs the testbench in both simulators, the sign-off's lock, design, bench and mutation checks, its coverage, and the
-flow to global placement with the equivalence proof, the floorplan and abstract cases and the four-state check. Its
-time was last measured on an idle machine at commit 57e79c8 (release 1.3): 7 of 7 steps passed in 29.8 minutes, over
-the aim of 20 minutes. What bounds it is the Verilator build of the testbench that the sign-off's coverage and mutation
+flow to global placement with the equivalence proof, the floorplan and abstract cases and the four-state check. At
+commit 4de8ce1, from a fresh clone with an empty HOME, it passed 7 of 7 steps in about 32 minutes (the testbench and
+the sign-off's function checks 1,915 s in sequence), on a machine that the release run shared. Its time was last
+measured on an idle machine at commit 57e79c8 (release 1.3): 29.8 minutes, over the aim of 20 minutes. What bounds it is the Verilator build of the testbench that the sign-off's coverage and mutation
 checks each make: the locked testbench's main initial block is compiled into one process of about 222,000 lines, which
 the C++ compiler optimizes for over 25 minutes. No means was found that keeps every check in CI without changing the
 locked testbench or the sign-off's build settings, so the time stands.
