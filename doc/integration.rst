@@ -568,5 +568,5 @@ and timing budgets, the registers and ID are release 1.3's. For the chip:
   before a capture edge (section 6).
 - The workload power fell from 72.3 mW to 71.7 mW and the line-rate power is 149.965 mW (section 7.3). The static
   drop rose from 0.77 % to 0.88 % of the supply, within the block's 3 % (section 7.2).
-- The proof of the final netlist by the equivalence tool was not run on rel-1.4; the sign-off's equiv and rtl checks
-  passed on it.
+- The proof of the final netlist by the equivalence tool gave no answer on rel-1.4, as on rel-1.3; the sign-off's
+  equiv and rtl checks passed on it.

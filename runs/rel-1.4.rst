@@ -240,8 +240,12 @@ by 0.1 points, at the clk_core leaf buffer clkbuf_leaf_66 of tap 0_1 (own figure
   the tree step's estimate to the final layout (-8.3 to +23.2 ps over four runs) is not corrected for (record pd-17
   trees, section 4).
 * The functional broadcasts were left to repair_design, with the reason in record pd-17 trees, section 2.
-* The proof of the final netlist by the equivalence tool was not run on this layout; it gave no answer on rel-1.3's
-  (record rel-1.3, section 9).
+* The proof of the final netlist by the equivalence tool gave no answer. ``make equivalence-final`` ran once on the
+  rel-1.4 final netlist (the hand-off netlist of this run), in the job form of rel-1.3: 32,968 registers of the two
+  sides found no partner, 3,294 compare points rest on them, and with registers paired by name or behaviour 1,518
+  points, reg_ack, reg_irq and the register read data among them, did not compare equal (rel-1.3: 33,081, 3,264 and
+  1,546). The cause was not traced, and the target stays out of ``make signoff``. The sign-off's equiv check proves
+  the final netlist equal to the synthesized one, and its rtl check matches it to the RTL.
 * The rtl check rests 194 of its 58,660 compare points on random cycles (section 6).
 * The setup spread was measured again on rel-1.3's layout with ``flow/setup_spread.tcl`` (93 ends under 150 ps): the tree
   view reads 14.3 ps better than the sign-off at the 10th percentile of the spread, and the routed database's global

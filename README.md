@@ -50,7 +50,7 @@ power ran in the same command (record `runs/rel-1.4.rst`). Release 1.3 figures c
 | setup repair cells | at most 3,000 (release 1.3) | 2,398 | `make cell-classes`, rel-1.4 |
 | hold buffers | at most 6,500 (release 1.1) | 4,128 | `make cell-classes`, rel-1.4 |
 | hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.4 |
-| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer on rel-1.3 (record rel-1.3, section 9); not run on rel-1.4 | `make equivalence-final` |
+| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9) | `make equivalence-final`, rel-1.4 layout |
 
 The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
 corners, is `runs/clock-pairs-rel-1.4.rst`. The power tables by macro and clock pin, by unit and by gate are
@@ -91,7 +91,8 @@ The sign-off verdict of rel-1.4 is SIGNOFF PASS: 28 checks passed, with every go
 cells 70,370 against 70,500, workload power 71.694 mW against 73.04, leakage 2.737 mW, setup +83.5 ps and +502.6 ps at
 the slow corner), and nothing in `signoff/pending`. Every own check passes, and the line-rate power is 149.965 mW
 against 152.18. The SRAM leads keep about 7 ps to either edge of their window, and the proof of the final netlist by
-the equivalence tool, which gave no answer on rel-1.3, was not run on rel-1.4 (record rel-1.4, section 9).
+the equivalence tool gave no answer on rel-1.4, as on rel-1.3, so it stays out of `make signoff` (record rel-1.4,
+section 9).
 
 CI runs the testbench in both simulators, the sign-off's lock, design, bench and mutation checks, its coverage, and the
 flow to global placement with the equivalence proof, the floorplan and abstract cases and the four-state check. At
