@@ -10,14 +10,18 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Function checks that need only the sources
+# Function checks that need only the sources. CI_TAG gives a second set of
+# folders, so that the same checks can run twice side by side to stand for a
+# second configuration's.
+CI_TAG ?=
+
 ci-signoff:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci_signoff
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci_signoff$(CI_TAG)
 
 # Line and branch coverage of all bench runs together, in a folder of its own
 # so that it can run beside the others
 ci-coverage:
-	signoff run $(SIGNOFF) --only coverage --out $(BUILD)/ci_coverage
+	signoff run $(SIGNOFF) --only coverage --out $(BUILD)/ci_coverage$(CI_TAG)
 
 # ------------------------------------------------------------------------------
 # Full sign-off
