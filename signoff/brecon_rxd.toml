@@ -98,3 +98,29 @@ min    = 0.025
 [[goal]]
 figure = "placed_cells"
 max    = 70500
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# Each patch breaks the revert of a bad frame's updates in one way, which the
+# named run catches at its end-of-run comparison, and at no frame comparison.
+[[fault]]
+patch = "tests/cases/counter_revert_skipped.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/meter_token_kept.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/statistic_off_by_one.patch"
+fails = "bench:run/test=meters"
+
+[[fault]]
+patch = "tests/cases/learn_insert_kept.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/flow_line_kept.patch"
+fails = "bench:run/test=errors"
