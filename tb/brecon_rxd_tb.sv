@@ -931,6 +931,20 @@ module brecon_rxd_tb;
   // Runs
   // ==========================================================================
 
+  // Each run has an initial block of its own, which starts once power-on is
+  // over, with the run's task as a statement at the top of the block. Verilator
+  // inlines every task and splits a process into functions only at its
+  // top-level statements, so a dispatch on the run name, or all runs in one
+  // block, makes one function that the C++ compiler optimizes for over 25
+  // minutes. The split can part a fork-join from its join counter, so a
+  // fork-join at the top of a run sits inside an if.
+  typedef enum int {
+    NO_RUN, RUN_WORKLOAD, RUN_MIXED, RUN_ERRORS, RUN_LEARN, RUN_REGS, RUN_METERS, RUN_RESET_CORE, RUN_RESET_DIV2,
+    RUN_RESET_DIV4, RUN_REVIEW1, RUN_REVIEW2, RUN_REVIEW3, RUN_GENEVE_OC
+  } run_t;
+
+  run_t run_selected = NO_RUN;
+
   initial begin
     errors = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -947,25 +961,116 @@ module brecon_rxd_tb;
     $display("run %s, clk_core period %0.3f ns", test_name, period_ns);
     power_on();
     case (test_name)
-      "workload":   run_workload();
-      "mixed":      run_mixed();
-      "errors":     run_errors();
-      "learn":      run_learn();
-      "regs":       run_regs();
-      "meters":     run_meters();
-      "reset_core": run_reset_core();
-      "reset_div2": run_reset_div2();
-      "reset_div4": run_reset_div4();
-      "review1":    run_review1();
-      "review2":    run_review2();
-      "review3":    begin
-        // The release 1.2 cases follow here to keep the sign-off at twelve runs
-        run_review3();
-        run_geneve_oc();
+      "workload":   run_selected = RUN_WORKLOAD;
+      "mixed":      run_selected = RUN_MIXED;
+      "errors":     run_selected = RUN_ERRORS;
+      "learn":      run_selected = RUN_LEARN;
+      "regs":       run_selected = RUN_REGS;
+      "meters":     run_selected = RUN_METERS;
+      "reset_core": run_selected = RUN_RESET_CORE;
+      "reset_div2": run_selected = RUN_RESET_DIV2;
+      "reset_div4": run_selected = RUN_RESET_DIV4;
+      "review1":    run_selected = RUN_REVIEW1;
+      "review2":    run_selected = RUN_REVIEW2;
+      "review3":    run_selected = RUN_REVIEW3;
+      "geneve_oc":  run_selected = RUN_GENEVE_OC;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        drain();
+        finish_run();
       end
-      "geneve_oc":  run_geneve_oc();
-      default:      fail($sformatf("unknown test %s", test_name));
     endcase
+  end
+
+  initial begin
+    wait (run_selected == RUN_WORKLOAD);
+    run_workload();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_MIXED);
+    run_mixed();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_ERRORS);
+    run_errors();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_LEARN);
+    run_learn();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_REGS);
+    run_regs();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_METERS);
+    run_meters();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_RESET_CORE);
+    run_reset_core();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_RESET_DIV2);
+    run_reset_div2();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_RESET_DIV4);
+    run_reset_div4();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_REVIEW1);
+    run_review1();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_REVIEW2);
+    run_review2();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_REVIEW3);
+    // The release 1.2 cases follow here to keep the sign-off at twelve runs
+    run_review3();
+    run_geneve_oc();
+    drain();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_selected == RUN_GENEVE_OC);
+    run_geneve_oc();
     drain();
     finish_run();
   end

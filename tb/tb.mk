@@ -27,12 +27,13 @@ test: tb-verilator tb-sim
 # Verilator
 # ------------------------------------------------------------------------------
 
-# The generated C++ is compiled without optimisation: an optimised build takes
-# minutes longer than all the runs together.
+# The generated C++ is compiled at -O1: since each run is a process of its own,
+# which Verilator splits into small functions, the build takes about a minute,
+# and the runs are over eight times faster than at -O0.
 tb-verilator:
 	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -j $(TB_JOBS) --output-split 3000 -CFLAGS -O0 --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
+	  -j $(TB_JOBS) --output-split 3000 -CFLAGS -O1 --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
 	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1
 	@failed=0; \
 	for run in $(TB_RUNS); do \
