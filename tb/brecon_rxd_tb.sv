@@ -98,6 +98,18 @@ module brecon_rxd_tb;
   rxd_rng   rng;
   rxd_builder build;
 
+  // Comparisons made, printed at the end of the run. A statistic that a reset
+  // or a lost request leaves open is compared against a range and counted
+  // apart, and an undefined L4 checksum count is read but not compared.
+  int       compared_frames = 0;
+  int       compared_lines = 0;
+  int       compared_counters = 0;
+  int       compared_meters = 0;
+  int       compared_stats = 0;
+  int       ranged_stats = 0;
+  int       compared_records = 0;
+  int       compared_valid_bits = 0;
+
   function automatic void fail(string msg);
     errors++;
     $display("[%0t] CHECK FAILED: %s", $time, msg);
@@ -511,6 +523,7 @@ module brecon_rxd_tb;
   // Statistics counted when the last beat leaves
   function automatic void frame_done(rxd_expect e);
     frames_out++;
+    compared_frames++;
     model.st.stats[ST_FRAMES_IN]++;
     if (e.cls <= 1) begin
       model.st.stats[ST_FRAMES_LOOKUP]++;
@@ -526,6 +539,11 @@ module brecon_rxd_tb;
   endfunction
 
   function automatic void finish_run();
+    $display("comparisons: %s, %s",
+             $sformatf("frames %0d, flow lines %0d, counters %0d, meter tokens %0d", compared_frames, compared_lines,
+                       compared_counters, compared_meters),
+             $sformatf("statistics %0d, statistics in a range %0d, learn records %0d, learn valid bits %0d",
+                       compared_stats, ranged_stats, compared_records, compared_valid_bits));
     $display("%0d clk_core cycles, %0d frames sent, %0d checked, %0d lost", cyc, frame_count, frames_out, frames_lost);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -672,9 +690,12 @@ module brecon_rxd_tb;
   // Model checks over the register port
   // ==========================================================================
 
-
+  // Every statistics register. The call fails when no register could be
+  // compared exactly.
   task automatic check_stats(string what);
     bit [31:0] data;
+    int exact;
+    exact = 0;
     for (int i = 0; i < ST_COUNT; i++) begin
       bit [15:0] addr;
       int want;
@@ -689,6 +710,7 @@ module brecon_rxd_tb;
         end
         model.st.stats[i] = int'(data);
         model.misses_loose = 0;
+        ranged_stats++;
         continue;
       end
       if (stats_loose_div2 && ((i >= ST_HITS && i <= ST_DROPS) || i == ST_UPDATE_DROPS)) begin
@@ -697,18 +719,26 @@ module brecon_rxd_tb;
                          want + lost_requests));
         end
         model.st.stats[i] = int'(data);
+        ranged_stats++;
         continue;
       end
       if (data !== 32'(want)) fail($sformatf("%s: statistic at %h is %0d, expected %0d", what, addr, data, want));
+      exact++;
     end
+    compared_stats += exact;
+    if (exact == 0) fail($sformatf("%s: check_stats compared no statistic exactly", what));
   endtask
 
   // Every way of the sets in use, flow-cache line and counter. Long lists are
-  // sampled evenly to bound the run time.
+  // sampled evenly to bound the run time. An empty list fails the call, and
+  // +empty_set_list empties every list to show that it does.
   task automatic check_sets(bit [7:0] all_sets[$], string what);
     bit [127:0] data;
     bit [7:0] sets[$];
     int step;
+    int lines;
+    lines = 0;
+    if ($test$plusargs("empty_set_list")) all_sets.delete();
     step = (all_sets.size() + SET_SAMPLE - 1) / SET_SAMPLE;
     if (step < 1) step = 1;
     for (int i = 0; i < all_sets.size(); i += step) sets.push_back(all_sets[i]);
@@ -719,18 +749,29 @@ module brecon_rxd_tb;
           fail($sformatf("%s: flow line set %h way %0d is %h, expected %h", what, sets[k], w, data,
                          model.st.flow_mem[w][sets[k]]));
         end
+        lines++;
         tbl_read(1, w, sets[k], data);
         if (data[63:0] !== model.st.ctr_mem[w][sets[k]]) begin
           fail($sformatf("%s: counter set %h way %0d is %h, expected %h", what, sets[k], w, data[63:0],
                          model.st.ctr_mem[w][sets[k]]));
         end
+        compared_counters++;
       end
+    end
+    compared_lines += lines;
+    if (lines == 0) begin
+      fail($sformatf("%s: check_sets compared no flow line (%0d sets, %0d ways)", what, sets.size(), ways));
     end
   endtask
 
+  // One meter word. Only a meter outside the table leaves nothing to compare.
   task automatic check_meter(int meter, string what);
     bit [127:0] data;
     bit [63:0] want;
+    if (meter < 0 || meter > 255) begin
+      fail($sformatf("%s: check_meter compared nothing, meter %0d is outside the table", what, meter));
+      return;
+    end
     tbl_read(3, meter & 1, meter >> 1, data);
     want = model.st.meter_mem[meter];
     if (debug_on) $display("DBG meter %0d stamp %0d at E%0d stamped %0d", meter, data[39:24], model.meter_edge_last[meter], model.meter_stamped[meter]);
@@ -745,6 +786,7 @@ module brecon_rxd_tb;
                      model.meter_edge_last[meter], model.tick_lo, model.tick_hi));
       model.st.meter_mem[meter] = data[63:0];
     end
+    compared_meters++;
     model.meter_alt_valid[meter] = 0;
     if (model.tick_broken) begin
       fail($sformatf("%s: meter stamps fit no tick counter of 64 clk_div2 cycles a tick", what));
@@ -752,7 +794,10 @@ module brecon_rxd_tb;
     end
   endtask
 
-  // Pops every released learn record and compares it with the model
+  // Pops every released learn record and compares it with the model. An empty
+  // queue is a valid answer, since every LEARN_0 read compares the valid bit
+  // with the model, so the call compares nothing only when no LEARN_0 read
+  // was compared.
   task automatic drain_learn(string what, int expect_count = -1);
     bit [31:0] word;
     bit [31:0] fold_lo;
@@ -760,10 +805,13 @@ module brecon_rxd_tb;
     learn_t l;
     bit have;
     int count;
+    int valid_bits;
     count = 0;
+    valid_bits = 0;
     forever begin
       reg_read(A_LEARN_0, word);
       have = model.learn_pop(l);
+      valid_bits++;
       if (debug_on) $display("DBG %s pop %h, model %0d way %0d set %h", what, word, have, l.way, l.set);
       if (word[31] !== have) begin
         fail($sformatf("%s: LEARN_0 valid %b, expected %b", what, word[31], have));
@@ -778,12 +826,15 @@ module brecon_rxd_tb;
                        what, word[26:24], word[23:16], word[11:0], {fold_hi, fold_lo}, l.way, l.set,
                        l.tenant, l.fold));
       end
+      if (have) compared_records++;
       count++;
       if (count > 40) break;
     end
     if (expect_count >= 0 && count != expect_count) begin
       fail($sformatf("%s: %0d learn records popped, expected %0d", what, count, expect_count));
     end
+    compared_valid_bits += valid_bits;
+    if (valid_bits == 0) fail($sformatf("%s: drain_learn compared no LEARN_0 read", what));
   endtask
 
   // ==========================================================================

@@ -69,12 +69,12 @@ tb-sim:
 	exit $$failed
 
 # ------------------------------------------------------------------------------
-# Failing case
+# Failing cases
 # ------------------------------------------------------------------------------
 
-# The review2 run with the reg_ack bound of its bad-stream case lowered to one
-# clk_reg cycle must fail on that bound. It reuses the Verilator build of
-# tb-verilator.
+# Each case must fail, on the Verilator build of tb-verilator: the review2 run
+# with the reg_ack bound of its bad-stream case lowered to one clk_reg cycle,
+# and the errors run with an empty set list for check_sets.
 check-bench-cases:
 	@test -x $(TB_BUILD)/verilator/V$(TB_TOP) || { echo "FAIL  no Verilator build in $(TB_BUILD)"; exit 1; }
 	@log=$(TB_BUILD)/verilator/review2_bound.log; \
@@ -82,3 +82,8 @@ check-bench-cases:
 	if grep -q 'CHECK FAILED: bad stream: reg_ack waited' $$log && ! $(call TB_VERDICT,$$log); then \
 	  grep 'CHECK FAILED' $$log; echo "review2_bound: failed as expected"; \
 	else echo "review2_bound: did not fail on the reg_ack bound ($$log)"; exit 1; fi
+	@log=$(TB_BUILD)/verilator/errors_empty.log; \
+	$(TB_BUILD)/verilator/V$(TB_TOP) +test=errors +empty_set_list +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	if grep -q 'CHECK FAILED: errors: check_sets compared no flow line' $$log && ! $(call TB_VERDICT,$$log); then \
+	  grep 'CHECK FAILED' $$log; echo "errors_empty: failed as expected"; \
+	else echo "errors_empty: did not fail on the empty set list ($$log)"; exit 1; fi
