@@ -19,7 +19,7 @@ TB_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH
 
 -include tools/tools.mk
 
-.PHONY: test tb-verilator tb-sim check-bench-cases
+.PHONY: test tb-verilator tb-sim check-bench-logs check-bench-cases
 
 test: tb-verilator tb-sim
 
@@ -69,12 +69,26 @@ tb-sim:
 	exit $$failed
 
 # ------------------------------------------------------------------------------
+# Reference logs
+# ------------------------------------------------------------------------------
+
+# Every line of each run against the release 1.4 testbench's logs, less the
+# simulator's report, the comparison counts and the sign-off probe's lines.
+# The Verilator reference is the release's sign-off bench. The four-state
+# simulator's cycle counts differ from it in seven runs with that testbench
+# too, so its runs have a reference of their own, from that testbench.
+check-bench-logs:
+	python3 tb/compare_logs.py --no-probe tb/reference/verilator $(TB_BUILD)/verilator
+	python3 tb/compare_logs.py tb/reference/sim $(TB_BUILD)/sim
+
+# ------------------------------------------------------------------------------
 # Failing cases
 # ------------------------------------------------------------------------------
 
 # Each case must fail, on the Verilator build of tb-verilator: the review2 run
 # with the reg_ack bound of its bad-stream case lowered to one clk_reg cycle,
-# and the errors run with an empty set list for check_sets.
+# the errors run with an empty set list for check_sets, and the log comparison
+# on a reference log whose frame count was altered.
 check-bench-cases:
 	@test -x $(TB_BUILD)/verilator/V$(TB_TOP) || { echo "FAIL  no Verilator build in $(TB_BUILD)"; exit 1; }
 	@log=$(TB_BUILD)/verilator/review2_bound.log; \
@@ -87,3 +101,8 @@ check-bench-cases:
 	if grep -q 'CHECK FAILED: errors: check_sets compared no flow line' $$log && ! $(call TB_VERDICT,$$log); then \
 	  grep 'CHECK FAILED' $$log; echo "errors_empty: failed as expected"; \
 	else echo "errors_empty: did not fail on the empty set list ($$log)"; exit 1; fi
+	@rm -rf $(TB_BUILD)/altered && mkdir -p $(TB_BUILD)/altered && cp tb/reference/verilator/*.log $(TB_BUILD)/altered/; \
+	sed -i 's/ frames sent/0 frames sent/' $(TB_BUILD)/altered/meters.log; \
+	if python3 tb/compare_logs.py tb/reference/verilator $(TB_BUILD)/altered > $(TB_BUILD)/altered/compare.log; then \
+	  echo "altered log: not found ($(TB_BUILD)/altered/compare.log)"; exit 1; \
+	else grep -A8 '^FAIL' $(TB_BUILD)/altered/compare.log; echo "altered log: failed as expected"; fi
