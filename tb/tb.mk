@@ -19,7 +19,7 @@ TB_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH
 
 -include tools/tools.mk
 
-.PHONY: test tb-verilator tb-sim check-bench-cases
+.PHONY: test tb-verilator tb-sim check-bench-logs check-bench-cases
 
 test: tb-verilator tb-sim
 
@@ -27,12 +27,13 @@ test: tb-verilator tb-sim
 # Verilator
 # ------------------------------------------------------------------------------
 
-# The generated C++ is compiled without optimisation: an optimised build takes
-# minutes longer than all the runs together.
+# The generated C++ is compiled at -O1: since each run is a process of its own,
+# which Verilator splits into small functions, the build takes about a minute,
+# and the runs are over eight times faster than at -O0.
 tb-verilator:
 	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -j $(TB_JOBS) --output-split 3000 -CFLAGS -O0 --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
+	  -j $(TB_JOBS) --output-split 3000 -CFLAGS -O1 --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator -I$(TB_INC) \
 	  $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1
 	@failed=0; \
 	for run in $(TB_RUNS); do \
@@ -68,12 +69,26 @@ tb-sim:
 	exit $$failed
 
 # ------------------------------------------------------------------------------
-# Failing case
+# Reference logs
 # ------------------------------------------------------------------------------
 
-# The review2 run with the reg_ack bound of its bad-stream case lowered to one
-# clk_reg cycle must fail on that bound. It reuses the Verilator build of
-# tb-verilator.
+# Every line of each run against the release 1.4 testbench's logs, less the
+# simulator's report, the comparison counts and the sign-off probe's lines.
+# The Verilator reference is the release's sign-off bench. The four-state
+# simulator's cycle counts differ from it in seven runs with that testbench
+# too, so its runs have a reference of their own, from that testbench.
+check-bench-logs:
+	python3 tb/compare_logs.py --no-probe tb/reference/verilator $(TB_BUILD)/verilator
+	python3 tb/compare_logs.py tb/reference/sim $(TB_BUILD)/sim
+
+# ------------------------------------------------------------------------------
+# Failing cases
+# ------------------------------------------------------------------------------
+
+# Each case must fail, on the Verilator build of tb-verilator: the review2 run
+# with the reg_ack bound of its bad-stream case lowered to one clk_reg cycle,
+# the errors run with an empty set list for check_sets, and the log comparison
+# on a reference log whose frame count was altered.
 check-bench-cases:
 	@test -x $(TB_BUILD)/verilator/V$(TB_TOP) || { echo "FAIL  no Verilator build in $(TB_BUILD)"; exit 1; }
 	@log=$(TB_BUILD)/verilator/review2_bound.log; \
@@ -81,3 +96,13 @@ check-bench-cases:
 	if grep -q 'CHECK FAILED: bad stream: reg_ack waited' $$log && ! $(call TB_VERDICT,$$log); then \
 	  grep 'CHECK FAILED' $$log; echo "review2_bound: failed as expected"; \
 	else echo "review2_bound: did not fail on the reg_ack bound ($$log)"; exit 1; fi
+	@log=$(TB_BUILD)/verilator/errors_empty.log; \
+	$(TB_BUILD)/verilator/V$(TB_TOP) +test=errors +empty_set_list +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	if grep -q 'CHECK FAILED: errors: check_sets compared no flow line' $$log && ! $(call TB_VERDICT,$$log); then \
+	  grep 'CHECK FAILED' $$log; echo "errors_empty: failed as expected"; \
+	else echo "errors_empty: did not fail on the empty set list ($$log)"; exit 1; fi
+	@rm -rf $(TB_BUILD)/altered && mkdir -p $(TB_BUILD)/altered && cp tb/reference/verilator/*.log $(TB_BUILD)/altered/; \
+	sed -i 's/ frames sent/0 frames sent/' $(TB_BUILD)/altered/meters.log; \
+	if python3 tb/compare_logs.py tb/reference/verilator $(TB_BUILD)/altered > $(TB_BUILD)/altered/compare.log; then \
+	  echo "altered log: not found ($(TB_BUILD)/altered/compare.log)"; exit 1; \
+	else grep -A8 '^FAIL' $(TB_BUILD)/altered/compare.log; echo "altered log: failed as expected"; fi
