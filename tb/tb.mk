@@ -21,7 +21,10 @@ TB_VERDICT = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1 | grep -qx 'BENCH
 
 .PHONY: test tb-verilator tb-sim check-bench-logs check-bench-cases
 
+# The logs are then compared with the release 1.4 testbench's, and each of
+# the failing cases must fail.
 test: tb-verilator tb-sim
+	$(MAKE) --no-print-directory check-bench-logs check-bench-cases
 
 # ------------------------------------------------------------------------------
 # Verilator
