@@ -582,3 +582,31 @@ reason for none, and the check or run that covers it.
      - low
      - The tree is built at placement with the SRAM gates counted at their pins. Later steps leave their leaves.
      - the tree step completes (the database refuses the move with an error)
+
+6 Release 1.5 review
+====================
+
+A review of the release 1.5 plan (a testbench that builds in minutes, with the RTL, the model, the constraints, the
+limits and the layout kept) found one fault in its acceptance, RV-33. The table gives it with its failing case,
+severity, fix and the checks that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RV-33
+     - The end-of-run comparisons print nothing when they pass. A restructure that left the errors run's final list of
+       flows empty would keep the frame counts, FIGURE lines, register waits, coverage and mutation draw unchanged,
+       while the revert went unchecked.
+     - high
+     - Each run prints how many comparisons of each kind it made (frames, flow lines, counters, meter tokens,
+       statistics, learn records), a comparison call that compares nothing fails its run, and each run's log must equal
+       the release 1.4 testbench's line for line, its closing cycle count included. Five planted faults, one for each
+       kind of end-of-run comparison, must each fail a named run.
+     - make check-bench-logs and check-bench-cases (the errors run with an empty set list fails) in make test; the
+       sign-off's faults check (five patches in tests/cases); record rel-1.5, sections 3 and 4
