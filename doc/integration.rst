@@ -11,7 +11,7 @@ east edge toward the host queues, 22 clk_core cycles later. The ports, their pro
 Brecon-RXD interface, and the design in the Brecon-RXD specification.
 
 The table gives the outline and contents of the block as laid out in rel-1.4, the release 1.4 layout built from source
-(section 14), with the figures of its sign-off (rel-1.4).
+(section 14), with the figures of its sign-off (rel-1.4). Release 1.5 rebuilt the same layout (section 15).
 
 =====================  ==================================================================================
 item                   figure
@@ -570,3 +570,11 @@ and timing budgets, the registers and ID are release 1.3's. For the chip:
   drop rose from 0.77 % to 0.88 % of the supply, within the block's 3 % (section 7.2).
 - The proof of the final netlist by the equivalence tool gave no answer on rel-1.4, as on rel-1.3; the sign-off's
   equiv and rtl checks passed on it.
+
+15 Release 1.5
+==============
+
+Release 1.5 changes the testbench alone. The RTL, the constraints and the layout are release 1.4's, and run rel-1.5
+rebuilt every layout stage with release 1.4's checksums. For the chip, nothing changes: the abstract LEF, both port
+constraint files, the netlists, the timing models and the parasitics of rel-1.5 equal rel-1.4's byte for byte, and the
+GDS differs only in its date stamps. A chip that holds release 1.4 holds release 1.5 unchanged.

@@ -79,3 +79,9 @@ pd-17i,2026-12-24,cts,,,,,,,,,"pd-17h with leaves on BUFx12f: 3 SRAM pins outsid
 pd-17j,2026-12-24,final,83.5,0.0,3.2,0,0,70370,,,"pd-17i with gate copies of 20 registers: 329 planned cells, 1,177 gate copies, 2,398 setup repair cells, 4,128 hold buffers; own clock check: clk_core insertion 337.6 ps, SRAM leads 35.7 to 52.5 and 32.5 to 68.9 ps, skew 72.4 ps; scan_en slew 162.1 ps; sign-off slack and electrical alone passed (setup +83.5 ps func SS, hold +3.2 ps); the flow of commit 30cbe76"
 pd-17k,2026-12-24,final,,,,0,0,71189,,,"pd-17g with the SRAM step aimed at 45 ps on clock wires priced as on M5: final leads 47.0 to 56.7 and 36.7 to 70.5 ps, change from the estimate -1.0 to +18.8 ps; not kept"
 pd-17l,2026-12-24,final,,,,0,0,71979,,,"pd-17k with pd-17j's leaves: 3,161 setup repair cells, 2,202 clock tree cells, 288 ECO hold buffers; not kept"
+ci15a,2026-12-24,ci,,,,,,,,,"CI at the release 1.4 sources (ce262db) on an idle machine: 7 of 7 steps in 1,855 s; sign-off bench, mutation and coverage builds 1,544, 1,532 and 1,655 s of C++ compile"
+ci15b,2026-12-24,ci,,,,,,,,,"CI at 772b833 (testbench restructured) on an idle machine: 7 of 7 steps in 327 s; builds 58, 59 and 66 s; mutants.csv equal to ci15a's"
+ci15c,2026-12-24,ci,,,,,,,,,"CI at 3599755 with CI_SECOND_CONFIG=1 (the sign-off's function and coverage checks run twice) on an idle machine: 8 of 8 steps in 389 s"
+faults-tb14,2026-12-24,bench,,,,,,,,,"tests/fault_bench.sh with the testbench of 30cbe76: the five revert faults each fail their named run at their end-of-run comparison; comment_only not caught, as it must be"
+faults-tb15,2026-12-24,bench,,,,,,,,,"tests/fault_bench.sh with tb/ at 772b833: the same five faults fail the same runs with the same CHECK FAILED lines; comment_only not caught"
+rel-1.5,2026-12-24,final,83.5,0.0,3.2,0,0,70370,,,"make signoff from a fresh clone of 3599755: SIGNOFF PASS, 29 checks (faults 5 of 5); synthesis and every layout stage equal to rel-1.4 by SHA-256; bench logs equal to the release 1.4 testbench's"

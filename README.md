@@ -14,43 +14,45 @@ and about 70,400 placed cells.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured by the named run. Runs are recorded in
-`runs/`. rel-1.4 is the release layout, built by `make signoff` from a fresh clone of commit 30cbe76 with an empty
-build folder; its full sign-off run recorded its figures in `runs/signoff.csv`, and the own checks and the line-rate
-power ran in the same command (record `runs/rel-1.4.rst`). Release 1.3 figures come from rel-1.3 (record
-`runs/rel-1.3.rst`).
+`runs/`. rel-1.5 is the release build, made by `make signoff` from a fresh clone of commit 3599755 with an empty build
+folder; its full sign-off run recorded its figures in `runs/signoff.csv`, and the own checks and the line-rate power
+ran in the same command (record `runs/rel-1.5.rst`). Its layout equals rel-1.4's stage for stage, so its layout
+figures are rel-1.4's. Release 1.3 figures come from rel-1.3 (record `runs/rel-1.3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per microsecond | at least 531 | 531 | bench workload, rel-1.4 |
-| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.4 |
-| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.4 |
-| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +83.5 ps and +502.6 ps | sign-off slack and goals, rel-1.4 |
-| setup slack, all modes and corners | at least 0 | +83.5 ps (func, slow corner) | sign-off slack, rel-1.4 |
-| hold slack, all modes and corners | at least 0 | +3.2 ps (shift, fast corner) | sign-off slack, rel-1.4 |
-| line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.4 |
-| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.4 |
-| router violations | 0 | 0 | sign-off routing, rel-1.4 |
-| DRC | 0 | 0 | sign-off drc, rel-1.4 |
-| IR drop | at most 3 % | 0.88 % | sign-off ir, rel-1.4 |
-| clock-pin slew, typical corner | at most 60 ps | 38.7 ps | sign-off clocks, rel-1.4 |
-| die area | 39,500 to 40,700 um2 | 40,529 um2 | sign-off goals, rel-1.4 |
-| die, core and pins equal to rel-1.3's (release 1.4) | equal | equal; abstract LEF equal byte for byte | own abstract check, rel-1.4 |
-| power, sustained workload | at most 73.04 mW (release 1.4) | 71.694 mW (release 1.3: 72.319) | sign-off power and goals, rel-1.4 |
-| leakage | at most 2.80 mW (release 1.3) | 2.737 mW (release 1.3: 2.752) | sign-off power and goals, rel-1.4 |
-| power at line rate, both bursts | at most 152.18 mW (release 1.4) | 149.965 mW (release 1.3: 150.674) | `make power-bursts`, rel-1.4 |
-| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 337.6 ps | own clock check, rel-1.4 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 395.6 ps and 335.8 ps | own clock check, rel-1.4 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2) | own clock check, rel-1.4 |
-| skew at flops that exchange data, within and between clocks | at most 80 ps | 72.4 ps worst | own clock check, rel-1.4 |
-| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.4 |
-| every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.4 |
-| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners | own gate timing, rel-1.4 |
-| SLVT share | at most 35 % | 5.0 % | own check, rel-1.4 |
-| placed cells | at most 70,500 (release 1.3) | 70,370 | sign-off placement and goals, rel-1.4 |
-| setup repair cells | at most 3,000 (release 1.3) | 2,398 | `make cell-classes`, rel-1.4 |
-| hold buffers | at most 6,500 (release 1.1) | 4,128 | `make cell-classes`, rel-1.4 |
-| hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.4 |
-| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9) | `make equivalence-final`, rel-1.4 layout |
+| lookups per microsecond | at least 531 | 531 | bench workload, rel-1.5 |
+| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.5 |
+| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.5 |
+| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +83.5 ps and +502.6 ps | sign-off slack and goals, rel-1.5 |
+| setup slack, all modes and corners | at least 0 | +83.5 ps (func, slow corner) | sign-off slack, rel-1.5 |
+| hold slack, all modes and corners | at least 0 | +3.2 ps (shift, fast corner) | sign-off slack, rel-1.5 |
+| line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.5 |
+| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.5 |
+| planted revert faults, each failing its named run (release 1.5) | 5 of 5 | 5 of 5 | sign-off faults, rel-1.5 |
+| CI on an idle machine | at most 20 minutes | 5.5 minutes (6.5 with a second configuration's checks) | `.ci/run`, ci15b and ci15c |
+| router violations | 0 | 0 | sign-off routing, rel-1.5 |
+| DRC | 0 | 0 | sign-off drc, rel-1.5 |
+| IR drop | at most 3 % | 0.88 % | sign-off ir, rel-1.5 |
+| clock-pin slew, typical corner | at most 60 ps | 38.7 ps | sign-off clocks, rel-1.5 |
+| die area | 39,500 to 40,700 um2 | 40,529 um2 | sign-off goals, rel-1.5 |
+| die, core and pins equal to rel-1.3's (release 1.4) | equal | equal; abstract LEF equal byte for byte | own abstract check, rel-1.5 |
+| power, sustained workload | at most 73.04 mW (release 1.4) | 71.694 mW (release 1.3: 72.319) | sign-off power and goals, rel-1.5 |
+| leakage | at most 2.80 mW (release 1.3) | 2.737 mW (release 1.3: 2.752) | sign-off power and goals, rel-1.5 |
+| power at line rate, both bursts | at most 152.18 mW (release 1.4) | 149.965 mW (release 1.3: 150.674) | `make power-bursts`, rel-1.5 |
+| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 337.6 ps | own clock check, rel-1.5 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 395.6 ps and 335.8 ps | own clock check, rel-1.5 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2) | own clock check, rel-1.5 |
+| skew at flops that exchange data, within and between clocks | at most 80 ps | 72.4 ps worst | own clock check, rel-1.5 |
+| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.5 |
+| every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.5 |
+| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners | own gate timing, rel-1.5 |
+| SLVT share | at most 35 % | 5.0 % | own check, rel-1.5 |
+| placed cells | at most 70,500 (release 1.3) | 70,370 | sign-off placement and goals, rel-1.5 |
+| setup repair cells | at most 3,000 (release 1.3) | 2,398 | `make cell-classes`, rel-1.5 |
+| hold buffers | at most 6,500 (release 1.1) | 4,128 | `make cell-classes`, rel-1.5 |
+| hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.5 |
+| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9); rel-1.5's final netlist equals rel-1.4's | `make equivalence-final`, rel-1.4 layout |
 
 The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
 corners, is `runs/clock-pairs-rel-1.4.rst`. The power tables by macro and clock pin, by unit and by gate are
@@ -60,20 +62,48 @@ placed cells by class are in the integration notes, section 10.
 ## Testbench confirmation
 
 The testbench runs of the release sign-off confirm the latency bound and the revert behavior. Each run compares every
-frame out with the reference model. The revert runs below also compare the flow lines, counters and statistics with it,
-and errors and review1 the meter's tokens too.
+frame out with the reference model, and at its end compares the flow lines, counters, statistics and learn records of
+the sets in use, and the meter tokens where it uses meters. It prints how many comparisons of each kind it made, and a
+comparison call that compares nothing fails the run. The table gives the runs that confirm the revert, with rel-1.5's
+counts (record rel-1.5, section 4).
 
-| behavior | run | figure in rel-1.4 |
+| behavior | run | figure in rel-1.5 |
 |---|---|---|
 | latency at most 26 cycles without contention | workload | 22 cycles, 636 of 636 frames checked |
-| revert of counters, tokens and the insert | errors | 234 of 234 frames checked, then every set, the meter's tokens and the statistics |
-| revert of an insert into a full set | review1, case 1 (a bad 24-beat insert displaces a flow with a large count) | 220 of 220 frames checked |
-| reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames checked, reg_ack wait at most 17 clk_reg cycles (6 under the bad stream) |
+| revert of counters, tokens, the insert and the learn record | errors | 234 of 234 frames, then 45 flow lines, 45 counters, 1 meter word, 13 statistics and 19 learn records compared |
+| revert of an insert into a full set | review1, case 1 (a bad 24-beat insert displaces a flow with a large count) | 220 of 220 frames, 159 flow lines and counters, 8 meter words |
+| reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames, 321 flow lines and counters, reg_ack wait at most 17 clk_reg cycles (6 under the bad stream) |
+| each revert fault planted in the RTL is caught | errors, meters | 5 of 5 faults fail their named run (sign-off faults) |
+
+## Release 1.5
+
+Release 1.5 is commit 3599755, whose `make signoff` from a fresh clone with an empty build folder made the figures
+above (run rel-1.5, record `runs/rel-1.5.rst`); the commits after it add records and documents. Only the testbench
+changed. The RTL, the model, the constraints, the limits and the flow are release 1.4's, and synthesis and every
+layout stage gave release 1.4's files, checksum for checksum. What changed:
+
+- Each testbench run has an initial block of its own, which Verilator splits into small functions, where one block
+  held all twelve runs as one function of 222,295 lines. The sign-off's bench, mutation and coverage builds now take
+  about a minute each instead of about 26 (record rel-1.5, section 3).
+- Each run prints, before its closing line, how many comparisons of each kind it made (frames, flow lines, counters,
+  meter tokens, statistics, learn records), and a call of an end-of-run comparison that compares nothing fails its
+  run. `make test` compares every run's log with the release 1.4 testbench's, line for line, and runs the bench's
+  failing cases, one of which empties the errors run's final list of sets.
+- Five planted faults (`tests/cases/*.patch`), each a small bug in the revert of a bad frame's updates, are in the
+  sign-off's fault table, and each fails its named run at its end-of-run comparison. `tests/fault_bench.sh` plants one
+  in a build of either testbench: all five fail the same runs with the same messages under release 1.4's testbench
+  and under this one.
+
+The sign-off verdict of rel-1.5 is SIGNOFF PASS: 29 checks passed, the faults check now among them, with every goal
+met and nothing in `signoff/pending`, and every own check passes. CI runs the same steps as in release 1.4 and took 5.5 minutes on an
+idle machine (ci15b; 30.9 minutes at the release 1.4 sources in ci15a), and 6.5 minutes with the sign-off's bench,
+mutation and coverage checks run a second time beside the others, as a second configuration's would (ci15c, with
+`CI_SECOND_CONFIG=1`).
 
 ## Release 1.4
 
-Release 1.4 is commit 30cbe76, whose `make signoff` from a fresh clone with an empty build folder made the figures
-above (run rel-1.4, record `runs/rel-1.4.rst`); the commits after it add records and documents. The RTL, testbench,
+Release 1.4 is commit 30cbe76, whose `make signoff` from a fresh clone with an empty build folder gave the figures
+of run rel-1.4 (record `runs/rel-1.4.rst`), which rel-1.5 repeats; the commits after it add records and documents. The RTL, testbench,
 model, constraints and limits are release 1.3's, and the function is release 1.3's cycle for cycle. What changed:
 
 - The floorplan reads the die, the core and every pin from a table of rel-1.3's final layout (`flow/abstract.tsv`),
@@ -94,14 +124,8 @@ against 152.18. The SRAM leads keep about 7 ps to either edge of their window, a
 the equivalence tool gave no answer on rel-1.4, as on rel-1.3, so it stays out of `make signoff` (record rel-1.4,
 section 9).
 
-CI runs the testbench in both simulators, the sign-off's lock, design, bench and mutation checks, its coverage, and the
-flow to global placement with the equivalence proof, the floorplan and abstract cases and the four-state check. At
-commit 4de8ce1, from a fresh clone with an empty HOME, it passed 7 of 7 steps in about 32 minutes (the testbench and
-the sign-off's function checks 1,915 s in sequence), on a machine that the release run shared. Its time was last
-measured on an idle machine at commit 57e79c8 (release 1.3): 29.8 minutes, over the aim of 20 minutes. What bounds it is the Verilator build of the testbench that the sign-off's coverage and mutation
-checks each make: the locked testbench's main initial block is compiled into one process of about 222,000 lines, which
-the C++ compiler optimizes for over 25 minutes. No means was found that keeps every check in CI without changing the
-locked testbench or the sign-off's build settings, so the time stands.
+CI ran 7 of 7 steps at the release 1.4 sources in about 31 minutes on an idle machine (ci15a), bound by the sign-off's
+builds of the testbench, which release 1.5 brought to about a minute each.
 
 ## Release 1.3
 
@@ -139,8 +163,9 @@ and cut them from 13,559 to 4,794. Release 1.0 is commit 7990541 (run rel-1.0, s
 
 RTL freeze was declared at commit 7711bd6. The RTL changed after it at commit 7226c61, to fix OW-1, with the failing
 testbench run named in the commit, in release 1.2 by the Geneve O and C rule, and in release 1.3 by the macro and
-register clock gates (commit d0fe969), which change no cycle at the ports. Coverage and the mutation check meet the
-sign-off's bars. Three mutants of the mutation check survive; each is shown to change nothing at the ports or
+register clock gates (commit d0fe969), which change no cycle at the ports. Release 1.5 changed the testbench alone, and every
+run's log equals release 1.4's but for the new line of comparison counts. Coverage and the mutation check meet the
+sign-off's bars, and each planted revert fault fails its named run. Three mutants of the mutation check survive; each is shown to change nothing at the ports or
 registers in the design review, section 2. Where the sign-off command checks nothing (scan chains, clock insertion,
 SRAM lead and skew, clock-pair slack, the macro gates and their timing, four-state outputs, floorplan, the kept
 abstract, setup repair cells, line-rate power, hand-off views), the project's own checks in `checks/` and `make power-bursts` stand in, run by
@@ -152,8 +177,11 @@ The test command is
 
     make test
 
-which builds the RTL with the testbench and runs all twelve testbench runs in Verilator and in the four-state
-simulator. Other targets: `make synth`, `make place`, `make layout` (clock tree, routing, skew and hold ECO, GDS and
+which builds the RTL with the testbench, runs all twelve testbench runs in Verilator and in the four-state simulator,
+compares each run's log with the release 1.4 testbench's (`make check-bench-logs`, reference logs in `tb/reference/`)
+and runs the bench's failing cases (`make check-bench-cases`). `tests/fault_bench.sh PATCH` plants one of the revert
+faults of `tests/cases/` in a build of the testbench (`TB_SRC` names another testbench folder) and passes only when its
+named run fails at the expected comparison. Other targets: `make synth`, `make place`, `make layout` (clock tree, routing, skew and hold ECO, GDS and
 picture), `make signoff` (every stage from the sources, then the sign-off command, the project's own checks, the
 hand-off views and the line-rate power; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS,
 netlists, SDC, LEF, Liberty and SPEF of the final layout) and `make check-handoff`, `make check-macro-gates` and
@@ -183,4 +211,4 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`, and bc (which CI installs when miss
 | `signoff/` | sign-off configuration, the burst windows, the locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each decisive run |
-| `tests/cases/` | inputs and generators for the checks' failing cases |
+| `tests/` | the planted revert faults (`cases/*.patch`) and their script, and inputs and generators for the checks' failing cases |
