@@ -85,3 +85,4 @@ ci15c,2026-12-24,ci,,,,,,,,,"CI at 3599755 with CI_SECOND_CONFIG=1 (the sign-off
 faults-tb14,2026-12-24,bench,,,,,,,,,"tests/fault_bench.sh with the testbench of 30cbe76: the five revert faults each fail their named run at their end-of-run comparison; comment_only not caught, as it must be"
 faults-tb15,2026-12-24,bench,,,,,,,,,"tests/fault_bench.sh with tb/ at 772b833: the same five faults fail the same runs with the same CHECK FAILED lines; comment_only not caught"
 rel-1.5,2026-12-24,final,83.5,0.0,3.2,0,0,70370,,,"make signoff from a fresh clone of 3599755: SIGNOFF PASS, 29 checks (faults 5 of 5); synthesis and every layout stage equal to rel-1.4 by SHA-256; bench logs equal to the release 1.4 testbench's"
+ci15d,2026-12-24,ci,,,,,,,,,"CI at ce712a8 (release 1.5 records) on an idle machine: 7 of 7 steps in 250 s"

@@ -98,7 +98,7 @@ The sign-off verdict of rel-1.5 is SIGNOFF PASS: 29 checks passed, the faults ch
 met and nothing in `signoff/pending`, and every own check passes. CI runs the same steps as in release 1.4 and took 5.5 minutes on an
 idle machine (ci15b; 30.9 minutes at the release 1.4 sources in ci15a), and 6.5 minutes with the sign-off's bench,
 mutation and coverage checks run a second time beside the others, as a second configuration's would (ci15c, with
-`CI_SECOND_CONFIG=1`).
+`CI_SECOND_CONFIG=1`). At commit ce712a8 it passed 7 of 7 steps in 250 s (ci15d).
 
 ## Release 1.4
 
