@@ -2,18 +2,41 @@
 # Makefile   Brecon-RXD build from RTL to GDS and sign-off
 # ------------------------------------------------------------------------------
 
+# CONFIG names the sign-off configuration: brecon_rxd, the block, or
+# brecon_rxd_w4, its four-way derivative. Both build the top module
+# brecon_rxd from the same RTL files, each in a build folder of its own.
+CONFIG    ?= brecon_rxd
 DESIGN    := brecon_rxd
-BUILD     ?= build/$(DESIGN)
+BUILD     ?= build/$(CONFIG)
 # Layout runs keep one thread count, so that they repeat exactly; the recorded
 # runs used 4.
 THREADS   ?= 4
-WAYS      ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF   ?= signoff/$(DESIGN).toml
+SIGNOFF   := signoff/$(CONFIG).toml
 
-FLOW_SETTINGS := flow/settings.tcl
+# WAYS has one source, the design description that the configuration names,
+# whose define RXD_WAYS every build of the configuration takes: the benches,
+# synthesis, the proof, the floorplan and the checks. It cannot be given to
+# make, since a build that took another value would pass every check.
+ifneq ($(filter command line environment,$(origin WAYS)),)
+$(error WAYS comes from the design description of $(SIGNOFF), not from make)
+endif
+DESIGN_DESC := $(shell sed -n 's/^design *= *"\([^"]*\)".*/\1/p' $(SIGNOFF) 2>/dev/null)
+WAYS        := $(shell python3 -c 'import json, sys; print(int(json.load(open(sys.argv[1]))["defines"]["RXD_WAYS"]))' $(DESIGN_DESC) 2>/dev/null)
+ifeq ($(strip $(DESIGN_DESC)),)
+$(error no design description named in $(SIGNOFF))
+endif
+ifeq ($(strip $(WAYS)),)
+$(error no define RXD_WAYS in $(DESIGN_DESC))
+endif
+RTL_DEFINES := RXD_WAYS=$(WAYS)
+
+# A derivative's layout settings replace the block's where it names them, in
+# a file that the block's stages do not read.
+CONFIG_SETTINGS := $(wildcard flow/$(CONFIG).tcl)
+FLOW_SETTINGS   := flow/settings.tcl $(CONFIG_SETTINGS)
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 STAMPS        := $(BUILD)/stamps
@@ -24,7 +47,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 
-export FLOW_HOME THREADS WAYS
+export FLOW_HOME THREADS WAYS CONFIG_SETTINGS
 export BUILD_DIR := $(PNR_DIR)
 export FUNC_SDC SHIFT_SDC
 
@@ -51,7 +74,7 @@ endef
 
 $(STAMPS)/synth: FORCE
 	$(if $(strip $(RTL_FILES)),,$(error RTL_FILES is empty: no RTL under rtl/))
-	$(call stamp,WAYS=$(WAYS) $(shell $(SYNTH_VERSION)),$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
+	$(call stamp,$(RTL_DEFINES) $(shell $(SYNTH_VERSION)),$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
 
 $(STAMPS)/floorplan: $(SYNTH_DIR)/synth.v FORCE
 	$(call stamp,$(shell $(PNR_VERSION)),$(SYNTH_DIR)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
@@ -88,7 +111,7 @@ synth: $(SYNTH_DIR)/synth.v
 
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 

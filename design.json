@@ -28,6 +28,9 @@
     "rtl/rxd_tables.sv"
   ],
   "inc": [],
+  "defines": {
+    "RXD_WAYS": 3
+  },
   "clocks": [
     {
       "port": "clk_core",

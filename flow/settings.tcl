@@ -400,3 +400,13 @@ proc detailed_route_clean {report_file} {
     close $report
     return $violations
 }
+
+# ------------------------------------------------------------------------------
+# Configuration
+# ------------------------------------------------------------------------------
+
+# A derivative's own settings (flow/CONFIG.tcl, which make names) come last
+# and replace the ones above that they name. The block has none.
+if {[info exists ::env(CONFIG_SETTINGS)] && $::env(CONFIG_SETTINGS) ne ""} {
+    source $::env(CONFIG_SETTINGS)
+}

@@ -2,8 +2,14 @@
 // brecon_rxd.sv   VXLAN and Geneve receive and decapsulation block
 // ----------------------------------------------------------------------------
 
+// Flow-cache ways (3 to 5) come from the configuration's design description
+// as RXD_WAYS; without it the block has its default of three.
+`ifndef RXD_WAYS
+`define RXD_WAYS 3
+`endif
+
 module brecon_rxd #(
-  parameter int WAYS = 3
+  parameter int WAYS = `RXD_WAYS
 ) (
   // Clocks and resets
   input  logic         clk_core,
