@@ -6,7 +6,7 @@ set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set out_dir  $::env(SYNTH_DIR)
 set rtl      $::env(RTL_FILES)
 set sdc_file $::env(SYNTH_SDC)
-set ways     $::env(WAYS)
+set defines  $::env(RTL_DEFINES)
 set threads  $::env(THREADS)
 
 set_thread_count $threads
@@ -46,7 +46,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top brecon_rxd -parameter WAYS=$ways {*}$rtl
+# The configuration's defines (RXD_WAYS) come from its design description.
+foreach define $defines { read_rtl -define $define }
+read_rtl -top brecon_rxd {*}$rtl
 
 read_sdc -read_dir /opt/signoff $sdc_file
 

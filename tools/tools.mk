@@ -21,7 +21,7 @@ PDN_SUMMARY    = grep -E "PSM-0040"
 
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist
 EQ_VERSION     = eqcheck --version
-EQ_REFERENCE   = gatesyn ref --top $(DESIGN) -G WAYS=$(WAYS) --threads $(THREADS)
+EQ_REFERENCE   = gatesyn ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) --threads $(THREADS)
 EQ_RUN         = eqcheck --config
 EQ_JOB         = tools/eqcheck_job.sh
 
