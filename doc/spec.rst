@@ -896,3 +896,143 @@ Each counterexample is a case of the review run:
   exactly.
 * MC-5: a good insert that ends while a later insert of the same set allocates the same entry. Each learn record must be
   released or discarded with its own frame.
+
+20 Four-way derivative
+======================
+
+20.1 Configuration
+------------------
+
+The derivative brecon_rxd_w4 is the block built at the planned WAYS = 4, for chips that want the fourth flow-cache way.
+It is the same top module brecon_rxd from the same RTL, with WAYS set by the define RXD_WAYS of its own design
+description, and it has the block's ports, clocks, modes, constraints and targets of timing. It holds 22 SRAMs: a
+fourth flow-cache macro and a fourth counter macro join the twenty of section 7.1. Its views carry the cell name
+brecon_rxd, so a chip takes either the block or the derivative, never both. The block itself is unchanged.
+
+20.2 Outline
+------------
+
+The outline is sized as the block's first outline was, from the synthesized netlist at 53% and 2:1, in whole rows and
+sites, with the block's core margin of 2.16 um. The table gives the figures of the WAYS = 4 synthesis (run w4-01) beside
+the block's.
+
+========================================  ==================  ==================
+item                                      block, WAYS = 3     derivative, WAYS = 4
+========================================  ==================  ==================
+synthesized cells                         60,134              61,004
+standard cells of synthesis               9,887.6 um2         9,979.3 um2
+macros                                    10,627.2 um2        12,734.0 um2
+cells and macros together                 20,514.8 um2        22,713.3 um2
+core                                      278.37 x 139.05 um  292.68 x 146.34 um
+rows and sites                            515 x 5,155         542 x 5,420
+utilization at the start                  53.0%               53.0%
+die                                       282.69 x 143.37 um  297.00 x 150.66 um
+die area                                  40,530 um2          44,746 um2
+========================================  ==================  ==================
+
+The die lies inside the derivative's bounds of 44,100 to 45,500 um2. It neither grows to ease closure nor shrinks below
+the starting utilization.
+
+20.3 Placement
+--------------
+
+The plan of section 16.2 is kept, with the macros found by their masters and clocks as in the block. The lookup row
+along the south edge gains the fourth flow-cache macro and the fourth counter macro. It holds two facing pairs of
+flow-cache macros, three columns of counter and tenant SRAMs stacked two high, and the undo and meter register files in
+the last pair, and spans 182.4 um (x = 57.3 to 239.7 um). The channels between facing pin edges are 10.0 um, and
+back-to-back columns stand 2.2 um apart. The latency-buffer row keeps its four facing pairs against the north edge
+(x = 91.8 to 205.2 um). The crossing band between the rows is 146.34 - 84 - 28 = 34.3 um high, against 27.1 um in the
+block, and the front end and the shifter have 55.2 um each at the west and east ends of the lookup row.
+
+The 1,206 signal pins keep the block's edges and order. Each pin stands at the share of its edge that it has in the
+block, on the nearest track of its own phase (flow/abstract_derive.tcl), so mac\_ stays on the west edge, dec\_ on the
+east edge, reg\_ and clk_reg on the east half of the north edge, the clocks, resets and scan controls in the last tenth
+of the north edge toward the northeast corner, and scan_in and scan_out on the south edge. The chosen outline, pins and
+supply pins are kept in a table of the derivative's own, written from its first placed layout (run w4-01), which its
+floorplan reads and its abstract check holds it to.
+
+20.4 Tree plan
+--------------
+
+The trees follow section 14.2. clk_core enters at the northeast corner, and the farthest sinks lie at the southwest
+corner, 14.3 um further west and 7.3 um further south than in the block. The 21.6 um of wire at about 0.2 ps/um on the
+placement estimate (section 14.2) add about 4 ps to the longest branch, so the insertion budgets are 342 ps for clk_core
+against the 350 ps limit (337.6 ps in rel-1.5, 12.4 ps of margin), 400 ps for clk_div2 and 340 ps for clk_div4 against
+420 ps, with the SRAM pins among the sinks.
+
+The derivative has 34 SRAM clock pins: 20 on clk_core (16 latency-buffer pins and 4 counter pins) and 14 on clk_div2 (4
+flow-cache, 2 tenant, 4 meter and 4 undo-record pins). Every final lead must lie at least 5 ps inside the 25 to 75 ps
+window, so the clock-tree check holds both configurations to 30 to 70 ps. From the tree step's estimate to the final
+layout the leads of rel-1.5 moved by the drifts of the table, by kind of macro (make check-layout against the tree
+step's report of rel-1.5).
+
+==================  ======  =================  ==========
+kind                pins    drift, range       drift, mean
+==================  ======  =================  ==========
+latency buffer      16      -4.1 to +5.0 ps    +1.3 ps
+counters            3       -3.1 to +1.4 ps    -0.5 ps
+flow cache          3       +1.3 to +16.3 ps   +6.7 ps
+meters              4       -1.3 to +3.3 ps    +1.0 ps
+tenant table        2       +3.2 to +3.5 ps    +3.3 ps
+undo records        4       +2.0 to +22.5 ps   +12.3 ps
+==================  ======  =================  ==========
+
+The derivative's tree step aims each kind's estimate at 47 ps less its mean drift, so that the final leads meet at
+47 ps, and hangs a macro again when its pins land more than 7 ps off the aim. Its window test stops the step on the
+lead expected after the drift. With the spread of the drifts about their means, the worst pin lands 30 ps ahead, at
+the edge of the check. The block keeps its single aim of 43 ps.
+
+20.5 Scan
+---------
+
+Flops are replaced and stitched as in section 15: 18,500 scan flops (two stay plain, as in the block) in 16 chains, each
+within one clock tree, balanced over the derivative's flops.
+
+20.6 Power
+----------
+
+The grid of section 17 covers the derivative's outline with the same layers and pitches, over 22 macros. The macro power
+used for the drop check is that of section 17 with the two added macros.
+
+=====================  =======  ===========  ==========
+macro                  count    power each   total
+=====================  =======  ===========  ==========
+fakeregfile_64x64      10       3.0 mW       30 mW
+fakeregfile_128x64     2        1.5 mW       3 mW
+fakeram_256x128        4        1.5 mW       6 mW
+fakeram_256x64         6        1.5 mW       9 mW
+=====================  =======  ===========  ==========
+
+The workload power may be at most release 1.4's 71.694 mW plus one flow-cache macro and one counter macro as release
+1.4's power table gives them (1.796 and 1.881 mW), plus 2%, that is 76.9 mW, with at most 3.05 mW of leakage. The
+line-rate power over the two bursts of section 17 may be at most 160.5 mW.
+
+20.7 Cell budget
+----------------
+
+The derivative may place at most 72,560 cells: rel-1.4's 70,370, plus 1.2 times a way's 638 synthesized cells, plus 2%
+(72,558, taken up). The WAYS = 4 synthesis of run w4-01 holds 870 cells more than the block's, not 638, which leaves
+the repair and buffer classes about 300 cells less room than the formula assumed. The table gives the planned classes
+against rel-1.4's counts, with the setup repair cells at most 3,000 and the hold buffers at most 6,500.
+
+================================================  ==========  ==========
+class                                             rel-1.4     derivative
+================================================  ==========  ==========
+logic and scan together                           58,447      59,320
+hold buffers                                      4,128       4,350
+setup and slew repair                             4,496       4,700
+planned scan_en tree                              329         340
+clock tree buffers and gate copies                1,723       1,800
+port buffers                                      1,162       1,170
+ties                                              85          90
+total                                             70,370      71,770
+================================================  ==========  ==========
+
+20.8 Targets
+------------
+
+The derivative is signed off with its own limits (clocks, ports, uncertainty, routing to M7, IR drop of 3%, at least
+531 lookups per microsecond, latency at most 26 cycles, die area of 44,100 to 45,500 um2) and these targets: setup at
+least +25 ps at the slow corner in both modes, hold at least 0 in both modes at both corners, placed cells, power and
+leakage as above, insertion within 350 and 420 ps with the SRAM pins among the sinks, SRAM leads within 30 to 70 ps,
+skew at crossing flops within 80 ps, and SLVT within 35% of cells. Every own check of the block applies to it.
