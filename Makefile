@@ -37,6 +37,7 @@ RTL_DEFINES := RXD_WAYS=$(WAYS)
 # a file that the block's stages do not read.
 CONFIG_SETTINGS := $(wildcard flow/$(CONFIG).tcl)
 FLOW_SETTINGS   := flow/settings.tcl $(CONFIG_SETTINGS)
+ABSTRACT_TABLE  := $(firstword $(wildcard flow/$(CONFIG).abstract.tsv) flow/abstract.tsv)
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 STAMPS        := $(BUILD)/stamps
@@ -77,7 +78,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_DEFINES) $(shell $(SYNTH_VERSION)),$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
 
 $(STAMPS)/floorplan: $(SYNTH_DIR)/synth.v FORCE
-	$(call stamp,$(shell $(PNR_VERSION)),$(SYNTH_DIR)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(FUNC_SDC))
+	$(call stamp,$(shell $(PNR_VERSION)),$(SYNTH_DIR)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(ABSTRACT_TABLE) $(FUNC_SDC))
 
 $(STAMPS)/scan: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,,$(PNR_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS))
@@ -282,6 +283,26 @@ check-abstract-case: $(CASE_ABSTRACT_DEF)
 	$(call expect_failure,CHECK_DEF=$(CASES)/pin_layer.def $(PNR_RUN) checks/abstract_check.tcl,pin_layer,abstract  dec_valid:)
 	@test $$(grep -c "^FAIL abstract" $(CASES)/pin_layer.log) -eq 1 \
 	    || { echo "pin_layer: failed on more than its pin"; exit 1; }
+
+# A derivative's outline and pins are derived from its netlist and the
+# block's abstract (flow/abstract_derive.tcl), and its kept table is then
+# written from its floorplan with the supply pins (flow/abstract_table.tcl).
+# Both are run by hand when the derivative's outline is chosen, and the
+# table is committed.
+.PHONY: abstract-derive abstract-table
+abstract-derive: $(SYNTH_DIR)/synth.v
+	SYNTH_NETLIST=$(SYNTH_DIR)/synth.v ABSTRACT_BLOCK=flow/abstract.tsv ABSTRACT_TABLE=$(BUILD)/abstract_seed.tsv \
+	    $(PNR_RUN) flow/abstract_derive.tcl > $(BUILD)/abstract_derive.log 2>&1 || { tail -20 $(BUILD)/abstract_derive.log; exit 1; }
+	@grep "^abstract_derive:" $(BUILD)/abstract_derive.log
+
+ABSTRACT_SOURCE ?= $(PNR_DIR)/4_global.def
+ABSTRACT_KEPT   ?= of the four-way derivative
+ABSTRACT_ORIGIN ?= the globally placed DEF of its first layout
+abstract-table: $(ABSTRACT_SOURCE)
+	ABSTRACT_DEF=$(ABSTRACT_SOURCE) ABSTRACT_TABLE=$(BUILD)/abstract_table.tsv ABSTRACT_TABLE_NAME=$(ABSTRACT_TABLE) \
+	    ABSTRACT_KEPT="$(ABSTRACT_KEPT)" ABSTRACT_ORIGIN="$(ABSTRACT_ORIGIN)" \
+	    $(PNR_RUN) flow/abstract_table.tcl > $(BUILD)/abstract_table.log 2>&1 || { tail -20 $(BUILD)/abstract_table.log; exit 1; }
+	@grep "^abstract_table:" $(BUILD)/abstract_table.log
 
 # The proof runs in the resolved build folder, since build/ is a link.
 EQ_DIR     = $(shell realpath -m $(BUILD))/equivalence

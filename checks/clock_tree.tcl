@@ -79,9 +79,11 @@ foreach clock $clocks {
 
 # Each SRAM clock pin, after its clock gate, counts in the insertion of its
 # clock and must lead the mean of that clock's flops by the designed lead,
-# within the window.
-set lead_low  [expr {$sram_lead - $sram_lead_window}]
-set lead_high [expr {$sram_lead + $sram_lead_window}]
+# at least lead_margin inside the window, since the tree step's estimate
+# and the final lead have differed by up to 23 ps.
+set lead_margin 5
+set lead_low  [expr {$sram_lead - $sram_lead_window + $lead_margin}]
+set lead_high [expr {$sram_lead + $sram_lead_window - $lead_margin}]
 set mean_of [dict create]
 foreach clock $clocks {
     set flops [lmap {inst value} $latency { if {[dict get $clock_of $inst] ne $clock} continue; set value }]
@@ -105,6 +107,7 @@ foreach inst [$block getInsts] {
         incr sram_pins
         dict lappend sram_arrivals $clock $arrival
         dict lappend sram_leads $clock $lead
+        puts [format "info sram lead %-48s %-8s %6.1f ps" $name $clock $lead]
         if {$lead < $lead_low || $lead > $lead_high} {
             verdict "sram lead" 0 [format "%s %.1f ps ahead of the %s flops, window %.0f to %.0f" $name $lead $clock $lead_low $lead_high]
         }

@@ -635,6 +635,24 @@ foreach {root clock} {u_mux_core clk_core u_mux_div2 clk_div2 u_mux_div4 clk_div
     dict set targets $root [expr {[mean_arrival $clock] - $sram_lead_aim}]
     puts [format "cts: %s flops at %.1f ps on average" $clock [expr {[dict get $targets $root] + $sram_lead_aim}]]
 }
+# A derivative may aim each kind of macro apart (sram_lead_drift: a name
+# pattern and the lead that its pins gained from this step's estimate to the
+# final layout), so that the final leads, not the estimates, meet at
+# sram_lead_final_aim. Without it every pin aims at sram_lead_aim.
+proc macro_drift {macro} {
+    if {![info exists ::sram_lead_drift]} { return "" }
+    foreach {pattern drift} $::sram_lead_drift {
+        if {[string match $pattern $macro]} { return $drift }
+    }
+    error "cts: macro $macro has no drift in sram_lead_drift"
+}
+
+proc macro_target {root macro} {
+    set drift [macro_drift $macro]
+    if {$drift eq ""} { return [dict get $::targets $root] }
+    expr {[dict get $::targets $root] + $::sram_lead_aim - ($::sram_lead_final_aim - $drift)}
+}
+
 proc tree_candidates {} {
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -710,7 +728,7 @@ proc hang_gates {pairs root delay {tries 0}} {
     }
     set px [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set py [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set target [dict get $::targets $root]
+    set target [macro_target $root [[[lindex $pairs 1] getInst] getName]]
     set ranked {}
     foreach candidate $::candidates {
         lassign $candidate driver driver_root arrival
@@ -780,7 +798,7 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
         set errors {}
         set delays {}
         foreach {gate pin} $pairs {
-            lappend errors [expr {abs([pin_arrival $pin] - [dict get $targets $root])}]
+            lappend errors [expr {abs([pin_arrival $pin] - [macro_target $root $macro])}]
             set feed [dict get $feeds $macro]
             lappend delays [expr {[pin_arrival $pin] - [get_property [get_pins [$feed getName]/A] arrival_max_rise]}]
         }
@@ -798,7 +816,8 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
 }
 
 # The flops are read again. A pin outside the lead window stops the step,
-# and one within sram_lead_tolerance of its edge is named.
+# and one within sram_lead_tolerance of its edge is named. Where drifts are
+# given, the window holds the lead that the pin is expected to reach.
 set outside 0
 set near_edge 0
 set leads {}
@@ -812,8 +831,14 @@ dict for {macro pairs} $macros {
         set arrival [pin_arrival $pin]
         set lead [expr {[dict get $means $root] - $arrival}]
         set driver [[driver_of [[[dict get $feeds $macro] findITerm A] getNet]] getName]
-        puts [format "cts: SRAM gate %s on %s at %.1f ps, pin %s/%s at %.1f ps, %.1f ps ahead" [$gate getName] $driver \
+        set line [format "cts: SRAM gate %s on %s at %.1f ps, pin %s/%s at %.1f ps, %.1f ps ahead" [$gate getName] $driver \
             [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] $macro [[$pin getMTerm] getName] $arrival $lead]
+        set drift [macro_drift $macro]
+        if {$drift ne ""} {
+            set lead [expr {$lead + $drift}]
+            append line [format ", %.1f ps expected with its drift" $lead]
+        }
+        puts $line
         lappend leads $lead
         if {abs($lead - $sram_lead) > $sram_lead_window} {
             incr outside

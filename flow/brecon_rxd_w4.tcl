@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# brecon_rxd_w4.tcl   Layout settings of the four-way derivative
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die, core and pins of the derivative (Brecon-RXD specification, section 16)
+set abstract_table [file join [file dirname [info script]] brecon_rxd_w4.abstract.tsv]
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Each kind of SRAM aims its estimate so that the final lead lands at
+# sram_lead_final_aim: the drift is the mean gain of lead from the tree
+# step's estimate to the final clock check on release 1.5 (run rel-1.5),
+# by kind. The tighter tolerance keeps the spread of the drift (the undo
+# records gained 2.0 to 22.5 ps) at least 5 ps inside the window.
+set sram_lead_final_aim 47
+set sram_lead_tolerance 7
+set sram_lead_drift {
+    *g_buffer*  1.3
+    *g_count*  -0.5
+    *g_flow*    6.7
+    *g_meter*   1.0
+    *g_tenant*  3.3
+    *u_undo*   12.3
+}
