@@ -20,7 +20,7 @@ SIGNOFF   := signoff/$(CONFIG).toml
 # whose define RXD_WAYS every build of the configuration takes: the benches,
 # synthesis, the proof, the floorplan and the checks. It cannot be given to
 # make, since a build that took another value would pass every check.
-ifneq ($(filter command line environment,$(origin WAYS)),)
+ifneq ($(filter command line environment0,$(origin WAYS)$(if $(filter environment,$(origin WAYS)),$(MAKELEVEL))),)
 $(error WAYS comes from the design description of $(SIGNOFF), not from make)
 endif
 DESIGN_DESC := $(shell sed -n 's/^design *= *"\([^"]*\)".*/\1/p' $(SIGNOFF) 2>/dev/null)
@@ -452,4 +452,5 @@ FORCE:
 
 include checks/checks.mk
 include signoff/signoff.mk
+include signoff/guards.mk
 include flow/handoff.mk
