@@ -25,9 +25,11 @@ EQ_REFERENCE   = gatesyn ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) --t
 EQ_RUN         = eqcheck --config
 EQ_JOB         = tools/eqcheck_job.sh
 
-# Simulation: poppy, four-state, for the testbench include
+# Simulation: poppy, four-state, for the testbench include. Every run takes
+# the configuration's defines, which a failing case can replace in SIM_DEFINES.
 SIM_VERSION    = poppy --version
-SIM_RUN        = poppy sim -f $(1) -I $(2) --timescale 1ns/1ps --top $(3) --seed $(4) --cache $(5)
+SIM_DEFINES    = $(RTL_DEFINES)
+SIM_RUN        = poppy sim -f $(1) -I $(2) $(addprefix -D ,$(SIM_DEFINES)) --timescale 1ns/1ps --top $(3) --seed $(4) --cache $(5)
 
 # Gate-level simulation: a netlist with the kit's cell models, no timing
 SIM_GATE_RUN   = $(call SIM_RUN,$(1),$(2),$(3),$(4),$(5)) -nospecify --threads $(6)
