@@ -13,8 +13,9 @@ SCAN_SEED       ?= 1
 SCAN_THREADS    ?= 2
 SCAN_TIMEOUT    ?= 600
 SCAN_CASE_CHAIN ?= 3
+SCAN_CASE_MACRO ?= u_tables.g_flow[0].u_ram.u_macro
 
-.PHONY: check-scan check-scan-case
+.PHONY: check-scan check-scan-case check-scan-macros check-scan-macros-case
 
 # ------------------------------------------------------------------------------
 # Cell models
@@ -42,6 +43,43 @@ $(SCAN_CELLS)/models.stamp: checks/checks.mk
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# SRAM macros
+# ------------------------------------------------------------------------------
+
+# Each flow-cache way has a flow-line and a counter macro, and 14 macros serve
+# the rest (tenants, meters, undo records and the buffer lanes). A netlist
+# synthesized without the configuration's define has another count, while
+# its scan chains still shift. Netlist, then the count expected.
+define scan_macros
+	$(if $(strip $(WAYS)),,$(error no WAYS for the SRAM macro count))
+	@test -f $(1) || { echo "FAIL scan: no netlist $(1)"; exit 1; }; \
+	pattern='^\s*fake(ram|regfile)_\w+\s+\S+\s*\('; \
+	found=$$(grep -cE "$$pattern" $(1)); \
+	cells=$$(grep -E "$$pattern" $(1) | awk '{print $$1}' | sort | uniq -c | awk '{printf "%s%s %s", (NR > 1 ? ", " : ""), $$2, $$1}'); \
+	if [ "$$found" -ne $(2) ]; then \
+	    echo "FAIL scan: $$found SRAM macros in $(1), expected 2 x $(WAYS) ways + 14 = $(2) ($$cells)"; exit 1; \
+	fi; \
+	echo "scan: $$found SRAM macros in $(1), 2 x $(WAYS) ways + 14 ($$cells)"
+endef
+
+SCAN_MACROS = $(shell echo $$(( 2 * $(WAYS) + 14 )))
+
+check-scan-macros: $(SCAN_NETLIST)
+	$(call scan_macros,$(SCAN_NETLIST),$(SCAN_MACROS))
+
+# A copy of the netlist without one flow-cache macro must fail the count.
+check-scan-macros-case: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)/cases
+	$(PYTHON_EXE) tests/cases/macro_removed.py $(SCAN_NETLIST) $(SCAN_DIR)/cases/macro_removed.v "$(SCAN_CASE_MACRO)"
+	@$(MAKE) --no-print-directory check-scan-macros SCAN_NETLIST=$(SCAN_DIR)/cases/macro_removed.v \
+	    > $(SCAN_DIR)/cases/macro_removed.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL scan: $$(( $(SCAN_MACROS) - 1 )) SRAM macros" $(SCAN_DIR)/cases/macro_removed.log; then \
+	    grep "^FAIL scan" $(SCAN_DIR)/cases/macro_removed.log; echo "macro_removed: failed as expected"; \
+	else \
+	    tail -5 $(SCAN_DIR)/cases/macro_removed.log; echo "macro_removed: did not fail on the SRAM macro count"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Shift runs
 # ------------------------------------------------------------------------------
 
@@ -59,7 +97,7 @@ define scan_run
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"
 endef
 
-check-scan: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
+check-scan: check-scan-macros $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
 	@$(call scan_run,shift,$(SCAN_NETLIST)); \
 	if [ $$status -ne 0 ] || ! grep -qE "^[0-9]+ passed, 0 failed$$" $(SCAN_DIR)/shift.log; then \
 	    tail -20 $(SCAN_DIR)/shift.log; echo "FAIL scan: see $(SCAN_DIR)/shift.log"; exit 1; \
@@ -84,17 +122,19 @@ check-scan-case: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
 # ------------------------------------------------------------------------------
 
 # A report of the placed cells of CHECK_DB by class, whose total is the
-# sign-off's placed-cell count. It fails on a cell in no class, and on more
+# sign-off's placed-cell count. It fails on a cell in no class, on more
 # setup repair cells than SETUP_REPAIR_MAX (the specification's power and
-# area targets of release 1.3: at most 3,000).
+# area targets of release 1.3: at most 3,000), and on more hold buffers than
+# HOLD_BUFFER_MAX (the derivative's target, section 20.7: at most 6,500).
 CELL_CLASSES_LOG = $(CHECK_DB:.odb=.cell_classes.log)
 SETUP_REPAIR_MAX ?= 3000
+HOLD_BUFFER_MAX  ?= 6500
 
 .PHONY: cell-classes cell-classes-case
 
 cell-classes:
 	@test -f $(CHECK_DB) || { echo "FAIL cell_classes: no database $(CHECK_DB)"; exit 1; }
-	@CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=$(SETUP_REPAIR_MAX) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
+	@CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=$(SETUP_REPAIR_MAX) CELL_HOLD_MAX=$(HOLD_BUFFER_MAX) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
 	if grep -q "^cell_classes:" $(CELL_CLASSES_LOG); then \
 	    sed -n '/^cell_classes:/,$$p' $(CELL_CLASSES_LOG); \
 	else \
@@ -102,10 +142,11 @@ cell-classes:
 	fi; \
 	exit $$status
 
-# With a bound under the layout's own count the bound must fail.
+# With a bound under the layout's own count each bound must fail.
 cell-classes-case:
 	@mkdir -p $(CASES)
 	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,setup_repair_bound,cell_classes: [0-9]* setup repair cells. more than 1000)
+	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_HOLD_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,hold_buffer_bound,cell_classes: [0-9]* hold buffers. more than 1000)
 
 # ------------------------------------------------------------------------------
 # Buffers by net

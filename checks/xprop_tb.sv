@@ -52,6 +52,26 @@ module xprop_tb;
   end
 
   // ==========================================================================
+  // Flow-cache ways
+  // ==========================================================================
+
+  // The configuration's WAYS comes from make as +ways. A build that
+  // elaborated another value did not get the configuration's define.
+  int ways = 0;
+
+  initial begin
+    if (!$value$plusargs("ways=%d", ways)) begin
+      $display("xprop: no +ways to compare the elaborated WAYS %0d with", dut.WAYS);
+      $fatal(1, "xprop: no +ways");
+    end
+    if (dut.WAYS != ways) begin
+      $display("xprop: elaborated WAYS %0d, the design description gives %0d", dut.WAYS, ways);
+      $fatal(1, "xprop: WAYS %0d, expected %0d", dut.WAYS, ways);
+    end
+    $display("xprop: elaborated WAYS %0d, design description %0d", dut.WAYS, ways);
+  end
+
+  // ==========================================================================
   // Checks
   // ==========================================================================
 

@@ -27,22 +27,38 @@ ci-coverage:
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the sources to GDS, the sign-off command in full, then the
+# Both configurations from the sources to GDS: the two layouts side by side,
+# then the block's sign-off and own checks, then the derivative's. make
+# fails if any part of either does.
+CONFIGS := brecon_rxd brecon_rxd_w4
+
+signoff:
+	status=0; \
+	for config in $(CONFIGS); do $(MAKE) layout CONFIG=$$config > build/layout_$$config.log 2>&1 & done; wait; \
+	for config in $(CONFIGS); do \
+	    $(MAKE) signoff-config CONFIG=$$config || status=1; \
+	done; \
+	exit $$status
+
+# Every level of one configuration, the sign-off command in full, then the
 # project's own checks and the hand-off views with their read-back. The
 # command's verdict is kept in its report; the own checks run even when it
-# fails, and make fails if any part does. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the run.
+# fails, and make fails if any part does. SIGNOFF_FLAGS=--record renews the
+# configuration's rows of runs/signoff.csv from the run. The block's stages
+# must equal release 1.5's (check-stages).
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-srams check-floorplan check-abstract check-layout check-macro-gates check-macro-gates-case \
+              gate-timing power-table check-scan check-xprop cell-classes cell-classes-case hold-count buffer-table \
+              check-handoff $(if $(filter $(DESIGN),$(CONFIG)),check-stages check-stages-case)
 
 #
 # The power of each burst at line rate (power-bursts) runs beside the own
 # checks, once the full run is over.
-signoff: layout
+signoff-config: layout
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) power-bursts > $(BUILD)/power_bursts.log 2>&1 & bursts=$$!; \
-	$(MAKE) -k check-floorplan check-abstract check-layout check-macro-gates check-macro-gates-case gate-timing power-table \
-	    check-scan check-xprop cell-classes cell-classes-case hold-count buffer-table check-handoff || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	wait $$bursts || status=1; \
 	cat $(BUILD)/power_bursts.log; \
 	$(MAKE) power-bursts-case || status=1; \
@@ -56,16 +72,19 @@ signoff: layout
 # each builds and simulates the whole final netlist. Both run even if one
 # fails, and the sum then fails on that report, which the sign-off empties at
 # the start of every run. The line-rate power may be at most 1 % above
-# release 1.3's 150.674 mW (Brecon-RXD specification, section 17).
+# release 1.3's 150.674 mW in the block (Brecon-RXD specification, section
+# 17) and at most 160.5 mW in the derivative (section 20.6).
 BURST_JOBS ?= 4
-LINE_RATE_MAX_MW ?= 152.18
+LINE_RATE_MAX_MW_brecon_rxd    := 152.18
+LINE_RATE_MAX_MW_brecon_rxd_w4 := 160.5
+LINE_RATE_MAX_MW ?= $(LINE_RATE_MAX_MW_$(CONFIG))
 BURST_REPORTS = $(BUILD)/signoff_burst1/report.json $(BUILD)/signoff_burst2/report.json
 .PHONY: power-bursts-case
 power-bursts:
 	status=0; \
 	pids=; \
 	for burst in 1 2; do \
-	  signoff run signoff/$(DESIGN)_burst$$burst.toml --only power -j $(BURST_JOBS) \
+	  signoff run signoff/$(CONFIG)_burst$$burst.toml --only power -j $(BURST_JOBS) \
 	    -D build=$(BUILD) --out $(BUILD)/signoff_burst$$burst > $(BUILD)/signoff_burst$$burst.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -121,13 +140,15 @@ signoff-timing: layout
 XPROP_DIR   := $(BUILD)/xprop
 XPROP_FILES := $(sort $(wildcard rtl/*.sv)) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v) checks/xprop_tb.sv
 
-.PHONY: check-xprop check-xprop-case
+.PHONY: check-xprop check-xprop-case check-xprop-ways-case
 
+# The run takes the configuration's defines, and its WAYS to compare with the
+# one it elaborated.
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' $(XPROP_FILES) > $(XPROP_DIR)/files.f
-	$(call SIM_RUN,$(XPROP_DIR)/files.f,tb,xprop_tb,1,$(XPROP_DIR)/cache) > $(XPROP_DIR)/xprop.log 2>&1 \
-	    || { tail -5 $(XPROP_DIR)/xprop.log; exit 1; }
+	$(call SIM_RUN,$(XPROP_DIR)/files.f,tb,xprop_tb,1,$(XPROP_DIR)/cache) +ways=$(WAYS) > $(XPROP_DIR)/xprop.log 2>&1 \
+	    || { grep "^xprop:" $(XPROP_DIR)/xprop.log; tail -5 $(XPROP_DIR)/xprop.log; exit 1; }
 	@grep "^xprop:" $(XPROP_DIR)/xprop.log
 
 # With the resets never asserted the dividers stay unknown, and the check
@@ -135,9 +156,31 @@ check-xprop:
 check-xprop-case:
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' $(XPROP_FILES) > $(XPROP_DIR)/files.f
-	@if $(call SIM_RUN,$(XPROP_DIR)/files.f,tb,xprop_tb,1,$(XPROP_DIR)/cache) +skip_reset \
+	@if $(call SIM_RUN,$(XPROP_DIR)/files.f,tb,xprop_tb,1,$(XPROP_DIR)/cache) +ways=$(WAYS) +skip_reset \
 	    > $(XPROP_DIR)/skip_reset.log 2>&1; then \
 	    echo "check-xprop-case: the run without reset passed"; exit 1; \
+	elif grep -q "xprop: [0-9]* cycles with an unknown control output" $(XPROP_DIR)/skip_reset.log; then \
+	    grep -m1 "xprop: [0-9]* cycles" $(XPROP_DIR)/skip_reset.log; echo "check-xprop-case: failed as expected"; \
 	else \
-	    grep -m1 "xprop:" $(XPROP_DIR)/skip_reset.log; echo "check-xprop-case: failed as expected"; \
+	    tail -5 $(XPROP_DIR)/skip_reset.log; echo "check-xprop-case: did not fail on unknown outputs"; exit 1; \
+	fi
+
+# A build without the define, while the design description gives WAYS, must
+# fail on the ways it elaborated. For the block, whose default is three
+# ways, the build takes a define of four instead.
+XPROP_CASE_WAYS    := $(if $(filter 3,$(WAYS)),4,3)
+XPROP_CASE_DEFINES := $(if $(filter 3,$(WAYS)),RXD_WAYS=4)
+
+check-xprop-ways-case: SIM_DEFINES := $(XPROP_CASE_DEFINES)
+check-xprop-ways-case:
+	@mkdir -p $(XPROP_DIR)/ways_case
+	@printf '%s\n' $(XPROP_FILES) > $(XPROP_DIR)/ways_case/files.f
+	@log=$(XPROP_DIR)/ways_case/xprop.log; \
+	if $(call SIM_RUN,$(XPROP_DIR)/ways_case/files.f,tb,xprop_tb,1,$(XPROP_DIR)/ways_case/cache) +ways=$(WAYS) \
+	    > $$log 2>&1; then \
+	    echo "check-xprop-ways-case: the run with defines '$(SIM_DEFINES)' passed"; exit 1; \
+	elif grep -q "^xprop: elaborated WAYS $(XPROP_CASE_WAYS), the design description gives $(WAYS)$$" $$log; then \
+	    grep "^xprop:" $$log; echo "check-xprop-ways-case: failed as expected, defines '$(SIM_DEFINES)'"; \
+	else \
+	    tail -5 $$log; echo "check-xprop-ways-case: did not fail on the ways"; exit 1; \
 	fi

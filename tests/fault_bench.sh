@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: [TB_SRC=dir] [JOBS=n] [FAULT_BUILD=dir] tests/fault_bench.sh PATCH [RUN [PATTERN]] | none RUN..."
+usage="usage: [TB_SRC=dir] [JOBS=n] [FAULT_BUILD=dir] [DEFINES='RXD_WAYS=4'] tests/fault_bench.sh PATCH [RUN [PATTERN]] | none RUN..."
 patch_file=${1:?$usage}
 tb_src=${TB_SRC:-tb}
 jobs=${JOBS:-2}
@@ -61,7 +61,9 @@ fi
 echo "fault $name, run ${runs[*]}, testbench $tb_src"
 
 start=$SECONDS
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+defines=()
+for define in ${DEFINES:-}; do defines+=("-D$define"); done
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style "${defines[@]}" \
      -j "$jobs" --output-split 3000 -CFLAGS -O0 --top-module brecon_rxd_tb -Mdir "$work/verilator" -I"$tb_src" \
      "$work"/rtl/*.sv tb/cells/*.v tb/macros/*.v \
      model/rxd_model_pkg.sv "$tb_src/rxd_tb_pkg.sv" "$tb_src/brecon_rxd_tb.sv" > "$work/build.log" 2>&1; then
