@@ -31,13 +31,22 @@ endif
 ifeq ($(strip $(WAYS)),)
 $(error no define RXD_WAYS in $(DESIGN_DESC))
 endif
+ifneq ($(filter command line,$(origin RTL_DEFINES) $(origin SIM_DEFINES)),)
+$(error RTL_DEFINES and SIM_DEFINES come from the design description of $(SIGNOFF), not from make)
+endif
 RTL_DEFINES := RXD_WAYS=$(WAYS)
 
 # A derivative's layout settings replace the block's where it names them, in
 # a file that the block's stages do not read.
-CONFIG_SETTINGS := $(wildcard flow/$(CONFIG).tcl)
+ifeq ($(CONFIG),$(DESIGN))
+CONFIG_SETTINGS :=
+ABSTRACT_TABLE  := flow/abstract.tsv
+else
+CONFIG_SETTINGS := flow/$(CONFIG).tcl
+ABSTRACT_TABLE  := flow/$(CONFIG).abstract.tsv
+endif
+$(foreach file,$(SIGNOFF) $(CONFIG_SETTINGS) $(ABSTRACT_TABLE),$(if $(wildcard $(file)),,$(error $(CONFIG) needs $(file))))
 FLOW_SETTINGS   := flow/settings.tcl $(CONFIG_SETTINGS)
-ABSTRACT_TABLE  := $(firstword $(wildcard flow/$(CONFIG).abstract.tsv) flow/abstract.tsv)
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
 STAMPS        := $(BUILD)/stamps
@@ -413,8 +422,8 @@ hold-terms:
 	    sed -n '/^ends served/,$$p' $(PNR_DIR)/hold_terms_$$mode.log; \
 	done
 
-# A tap held back by eight buffers must fail on skew, and an all-SLVT copy
-# on the threshold share.
+# A tap held back by eight buffers must fail on skew, an SRAM pin held back
+# by four on its lead, and an all-SLVT copy on the threshold share.
 CASE_CTS_DB ?= $(PNR_DIR)/6_cts.odb
 check-layout-cases:
 	@mkdir -p $(CASES)
@@ -425,6 +434,10 @@ check-layout-cases:
 	$(call expect_failure,CHECK_DB=$(CASES)/tap_delayed.odb CHECK_MODE=func CHECK_CORNER=fast CHECK_REPORT=$(CASES)/tap_delayed_pairs.rpt \
 	    $(PNR_SIGNOFF_RUN) checks/clock_pairs.tcl,tap_delayed_pairs,clock_pairs)
 	$(call expect_failure,$(PYTHON_EXE) checks/clock_pair_table.py $(CASES)/tap_delayed_pairs.rpt $(CASES)/shift_missing.rst,shift_missing,clock_pairs shift slow: no report)
+	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/sram_pin_delayed.odb CASE_MACRO=u_datapath.g_buffer\[3\].u_lane.u_macro CASE_PIN=wclk \
+	    $(PNR_RUN) tests/cases/sram_pin_delayed.tcl > $(CASES)/sram_pin_delayed_make.log 2>&1 \
+	    || { tail -20 $(CASES)/sram_pin_delayed_make.log; exit 1; }
+	$(call expect_failure,CHECK_DB=$(CASES)/sram_pin_delayed.odb $(PNR_SIGNOFF_RUN) checks/clock_tree.tcl,sram_pin_delayed,sram lead *u_datapath.g_buffer.*3.*u_lane.u_macro/wclk)
 	CASE_DB=$(CASE_CTS_DB) CASE_OUT=$(CASES)/slvt_heavy.odb \
 	    $(PNR_RUN) tests/cases/slvt_heavy.tcl > $(CASES)/slvt_heavy_make.log 2>&1 \
 	    || { tail -20 $(CASES)/slvt_heavy_make.log; exit 1; }

@@ -282,4 +282,19 @@ if {[info exists ::env(CELL_SETUP_MAX)]} {
         puts "PASS cell_classes: $setup setup repair cells, at most $::env(CELL_SETUP_MAX)"
     }
 }
+
+# Hold buffers of the repair and of the ECO against CELL_HOLD_MAX, where it
+# is set.
+if {[info exists ::env(CELL_HOLD_MAX)]} {
+    set hold [dict get $counts hold]
+    if {![string is integer -strict $::env(CELL_HOLD_MAX)]} {
+        puts "FAIL cell_classes: CELL_HOLD_MAX is not a number: $::env(CELL_HOLD_MAX)"
+        set failed 1
+    } elseif {$hold > $::env(CELL_HOLD_MAX)} {
+        puts "FAIL cell_classes: $hold hold buffers, more than $::env(CELL_HOLD_MAX)"
+        set failed 1
+    } else {
+        puts "PASS cell_classes: $hold hold buffers, at most $::env(CELL_HOLD_MAX)"
+    }
+}
 exit $failed

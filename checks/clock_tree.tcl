@@ -78,12 +78,12 @@ foreach clock $clocks {
 # ------------------------------------------------------------------------------
 
 # Each SRAM clock pin, after its clock gate, counts in the insertion of its
-# clock and must lead the mean of that clock's flops by the designed lead,
-# at least lead_margin inside the window, since the tree step's estimate
-# and the final lead have differed by up to 23 ps.
-set lead_margin 5
-set lead_low  [expr {$sram_lead - $sram_lead_window + $lead_margin}]
-set lead_high [expr {$sram_lead + $sram_lead_window - $lead_margin}]
+# clock and must lead the mean of that clock's flops by 30 to 70 ps, 5 ps
+# inside the specification's window of 25 to 75 ps, since the tree step's
+# estimate and the final lead have differed by up to 23 ps. The bounds are
+# the check's own, so that no layout setting can widen them.
+set lead_low  30
+set lead_high 70
 set mean_of [dict create]
 foreach clock $clocks {
     set flops [lmap {inst value} $latency { if {[dict get $clock_of $inst] ne $clock} continue; set value }]

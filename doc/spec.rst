@@ -937,9 +937,10 @@ the starting utilization.
 --------------
 
 The plan of section 16.2 is kept, with the macros found by their masters and clocks as in the block. The lookup row
-along the south edge gains the fourth flow-cache macro and the fourth counter macro. It holds two facing pairs of
-flow-cache macros, three columns of counter and tenant SRAMs stacked two high, and the undo and meter register files in
-the last pair, and spans 182.4 um (x = 57.3 to 239.7 um). The channels between facing pin edges are 10.0 um, and
+along the south edge gains the fourth flow-cache macro and the fourth counter macro. From west to east it holds two
+facing pairs of flow-cache macros, a facing pair of counter columns stacked two high, the tenant column facing the undo
+records, and the meter register files alone at the east end, facing east as in the block, since their pins drew router
+violations against their supply pins when they faced west. The row spans 182.4 um (x = 57.3 to 239.7 um). The channels between facing pin edges are 10.0 um, and
 back-to-back columns stand 2.2 um apart. The latency-buffer row keeps its four facing pairs against the north edge
 (x = 91.8 to 205.2 um). The crossing band between the rows is 146.34 - 84 - 28 = 34.3 um high, against 27.1 um in the
 block, and the front end and the shifter have 55.2 um each at the west and east ends of the lookup row.
@@ -979,8 +980,15 @@ undo records        4       +2.0 to +22.5 ps   +12.3 ps
 
 The derivative's tree step aims each kind's estimate at 47 ps less its mean drift, so that the final leads meet at
 47 ps, and hangs a macro again when its pins land more than 7 ps off the aim. Its window test stops the step on the
-lead expected after the drift. With the spread of the drifts about their means, the worst pin lands 30 ps ahead, at
-the edge of the check. The block keeps its single aim of 43 ps.
+lead expected after the mean drift. If every term stacked, an undo-record pin 7 ps under its aim with the smallest drift
+of its kind (+2.0 ps) would land at 29.7 ps, 0.3 ps short of the check, so the final clock check, not the aim, judges
+each pin. The block keeps its single aim of 43 ps.
+
+The clk_div2 macros can hang only on the two tree nets of that clock that are driven by buffers alone, so their leads
+fall on a coarse grid: in run w4-01 the later net gave 44 to 52 ps and the earlier one 76 ps on the estimate. The
+derivative hangs its ten clk_div2 macros on these two nets and allows eleven feeds on a net. With the block's ten, a
+macro already on the fuller net counted its own feed and could not be hung on it again, and the step stopped on a
+meter pin 76.3 ps ahead (run w4-01).
 
 20.5 Scan
 ---------
@@ -1012,7 +1020,8 @@ line-rate power over the two bursts of section 17 may be at most 160.5 mW.
 
 The derivative may place at most 72,560 cells: rel-1.4's 70,370, plus 1.2 times a way's 638 synthesized cells, plus 2%
 (72,558, taken up). The WAYS = 4 synthesis of run w4-01 holds 870 cells more than the block's, not 638, which leaves
-the repair and buffer classes about 300 cells less room than the formula assumed. The table gives the planned classes
+the repair and buffer classes about 300 cells less room than the formula assumed. The cap, and not the 6,500 hold
+buffers, is the bound that binds: the planned total leaves about 790 cells. The table gives the planned classes
 against rel-1.4's counts, with the setup repair cells at most 3,000 and the hold buffers at most 6,500.
 
 ================================================  ==========  ==========

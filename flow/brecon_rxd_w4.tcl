@@ -28,3 +28,9 @@ set sram_lead_drift {
     *g_tenant*  3.3
     *u_undo*   12.3
 }
+
+# clk_div2 has two tree nets of buffers alone, and the derivative hangs ten
+# macros on them: with ten feeds a net, a macro already on the fuller net
+# counts its own feed and cannot be hung on it again (run w4-01, where the
+# second meter bank went to the early net, 76 ps ahead).
+set sram_feeds_per_net 11

@@ -10,7 +10,7 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] || [$inst isDoNotTouch]} continue
     set twin [$db findMaster ${stem}SL]
     if {$twin eq "NULL"} continue
     $inst swapMaster $twin
