@@ -158,3 +158,18 @@ check-bench-define-case: tb-ways
 	    && grep -q '^CHECK FAILED: ways: .* elaborated WAYS $(TB_CASE_WAYS), the design description gives $(WAYS)$$' $$log; then \
 	  grep '^CHECK FAILED' $$log; echo "define_missing: failed as expected, defines '$(SIM_DEFINES)'"; \
 	else tail -5 $$log; echo "define_missing: did not fail on the ways probe ($$log)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Evaluation order
+# ------------------------------------------------------------------------------
+
+# The order in which each simulator makes several calls within one
+# expression, which sets the frames that the testbench draws (tb/pending).
+.PHONY: bench-order
+bench-order:
+	@mkdir -p $(TB_BUILD)/order
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module evaluation_order -Mdir $(TB_BUILD)/order/verilator \
+	  tests/cases/evaluation_order.sv > $(TB_BUILD)/order/build.log 2>&1 || { tail -5 $(TB_BUILD)/order/build.log; exit 1; }
+	@$(TB_BUILD)/order/verilator/Vevaluation_order | grep '^order:' | sed 's/^/verilator /'
+	@echo tests/cases/evaluation_order.sv > $(TB_BUILD)/order/files.f
+	@$(call SIM_RUN,$(TB_BUILD)/order/files.f,tb,evaluation_order,1,$(TB_BUILD)/order/cache) | grep '^order:' | sed 's/^/four-state /'
