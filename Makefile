@@ -61,7 +61,7 @@ export FLOW_HOME THREADS WAYS CONFIG_SETTINGS
 export BUILD_DIR := $(PNR_DIR)
 export FUNC_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan place flow-ci early equivalence check-floorplan \
+.PHONY: all synth floorplan place flow-ci early equivalence check-floorplan lead-drift \
         check-floorplan-cases versions clean FORCE \
         cts route eco finish layout picture check-layout check-layout-cases hold-count hold-terms \
         check-macro-gates check-macro-gates-case equivalence-final gate-timing power-table \
@@ -353,6 +353,12 @@ check-layout:
 	done; done; \
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CLOCK_PAIRS).$(mode).$(corner))) > $(CLOCK_PAIRS); \
 	$(PYTHON_EXE) checks/clock_pair_table.py $(CLOCK_PAIRS) $(CLOCK_PAIRS:.rpt=.rst) || status=1; exit $$status
+
+# Each SRAM clock pin's lead on the tree step's estimate and on the final
+# clock check, with the drift by kind of macro (after check-layout).
+lead-drift:
+	$(PYTHON_EXE) checks/lead_drift.py $(PNR_DIR)/6_cts.log $(CLOCK_PAIRS:pairs.rpt=tree.log) > $(dir $(CHECK_DB))lead_drift.rst
+	@cat $(dir $(CHECK_DB))lead_drift.rst
 
 # Clock-gating setup and hold of each SRAM gate's enable, the read data of
 # each macro into its first registers and the meter read-modify-write, in

@@ -610,3 +610,117 @@ severity, fix and the checks that cover it.
        kind of end-of-run comparison, must each fail a named run.
      - make check-bench-logs and check-bench-cases (the errors run with an empty set list fails) in make test; the
        sign-off's faults check (five patches in tests/cases); record rel-1.5, sections 3 and 4
+
+7 Release 1.6 review
+====================
+
+Two reviews of the release 1.6 plan (the four-way derivative brecon_rxd_w4) found five faults in it, G-11 to G-15, which
+the plan took in before its work began. A review of the plan, the requirements and the specification's clocking, scan,
+floorplan, power and derivative sections, by a reviewer who wrote neither, found RV-34 to RV-42. It ran beside the
+derivative's first layout (run w4-01), whose tree step it read. The table gives each finding with its failing case,
+severity, fix and the checks that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G-11
+     - With WAYS taken from several sources, a define that missed one build would leave that build at three ways while
+       synthesis ran four. The locked testbench accepts 3 to 5, its reference logs are three-way, and a macro count that
+       takes WAYS from make's own variable always agrees with synthesis, so every check would pass.
+     - high
+     - WAYS has one source, the define RXD_WAYS of each configuration's design description; make reads it there and
+       refuses WAYS and the defines on its command line. Each simulation build outside the sign-off compares the WAYS
+       that it elaborated with the description's.
+     - the ways probe in make test and its two cases, make check-xprop-ways-case, the scan check's SRAM count and its
+       case, make check-srams and its cases (CI and make signoff)
+   * - G-12
+     - The block's tree-step settings are read by every stage of both configurations, so a change made for the
+       derivative would move the block's tree and later stages while its netlist checksum, CI and the abstract check
+       stayed equal.
+     - high
+     - The derivative's settings stand in a file of its own that the block's stages do not read. The tree step takes a
+       drift by kind only where a configuration gives one, and the block gives none. The block's netlist and globally
+       placed DEF are held to release 1.5's in CI, and its five stage DEFs in make signoff.
+     - make check-sums and check-stages with their cases (CI, make signoff)
+   * - G-13
+     - The SRAM lead's measured drift can carry a final lead from inside the tree step's band to 2.5 ps inside its
+       window, and the clock-tree check passes anything within 25 to 75 ps.
+     - medium
+     - The clock-tree check holds both configurations to 30 to 70 ps. The derivative's tree step aims each kind of macro
+       by its drift from release 1.5 (specification, section 20.4).
+     - make check-layout and its lead case; record rel-1.6, drift by kind
+   * - G-14
+     - A CI fallback that dropped the derivative's mutants and coverage would drop the checks of its new behavior.
+     - medium
+     - CI runs both configurations' function, coverage and flow groups in full.
+     - .ci/run
+   * - G-15
+     - The placed-cell goal was below its own formula (72,558), and both configurations' views carry one cell name.
+     - low
+     - The goal is 72,560. The integration notes state that the two view sets are alternatives, never placed in one
+       chip database, and give each set's checksums.
+     - the derivative's goals; integration notes, section 16
+   * - RV-34
+     - The undo records, aimed at 47 - 12.3 = 34.7 ps and accepted within 7 ps, could land at 29.7 ps with their smallest
+       drift, 0.3 ps short of the clock check's 30 ps.
+     - medium
+     - The specification states the stacking case, and the final clock check judges every pin. The clk_div2 macros
+       can hang on only two tree nets, so the aim sets which of the two a macro takes, not a lead to the picosecond.
+     - make check-layout on the derivative (rel-1.6)
+   * - RV-35
+     - The tree step's stop test reads the expected lead with the mean drift against 25 to 75 ps, and the 7 ps tolerance
+       did not converge in run w4-01, which stopped on a meter pin 76.3 ps ahead.
+     - high
+     - The stop came from the limit of ten feeds a net, which counted a macro's own feed; the derivative allows eleven.
+       The stop test stays a coarse early stop, and the final clock check holds 30 to 70 ps.
+     - runs w4-01 and w4-02; make check-layout
+   * - RV-36
+     - Drift by kind comes from one layout with two to four pins a kind, and the read and write pins of a register file
+       share a feed, so the undo records' mean describes neither macro.
+     - medium
+     - The derivative's own drift is measured on its routed layout and recorded against release 1.5's.
+     - record rel-1.6, drift by kind
+   * - RV-37
+     - Specification 20.3 put the undo and meter files in the last pair, while the floorplan pairs the tenant column with
+       the undo records and leaves the meters alone at the east end.
+     - low
+     - Specification 20.3 corrected. The meters face east as in the block.
+     - make gate-timing on the derivative (meter read-modify-write)
+   * - RV-38
+     - A derivative whose design description was overwritten by the block's would build at three ways and pass every
+       guard that reads the description.
+     - high
+     - make check-srams also holds each configuration to the SRAM count that the specification gives it (20 and 22), a
+       figure that does not come from the description.
+     - make check-srams-case (srams_specified), CI
+   * - RV-39
+     - The block's stage comparison ran only when its table existed, and the derivative's settings and table were found
+       by wildcard, so a missing file would pass silently.
+     - high
+     - The block's stage check is required by name, a missing table fails it, and make stops when a derivative's
+       settings or abstract table is missing.
+     - make signoff, make check-stages
+   * - RV-40
+     - The clock-tree check took its lead window from the flow settings, which the derivative's settings can change.
+     - medium
+     - The check holds its own bounds of 30 and 70 ps, and a case holds one SRAM pin back.
+     - make check-layout-cases (sram_pin_delayed), in make signoff
+   * - RV-41
+     - The derivative's workload run is 3,360 cycles longer than the block's, at the end (more register reads), which
+       lowers its whole-run average power against a goal taken from the block's. The burst windows were copied.
+     - medium
+     - The burst windows were read from the derivative's run and equal the block's. The whole-run figure stays the
+       goal, as the plan states it; the line-rate power over the two bursts compares like with like.
+     - make power-bursts on the derivative; record rel-1.6
+   * - RV-42
+     - The cell cap rests on 638 cells a way where synthesis added 870, which leaves about 790 cells over the plan.
+     - medium
+     - Specification 20.7 states that the cap, not the 6,500 hold buffers, binds. The count is recorded after each
+       stage of the derivative's layouts.
+     - the derivative's placed-cell goal; record rel-1.6

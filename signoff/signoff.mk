@@ -47,7 +47,7 @@ signoff:
 # configuration's rows of runs/signoff.csv from the run. The block's stages
 # must equal release 1.5's (check-stages).
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-srams check-floorplan check-abstract check-layout check-layout-cases check-macro-gates check-macro-gates-case \
+OWN_CHECKS := check-srams check-floorplan check-abstract check-layout lead-drift check-layout-cases check-macro-gates check-macro-gates-case \
               gate-timing power-table check-scan check-xprop cell-classes cell-classes-case hold-count buffer-table \
               check-handoff $(if $(filter $(DESIGN),$(CONFIG)),check-stages check-stages-case)
 
