@@ -54,11 +54,22 @@ OWN_CHECKS := check-srams check-floorplan check-abstract check-layout lead-drift
 #
 # The power of each burst at line rate (power-bursts) runs beside the own
 # checks, once the full run is over.
+#
+# An own check that fails is open, not failed, where tb/pending lists it as
+# own:CONFIG:CHECK with its figure and cause; it is still run and printed.
+# A listed check that passes fails, since its row must then go.
 signoff-config: layout
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) power-bursts > $(BUILD)/power_bursts.log 2>&1 & bursts=$$!; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) $$check; then passed=1; else passed=0; fi; \
+	    listed=$$(grep -c "^own:$(CONFIG):$$check " tb/pending); \
+	    if [ $$passed = 1 ] && [ $$listed = 0 ]; then continue; fi; \
+	    if [ $$passed = 0 ] && [ $$listed != 0 ]; then echo "OPEN $$check: listed in tb/pending"; continue; fi; \
+	    if [ $$passed = 1 ]; then echo "FAIL $$check: passes, but tb/pending lists it"; else echo "FAIL $$check"; fi; \
+	    status=1; \
+	done; \
 	wait $$bursts || status=1; \
 	cat $(BUILD)/power_bursts.log; \
 	$(MAKE) power-bursts-case || status=1; \
