@@ -33,8 +33,11 @@ ci-coverage:
 CONFIGS := brecon_rxd brecon_rxd_w4
 
 signoff:
-	status=0; \
-	for config in $(CONFIGS); do $(MAKE) layout CONFIG=$$config > build/layout_$$config.log 2>&1 & done; wait; \
+	@mkdir -p build
+	status=0; pids=; \
+	for config in $(CONFIGS); do $(MAKE) layout CONFIG=$$config > build/layout_$$config.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(CONFIGS); do tail -n 3 build/layout_$$config.log; done; \
 	for config in $(CONFIGS); do \
 	    $(MAKE) signoff-config CONFIG=$$config || status=1; \
 	done; \
