@@ -578,3 +578,120 @@ Release 1.5 changes the testbench alone. The RTL, the constraints and the layout
 rebuilt every layout stage with release 1.4's checksums. For the chip, nothing changes: the abstract LEF, both port
 constraint files, the netlists, the timing models and the parasitics of rel-1.5 equal rel-1.4's byte for byte, and the
 GDS differs only in its date stamps. A chip that holds release 1.4 holds release 1.5 unchanged.
+
+16 Four-way derivative
+======================
+
+16.1 What differs for the chip
+------------------------------
+
+Release 1.6 adds brecon_rxd_w4, the block at WAYS = 4, with a fourth flow-cache way and its counter SRAM, built from
+the same RTL and signed off at the same targets (Brecon-RXD specification, section 20). It has the block's ports,
+protocol, registers, clocks, modes, constraints and latency, and reads 4 from the WAYS register. The outline is larger,
+so every pin, strap and figure of the layout differs from the block's. The block itself is unchanged: its views of
+rel-1.6 equal rel-1.5's, which equal rel-1.4's (section 15).
+
+The derivative's views carry the cell name brecon_rxd, as the block's do. The two view sets are alternatives: a chip
+takes one of them, and the two are never placed in one chip database, where one cell name would stand for two
+layouts. The checksums of section 16.6 tell the sets apart.
+
+=====================  ===========================================  ===========================================
+item                   block (rel-1.6, equal to rel-1.4)             derivative (rel-1.6)
+=====================  ===========================================  ===========================================
+outline                282.69 um by 143.37 um, 40,529 um2           297.00 um by 150.66 um, 44,746 um2
+core                   278.37 um by 139.05 um, 2.16 um inside       292.68 um by 146.34 um, 2.16 um inside
+SRAM macros            20, 10,627 um2                               22, 12,734 um2
+placed cells           70,370 of 12,511 um2                         72,052 of 12,648 um2
+workload power         71.7 mW                                      74.7 mW
+line-rate power        150.0 mW                                     155.4 mW
+leakage                2.74 mW                                      3.02 mW
+static drop, worst     0.88% (VDD)                                  0.73% (VDD)
+=====================  ===========================================  ===========================================
+
+16.2 Pins
+---------
+
+Every signal pin keeps the block's shape, layer and edge, and its order along that edge, at the same share of the
+longer edge, on the nearest track of its phase. The table gives each group with its span, measured from the southwest
+corner of the derivative's outline.
+
+===============================  ======  ======  =====  ==============================================
+pins                             edge    layer   count  span
+===============================  ======  ======  =====  ==============================================
+mac\_, every port                west    M4      522    y 70.5 to 138.7 um
+dec\_, every port                east    M4      560    y 67.4 to 148.7 um
+reg\_, every port, and clk_reg   north   M5      85     x 148.6 to 167.1 um, clk_reg at 160.5 um
+clock, resets and scan control   north   M5      7      x 284.5 to 285.0 um
+scan_out                         south   M5      16     x 182.4 to 184.3 um
+scan_in                          south   M5      16     x 1.1 to 295.8 um
+VDD, VSS                         top     M8, M9  2      straps over the core (section 16.4)
+===============================  ======  ======  =====  ==============================================
+
+The seven corner pins keep the block's order. The derivative's outline and pins are kept in
+``flow/brecon_rxd_w4.abstract.tsv``, and its abstract check holds every layout of the derivative to it.
+
+16.3 Clocks
+-----------
+
+clk_core enters at the northeast corner, as in the block. The derivative's insertion, with the SRAM clock pins among
+the sinks, is 328.2 ps for clk_core, 384.6 ps for clk_div2 and 330.8 ps for clk_div4 (limits 350, 420 and 420 ps), the
+SRAM clock pins lead their flops by 33.8 to 56.4 ps (window 25 to 75 ps), and the worst skew at crossing flops is
+70.7 ps (limit 80 ps), from the own clock check of rel-1.6. The port constraints and the clk_reg forwarding are the
+block's.
+
+16.4 Supply and power
+---------------------
+
+The grid has the block's layers, widths and pitches over the derivative's core. The table gives its M8 and M9 straps,
+the supply pins, measured from the southwest corner of the outline to the lower or left edge of the first strap. The
+first straps lie where the block's do.
+
+=====  =====  ==========  =======  ========  ============  ======  ======================
+net    layer  direction   width    pitch     first strap   straps  extent
+=====  =====  ==========  =======  ========  ============  ======  ======================
+VSS    M9     vertical    1.6 um   10.8 um   x 6.76 um     27      y 2.15 to 148.51 um
+VDD    M9     vertical    1.6 um   10.8 um   x 9.96 um     27      y 2.15 to 149.26 um
+VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     14      x 2.16 to 294.84 um
+VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     14      x 2.16 to 294.84 um
+=====  =====  ==========  =======  ========  ============  ======  ======================
+
+The static drop of rel-1.6 is 5.1 mV (0.73%) on VDD and 4.9 mV (0.70%) on VSS, worst at the supply pins of the
+latency-buffer macro u_datapath.g_buffer[5] at (172.1, 134.4) um, against the block's share of 3%. The workload power
+is 74.7 mW, with 55.4 mW in the SRAM macros and 3.02 mW of leakage, and the line-rate power over the two bursts of
+section 7.3 is 155.4 mW (rel-1.6). The derivative's workload run lasts 20,275 clk_core cycles against the block's
+16,915, since its end-of-run comparisons read a fourth way over the register port, and the low activity of that tail
+lowers its whole-run average; the line-rate figure compares the two at the same bursts.
+
+16.5 Hand-off views
+-------------------
+
+``make handoff CONFIG=brecon_rxd_w4`` builds the derivative's views, and ``make check-handoff CONFIG=brecon_rxd_w4``
+reads them back, as sections 9.1 and 9.2 give for the block. The read-back of rel-1.6 passed on every view, with the
+model within 1.7 ps of flat timing on every arc at the slow corner and 0.5 ps at the fast one (tolerance 5 ps).
+
+16.6 Checksums
+--------------
+
+The table gives the size and the first 16 digits of the SHA-256 checksum of each view of both sets, from the views
+that ``make signoff`` wrote on the release build (rel-1.6). The GDS of each set differs from one build to the next in
+its date stamps alone.
+
+======================  ===========  ================  ===========  ================
+file                    block bytes  block SHA-256     derivative   derivative
+                                     first 16          bytes        SHA-256 first 16
+======================  ===========  ================  ===========  ================
+brecon_rxd.gds          119,497,960  0c666684618da981  119,452,522  82bc3fb87e4e3938
+brecon_rxd.lef              191,440  211aebafab78777c      190,138  742380326a28d1ba
+brecon_rxd.v             10,562,891  616b586cc8db797b   10,779,766  2fd96f1612598570
+brecon_rxd_lvs.v         19,656,730  f6094d840c337c0c   20,334,478  e4382be59e98febb
+brecon_rxd_func.sdc         350,872  be90ceaf08024975      350,872  be90ceaf08024975
+brecon_rxd_shift.sdc        357,833  5178f406f229a890      357,833  5178f406f229a890
+brecon_rxd_slow.lib       3,258,500  07129606a5c407ef    3,212,464  aed21a2a1ce02b7b
+brecon_rxd_fast.lib       3,151,182  0815736449620db9    3,161,827  7f0bf62da1f50e43
+brecon_rxd_slow.spef    123,265,170  257c17b51d1f4590  122,488,049  1d0859d518b59a12
+brecon_rxd_fast.spef    123,265,458  bae3a9a3b091dddb  122,488,491  f5722df949894f54
+======================  ===========  ================  ===========  ================
+
+The port constraints are equal in both sets, since the ports and their timing are the block's. Every other view
+differs, the abstract and the timing model above all, so a chip that changes from one set to the other takes all of
+its views anew.

@@ -1022,20 +1022,24 @@ The derivative may place at most 72,560 cells: rel-1.4's 70,370, plus 1.2 times 
 (72,558, taken up). The WAYS = 4 synthesis of run w4-01 holds 870 cells more than the block's, not 638, which leaves
 the repair and buffer classes about 300 cells less room than the formula assumed. The cap, and not the 6,500 hold
 buffers, is the bound that binds: the planned total leaves about 790 cells. The table gives the planned classes
-against rel-1.4's counts, with the setup repair cells at most 3,000 and the hold buffers at most 6,500.
+against rel-1.4's counts, with the setup repair cells at most 3,000 and the hold buffers at most 6,500, and the
+derivative's counts in rel-1.6 (``make cell-classes``).
 
-================================================  ==========  ==========
-class                                             rel-1.4     derivative
-================================================  ==========  ==========
-logic and scan together                           58,447      59,320
-hold buffers                                      4,128       4,350
-setup and slew repair                             4,496       4,700
-planned scan_en tree                              329         340
-clock tree buffers and gate copies                1,723       1,800
-port buffers                                      1,162       1,170
-ties                                              85          90
-total                                             70,370      71,770
-================================================  ==========  ==========
+================================================  ==========  ==========  ==========
+class                                             rel-1.4     derivative  rel-1.6
+================================================  ==========  ==========  ==========
+logic and scan together                           58,447      59,320      59,695
+hold buffers                                      4,128       4,350       4,049
+setup and slew repair                             4,496       4,700       4,869
+planned scan_en tree                              329         340         340
+clock tree buffers and gate copies                1,723       1,800       1,877
+port buffers                                      1,162       1,170       1,137
+ties                                              85          90          85
+total                                             70,370      71,770      72,052
+================================================  ==========  ==========  ==========
+
+Of the 4,869 repair cells of rel-1.6, 3,005 are setup repair, five over the bound, which tb/pending lists with its
+trials (record pd-18).
 
 20.8 Targets
 ------------

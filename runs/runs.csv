@@ -86,3 +86,11 @@ faults-tb14,2026-12-24,bench,,,,,,,,,"tests/fault_bench.sh with the testbench of
 faults-tb15,2026-12-24,bench,,,,,,,,,"tests/fault_bench.sh with tb/ at 772b833: the same five faults fail the same runs with the same CHECK FAILED lines; comment_only not caught"
 rel-1.5,2026-12-24,final,83.5,0.0,3.2,0,0,70370,,,"make signoff from a fresh clone of 3599755: SIGNOFF PASS, 29 checks (faults 5 of 5); synthesis and every layout stage equal to rel-1.4 by SHA-256; bench logs equal to the release 1.4 testbench's"
 ci15d,2026-12-24,ci,,,,,,,,,"CI at ce712a8 (release 1.5 records) on an idle machine: 7 of 7 steps in 250 s"
+w4-01,2026-12-24,cts,,,,,,,,,"derivative brecon_rxd_w4, first layout: synthesis 61,004 cells (22,454.5 um2 in the synthesis report), outline 297.00 x 150.66 um at 53.0 %; the tree step stopped on two meter pins 76.3 ps ahead (ten feeds a net, counted with the macro's own)"
+w4-02,2026-12-24,final,90.9,0.0,2.1,0,0,72052,,,"derivative with eleven feeds a clk_div2 net: sign-off passes every check but the record (no rows yet), goals 9 of 9; own checks all pass but setup repair cells 3,005 against 3,000; line-rate power 155.354 mW"
+ci16a,2026-12-24,ci,,,,,,,,,"CI with both configurations at 07b89bc beside layout runs (not idle): 17 of 17 steps in 483 s"
+w4-03,2026-12-24,final,,,,,,71835,,,"derivative trial, placement setup repair -skip_buffering: still 785 buffers inserted; setup repair cells 2,966 but clk_div2 SRAM pins at 24.1 and 28.5 ps"
+w4-04,2026-12-24,final,,,,,,72597,,,"derivative trial, placement setup repair without buffer moves: placement closes with no buffer, tree step inserts 1,144; setup repair cells 3,801, SRAM pins at 24.8 and 28.1 ps"
+w4-05,2026-12-24,final,,,,,,71948,,,"derivative trial, final SRAM lead aim 45 ps: leads 34.1 to 54.5 ps, setup repair cells 4,100"
+w4-06,2026-12-24,final,,,,,,71719,,,"derivative trial, lead drift by kind measured on w4-02: leads 33.1 to 55.7 ps, setup repair cells 3,214"
+rel-1.6,2026-12-24,final,90.9,0.0,2.1,0,0,72052,,,"make signoff from a fresh clone of 119faab: both configurations SIGNOFF PASS (29 checks each); block equal to rel-1.5 at every stage and in every view but the GDS date stamps; derivative equal to w4-02, setup repair cells 3,005 open in tb/pending; 72 minutes"

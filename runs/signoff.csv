@@ -31,3 +31,18 @@ brecon_rxd_eco,setup_slack_ns,0.096355
 brecon_rxd_eco,synth_cells,60733
 brecon_rxd_eco,timed_endpoints,80947
 brecon_rxd_eco,wire_length_um,764643
+brecon_rxd_w4,bench_latency_max_cycles,22
+brecon_rxd_w4,bench_lookup_mps,531
+brecon_rxd_w4,cell_area_um2,12647.8
+brecon_rxd_w4,core_area_um2,42830.8
+brecon_rxd_w4,die_area_um2,44746
+brecon_rxd_w4,excepted_endpoints,20
+brecon_rxd_w4,exceptions,8
+brecon_rxd_w4,hold_slack_ns,0.002062
+brecon_rxd_w4,max_delays_ns,0.941
+brecon_rxd_w4,period_ns,0.941
+brecon_rxd_w4,power_mw,74.7038
+brecon_rxd_w4,setup_slack_ns,0.090938
+brecon_rxd_w4,synth_cells,60982
+brecon_rxd_w4,timed_endpoints,81719
+brecon_rxd_w4,wire_length_um,807016

@@ -7,17 +7,22 @@ cache at one lookup every two cycles, applies its counters and token-bucket mete
 the inner frame east with its queue and flow metadata, 22 clk_core cycles after the first outer beat. A frame whose
 tail turns out bad leaves with its error flag set, and every table update that it made is reverted. The block is
 closed flat in ASAP7 at 1.0625 GHz with three related clocks, two modes (func and shift), 20 SRAMs at `WAYS` = 3
-and about 70,400 placed cells.
+and about 70,400 placed cells. Its derivative `brecon_rxd_w4` is the same RTL at the planned `WAYS` = 4, with 22
+SRAMs, a die of 297.00 um by 150.66 um and about 72,000 placed cells, signed off at the same targets in a
+configuration of its own. The two are alternatives for the chip: their views carry the same cell name.
 
 ![Layout of brecon_rxd](runs/img/layout.png)
 
+![Layout of the four-way derivative brecon_rxd_w4](runs/img/layout-w4.png)
+
 ## Targets and results
 
-The table gives each target of the specification against the figure measured by the named run. Runs are recorded in
-`runs/`. rel-1.5 is the release build, made by `make signoff` from a fresh clone of commit 3599755 with an empty build
-folder; its full sign-off run recorded its figures in `runs/signoff.csv`, and the own checks and the line-rate power
-ran in the same command (record `runs/rel-1.5.rst`). Its layout equals rel-1.4's stage for stage, so its layout
-figures are rel-1.4's. Release 1.3 figures come from rel-1.3 (record `runs/rel-1.3.rst`).
+The first table gives each target of the block against the figure measured by the named run. Runs are recorded in
+`runs/`. rel-1.6 is the release build of release 1.6, made by `make signoff` from a fresh clone of commit 119faab
+with an empty build folder, which built and signed off both configurations (record `runs/rel-1.6.rst`). Its block
+equals rel-1.5's stage for stage, with equal sign-off figures and views, so the block's figures below are named by
+rel-1.5, whose record `runs/rel-1.5.rst` gives them, and rel-1.5's layout equals rel-1.4's. Release 1.3 figures come
+from rel-1.3 (record `runs/rel-1.3.rst`). The second table gives the derivative's targets.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +47,7 @@ figures are rel-1.4's. Release 1.3 figures come from rel-1.3 (record `runs/rel-1
 | power at line rate, both bursts | at most 152.18 mW (release 1.4) | 149.965 mW (release 1.3: 150.674) | `make power-bursts`, rel-1.5 |
 | clk_core insertion, SRAM pins among the sinks | at most 350 ps | 337.6 ps | own clock check, rel-1.5 |
 | clk_div2 and clk_div4 insertion | at most 420 ps | 395.6 ps and 335.8 ps | own clock check, rel-1.5 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2) | own clock check, rel-1.5 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside (release 1.6) | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2) | own clock check, rel-1.5 |
 | skew at flops that exchange data, within and between clocks | at most 80 ps | 72.4 ps worst | own clock check, rel-1.5 |
 | clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.5 |
 | every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.5 |
@@ -53,6 +58,33 @@ figures are rel-1.4's. Release 1.3 figures come from rel-1.3 (record `runs/rel-1
 | hold buffers | at most 6,500 (release 1.1) | 4,128 | `make cell-classes`, rel-1.5 |
 | hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.5 |
 | final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9); rel-1.5's final netlist equals rel-1.4's | `make equivalence-final`, rel-1.4 layout |
+
+The table gives the targets of the derivative `brecon_rxd_w4` (Brecon-RXD specification, section 20) against the
+figures of rel-1.6, whose derivative layout equals run w4-02 stage for stage (records `runs/rel-1.6.rst` and
+`runs/pd-18-derivative.rst`). The function targets are the block's, met by the same runs at four ways.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 9 of 9 | sign-off, rel-1.6 |
+| lookups per microsecond, latency | at least 531, at most 26 cycles | 531, 22 cycles | bench workload, rel-1.6 |
+| die area | 44,100 to 45,500 um2 | 44,746 um2 (297.00 x 150.66 um) | sign-off goals, rel-1.6 |
+| setup slack, slow corner, func and shift | at least +25 ps | +90.9 ps and +512.9 ps | sign-off slack and goals, rel-1.6 |
+| hold slack, all modes and corners | at least 0 | +2.1 ps (shift, fast corner) | sign-off slack, rel-1.6 |
+| placed cells | at most 72,560 | 72,052 | sign-off placement and goals, rel-1.6 |
+| setup repair cells | at most 3,000 | **3,005, missed** (listed in `tb/pending`, four trials in pd-18) | `make cell-classes`, rel-1.6 |
+| hold buffers | at most 6,500 | 4,049 | `make cell-classes`, rel-1.6 |
+| power, sustained workload | at most 76.9 mW | 74.704 mW | sign-off power and goals, rel-1.6 |
+| leakage | at most 3.05 mW | 3.022 mW | sign-off power and goals, rel-1.6 |
+| power at line rate, both bursts | at most 160.5 mW | 155.354 mW | `make power-bursts`, rel-1.6 |
+| IR drop | at most 3 % | 0.73 % | sign-off ir, rel-1.6 |
+| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 328.2 ps | own clock check, rel-1.6 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 384.6 ps and 330.8 ps | own clock check, rel-1.6 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside | 37.1 to 56.4 ps (clk_core), 33.8 to 54.4 ps (clk_div2) | own clock check, rel-1.6 |
+| skew at flops that exchange data | at most 80 ps | 70.7 ps worst | own clock check, rel-1.6 |
+| SLVT share | at most 35 % | 7.0 % | own check, rel-1.6 |
+| every SRAM clock pin on its own gate | 34 pins | 34, 0 failed | own macro gate check, rel-1.6 |
+| scan shift through every chain, four-state outputs, gate timing, clock pairs, floorplan, abstract, hand-off read-back | pass | all pass | own checks, rel-1.6 |
+| line and branch coverage, mutants all and control | at least 90 %, 85 % and 70 % | 99.66 % and 99.26 %, 93.3 % and 90 % (mutant 107 survives at four ways alone) | sign-off coverage and mutants, rel-1.6 |
 
 The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
 corners, is `runs/clock-pairs-rel-1.4.rst`. The power tables by macro and clock pin, by unit and by gate are
@@ -75,6 +107,35 @@ counts (record rel-1.5, section 4).
 | reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames, 321 flow lines and counters, reg_ack wait at most 17 clk_reg cycles (6 under the bad stream) |
 | each revert fault planted in the RTL is caught | errors, meters | 5 of 5 faults fail their named run (sign-off faults) |
 
+## Release 1.6
+
+Release 1.6 is commit 119faab, whose `make signoff` from a fresh clone with an empty build folder made the figures of
+rel-1.6 (record `runs/rel-1.6.rst`); the commits after it add records and documents. It adds the derivative
+`brecon_rxd_w4`, the block at the planned `WAYS` = 4, as a configuration of its own, and leaves the block as
+released. What changed:
+
+- WAYS has one source in each configuration, the define `RXD_WAYS` of its design description (`design.json`, 3;
+  `design_w4.json`, 4), which every build takes. Make reads it there and refuses it on its command line. A probe in
+  `make test`, the four-state check and the scan simulation each compare the WAYS they built with the description's,
+  and `make check-srams` counts 2 x WAYS + 14 SRAMs in each synthesized netlist against the configuration's 20 or 22.
+- The block cannot drift: CI holds its netlist and globally placed DEF to release 1.5's SHA-256 (`make check-sums`),
+  and `make signoff` its placed, tree, routed, ECO and final DEFs (`make check-stages`). rel-1.6 rebuilt all of them
+  equal, and its views equal rel-1.5's but the GDS's date stamps.
+- The derivative has its own outline (297.00 um by 150.66 um from its synthesis at 53 %), pins (the block's, at the
+  same share of each longer edge) and abstract table, and settings (`flow/brecon_rxd_w4.tcl`) that the block's stages
+  do not read: SRAM leads aimed by kind of macro, and eleven feeds on a clk_div2 tree net (run w4-01 stopped without
+  it). The clock-tree check holds both configurations to 30 to 70 ps of SRAM lead.
+- `make signoff` lays out both configurations side by side and signs off the block, then the derivative. An own check
+  that fails stands as open where `tb/pending` lists it. `tb/pending` is now the one list of open items, since the
+  lock holds it.
+
+Both configurations are SIGNOFF PASS (29 checks each). The derivative meets every goal and own check but one: its
+setup repair cells are 3,005 against 3,000, which four trials from separate causes did not bring under (record
+`runs/pd-18-derivative.rst`), so it stands in `tb/pending`. Its mutant 107 survives, which the locked testbench cannot
+answer in this release. The cycle-count difference between the two simulators was traced to the locked testbench:
+several random draws within one expression, which the two simulators evaluate in different orders (`tb/pending`,
+`make bench-order`). CI runs both configurations in full (CI_TIME).
+
 ## Release 1.5
 
 Release 1.5 is commit 3599755, whose `make signoff` from a fresh clone with an empty build folder made the figures
@@ -95,7 +156,7 @@ layout stage gave release 1.4's files, checksum for checksum. What changed:
   and under this one.
 
 The sign-off verdict of rel-1.5 is SIGNOFF PASS: 29 checks passed, the faults check now among them, with every goal
-met and nothing in `signoff/pending`, and every own check passes. CI runs the same steps as in release 1.4 and took 5.5 minutes on an
+met and nothing pending, and every own check passes. CI runs the same steps as in release 1.4 and took 5.5 minutes on an
 idle machine (ci15b; 30.9 minutes at the release 1.4 sources in ci15a), and 6.5 minutes with the sign-off's bench,
 mutation and coverage checks run a second time beside the others, as a second configuration's would (ci15c, with
 `CI_SECOND_CONFIG=1`). At commit ce712a8 it passed 7 of 7 steps in 250 s (ci15d).
@@ -119,7 +180,7 @@ model, constraints and limits are release 1.3's, and the function is release 1.3
 
 The sign-off verdict of rel-1.4 is SIGNOFF PASS: 28 checks passed, with every goal of the configuration met (placed
 cells 70,370 against 70,500, workload power 71.694 mW against 73.04, leakage 2.737 mW, setup +83.5 ps and +502.6 ps at
-the slow corner), and nothing in `signoff/pending`. Every own check passes, and the line-rate power is 149.965 mW
+the slow corner), and nothing pending. Every own check passes, and the line-rate power is 149.965 mW
 against 152.18. The SRAM leads keep about 7 ps to either edge of their window, and the proof of the final netlist by
 the equivalence tool gave no answer on rel-1.4, as on rel-1.3, so it stays out of `make signoff` (record rel-1.4,
 section 9).
@@ -164,7 +225,9 @@ and cut them from 13,559 to 4,794. Release 1.0 is commit 7990541 (run rel-1.0, s
 RTL freeze was declared at commit 7711bd6. The RTL changed after it at commit 7226c61, to fix OW-1, with the failing
 testbench run named in the commit, in release 1.2 by the Geneve O and C rule, and in release 1.3 by the macro and
 register clock gates (commit d0fe969), which change no cycle at the ports. Release 1.5 changed the testbench alone, and every
-run's log equals release 1.4's but for the new line of comparison counts. Coverage and the mutation check meet the
+run's log equals release 1.4's but for the new line of comparison counts. Release 1.6 made the top's WAYS parameter
+default to the design description's define, which leaves the block's netlist as it was, and added the four-way
+derivative. Coverage and the mutation check meet the
 sign-off's bars, and each planted revert fault fails its named run. Three mutants of the mutation check survive; each is shown to change nothing at the ports or
 registers in the design review, section 2. Where the sign-off command checks nothing (scan chains, clock insertion,
 SRAM lead and skew, clock-pair slack, the macro gates and their timing, four-state outputs, floorplan, the kept
@@ -178,8 +241,14 @@ The test command is
     make test
 
 which builds the RTL with the testbench, runs all twelve testbench runs in Verilator and in the four-state simulator,
-compares each run's log with the release 1.4 testbench's (`make check-bench-logs`, reference logs in `tb/reference/`)
-and runs the bench's failing cases (`make check-bench-cases`). `tests/fault_bench.sh PATCH` plants one of the revert
+compares each run's log with the configuration's reference logs (`make check-bench-logs`: the release 1.4
+testbench's for the block, the first four-way runs for the derivative, in `tb/reference/`) and runs the bench's
+failing cases (`make check-bench-cases`). A probe bound into the block checks in every run that the build elaborated
+the WAYS of the configuration's design description. Every target takes `CONFIG=brecon_rxd_w4` for the derivative
+(default `CONFIG=brecon_rxd`, the block), and builds in `build/CONFIG`; WAYS comes from the design description that
+the configuration names (`design.json`, `design_w4.json`) and cannot be given to make. `make signoff` builds and signs
+off both configurations, the block first. `make bench-order` shows the order in which each simulator makes several
+calls within one expression (tb/pending). `tests/fault_bench.sh PATCH` plants one of the revert
 faults of `tests/cases/` in a build of the testbench (`TB_SRC` names another testbench folder) and passes only when its
 named run fails at the expected comparison. Other targets: `make synth`, `make place`, `make layout` (clock tree, routing, skew and hold ECO, GDS and
 picture), `make signoff` (every stage from the sources, then the sign-off command, the project's own checks, the
@@ -203,12 +272,12 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`, and bc (which CI installs when miss
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; the top is `brecon_rxd` |
-| `tb/`, `model/` | self-checking testbench, reference model, macro models, Murphi models |
+| `tb/`, `model/` | self-checking testbench, reference model, macro models, Murphi models, the WAYS probe, and `tb/pending`, the one list of open items |
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/` | one Tcl script per layout stage (OpenROAD commands) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `checks/` | the project's own checks: floorplan, clock tree and SRAM lead, clock pairs, SLVT share, macro gates, gate timing, power tables, scan shift, four-state, hand-off read-back, cell classes |
-| `signoff/` | sign-off configuration, the burst windows, the locked limits, pending items |
+| `checks/` | the project's own checks: floorplan, clock tree and SRAM lead, lead drift, clock pairs, SLVT share, macro gates, gate timing, power tables, scan shift, four-state, hand-off read-back, cell classes |
+| `signoff/` | sign-off configurations of the block and the derivative, their burst windows and locked limits, and the block's checksum tables of release 1.5 |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each decisive run |
 | `tests/` | the planted revert faults (`cases/*.patch`) and their script, and inputs and generators for the checks' failing cases |
