@@ -94,3 +94,4 @@ w4-04,2026-12-24,final,,,,,,72597,,,"derivative trial, placement setup repair wi
 w4-05,2026-12-24,final,,,,,,71948,,,"derivative trial, final SRAM lead aim 45 ps: leads 34.1 to 54.5 ps, setup repair cells 4,100"
 w4-06,2026-12-24,final,,,,,,71719,,,"derivative trial, lead drift by kind measured on w4-02: leads 33.1 to 55.7 ps, setup repair cells 3,214"
 rel-1.6,2026-12-24,final,90.9,0.0,2.1,0,0,72052,,,"make signoff from a fresh clone of 119faab: both configurations SIGNOFF PASS (29 checks each); block equal to rel-1.5 at every stage and in every view but the GDS date stamps; derivative equal to w4-02, setup repair cells 3,005 open in tb/pending; 72 minutes"
+ci16b,2026-12-24,ci,,,,,,,,,"CI with both configurations at 7522bfe (release 1.6 records) on an idle machine: 17 of 17 steps in 419 s"

@@ -35,7 +35,7 @@ from rel-1.3 (record `runs/rel-1.3.rst`). The second table gives the derivative'
 | line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.5 |
 | mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.5 |
 | planted revert faults, each failing its named run (release 1.5) | 5 of 5 | 5 of 5 | sign-off faults, rel-1.5 |
-| CI on an idle machine | at most 20 minutes | 5.5 minutes (6.5 with a second configuration's checks) | `.ci/run`, ci15b and ci15c |
+| CI on an idle machine, both configurations | at most 20 minutes | 7.0 minutes, 17 of 17 steps | `.ci/run`, ci16b |
 | router violations | 0 | 0 | sign-off routing, rel-1.5 |
 | DRC | 0 | 0 | sign-off drc, rel-1.5 |
 | IR drop | at most 3 % | 0.88 % | sign-off ir, rel-1.5 |
@@ -134,7 +134,7 @@ setup repair cells are 3,005 against 3,000, which four trials from separate caus
 `runs/pd-18-derivative.rst`), so it stands in `tb/pending`. Its mutant 107 survives, which the locked testbench cannot
 answer in this release. The cycle-count difference between the two simulators was traced to the locked testbench:
 several random draws within one expression, which the two simulators evaluate in different orders (`tb/pending`,
-`make bench-order`). CI runs both configurations in full (CI_TIME).
+`make bench-order`). CI runs both configurations in full: the testbench in both simulators, the sign-off's function, coverage and mutants checks, the flow to global placement with its proof and early sign-off, the floorplan, abstract and SRAM-count checks with their cases, the four-state check, and the block's checksums, 17 steps in 7.0 minutes on an idle machine at commit 7522bfe (ci16b).
 
 ## Release 1.5
 
