@@ -249,8 +249,8 @@ The drain_learn guard cannot fire: the loop reads LEARN_0 and counts a valid bit
 times out fails and still returns, so the count is at least one wherever the guard runs. It stays listed.
 
 CI ran both configurations in full from a fresh clone of 7522bfe with an empty HOME and an empty build folder, on a
-machine that ran nothing else: 17 of 17 steps in 419 s (run ci16b; the longest groups were each configuration's
-sign-off function checks). Run ci16a, at 07b89bc beside three layout runs, took 483 s.
+machine that ran nothing else: 17 of 17 steps in 419 s (run ci16b; the longest steps were each configuration's flow to
+global placement, 345 and 342 s). Run ci16a, at 07b89bc beside three layout runs, took 483 s.
 
 11 Sign-off excerpts
 ====================
