@@ -217,6 +217,7 @@ package rxd_model_pkg;
     bit         kind;
     bit [23:0]  vni;
     bit [13:0]  bytes;
+    int         implied;      // frame length that the outer IP length implies
     bit [63:0]  fold;
     int         inner;        // inner L2 offset
     bit         fcs_bad;
@@ -289,7 +290,8 @@ package rxd_model_pkg;
           r.cls = 10;
           return r;
         end
-        r.bytes = 14'(l3 + be16(frame.data, l3 + 2) + 4);
+        r.implied = l3 + be16(frame.data, l3 + 2) + 4;
+        r.bytes = 14'(r.implied);
         l4 = l3 + 20;
       end else if (etype == 16'h86DD) begin
         if (l3 + 40 > n) begin
@@ -297,7 +299,8 @@ package rxd_model_pkg;
           return r;
         end
         if (frame.data[l3 + 6] != 8'd17) return r;
-        r.bytes = 14'(l3 + 40 + be16(frame.data, l3 + 4) + 4);
+        r.implied = l3 + 40 + be16(frame.data, l3 + 4) + 4;
+        r.bytes = 14'(r.implied);
         l4 = l3 + 40;
       end else begin
         return r;
@@ -416,7 +419,7 @@ package rxd_model_pkg;
       r.lookup = 1;
 
       // Checks that only classes 0 and 1 answer for
-      r.len_bad = (n != int'(r.bytes)) || (iend > n - 4);
+      r.len_bad = (n != r.implied) || (iend > n - 4);
       if (ipver == 4) begin
         r.ip_bad = sum16(frame.data, il3, 20, 0) != 16'hFFFF;
       end
@@ -619,7 +622,7 @@ package rxd_model_pkg;
         counter_add(rec.out.set, rec.out.way, rec.p.bytes, 1);
       end
       meter_revert(rec);
-      if (rec.bad && rec.ctr_made) stat_add(ST_REVERTS);
+      if (rec.bad && (rec.ctr_made || rec.out.meter_taken)) stat_add(ST_REVERTS);
       if (rec.pit_user) begin
         e = rec.pit_index;
         if (pit[e].valid) begin
