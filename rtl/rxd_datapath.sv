@@ -127,6 +127,7 @@ module rxd_datapath (
   logic [5:0]   rec_shift;
   logic         rec_lookup;
   logic [13:0]  rec_bytes;
+  logic         rec_long;
   logic [16:0]  rec_cs_end;
   logic [63:0]  rec_cs_mask;
   logic [16:0]  rec_cs_extra;
@@ -168,6 +169,7 @@ module rxd_datapath (
     .rec_shift       (rec_shift),
     .rec_lookup      (rec_lookup),
     .rec_bytes       (rec_bytes),
+    .rec_long        (rec_long),
     .rec_cs_end      (rec_cs_end),
     .rec_cs_mask     (rec_cs_mask),
     .rec_cs_extra    (rec_cs_extra),
@@ -267,6 +269,7 @@ module rxd_datapath (
   logic [5:0]  held_seq;
   logic        held_lookup;
   logic [13:0] held_bytes;
+  logic        held_long;
   logic [16:0] held_end;
   logic        held_chk_ip;
   logic        held_chk_l4;
@@ -277,6 +280,7 @@ module rxd_datapath (
       held_seq     <= rec_seq;
       held_lookup  <= rec_lookup;
       held_bytes   <= rec_bytes;
+      held_long    <= rec_long;
       held_end     <= rec_cs_end;
       held_chk_ip  <= rec_chk_ip;
       held_chk_l4  <= rec_chk_l4;
@@ -287,6 +291,7 @@ module rxd_datapath (
   logic [5:0]  frame_seq;
   logic        frame_lookup;
   logic [13:0] frame_bytes;
+  logic        frame_long;
   logic [16:0] frame_end;
   logic        frame_chk_ip;
   logic        frame_chk_l4;
@@ -295,17 +300,20 @@ module rxd_datapath (
   assign frame_seq     = rec_valid ? rec_seq : held_seq;
   assign frame_lookup  = rec_valid ? rec_lookup : held_lookup;
   assign frame_bytes   = rec_valid ? rec_bytes : held_bytes;
+  assign frame_long    = rec_valid ? rec_long : held_long;
   assign frame_end     = rec_valid ? rec_cs_end : held_end;
   assign frame_chk_ip  = rec_valid ? rec_chk_ip : held_chk_ip;
   assign frame_chk_l4  = rec_valid ? rec_chk_l4 : held_chk_l4;
 
   // A length error means that the frame differs from the outer IP length,
-  // or that the inner IP packet runs into the FCS.
+  // or that the inner IP packet runs into the FCS. An outer IP length that
+  // implies over 16383 bytes is always a length error, since frame_bytes
+  // holds only its low 14 bits.
   logic [14:0] frame_length;
   logic        length_bad;
 
   assign frame_length = vd_line_length[5];
-  assign length_bad   = frame_lookup & (({1'b0, frame_bytes} != frame_length)
+  assign length_bad   = frame_lookup & (frame_long | ({1'b0, frame_bytes} != frame_length)
                       | (frame_end > ({2'd0, frame_length} - 17'd4)));
 
   always_ff @(posedge clk) begin

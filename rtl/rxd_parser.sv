@@ -43,6 +43,7 @@ module rxd_parser (
   output logic [5:0]   rec_shift,
   output logic         rec_lookup,
   output logic [13:0]  rec_bytes,
+  output logic         rec_long,
   output logic [16:0]  rec_cs_end,
   output logic [63:0]  rec_cs_mask,
   output logic [16:0]  rec_cs_extra,
@@ -92,6 +93,7 @@ module rxd_parser (
   logic [2:0]    proto17_at;
   logic [2:0]    next17_at;
   logic [13:0]   iplen_at [0:2];
+  logic [2:0]    long_at;
   logic [1:0]    vlans0;
   logic          is4_0;
   logic          is6_0;
@@ -100,6 +102,7 @@ module rxd_parser (
   logic          proto17_0;
   logic          next17_0;
   logic [13:0]   iplen0;
+  logic          long0;
 
   assign cat0 = {512'd0, in_data};
   assign tag0 = is_tpid(word_of(cat0, 12));
@@ -116,6 +119,7 @@ module rxd_parser (
       proto17_at[v] = byte_of(cat0, 23 + 4*v) == 8'd17;
       next17_at[v]  = byte_of(cat0, 20 + 4*v) == 8'd17;
       iplen_at[v]   = is4_at[v] ? word_of(cat0, 16 + 4*v)[13:0] : word_of(cat0, 18 + 4*v)[13:0];
+      long_at[v]    = is4_at[v] ? |word_of(cat0, 16 + 4*v)[15:14] : |word_of(cat0, 18 + 4*v)[15:14];
     end
   end
 
@@ -128,6 +132,7 @@ module rxd_parser (
   assign proto17_0 = |(tags0 & proto17_at);
   assign next17_0  = |(tags0 & next17_at);
   assign iplen0    = ({14{tags0[0]}} & iplen_at[0]) | ({14{tags0[1]}} & iplen_at[1]) | ({14{tags0[2]}} & iplen_at[2]);
+  assign long0     = |(tags0 & long_at);
 
   logic        p1_valid;
   logic [1:0]  p1_vlans;
@@ -138,6 +143,7 @@ module rxd_parser (
   logic        p1_proto17;
   logic        p1_next17;
   logic [13:0] p1_iplen;
+  logic        p1_long;
   logic        p1_ended;
   logic [6:0]  p1_count;
 
@@ -158,6 +164,7 @@ module rxd_parser (
     p1_proto17 <= proto17_0;
     p1_next17  <= next17_0;
     p1_iplen   <= iplen0;
+    p1_long    <= long0;
     p1_ended   <= in_eop;
     p1_count   <= 7'd64 - {1'b0, in_empty};
   end
@@ -200,6 +207,8 @@ module rxd_parser (
   logic [6:0]    need1;
   logic [6:0]    h1;
   logic [13:0]   bytes1;
+  logic          carry1;
+  logic          long1;
 
   assign cat1 = {in_data, beat_d1};
 
@@ -269,7 +278,12 @@ module rxd_parser (
   end
 
   assign h1     = l4_1 + 7'd16 + (geneve1 ? {tflags1[4:0], 2'd0} : 7'd0);
-  assign bytes1 = {7'd0, l3_1} + p1_iplen + (p1_is4 ? 14'd4 : 14'd44);
+
+  // bytes keeps 14 bits for the counters and meters. An implied length over
+  // 16383 bytes, which no frame reaches, is flagged apart so that it cannot
+  // wrap onto the true length and pass the length check.
+  assign {carry1, bytes1} = {8'd0, l3_1} + {1'b0, p1_iplen} + (p1_is4 ? 15'd4 : 15'd44);
+  assign long1            = p1_long | carry1;
 
   logic        p2_valid;
   logic [1:0]  p2_code;
@@ -279,6 +293,7 @@ module rxd_parser (
   logic [6:0]  p2_h;
   logic [23:0] p2_vni;
   logic [13:0] p2_bytes;
+  logic        p2_long;
   logic        p2_ended0;
   logic        p2_ended1;
   logic [7:0]  p2_count;
@@ -300,6 +315,7 @@ module rxd_parser (
     p2_h      <= h1;
     p2_vni    <= vni1;
     p2_bytes  <= bytes1;
+    p2_long   <= long1;
     p2_ended0 <= p1_ended;
     p2_ended1 <= p1_ended | in_eop;
     p2_count  <= p1_ended ? {1'b0, p1_count} : 8'd128 - {2'd0, in_empty};
@@ -402,6 +418,7 @@ module rxd_parser (
   logic       p3_ended;
   logic [7:0] p3_count;
   logic [13:0] p3_bytes;
+  logic        p3_long;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -427,6 +444,7 @@ module rxd_parser (
     p3_ended      <= p2_ended1 | in_eop;
     p3_count      <= p2_ended1 ? p2_count : 8'd192 - {2'd0, in_empty};
     p3_bytes      <= p2_bytes;
+    p3_long       <= p2_long;
   end
 
   // ------------------------------------------------------------------------
@@ -475,6 +493,7 @@ module rxd_parser (
   logic [7:0]   p4_cs_start;
   logic [63:0]  p4_start_mask;
   logic [13:0]  p4_bytes;
+  logic         p4_long;
   logic [383:0] p4_window;
 
   always_ff @(posedge clk) begin
@@ -506,6 +525,7 @@ module rxd_parser (
     p4_cs_start   <= cs_start3;
     p4_start_mask <= start_mask3;
     p4_bytes      <= p3_bytes;
+    p4_long       <= p3_long;
   end
 
   // The window is only read for frames that sent part A.
@@ -672,6 +692,7 @@ module rxd_parser (
     rec_shift    <= p4_shift;
     rec_lookup   <= lookup4;
     rec_bytes    <= p4_bytes;
+    rec_long     <= p4_long;
     rec_cs_end   <= cs_end4;
     rec_cs_mask  <= cs_mask4;
     rec_cs_extra <= cs_extra4;

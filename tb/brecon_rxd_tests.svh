@@ -367,11 +367,47 @@
   // Errors and reverts
   // ==========================================================================
 
+  // Tunnel frame whose outer IP length field is 16384 over the frame, so that
+  // only the length's top bits tell it from a good frame
+  function automatic rxd_frame long_ip_frame(rxd_flow f, bit outer6, int vlans, int length);
+    opts_t     o;
+    rxd_frame  fr;
+    int        l3;
+    int        at;
+    bit [15:0] field;
+    bit [15:0] sum;
+    o = no_opts();
+    o.outer6 = outer6;
+    o.vlans = vlans;
+    o.length = length;
+    fr = build.tunnel(f, o);
+
+    l3 = 14 + 4 * vlans;
+    at = l3 + (outer6 ? 4 : 2);
+    field = be16(fr.data, at) + 16'd16384;
+    fr.data[at] = field[15:8];
+    fr.data[at + 1] = field[7:0];
+    if (!outer6) begin
+      fr.data[l3 + 10] = 8'h00;
+      fr.data[l3 + 11] = 8'h00;
+      sum = ~sum16(fr.data, l3, 20, 0);
+      fr.data[l3 + 10] = sum[15:8];
+      fr.data[l3 + 11] = sum[7:0];
+    end
+    fr.seal();
+    f.sent++;
+    return fr;
+  endfunction
+
   task automatic run_errors();
     rxd_flow   pool[$];
     rxd_flow   metered[$];
     rxd_tenant m;
     bit [7:0]  sets[$];
+    bit [31:0] len_before;
+    bit [31:0] len_after;
+    int        long_sent;
+    int        long_lengths[4] = '{130, 700, 1518, 9600};
     load_tenants();
     m = metered_tenant(24'h00_5151, 12'h515, 9);
     load_tenant(m);
@@ -435,6 +471,40 @@
     end
     envelope_on = 1;
     drain();
+
+    // Outer IP length 16384 over the frame
+    reg_read(A_FRAMES_IN + 16'(4 * ST_ERR_LEN), len_before);
+    long_sent = 0;
+    for (int outer6 = 0; outer6 < 2; outer6++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        rxd_flow  f;
+        rxd_frame fr;
+        parse_t   p;
+        string    label;
+        f = null;
+        foreach (pool[i]) if (f == null && pool[i].kind == kind) f = pool[i];
+        if (f == null) begin
+          fail($sformatf("errors: no flow of kind %0d in the pool", kind));
+          continue;
+        end
+        label = $sformatf("outer IP length 16384 over, kind %0d, IPv%0d", kind, outer6 ? 6 : 4);
+        fr = long_ip_frame(f, outer6, kind + outer6, long_lengths[2 * outer6 + kind]);
+        p = model.parser.parse(fr);
+        if (p.cls != kind || !p.len_bad || p.bytes != 14'(fr.length())) begin
+          fail($sformatf("%s: model class %0d, length error %0d, bytes %0d for %0d bytes", label, p.cls,
+                         p.len_bad, p.bytes, fr.length()));
+        end
+        send(fr, 6, label);
+        long_sent++;
+      end
+    end
+    drain();
+    reg_read(A_FRAMES_IN + 16'(4 * ST_ERR_LEN), len_after);
+    if (len_after - len_before != 32'(long_sent)) begin
+      fail($sformatf("errors: ERR_LENGTH rose by %0d over %0d frames with the outer IP length 16384 over",
+                     len_after - len_before, long_sent));
+    end
+
     sets_of_flows(sets);
     check_sets(sets, "errors");
     check_meter(9, "errors");
