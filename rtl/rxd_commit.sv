@@ -204,7 +204,7 @@ module rxd_commit (
     if (rst_div2 || flush) begin
       ev_revert <= 1'b0;
     end else begin
-      ev_revert <= cmt_fire && bad && rec_count;
+      ev_revert <= cmt_fire && bad && (rec_count || rec_taken);
     end
   end
 

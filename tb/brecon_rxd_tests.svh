@@ -765,6 +765,10 @@
     rxd_flow   fa;
     rxd_flow   fa2;
     rxd_flow   fb;
+    rxd_flow   fills[$];
+    rxd_flow   fc;
+    bit [31:0] reverts;
+    bit [31:0] reverts_after;
     bit [7:0]  sets[$];
     load_tenants();
     a = metered_tenant(24'h00_6006, 12'h606, 6);
@@ -846,6 +850,30 @@
     end
     drain();
     check_meter(6, "red frame revert");
+
+    // A bad frame whose insert is dropped reverts its meter tokens alone
+    for (int i = 0; i < 16; i++) fills.push_back(make_flow(tenants[i % 6], 2));
+    foreach (fills[i]) send(flow_frame(fills[i], 0), 4, "fill the learn queue");
+    drain();
+    fc = make_flow(a, 2);
+    fc.kind = 0;
+    sw_meter(6, 12'd0, 12'd20, 16'd0, 24'd1000);
+    reg_read(16'h0130, reverts);
+    begin
+      opts_t o;
+      o = no_opts();
+      o.bad_fcs = 1;
+      o.length = 128;
+      send(build.tunnel(fc, o), 4, "bad frame, insert dropped");
+    end
+    drain();
+    reg_read(16'h0130, reverts_after);
+    if (reverts_after - reverts != 32'd1) begin
+      fail($sformatf("REVERTS moved by %0d for a bad frame that took meter tokens, expected 1",
+                     reverts_after - reverts));
+    end
+    check_meter(6, "tokens of a dropped insert");
+    drain_learn("after the meter revert", 16);
     sets_of_flows(sets);
     check_sets(sets, "meters");
     check_stats("meters");
