@@ -397,6 +397,7 @@ module rxd_lookup #(
   logic [92:0]       victim_line;
   logic [127:0]      line [WAYS];
   logic              reg_capture_q;
+  logic              reg_flow_capture_q;
 
   // ==========================================================================
   // Stage 3 compares against the tables as they stand after the next edge
@@ -610,12 +611,13 @@ module rxd_lookup #(
   assign take_miss    = update && !pending_any && !line_any;
   assign accept       = take_miss && !displaced && victim_any && pit_free_any && learn_space;
 
-  // One multiplexer serves the victim line and register reads. A register
-  // read is taken in the cycle after a free slot, when no frame is here.
+  // One multiplexer serves the victim line and register reads. A flow-cache
+  // read is taken in the cycle after a free slot, when no frame is here. A
+  // tenant-table access can meet a frame here, so it leaves the select alone.
   logic [2:0]   read_way;
   logic [127:0] read_line;
 
-  assign read_way = reg_capture_q ? tbl_way : victim_way;
+  assign read_way = reg_flow_capture_q ? tbl_way : victim_way;
 
   always_comb begin
     line_action = 16'd0;
@@ -864,10 +866,12 @@ module rxd_lookup #(
 
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
-      reg_pending_q <= 1'b0;
-      reg_capture_q <= 1'b0;
+      reg_pending_q      <= 1'b0;
+      reg_capture_q      <= 1'b0;
+      reg_flow_capture_q <= 1'b0;
     end else begin
-      reg_capture_q <= do_reg_flow || do_reg_tenant;
+      reg_capture_q      <= do_reg_flow || do_reg_tenant;
+      reg_flow_capture_q <= do_reg_flow;
       if (tbl_start) begin
         reg_pending_q <= 1'b1;
       end else if (do_reg_flow || do_reg_tenant) begin

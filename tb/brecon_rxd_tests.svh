@@ -1921,6 +1921,87 @@
       check_two(target.set, target.set, "MC-6 after good frames");
     end
 
+    // A tenant-table access, a read or a write of a not-valid word to an
+    // unused index, in the flow-cache slot of a frame that misses in a full
+    // set. The frame takes the way at the pointer, away from the tenant way,
+    // and its bad FCS reverts the insert, which must bring back that way's
+    // own line. The frame starts 8 to 11 clk_core cycles after reg_req rises,
+    // and 8 and 9 put the access in the frame's slot.
+    begin
+      rxd_flow  spare[$];
+      rxd_flow  full[$];
+      bit [7:0] spare_set;
+      bit [7:0] full_set;
+      fill_set(tenants[3], ways, spare, spare_set, "tenant access spare set");
+      fill_set(tenants[3], ways, full, full_set, "tenant access full set");
+      for (int pass = 0; pass < 16; pass++) begin
+        rxd_flow    x;
+        bit         write;
+        int         tenant_way;
+        int         offset;
+        int         victim;
+        bit [7:0]   index;
+        bit [63:0]  word;
+        bit [127:0] own_line;
+        bit [127:0] wide;
+        bit [31:0]  low;
+        bit [31:0]  high;
+        string      what;
+        write = pass[3];
+        tenant_way = pass[2];
+        offset = 8 + pass[1:0];
+        victim = (tenant_way == 0) ? ways - 1 : 0;
+        index = write ? 8'hC3 : tenant_index(tenants[2 + tenant_way].vni);
+        word = write ? {1'b0, 63'h1357_9BDF_0246_8ACE} : model.st.tenant_mem[tenant_way][index];
+        if (write) what = $sformatf("tenant write of way %0d, frame %0d cycles behind", tenant_way, offset);
+        else what = $sformatf("tenant read of way %0d, frame %0d cycles behind", tenant_way, offset);
+        settle_pointer(tenants[3], spare_set);
+        while (model.st.rr != victim) begin
+          send(short_frame(new_flow(tenants[3], spare_set), 0), 4, "pointer step");
+          drain();
+          drain_learn("pointer step", 1);
+        end
+        own_line = model.st.flow_mem[victim][full_set];
+        if (write) begin
+          reg_write(A_TBL_DATA0, word[31:0]);
+          reg_write(A_TBL_DATA0 + 16'h4, word[63:32]);
+          model.tenant_write(tenant_way, index, word);
+        end
+        x = new_flow(tenants[3], full_set);
+        x.kind = 0;
+
+        // Frame timed from the cycle that raises reg_req
+        if (checks_on) fork
+          reg_write(A_TBL_CMD, {write, 3'b0, 4'd2, 1'b0, 3'(tenant_way), 12'h0, index});
+          begin
+            @(div4_point);
+            send_at(short_frame(x, 1), cyc + offset, 0, 0, 0, $sformatf("bad insert after a %s", what));
+          end
+        join
+
+        if (!write) begin
+          reg_read(A_TBL_DATA0, low);
+          reg_read(A_TBL_DATA0 + 16'h4, high);
+          if ({high, low} !== word) fail($sformatf("%s: tenant word %h, expected %h", what, {high, low}, word));
+        end
+        drain();
+        tbl_read(0, victim, full_set, wide);
+        if (wide !== own_line) begin
+          fail($sformatf("%s: way %0d of set %h holds %h after the revert, expected its own line %h", what, victim,
+                         full_set, wide, own_line));
+        end
+        check_two(full_set, full_set, what);
+
+        // A wrong line is written back, so that each pass starts from the full set
+        if (wide !== own_line) sw_line(victim, full_set, own_line);
+        if (write) begin
+          tbl_read(2, tenant_way, index, wide);
+          if (wide[63:0] !== word) fail($sformatf("%s: tenant word %h, expected %h", what, wide[63:0], word));
+        end
+        drain_learn(what, 0);
+      end
+    end
+
     sets_of_flows(sets);
     check_sets(sets, "review3");
     check_stats("review3");
