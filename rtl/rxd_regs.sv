@@ -142,6 +142,7 @@ module rxd_regs #(
   logic [3:0] cmd_table;
   logic [2:0] cmd_way;
   logic       cmd_way_ok;
+  logic       cmd_counter;
   logic       is_stat_core;
   logic       is_stat_div2;
   logic       is_tbl_data;
@@ -150,7 +151,11 @@ module rxd_regs #(
 
   assign cmd_table    = port_wdata_q[27:24];
   assign cmd_way      = port_wdata_q[22:20];
-  assign cmd_way_ok   = (cmd_table < 4'd2) ? (int'(cmd_way) < WAYS) : (cmd_way < 3'd2);
+  // The meters hold 128 rows a bank, so an index with bit 7 set is unmapped.
+  assign cmd_way_ok   = (cmd_table < 4'd2) ? (int'(cmd_way) < WAYS)
+                                           : (cmd_way < 3'd2) && !(cmd_table == 4'd3 && port_wdata_q[7]);
+  // Of the clk_core targets, only the counter tables wait for the pass.
+  assign cmd_counter  = (port_addr_q == A_TBL_CMD) && port_we_q && (cmd_table == 4'd1);
   assign is_stat_core = (port_addr_q >= 16'h0100) && (port_addr_q <= 16'h0118) && (port_addr_q[1:0] == 2'b00);
   assign is_stat_div2 = (port_addr_q >= 16'h0120) && (port_addr_q <= 16'h0138) && (port_addr_q[1:0] == 2'b00);
   assign is_tbl_data  = (port_addr_q[15:4] == 12'h041) && (port_addr_q[1:0] == 2'b00);
@@ -193,7 +198,7 @@ module rxd_regs #(
 
   // A new request waits until the other side is idle, which after rst_div4
   // means that it has finished or dropped the one before.
-  assign core_open    = !core_reset_s && !init_s && !core_busy_s && !core_ack_s;
+  assign core_open    = !core_reset_s && !(init_s && cmd_counter) && !core_busy_s && !core_ack_s;
   assign div2_open    = !div2_reset_s && !init_s && !div2_busy_s && !div2_ack_s;
   assign local_access = !rst_div4 && (state_q == S_IDLE) && port_req_q && !to_core && !to_div2;
   assign start_core   = !rst_div4 && (state_q == S_IDLE) && port_req_q && to_core && core_open;
@@ -307,17 +312,22 @@ module rxd_regs #(
 
   // Table data words, each behind its own clock gate
   logic          table_read;
+  logic          table_wide;
   logic [127:0]  table_word;
   logic [3:0]    data_write;
+  logic [3:0]    data_load;
   logic [3:0]    data_en;
   logic [3:0]    data_clk;
 
+  // A read of a 64-bit table leaves TBL_DATA2 and TBL_DATA3 as they are.
   assign table_read = answer_ok && rq_addr == A_TBL_CMD && !rq_wdata[31];
+  assign table_wide = rq_wdata[27:24] == 4'd0;
   assign table_word = core_answer ? {64'd0, core_rdata_s} : div2_rdata_s;
 
   for (genvar n = 0; n < 4; n++) begin : g_data
     assign data_write[n] = local_access && port_we_q && is_tbl_data && (port_addr_q[3:2] == 2'(n));
-    assign data_en[n]    = rst_div4 || data_write[n] || table_read;
+    assign data_load[n]  = table_read && (n < 2 || table_wide);
+    assign data_en[n]    = rst_div4 || data_write[n] || data_load[n];
 
     rxd_clock_gate u_gate (
       .clk     (clk_div4),
@@ -331,7 +341,7 @@ module rxd_regs #(
     always_ff @(posedge data_clk[n]) begin
       if (rst_div4) begin
         word_q <= 32'd0;
-      end else if (table_read) begin
+      end else if (data_load[n]) begin
         word_q <= table_word[n*32 +: 32];
       end else begin
         word_q <= port_wdata_q;

@@ -133,6 +133,82 @@
                                                rises, length));
   endtask
 
+  // Pulls all three reset inputs low together, as at power-on, and returns
+  // the edge of the release
+  task automatic pulse_power(int length, output int released);
+    rst_core_n = 1'b0;
+    rst_div2_n = 1'b0;
+    rst_div4_n = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk_core);
+      if (i == 16) div4_quiet = 1;
+    end
+    rst_core_n = 1'b1;
+    rst_div2_n = 1'b1;
+    rst_div4_n = 1'b1;
+    released = cyc + 1;
+    fork
+      begin
+        cycles(8);
+        div4_quiet = 0;
+      end
+    join_none
+  endtask
+
+  // Reads from the next clk_reg cycle on, back to back, each of which must be
+  // acknowledged within bound cycles of its request. The wait itself is
+  // capped well above the initialisation pass, so that a read held by the
+  // pass still ends.
+  task automatic prompt_reads(bit [15:0] addrs[$], bit [31:0] wants[$], int bound, string what);
+    int waited;
+    while (reg_lock) @(div4_point);
+    reg_lock = 1;
+    foreach (addrs[i]) begin
+      @(div4_point);
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = addrs[i];
+      reg_wdata = 32'h0;
+      waited = 0;
+      do begin
+        @(div4_point);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 400);
+      if (debug_on) $display("DBG %s: read of %h acknowledged after %0d clk_reg cycles", what, addrs[i], waited);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("%s: read of %h not acknowledged after %0d clk_reg cycles", what, addrs[i], waited));
+      end else begin
+        if (waited > bound) begin
+          fail($sformatf("%s: read of %h acknowledged after %0d clk_reg cycles, expected at most %0d", what,
+                         addrs[i], waited, bound));
+        end
+        if (reg_rdata !== wants[i]) begin
+          fail($sformatf("%s: read of %h returned %h, expected %h", what, addrs[i], reg_rdata, wants[i]));
+        end
+      end
+    end
+    @(div4_point);
+    reg_req = 1'b0;
+    reg_addr = 16'h0;
+    reg_lock = 0;
+  endtask
+
+  // A counter write made while the pass runs must wait for its end, so the
+  // pass cannot clear it. The word goes into the model after the pass.
+  task automatic counter_write_in_pass(bit [7:0] set, bit [63:0] value, string what);
+    bit [31:0]  data;
+    bit [127:0] wide;
+    reg_read(A_STATUS, data);
+    if (!data[3]) fail($sformatf("%s: initialisation pass over before the counter write", what));
+    tbl_write(1, 0, set, {64'h0, value});
+    reg_expect(A_STATUS, 32'h0, 32'h8, $sformatf("%s: STATUS after the counter write", what));
+    after_pass(what, 0);
+    model.st.ctr_mem[0][set] = value;
+    tbl_read(1, 0, set, wide);
+    if (wide[63:0] !== value) fail($sformatf("%s: counter written in the pass reads %h, expected %h", what, wide[63:0],
+                                             value));
+  endtask
+
   task automatic print_figures(real mps);
     $display("FIGURE lookup_mps %0d", int'($floor(mps)));
     $display("FIGURE latency_max_cycles %0d", latency_max);
@@ -753,6 +829,61 @@
     end
     check_two(f.set, f.set, "counter after reads");
     check_stats("regs");
+
+    // Reads of the 64-bit tables keep TBL_DATA2 and TBL_DATA3
+    for (int t = 1; t < 4; t++) begin
+      int        bank;
+      int        index;
+      bit [63:0] want;
+      case (t)
+        1: begin
+          bank = way;
+          index = f.set;
+          want = model.st.ctr_mem[way][f.set];
+        end
+        2: begin
+          bank = tenants[0].way;
+          index = tenant_index(tenants[0].vni);
+          want = tenants[0].word();
+        end
+        default: begin
+          bank = 0;
+          index = 5;
+          want = model.st.meter_mem[10];
+        end
+      endcase
+      reg_write(A_TBL_DATA0 + 16'h8, 32'h408F_32B1);
+      reg_write(A_TBL_DATA0 + 16'hC, 32'h4E19_2B8D);
+      reg_write(A_TBL_CMD, {1'b0, 3'b0, 4'(t), 1'b0, 3'(bank), 12'h0, 8'(index)});
+      reg_expect(A_TBL_DATA0, want[31:0], 32'hFFFF_FFFF, $sformatf("TBL_DATA0 after a read of table %0d", t));
+      reg_expect(A_TBL_DATA0 + 16'h4, want[63:32], 32'hFFFF_FFFF, $sformatf("TBL_DATA1 after a read of table %0d", t));
+      reg_expect(A_TBL_DATA0 + 16'h8, 32'h408F_32B1, 32'hFFFF_FFFF, $sformatf("TBL_DATA2 after a read of table %0d", t));
+      reg_expect(A_TBL_DATA0 + 16'hC, 32'h4E19_2B8D, 32'hFFFF_FFFF, $sformatf("TBL_DATA3 after a read of table %0d", t));
+    end
+
+    // A flow-cache read still loads all four words
+    reg_write(A_TBL_DATA0 + 16'h8, 32'h408F_32B1);
+    reg_write(A_TBL_DATA0 + 16'hC, 32'h4E19_2B8D);
+    tbl_read(0, way, f.set, wide);
+    if (wide !== model.st.flow_mem[way][f.set]) begin
+      fail($sformatf("flow line read over TBL_DATA2 and TBL_DATA3 is %h, expected %h", wide, model.st.flow_mem[way][f.set]));
+    end
+
+    // A meter index with bit 7 set is unmapped: meter 205 is bank 1, row 66
+    begin
+      bit [31:0] fill[4];
+      fill = '{32'h9D0E_71C4, 32'h2B6F_A853, 32'hC170_3E9A, 32'h5E84_D21F};
+      sw_meter(205, 12'h5A3, 12'h0C7, 16'h1E2D, 24'h3C4B5A);
+      for (int i = 0; i < 4; i++) reg_write(A_TBL_DATA0 + 16'(4 * i), fill[i]);
+      reg_write(A_TBL_CMD, {1'b0, 3'b0, 4'd3, 1'b0, 3'd1, 12'h0, 8'hE6});
+      for (int i = 0; i < 4; i++) begin
+        reg_expect(A_TBL_DATA0 + 16'(4 * i), fill[i], 32'hFFFF_FFFF,
+                   $sformatf("TBL_DATA%0d after a read of meter bank 1 index E6", i));
+      end
+      for (int i = 0; i < 4; i++) reg_write(A_TBL_DATA0 + 16'(4 * i), fill[i]);
+      reg_write(A_TBL_CMD, {1'b1, 3'b0, 4'd3, 1'b0, 3'd1, 12'h0, 8'hE6});
+      check_meter(205, "meter after a write of bank 1 index E6");
+    end
   endtask
 
   // ==========================================================================
@@ -980,6 +1111,46 @@
     drain();
     check_sets(sets, "after rst_core_n traffic");
     check_stats("reset_core");
+
+    // clk_core registers answer at once after a short rst_core_n, pass or not.
+    // The release falls one clk_core cycle before a clk_reg point, so that the
+    // first read starts in the first clk_reg cycle after it.
+    begin
+      int a;
+      int r;
+      reg_write(A_CONFIG, {16'd6082, 16'd8472});
+      model.parser.vxlan_port = 16'd8472;
+      model.parser.geneve_port = 16'd6082;
+      @(div4_point);
+      cycles(3);
+      pulse_reset(0, 8, a, r);
+      model.core_config_reset();
+      model.clear_core_stats();
+      prompt_reads('{A_CONFIG, A_FRAMES_IN}, '{{16'd6081, 16'd4789}, 32'h0}, 12, "first reads after rst_core_n");
+      counter_write_in_pass(8'h5A, 64'h0123_4567_89AB_CDEF, "counter write after rst_core_n");
+      reg_write(A_STATUS, 32'h7);
+    end
+
+    // The same after a power-on of all three resets. clk_reg starts again
+    // after the release, and every domain is held 32 clk_core cycles more, so
+    // the bound has 8 clk_reg cycles more.
+    begin
+      int r;
+      reg_write(A_CONFIG, {16'd6082, 16'd8472});
+      model.parser.vxlan_port = 16'd8472;
+      model.parser.geneve_port = 16'd6082;
+      pulse_power(20, r);
+      model.set_tick_window(r + 20, r + 80);
+      model.core_config_reset();
+      model.clear_core_stats();
+      model.clear_div2_stats();
+      model.st.learn.delete();
+      foreach (model.st.meter_mem[m]) model.st.meter_mem[m] = 0;
+      foreach (model.st.tenant_mem[w, i]) model.st.tenant_mem[w][i] = 0;
+      prompt_reads('{A_CONFIG, A_FRAMES_IN}, '{{16'd6081, 16'd4789}, 32'h0}, 20, "first reads after power-on");
+      counter_write_in_pass(8'hA5, 64'hFEDC_BA98_7654_3210, "counter write after power-on");
+      reg_write(A_STATUS, 32'h7);
+    end
   endtask
 
   task automatic run_reset_div2();
@@ -1039,6 +1210,30 @@
     drain();
     check_sets(sets, "after rst_div2_n traffic");
     check_stats("reset_div2");
+
+    // clk_core registers answer at once after a short rst_div2_n, pass or not.
+    // The release falls one clk_core cycle before a clk_reg point, so that the
+    // first read starts in the first clk_reg cycle after it.
+    begin
+      int a;
+      int r;
+      reg_write(A_CONFIG, {16'd6082, 16'd8472});
+      model.parser.vxlan_port = 16'd8472;
+      model.parser.geneve_port = 16'd6082;
+      @(div4_point);
+      cycles(3);
+      pulse_reset(1, 8, a, r);
+      model.set_tick_window(r, r + 40);
+      prompt_reads('{A_CONFIG, A_FRAMES_IN}, '{{16'd6082, 16'd8472}, 32'(model.st.stats[ST_FRAMES_IN])}, 12,
+                   "first reads after rst_div2_n");
+      counter_write_in_pass(8'h5A, 64'h0123_4567_89AB_CDEF, "counter write after rst_div2_n");
+      model.clear_div2_stats();
+      model.st.learn.delete();
+      reg_write(A_CONFIG, {16'd6081, 16'd4789});
+      model.parser.vxlan_port = 16'd4789;
+      model.parser.geneve_port = 16'd6081;
+      reg_write(A_STATUS, 32'h7);
+    end
   endtask
 
   task automatic run_reset_div4();
