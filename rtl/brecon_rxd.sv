@@ -66,6 +66,7 @@ module brecon_rxd #(
   logic rst_core;
   logic rst_div2;
   logic rst_div4;
+  logic rst_div4_next;
   logic div2_first;
 
   rxd_clocks u_clocks (
@@ -81,8 +82,9 @@ module brecon_rxd #(
     .clk_reg    (clk_reg),
     .rst_core   (rst_core),
     .rst_div2   (rst_div2),
-    .rst_div4   (rst_div4),
-    .div2_first (div2_first)
+    .rst_div4      (rst_div4),
+    .rst_div4_next (rst_div4_next),
+    .div2_first    (div2_first)
   );
 
   // ==========================================================================
@@ -194,6 +196,7 @@ module brecon_rxd #(
     .rst_core        (rst_core),
     .rst_div2        (rst_div2),
     .rst_div4        (rst_div4),
+    .rst_div4_next   (rst_div4_next),
     .div2_first      (div2_first),
     .scan_en         (scan_en),
     .lkq_a_valid     (lkq_a_valid),

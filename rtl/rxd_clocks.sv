@@ -16,6 +16,7 @@ module rxd_clocks (
   output logic rst_core,
   output logic rst_div2,
   output logic rst_div4,
+  output logic rst_div4_next,
   output logic div2_first
 );
 
@@ -105,6 +106,9 @@ module rxd_clocks (
 
   // Keeps the divided domains in reset for 32 clk_core cycles after the
   // dividers start, so that their synchronous resets see enough edges.
+  // The divided clocks stop during power-on, so hold_q also reaches their
+  // domain resets directly: the first divided edge after power-on is then a
+  // reset edge, whatever the domain's own reset flop kept.
   logic [4:0] stretch_q;
   logic       hold_q;
 
@@ -169,7 +173,7 @@ module rxd_clocks (
     rst_div2_q <= !div2_n || hold_q || (div2_count_q != 2'd0);
   end
 
-  assign rst_div2 = rst_div2_q;
+  assign rst_div2 = rst_div2_q || hold_q;
 
   // ==========================================================================
   // clk_div4 domain reset
@@ -193,10 +197,14 @@ module rxd_clocks (
     end
   end
 
+  // The register port needs the reset one edge early, so that it completes no
+  // access at the edge at which the domain enters reset.
+  assign rst_div4_next = !div4_n || hold_q || div4_count_q;
+
   always_ff @(posedge clk_div4) begin
-    rst_div4_q <= !div4_n || hold_q || div4_count_q;
+    rst_div4_q <= rst_div4_next;
   end
 
-  assign rst_div4 = rst_div4_q;
+  assign rst_div4 = rst_div4_q || hold_q;
 
 endmodule

@@ -24,6 +24,7 @@ module rxd_learn (
 
   // Pop by a register read
   input  logic         pop_start,
+  input  logic         pop_confirm,
   output logic         pop_done,
   output logic         pop_valid,
   output logic [2:0]   pop_way,
@@ -43,11 +44,13 @@ module rxd_learn (
   logic [4:0]  head_q;
   logic [4:0]  tail_q;
   logic        pop_pending_q;
+  logic        confirm_seen_q;
 
   logic [3:0]  head;
   logic        empty;
   logic [1:0]  head_state;
   logic        skip;
+  logic        peek;
   logic        take;
   logic        answer;
 
@@ -57,10 +60,19 @@ module rxd_learn (
   assign space      = (tail_q - head_q) != 5'd16;
   assign tail       = tail_q[3:0];
 
-  // A discarded head is dropped on its own, and a pop waits for that.
+  // A discarded head is dropped on its own, and a pop waits for that. A pop
+  // returns the released head and leaves it in place; the head is freed when
+  // clk_div4 reports, by a move of pop_confirm, that the requester took it.
   assign skip   = !empty && (head_state == DISCARDED);
-  assign take   = pop_pending_q && !empty && (head_state == RELEASED);
+  assign peek   = pop_pending_q && !empty && (head_state == RELEASED);
+  assign take   = (pop_confirm != confirm_seen_q) && !empty && (head_state == RELEASED);
   assign answer = pop_pending_q && !skip;
+
+  // Follows pop_confirm through rst_div2, so that the queue it empties is
+  // not popped afterwards.
+  always_ff @(posedge clk_div2) begin
+    confirm_seen_q <= pop_confirm;
+  end
 
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
@@ -139,11 +151,11 @@ module rxd_learn (
 
   always_ff @(posedge clk_div2) begin
     if (answer) begin
-      pop_valid  <= take;
-      pop_way    <= take ? head_record[86:84] : 3'd0;
-      pop_set    <= take ? head_record[83:76] : 8'd0;
-      pop_tenant <= take ? head_record[75:64] : 12'd0;
-      pop_fold   <= take ? head_record[63:0] : 64'd0;
+      pop_valid  <= peek;
+      pop_way    <= peek ? head_record[86:84] : 3'd0;
+      pop_set    <= peek ? head_record[83:76] : 8'd0;
+      pop_tenant <= peek ? head_record[75:64] : 12'd0;
+      pop_fold   <= peek ? head_record[63:0] : 64'd0;
     end
     if (rst_div2) begin
       pop_done <= 1'b0;

@@ -7,6 +7,7 @@ module rxd_regs #(
 ) (
   input  logic          clk_div4,
   input  logic          rst_div4,
+  input  logic          rst_div4_next,
   input  logic          rst_core,
   input  logic          rst_div2,
   input  logic          scan_en,
@@ -23,6 +24,9 @@ module rxd_regs #(
   // State from clk_div2
   input  logic          init_busy,
   input  logic          learn_waiting,
+
+  // Learn pop, toggled for each record handed to the requester
+  output logic          learn_taken,
 
   // Request to the other domains, one bundle with a level per domain
   output logic          rq_core,
@@ -188,6 +192,7 @@ module rxd_regs #(
 
   state_t state_q;
 
+  logic held;
   logic core_open;
   logic div2_open;
   logic local_access;
@@ -196,18 +201,29 @@ module rxd_regs #(
   logic core_answer;
   logic div2_answer;
 
+  // An access starts and completes only at an edge at which the requester
+  // still holds reg_req and after which the domain is not in reset. The
+  // requester drops an access when rst_div4_n falls, and the reset reaches
+  // this domain only three clk_reg edges later.
+  assign held = reg_req && !rst_div4 && !rst_div4_next;
+
   // A new request waits until the other side is idle, which after rst_div4
   // means that it has finished or dropped the one before.
   assign core_open    = !core_reset_s && !(init_s && cmd_counter) && !core_busy_s && !core_ack_s;
   assign div2_open    = !div2_reset_s && !init_s && !div2_busy_s && !div2_ack_s;
-  assign local_access = !rst_div4 && (state_q == S_IDLE) && port_req_q && !to_core && !to_div2;
-  assign start_core   = !rst_div4 && (state_q == S_IDLE) && port_req_q && to_core && core_open;
-  assign start_div2   = !rst_div4 && (state_q == S_IDLE) && port_req_q && to_div2 && div2_open;
+  assign local_access = held && (state_q == S_IDLE) && port_req_q && !to_core && !to_div2;
+  assign start_core   = held && (state_q == S_IDLE) && port_req_q && to_core && core_open;
+  assign start_div2   = held && (state_q == S_IDLE) && port_req_q && to_div2 && div2_open;
   assign core_answer  = !rst_div4 && (state_q == S_WAIT) && rq_core && core_ack_s;
   assign div2_answer  = !rst_div4 && (state_q == S_WAIT) && rq_div2 && div2_ack_s;
 
+  // A stale answer is dropped at once, and a current one waits while the
+  // request is not held.
+  logic answer_stale;
   logic answer_ok;
-  assign answer_ok = (core_answer && core_epoch_s == epoch_q) || (div2_answer && div2_epoch_s == epoch_q);
+
+  assign answer_stale = (core_answer && core_epoch_s != epoch_q) || (div2_answer && div2_epoch_s != epoch_q);
+  assign answer_ok    = held && ((core_answer && core_epoch_s == epoch_q) || (div2_answer && div2_epoch_s == epoch_q));
 
   always_ff @(posedge clk_div4) begin
     if (start_core || start_div2) begin
@@ -236,15 +252,15 @@ module rxd_regs #(
           end
         end
         S_WAIT: begin
-          if (core_answer || div2_answer) begin
+          if (answer_ok) begin
             rq_core <= 1'b0;
             rq_div2 <= 1'b0;
-            if (answer_ok) begin
-              reg_ack <= 1'b1;
-              state_q <= S_ACK;
-            end else begin
-              state_q <= S_IDLE;
-            end
+            reg_ack <= 1'b1;
+            state_q <= S_ACK;
+          end else if (answer_stale) begin
+            rq_core <= 1'b0;
+            rq_div2 <= 1'b0;
+            state_q <= S_IDLE;
           end
         end
         // The port flops still hold the finished access for one cycle.
@@ -299,6 +315,17 @@ module rxd_regs #(
   logic learn_pop;
 
   assign learn_pop = answer_ok && rq_addr == A_LEARN_0 && div2_rdata_s[31];
+
+  // The clk_div2 side frees the head only when this toggle moves, so a read
+  // cut by rst_div4 leaves its record at the head. Cleared at power-on only,
+  // since a flip at a lone rst_div4 would pop a record.
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4 && core_reset_s && div2_reset_s) begin
+      learn_taken <= 1'b0;
+    end else if (learn_pop) begin
+      learn_taken <= !learn_taken;
+    end
+  end
 
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin

@@ -12,6 +12,7 @@ module rxd_tables #(
   input  logic         rst_core,
   input  logic         rst_div2,
   input  logic         rst_div4,
+  input  logic         rst_div4_next,
   input  logic         div2_first,
   input  logic         scan_en,
 
@@ -217,6 +218,7 @@ module rxd_tables #(
   logic         meter_done;
   logic [63:0]  meter_rdata;
   logic         pop_start;
+  logic         pop_confirm;
   logic         pop_done;
   logic         pop_valid;
   logic [2:0]   pop_way;
@@ -567,6 +569,7 @@ module rxd_tables #(
     .discard_record (learn_discard),
     .record_index   (learn_index),
     .pop_start      (pop_start),
+    .pop_confirm    (pop_confirm),
     .pop_done       (pop_done),
     .pop_valid      (pop_valid),
     .pop_way        (pop_way),
@@ -585,6 +588,7 @@ module rxd_tables #(
   ) u_regs (
     .clk_div4       (clk_div4),
     .rst_div4       (rst_div4),
+    .rst_div4_next  (rst_div4_next),
     .rst_core       (rst_core),
     .rst_div2       (rst_div2),
     .scan_en        (scan_en),
@@ -597,6 +601,7 @@ module rxd_tables #(
     .reg_irq        (reg_irq),
     .init_busy      (init_busy),
     .learn_waiting  (learn_waiting),
+    .learn_taken    (pop_confirm),
     .rq_core        (rq_core),
     .rq_div2        (rq_div2),
     .rq_epoch       (rq_epoch),
