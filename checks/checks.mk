@@ -122,19 +122,23 @@ check-scan-case: $(SCAN_CELLS)/models.stamp $(SCAN_NETLIST) $(SCAN_PLACE_LOG)
 # ------------------------------------------------------------------------------
 
 # A report of the placed cells of CHECK_DB by class, whose total is the
-# sign-off's placed-cell count. It fails on a cell in no class, on more
-# setup repair cells than SETUP_REPAIR_MAX (the specification's power and
-# area targets of release 1.3: at most 3,000), and on more hold buffers than
+# sign-off's placed-cell count. It fails on a cell in no class, an unplaced
+# cell, a clock port without a net and on more hold buffers than
 # HOLD_BUFFER_MAX (the derivative's target, section 20.7: at most 6,500).
+# The setup repair bound, SETUP_REPAIR_MAX (the specification's power and
+# area targets of release 1.3: at most 3,000), is a check of its own,
+# setup-repair-cells, so that an open row for it leaves every other bound
+# judged.
 CELL_CLASSES_LOG = $(CHECK_DB:.odb=.cell_classes.log)
+SETUP_REPAIR_LOG = $(CHECK_DB:.odb=.setup_repair.log)
 SETUP_REPAIR_MAX ?= 3000
 HOLD_BUFFER_MAX  ?= 6500
 
-.PHONY: cell-classes cell-classes-case
+.PHONY: cell-classes cell-classes-case setup-repair-cells setup-repair-cells-case
 
 cell-classes:
 	@test -f $(CHECK_DB) || { echo "FAIL cell_classes: no database $(CHECK_DB)"; exit 1; }
-	@CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=$(SETUP_REPAIR_MAX) CELL_HOLD_MAX=$(HOLD_BUFFER_MAX) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
+	@CHECK_DB=$(CHECK_DB) CELL_HOLD_MAX=$(HOLD_BUFFER_MAX) $(PNR_RUN) checks/cell_classes.tcl > $(CELL_CLASSES_LOG) 2>&1; status=$$?; \
 	if grep -q "^cell_classes:" $(CELL_CLASSES_LOG); then \
 	    sed -n '/^cell_classes:/,$$p' $(CELL_CLASSES_LOG); \
 	else \
@@ -142,11 +146,24 @@ cell-classes:
 	fi; \
 	exit $$status
 
+# Judges the setup repair line of the same report alone: it passes only on
+# that line's PASS, and a report without the line fails.
+setup-repair-cells:
+	@test -f $(CHECK_DB) || { echo "FAIL setup_repair_cells: no database $(CHECK_DB)"; exit 1; }
+	@CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=$(SETUP_REPAIR_MAX) $(PNR_RUN) checks/cell_classes.tcl > $(SETUP_REPAIR_LOG) 2>&1; \
+	line=$$(grep -E "^(PASS|FAIL) cell_classes: ([0-9]+ setup repair cells|CELL_SETUP_MAX)" $(SETUP_REPAIR_LOG)); \
+	if [ -z "$$line" ]; then tail -5 $(SETUP_REPAIR_LOG); echo "FAIL setup_repair_cells: no setup repair line in the report"; exit 1; fi; \
+	echo "$$line" | sed 's/cell_classes:/setup_repair_cells:/'; \
+	case "$$line" in PASS*) exit 0;; *) exit 1;; esac
+
 # With a bound under the layout's own count each bound must fail.
 cell-classes-case:
 	@mkdir -p $(CASES)
-	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_SETUP_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,setup_repair_bound,cell_classes: [0-9]* setup repair cells. more than 1000)
 	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_HOLD_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,hold_buffer_bound,cell_classes: [0-9]* hold buffers. more than 1000)
+
+setup-repair-cells-case:
+	@mkdir -p $(CASES)
+	$(call expect_failure,$(MAKE) --no-print-directory setup-repair-cells SETUP_REPAIR_MAX=1000 SETUP_REPAIR_LOG=$(CASES)/setup_repair_bound_report.log,setup_repair_bound,setup_repair_cells: [0-9]* setup repair cells. more than 1000)
 
 # ------------------------------------------------------------------------------
 # Buffers by net

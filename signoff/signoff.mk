@@ -51,7 +51,8 @@ signoff:
 # must equal release 1.5's (check-stages).
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-srams check-floorplan check-abstract check-layout lead-drift check-layout-cases check-macro-gates check-macro-gates-case \
-              gate-timing power-table check-scan check-xprop cell-classes cell-classes-case hold-count buffer-table \
+              gate-timing power-table check-scan check-xprop cell-classes cell-classes-case setup-repair-cells setup-repair-cells-case \
+              hold-count buffer-table \
               check-handoff $(if $(filter $(DESIGN),$(CONFIG)),check-stages check-stages-case)
 
 #
