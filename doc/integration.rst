@@ -122,9 +122,14 @@ scan_clk, shift   330.1 ps    256.0 ps    216.3 ps
 
 Skew between registers that exchange data, within and between the three clocks, is at most 72.4 ps against the limit of
 80 ps (own clock check, rel-1.4), after the skew stage of the layout flow (Brecon-RXD specification, section 14.2). The
-SRAM clock pins lead the flops of their clock by 32.5 to 68.9 ps on purpose, within their window of 25 to 75 ps, and are
-left out of the skew. All of this lies inside the block, and the chip needs no budget for it. The clock slew at the
-18,503 register clock pins is at most 38.7 ps at the typical corner against the limit of 60 ps (rel-1.4).
+SRAM clock pins lead the flops of their clock by 32.5 to 68.9 ps (estimate) on purpose, within their window of 25 to
+75 ps, and are left out of the skew. All of this lies inside the block, and the chip needs no budget for it. The clock
+slew at the 18,503 register clock pins is at most 38.7 ps at the typical corner against the limit of 60 ps (rel-1.4).
+
+The SRAM leads, here and in section 16.3, are estimates. The views of fakeram_256x128, fakeram_256x64,
+fakeregfile_128x64 and fakeregfile_64x64 are characterised at tt_1.0_25.0 only, and synthesis and the layout flow read
+the same view at the slow and at the fast corner, which the constraints derate by 10% each way. The lead window is set
+about the typical view's hold requirement. The setup and hold slacks of paths at the macros rest on the same views.
 
 No clock limit is missed on rel-1.4. The clk_core insertion lies 12.4 ps under its limit (24.5 ps in rel-1.3), and
 the mean arrivals moved by up to 8.8 ps from release 1.3 (clk_div2 349.6 ps to 340.8 ps at the slow corner), which
@@ -158,9 +163,17 @@ fast     fall     252.6 to 290.7 ps    252.5 to 291.1 ps    rel-1.4
 4.1 Inputs
 ----------
 
-rst_core_n, rst_div2_n and rst_div4_n are asynchronous and active low. Each is synchronized inside by two clk_core
-flops, so clk_core must run while any reset is asserted and released. Each input must be held low for at least 8
-clk_core cycles. The inputs are timed to their synchronizers at one clk_core period and need no alignment to each other.
+rst_core_n, rst_div2_n and rst_div4_n are asynchronous and active low. Each is synchronized into clk_core by two flops,
+for the power-on detection and the clk_core reset, so clk_core must run while any reset is asserted and released.
+rst_div2_n and rst_div4_n are also synchronized by two flops of their own clock (clk_div2, clk_div4) and registered once
+more there. Power-on holds every domain in reset from the third clk_core edge after the inputs fall, without waiting for
+a divided clock edge. The dividers stop while power-on lasts, and every divided domain is held in reset at its first
+edge after they restart. Each input must be held low for at least 8 clk_core cycles. The inputs are timed to their
+synchronizers at one clk_core period and need no alignment to each other.
+
+A domain enters reset at the third edge of its own clock after its input falls (clk_reg for clk_div4). It leaves reset 10
+clk_core cycles after rst_core_n rises, at the sixth clk_div2 edge after rst_div2_n rises and at the fourth clk_reg edge
+after rst_div4_n rises.
 
 4.2 Power-on order
 ------------------
@@ -177,17 +190,17 @@ The following order must be used at power-on:
    they differ from their reset values.
 6. Clear STATUS[2:0] by writing 0x7.
 
-Frames sent before the pass has ended leave with class 13. The two instances have resets of their own and may be
-brought up together or apart.
+Frames that send a lookup request before the pass has ended leave with class 13, and other frames keep their class.
+The two instances have resets of their own and may be brought up together or apart.
 
 4.3 Lone resets
 ---------------
 
 Each reset input may be asserted alone at any time. The other domains keep running, and the clocks never stop. A lone
 rst_core_n loses the frames in flight and clears the configuration in clk_core, so CONFIG and EXC_QUEUE must be written
-again afterwards. A lone rst_div2_n gives class 13 until the pass has ended and keeps the tenant table and the meters. A
-lone rst_div4_n discards the register accesses in flight. Each reset sets its STATUS bit and, with the reset value of
-IRQ_MASK, raises reg_irq.
+again afterwards. A lone rst_div2_n gives class 13 to the frames that send a lookup request until the pass has ended,
+empties the learn queue and keeps the tenant table and the meters. A lone rst_div4_n discards the register accesses in
+flight. Each reset sets its STATUS bit and, with the reset value of IRQ_MASK, raises reg_irq.
 
 5 Register port
 ===============
@@ -635,9 +648,9 @@ The seven corner pins keep the block's order. The derivative's outline and pins 
 
 clk_core enters at the northeast corner, as in the block. The derivative's insertion, with the SRAM clock pins among
 the sinks, is 328.2 ps for clk_core, 384.6 ps for clk_div2 and 330.8 ps for clk_div4 (limits 350, 420 and 420 ps), the
-SRAM clock pins lead their flops by 33.8 to 56.4 ps (window 25 to 75 ps), and the worst skew at crossing flops is
-70.7 ps (limit 80 ps), from the own clock check of rel-1.6. The port constraints and the clk_reg forwarding are the
-block's.
+SRAM clock pins lead their flops by 33.8 to 56.4 ps (window 25 to 75 ps, estimate, section 3.2), and the worst skew at
+crossing flops is 70.7 ps (limit 80 ps), from the own clock check of rel-1.6. The port constraints and the clk_reg
+forwarding are the block's.
 
 16.4 Supply and power
 ---------------------

@@ -77,19 +77,21 @@ A beat is transferred in every clk_core cycle in which mac_valid is high. mac_va
 the mac_eop beat, and frames may follow with no idle cycle. A 1-beat frame has mac_sop and mac_eop in the same beat.
 mac_empty is the number of unused bytes at the top of the eop beat (0 to 63) and is 0 on other beats. mac_err is sampled
 on the eop beat only. Byte i of a beat is mac_data[8i+7:8i], byte 0 is first on the wire, and header fields are
-big-endian. A frame includes its 4-byte FCS and is 64 to 9,600 bytes. The block takes every beat and has no
-back-pressure. The MAC starts at most 24 frames in any 64 clk_core cycles.
+big-endian. A frame includes its 4-byte FCS and is 64 to 9,600 bytes. The MAC may also send runts of 1 to 63 bytes,
+which are class 9. A frame shorter than 4 bytes has a bad FCS. The block takes every beat and has no back-pressure. The
+MAC starts at most 24 frames in any 64 clk_core cycles.
 
-While the clk_core domain is in reset, no beat is accepted. A frame whose sop comes before the end of a clk_core reset is
-dropped whole, and the first frame sent after the reset is the first whose sop comes after it.
+While the clk_core domain is in reset, no beat is accepted. A frame whose sop comes before the end of a clk_core reset
+(Brecon-RXD specification, section 13.1) is dropped whole, and the first frame sent after the reset is the first whose
+sop comes after it.
 
 2.2 Output
 ----------
 
 Output beat j of a frame is sent in the clk_core cycle after edge E(22+j), where E0 is the edge that sampled the frame's
 sop beat, so the receiver samples it at E(23+j). Two output frames never overlap. dec_valid is high on every output beat. The metadata is valid on the sop
-beat and zero on other beats. dec_err is valid on the eop beat and zero on other beats. Every dec\_ output is zero while
-dec_valid is low.
+beat and zero on other beats. dec_err is valid on the eop beat and zero on other beats. Bytes above dec_empty in the eop
+beat are undefined. Every dec\_ output is zero while dec_valid is low.
 
 A frame of class 0 or 1 is sent without its outer headers and outer FCS, starting at the inner destination MAC, and its
 length is the outer length less the inner L2 offset and 4. A frame of any other class is sent unchanged, FCS included.
@@ -115,7 +117,8 @@ code   meaning
 11     inner header unsupported (inner ethertype after at most one tag not IPv4 or IPv6, inner IHL != 5,
        Geneve options over 32 bytes)
 12     unknown VNI
-13     tables not ready (initialisation pass, clk_div2 reset, or result missing)
+13     tables not ready, given only to a frame that sent a lookup request (initialisation pass, clk_div2 reset,
+       or result missing)
 =====  =======================================================================================================
 
 3.2 Other fields
@@ -145,7 +148,7 @@ The register port runs on clk_reg, a copy of clk_div4 driven by the block. Input
 the rising edge of clk_reg at its pin. The requester sets reg_req with reg_we, reg_addr and reg_wdata and holds them
 stable until the cycle in which reg_ack is high. That cycle completes the access. reg_rdata carries the read data in that
 cycle and is 0 in every other cycle and for writes. reg_req may stay high from the following cycle with the next access.
-reg_ack is never high without reg_req and never high while the clk_div4 domain is in reset.
+reg_ack is raised only while reg_req is held, and never while the clk_div4 domain is in reset.
 
 A cycle-by-cycle view of two reads is given below. Cycle n is the clk_reg cycle after edge n.
 
@@ -166,6 +169,12 @@ domain never wait.
 
 Unmapped addresses read 0 and ignore writes, and are acknowledged. Addresses are byte addresses of 32-bit words, and
 reg_addr[1:0] must be 0.
+
+When rst_div4_n falls, alone or at power-on, the requester drops the access in flight, ignores reg_ack and starts no
+access until rst_div4_n rises (section 6.3). An access whose reg_ack was high before rst_div4_n fell is complete. An
+access cut by rst_div4_n before its ack gets no reg_ack. clk_reg stops while power-on lasts, so at power-up reg_ack,
+reg_rdata and reg_irq keep the state in which their flops came up until the first clk_reg edge after power-on, which
+resets them.
 
 4.2 Epoch
 ---------
@@ -200,9 +209,11 @@ address        name                access                 domain  fields and res
 0x0104         FRAMES_LOOKUP       RO                     core    frames of final class 0 or 1
 0x0108         FRAMES_EXCEPTION    RO                     core    frames of final class 8 or above
 0x010C         ERR_FCS             RO                     core    frames with bad FCS or mac_err
-0x0110         ERR_IP_CSUM         RO                     core    bad inner IPv4 header checksum
-0x0114         ERR_L4_CSUM         RO                     core    bad inner TCP or UDP checksum
-0x0118         ERR_LENGTH          RO                     core    length errors
+0x0110         ERR_IP_CSUM         RO                     core    frames of final class 0 or 1 with a bad inner IPv4
+                                                                  header checksum
+0x0114         ERR_L4_CSUM         RO                     core    frames of final class 0 or 1 with a bad inner TCP or
+                                                                  UDP checksum
+0x0118         ERR_LENGTH          RO                     core    frames of final class 0 or 1 with a length error
 0x0120         HITS                RO                     div2    line and pending hits with a counter update
 0x0124         MISSES              RO                     div2    misses with and without an accepted insert
 0x0128         INSERTS             RO                     div2    accepted inserts
@@ -224,8 +235,9 @@ address        name                access                 domain  fields and res
 
 The statistics are 32 bits, wrap, and reset to 0. The clk_core statistics are cleared by a clk_core reset and the
 clk_div2 statistics by a clk_div2 reset. TBL_DATA0 to 3 and LEARN_1 and 2 reset to 0 with the clk_div4 domain. STATUS
-bits [2:0] are set by their domain's reset and cleared by writing 1. A set event at the same edge as a clearing write
-wins. reg_irq is OR(STATUS[4:0] & IRQ_MASK[4:0]).
+bits [2:0] are set by their domain's reset and cleared by writing 1. A lone rst_div4_n sets STATUS[2] and keeps [1:0].
+A set event at the same edge as a clearing write wins. reg_irq is OR(STATUS[4:0] & IRQ_MASK[4:0]). Reserved bits read
+0. TBL_CMD reads 0, and a read of it starts no table access.
 
 5.2 Table access
 ----------------
@@ -253,7 +265,8 @@ m[7:1], so the meter row is index[6:0], and a meter access with index[7] set is 
 A read of LEARN_0 pops the head of the learn queue when the head is a released record, returns it with bit 31 set and
 loads its fold into LEARN_1 and LEARN_2. Discarded records at the head are skipped. When the head is reserved or the queue
 is empty, the read returns 0 and LEARN_1 and LEARN_2 keep their values. STATUS[4] is set while a released record stands at
-the head.
+the head. A read pops its record only if its reg_ack is high before rst_div4_n falls, and a read cut by rst_div4_n
+before its ack leaves the record at the head.
 
 6 Requests that meet
 ====================
@@ -285,7 +298,9 @@ Two reverts of one line (bad frames of one     Each DEC is applied once, in comm
 flow)                                          line is never queued twice, because a reverting entry holds its line
                                                and a line with a queued write is not chosen as a victim.
 Two meter reverts of one meter                 Each adds the frame's bytes in its own free cycle, capped at
-                                               burst x 64. Colors already sent are not changed.
+                                               burst x 64. Colors already sent are not changed. A later
+                                               frame's read-modify-write of that meter may come before or
+                                               after the revert. Which one is free.
 Meter write during a frame's read-modify-      The register write is made at an edge with no frame write. A frame
 write                                          read at the same edge takes the written value. The write is thus
                                                ordered between two read-modify-writes, never inside one.
@@ -293,6 +308,12 @@ Meter read during a read-modify-write          The word before or after the upda
                                                inside it.
 Tenant-table write while frames look it up     Frames whose tenant read precedes the write's slot get the old entry,
                                                later ones the new.
+Miss while a way or an entry is released       A way stops being held, in flight or queued up to 16 clk_core
+                                               cycles, and an entry ends up to 32 clk_core cycles, after the
+                                               commit, write, DEC or RESTORE that the Brecon-RXD specification,
+                                               section 9, names. A miss in that time may see the state before or
+                                               after, so its victim, dec_flow and INSERT_DROPS may follow either.
+                                               Which one is free.
 Table write during the initialisation pass     The access waits with no ack until the pass ends, so the pass never
                                                clears a word written by software.
 Table access while its domain is in reset      The access waits with no ack until the reset and any pass that
@@ -319,20 +340,24 @@ CONFIG write while frames are parsed           Frames whose UDP header is parsed
 EXC_QUEUE write while exception frames leave   A frame uses the value at its sop output beat or the value before.
                                                Which one is free.
 STATUS write of 1 at the edge of a domain      The bit stays set.
-reset
+reset, or while it lasts
 =============================================  ===================================================================
 
 6.3 First access after a reset
 ------------------------------
 
-An access may start in the first clk_reg cycle after any reset ends. The outcome for each reset is given in the table.
+An access may start in the first clk_reg cycle after a reset input rises. It waits with no ack while its target domain
+is still in reset, and a reset ends when its domain leaves reset (Brecon-RXD specification, section 13.1). The outcome
+for each reset is given in the table.
 
 ============  ============================================================================================
 reset         first access
 ============  ============================================================================================
-rst_div4_n    Accepted. A clk_div4 register is acknowledged in the next cycle with its reset value where it
-              has one. A crossing access waits until the target shows that it has finished or discarded any
-              access sent before the reset. STATUS[2] is set.
+rst_div4_n    Accepted. A clk_div4 register read requested in the first clk_reg cycle after rst_div4_n rises
+              is acknowledged in the fifth cycle of the access, with its reset value where it has one. A
+              crossing access waits until the target shows that it has finished or discarded any access sent
+              before the reset. A table write cut by the reset may or may not have been made, so the
+              requester reads the word back to know. STATUS[2] is set.
 rst_core_n    A clk_core register (CONFIG, EXC_QUEUE, clk_core statistics) is acknowledged with its reset
               value. Tables and clk_div2 registers wait until the initialisation pass has ended.
 rst_div2_n    clk_div2 registers and every table wait until the pass has ended. clk_core and clk_div4 registers

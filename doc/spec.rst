@@ -88,9 +88,10 @@ scan\_      north and south           scan_clk            scan_mode, scan_en, sc
 ==============
 
 Byte i of a beat is data[8i+7:8i], and byte 0 is first on the wire. Header fields are big-endian across consecutive
-bytes. A frame on mac\_ carries its 4-byte FCS and is 64 to 9,600 bytes long. A frame shorter than 64 bytes is a runt.
-mac_empty gives the unused bytes at the top of the eop beat and is 0 on other beats, and mac_err is sampled on the eop
-beat only. Frames may follow each other with no idle cycle, and a 1-beat frame has sop and eop in the same beat.
+bytes. A frame on mac\_ carries its 4-byte FCS and is 64 to 9,600 bytes long. The MAC may also send runts of 1 to 63
+bytes, which are class 9. A frame shorter than 4 bytes has a bad FCS. mac_empty gives the unused bytes at the top of the
+eop beat and is 0 on other beats, and mac_err is sampled on the eop beat only. Frames may follow each other with no idle
+cycle, and a 1-beat frame has sop and eop in the same beat.
 
 The MAC starts at most 24 frames in any 64 clk_core cycles (the input envelope). This is the 400G rate of minimum-size
 encapsulated frames (114 bytes, 373 Mpps or 22.5 frames in 64 cycles) with a small burst allowance. There is no
@@ -123,8 +124,9 @@ code  class                                               east output           
 ====  ==================================================  ==============================  =======================
 
 Exception frames (8 to 13) get dec_queue = EXC_QUEUE, dec_flow = 12'h7FF, dec_tenant = 0 and dec_color = 0. Class 13
-is given while the initialisation pass runs, while the clk_div2 domain is in reset, or when the result of a frame that
-sent a request has not arrived when the shifter needs it.
+is given only to a frame that sent a lookup request (section 5.3), when its result has not arrived by the time the
+shifter needs it. This is the case for every such frame while the initialisation pass runs or the clk_div2 domain is in
+reset. Other frames keep their class.
 
 4 Parser rules
 ==============
@@ -137,7 +139,7 @@ The outer header is parsed as follows:
 * destination and source MAC (12 bytes), then up to two VLAN tags (TPID 0x8100 or 0x88A8), then the ethertype. A third
   tag makes the frame plain.
 * Ethertype 0x0800 is IPv4. IHL other than 5 is class 9. Protocol 17 with MF set or a non-zero offset is class 10.
-  A protocol other than 17 is plain.
+  A protocol other than 17 is plain. IHL is checked before the protocol and the fragment fields.
 * Ethertype 0x86DD is IPv6 with a 40-byte header. Next header 17 is UDP, and any other value is plain.
 * Any other ethertype is plain.
 * A UDP destination port equal to CONFIG.vxlan_port is VXLAN. Otherwise a port equal to CONFIG.geneve_port is Geneve.
@@ -163,9 +165,11 @@ The outer header is parsed as follows:
 -----------------
 
 The inner header holds the MACs, at most one VLAN tag (0x8100 or 0x88A8) and ethertype 0x0800 or 0x86DD, else class 11.
-Inner IPv4 with IHL other than 5 is class 11, and with MF set or a non-zero offset class 10. The protocol (IPv4) or next
-header (IPv6) is the 5-tuple protocol. Ports are read for TCP (6) and UDP (17) and are 0 for any other protocol. A frame
-whose eop comes before the last header byte that a rule needs is class 9.
+Inner IPv4 with IHL other than 5 is class 11, and with MF set or a non-zero offset class 10. As in the outer header, IHL
+is checked before the protocol and the fragment fields. The protocol (IPv4) or next header (IPv6) is the 5-tuple
+protocol. Ports are read for TCP (6) and UDP (17) and are 0 for any other protocol. A frame whose eop comes before the
+last header byte that a rule needs is class 9. A header byte is present when its index is below the frame length, FCS
+included. The UDP port rule needs the whole 8-byte outer UDP header.
 
 The inner L2 offset (the bytes stripped) is 50 to 110, the inner L3 offset 64 to 128 and the inner L4 offset 84 to 168.
 The ports end by byte 171, so every supported 5-tuple lies in the first three beats.
@@ -330,11 +334,14 @@ A frame with lookup = 1 and a tenant match is decided at the hit stage in the fi
 
 A line is held while a pending-insert entry names its (set, way). The victim is the lowest way whose line is invalid and
 neither held nor in flight, or else the way at the round-robin pointer or the next one after it that is neither held nor
-in flight. The pointer is one for the block and moves to the way after the chosen one. A way is also not a victim while a
-DEC, a RESTORE or a flow-cache write for its (set, way) is still queued (section 19.3).
+in flight. A way is also not a victim while a DEC, a RESTORE or a flow-cache write for its (set, way) is still queued
+(section 19.3). The pointer is one for the block and moves to the way after the victim whenever it chose the victim of a
+miss, also when the insert is then dropped. It stays when an invalid way is taken and when the frame is a displaced-flow
+drop.
 
-A frame whose digest equals the old line of a live pending-insert entry is an insert drop. Its flow was displaced by an
-insert that may still be reverted, and a second copy of the flow would otherwise be made (section 19.3).
+A frame whose digest equals the old line of a live pending-insert entry is an insert drop, called a displaced-flow drop.
+Its flow was displaced by an insert that may still be reverted, and a second copy of the flow would otherwise be made
+(section 19.3). An entry is live from its allocation until it ends (section 9), confirmed or not.
 
 A frame that reaches the hit stage while the slot-B queue of rxd_commit holds 8 or more requests makes no counter
 update and no insert (section 10). It takes the action of its line or the tenant's default action, is metered, leaves
@@ -360,8 +367,9 @@ misses.
 8.3 Flow-cache slots
 --------------------
 
-Every flow-cache way has one access per clk_div2 cycle. A frame's lookup always takes it. The free slots go to revert
-writes first, then register accesses, then insert writes. Revert writes and insert writes are each served oldest first.
+Every flow-cache way has one access per clk_div2 cycle. A frame takes its flow-cache slot when it reads the flow cache,
+that is with lookup = 1 and a tenant match. The free slots go to revert writes first, then register accesses, then
+insert writes. Revert writes and insert writes are each served oldest first.
 
 Under the input envelope at most 24 lookups fall in any 32 clk_div2 cycles, so at least 8 slots in 32 are free. At most 8
 flow-cache writes are queued at any time, because each entry has at most one write outstanding and a reverting entry is
@@ -391,9 +399,10 @@ tenant's default action.
 9 Commit and revert
 ===================
 
-Commit takes frames strictly in seq order, at most one per clk_div2 cycle, once the frame's verdict has arrived and its
-undo record has been written (E17 plus one cycle). A frame with lookup = 0 or an unknown VNI commits with no flags. For a
-bad verdict the flagged updates are reverted as deltas:
+Commit takes frames strictly in seq order, at most one per clk_div2 cycle. A frame commits at the third clk_div2 edge
+after the edge that captures its verdict, or later while an earlier frame has not committed, its undo record is not yet
+written (one clk_div2 cycle after E17) or the queue that its revert needs is full. A frame with lookup = 0 or an unknown
+VNI commits with no flags. For a bad verdict the flagged updates are reverted as deltas:
 
 * counter made: DEC(set, way, 1 packet, bytes). Later frames' increments stay.
 * meter taken: tokens = min(tokens + bytes, burst x 64), stamp unchanged. Colors already sent are not changed.
@@ -443,6 +452,8 @@ reg_ack wait of 6 clk_reg cycles.
 Slot B has a queue of 32 requests. One way's SRAM makes one read-modify-write per clk_div2 cycle, so a stream of bad
 frames on one way asks for an INC and a DEC per frame, up to 48 updates in 32 cycles against 32. The hit stage therefore
 stops counter updates while the queue holds 8 or more requests (section 8.1). Slot A then falls idle and slot B drains.
+Which frames of such a stream reach the hit stage with 8 or more requests queued depends on the cycles of slot B and is
+free. The counters end exact.
 Above the threshold at most 12 DECs of frames in flight and 8 RESTOREs can still arrive, so the queue never holds more
 than 28 requests. The bound counts no pop above the threshold, so the cycles given to register accesses cannot raise it.
 Each only delays the drain by one clk_div2 cycle.
@@ -474,11 +485,18 @@ inserts.
 13.1 Synchronizers and power-on
 -------------------------------
 
-Each raw reset is synchronized into clk_core by two flops. Power-on (por) is the state in which all three synchronized
-resets are asserted. The divider counter is cleared only during por and counts otherwise, so a lone reset never stops a
-clock. A stretch counter holds every domain in reset for 32 clk_core cycles after por ends. The domain resets are
-rst_core (clk_core), rst_div2 and rst_div4 (their own clocks, each also held by the stretch). They are synchronous and
-active high, and each lasts at least 8 clk_core cycles.
+Each raw reset is synchronized into clk_core by two flops, for the power-on detection and the clk_core reset.
+rst_div2_n and rst_div4_n are also synchronized by two flops of their own clock (clk_div2, clk_div4) and registered once
+more there. Power-on (por) is the state in which all three synchronized resets are asserted in clk_core. It holds every
+domain in reset from the third clk_core edge after the inputs fall, without waiting for a divided clock edge, and a
+stretch counter holds every domain in reset for 32 clk_core cycles after por ends. The dividers stop while por lasts and
+run otherwise, so a lone reset never stops a clock, and every divided domain is also held in reset at its first edge
+after they restart. The domain resets are rst_core (clk_core), rst_div2 and rst_div4 (their own clocks). They are
+synchronous and active high, and each lasts at least 8 clk_core cycles.
+
+A domain enters reset at the third edge of its own clock after its input falls (clk_reg for clk_div4). It leaves reset 10
+clk_core cycles after rst_core_n rises, at the sixth clk_div2 edge after rst_div2_n rises and at the fourth clk_reg edge
+after rst_div4_n rises.
 
 A domain in reset accepts nothing and sends nothing at its ports, and the other domains keep running. Each domain reset
 sets its STATUS bit, which raises reg_irq while enabled.
@@ -495,8 +513,9 @@ rst_core_n   Frames in flight are lost, no partial frame is sent, and output res
              sop comes after the reset ends. clk_div2 drops its frames in flight (commit queue, pending inserts,
              learn reservations), and the initialisation pass then runs. The clk_core statistics clear, and
              CONFIG and EXC_QUEUE return to their reset values.
-rst_div2_n   Frames during the reset and until the pass ends get class 13. The pass runs once all three domains
-             are out of reset. The clk_div2 statistics clear. The tenant table and meters keep their contents.
+rst_div2_n   Frames that send a lookup request during the reset and until the pass ends get class 13. The pass
+             runs once all three domains are out of reset. The clk_div2 statistics clear, and the learn queue is
+             emptied. The tenant table and meters keep their contents.
 rst_div4_n   Register accesses in flight are discarded by the epoch, learn records stay, and frames are
              unaffected.
 ===========  ==============================================================================================

@@ -29,9 +29,9 @@ from rel-1.3 (record `runs/rel-1.3.rst`). The second table gives the derivative'
 | lookups per microsecond | at least 531 | 531 | bench workload, rel-1.5 |
 | latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.5 |
 | register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.5 |
-| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +83.5 ps and +502.6 ps | sign-off slack and goals, rel-1.5 |
-| setup slack, all modes and corners | at least 0 | +83.5 ps (func, slow corner) | sign-off slack, rel-1.5 |
-| hold slack, all modes and corners | at least 0 | +3.2 ps (shift, fast corner) | sign-off slack, rel-1.5 |
+| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +83.5 ps and +502.6 ps, estimate | sign-off slack and goals, rel-1.5 |
+| setup slack, all modes and corners | at least 0 | +83.5 ps (func, slow corner), estimate | sign-off slack, rel-1.5 |
+| hold slack, all modes and corners | at least 0 | +3.2 ps (shift, fast corner), estimate | sign-off slack, rel-1.5 |
 | line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.5 |
 | mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.5 |
 | planted revert faults, each failing its named run (release 1.5) | 5 of 5 | 5 of 5 | sign-off faults, rel-1.5 |
@@ -47,11 +47,11 @@ from rel-1.3 (record `runs/rel-1.3.rst`). The second table gives the derivative'
 | power at line rate, both bursts | at most 152.18 mW (release 1.4) | 149.965 mW (release 1.3: 150.674) | `make power-bursts`, rel-1.5 |
 | clk_core insertion, SRAM pins among the sinks | at most 350 ps | 337.6 ps | own clock check, rel-1.5 |
 | clk_div2 and clk_div4 insertion | at most 420 ps | 395.6 ps and 335.8 ps | own clock check, rel-1.5 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside (release 1.6) | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2) | own clock check, rel-1.5 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside (release 1.6) | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2), estimate | own clock check, rel-1.5 |
 | skew at flops that exchange data, within and between clocks | at most 80 ps | 72.4 ps worst | own clock check, rel-1.5 |
-| clock pairs, setup and hold, both modes and corners | at least 0 | all met | own clock-pair check, rel-1.5 |
+| clock pairs, setup and hold, both modes and corners | at least 0 | all met, estimate | own clock-pair check, rel-1.5 |
 | every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.5 |
-| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners | own gate timing, rel-1.5 |
+| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners, estimate | own gate timing, rel-1.5 |
 | SLVT share | at most 35 % | 5.0 % | own check, rel-1.5 |
 | placed cells | at most 70,500 (release 1.3) | 70,370 | sign-off placement and goals, rel-1.5 |
 | setup repair cells | at most 3,000 (release 1.3) | 2,398 | `make cell-classes`, rel-1.5 |
@@ -68,8 +68,8 @@ figures of rel-1.6, whose derivative layout equals run w4-02 stage for stage (re
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 9 of 9 | sign-off, rel-1.6 |
 | lookups per microsecond, latency | at least 531, at most 26 cycles | 531, 22 cycles | bench workload, rel-1.6 |
 | die area | 44,100 to 45,500 um2 | 44,746 um2 (297.00 x 150.66 um) | sign-off goals, rel-1.6 |
-| setup slack, slow corner, func and shift | at least +25 ps | +90.9 ps and +512.9 ps | sign-off slack and goals, rel-1.6 |
-| hold slack, all modes and corners | at least 0 | +2.1 ps (shift, fast corner) | sign-off slack, rel-1.6 |
+| setup slack, slow corner, func and shift | at least +25 ps | +90.9 ps and +512.9 ps, estimate | sign-off slack and goals, rel-1.6 |
+| hold slack, all modes and corners | at least 0 | +2.1 ps (shift, fast corner), estimate | sign-off slack, rel-1.6 |
 | placed cells | at most 72,560 | 72,052 | sign-off placement and goals, rel-1.6 |
 | setup repair cells | at most 3,000 | **3,005, missed** (listed in `tb/pending`, four trials in pd-18) | `make cell-classes`, rel-1.6 |
 | hold buffers | at most 6,500 | 4,049 | `make cell-classes`, rel-1.6 |
@@ -79,17 +79,23 @@ figures of rel-1.6, whose derivative layout equals run w4-02 stage for stage (re
 | IR drop | at most 3 % | 0.73 % | sign-off ir, rel-1.6 |
 | clk_core insertion, SRAM pins among the sinks | at most 350 ps | 328.2 ps | own clock check, rel-1.6 |
 | clk_div2 and clk_div4 insertion | at most 420 ps | 384.6 ps and 330.8 ps | own clock check, rel-1.6 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside | 37.1 to 56.4 ps (clk_core), 33.8 to 54.4 ps (clk_div2) | own clock check, rel-1.6 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside | 37.1 to 56.4 ps (clk_core), 33.8 to 54.4 ps (clk_div2), estimate | own clock check, rel-1.6 |
 | skew at flops that exchange data | at most 80 ps | 70.7 ps worst | own clock check, rel-1.6 |
 | SLVT share | at most 35 % | 7.0 % | own check, rel-1.6 |
 | every SRAM clock pin on its own gate | 34 pins | 34, 0 failed | own macro gate check, rel-1.6 |
-| scan shift through every chain, four-state outputs, gate timing, clock pairs, floorplan, abstract, hand-off read-back | pass | all pass | own checks, rel-1.6 |
+| scan shift through every chain, four-state outputs, gate timing, clock pairs, floorplan, abstract, hand-off read-back | pass | all pass, estimate for gate timing and clock pairs | own checks, rel-1.6 |
 | line and branch coverage, mutants all and control | at least 90 %, 85 % and 70 % | 99.66 % and 99.26 %, 93.3 % and 90 % (mutant 107 survives at four ways alone) | sign-off coverage and mutants, rel-1.6 |
 
+Figures marked estimate rest on the SRAM views (fakeram_256x128, fakeram_256x64, fakeregfile_128x64 and
+fakeregfile_64x64), which are characterised at the typical corner alone (tt_1.0_25.0). Synthesis and the layout flow read the same view at
+the slow and at the fast corner, and the constraints derate it by 10% each way. The block's worst setup path (+83.5 ps)
+runs from the read pin of one counter macro to the write pin of another, and the SRAM lead window is set about the
+typical view's hold requirement, so these slacks and leads are estimates.
+
 The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
-corners, is `runs/clock-pairs-rel-1.4.rst`. The power tables by macro and clock pin, by unit and by gate are
-`runs/power-rel-1.4.rst` and, for the earlier releases, `runs/power-rel-1.3.rst` and `runs/power-rel-1.2.rst`. The
-placed cells by class are in the integration notes, section 10.
+corners, is `runs/clock-pairs-rel-1.4.rst`, and its slacks are estimates in the same way. The power tables by macro and
+clock pin, by unit and by gate are `runs/power-rel-1.4.rst` and, for the earlier releases, `runs/power-rel-1.3.rst` and
+`runs/power-rel-1.2.rst`. The placed cells by class are in the integration notes, section 10.
 
 ## Testbench confirmation
 
@@ -180,10 +186,10 @@ model, constraints and limits are release 1.3's, and the function is release 1.3
 
 The sign-off verdict of rel-1.4 is SIGNOFF PASS: 28 checks passed, with every goal of the configuration met (placed
 cells 70,370 against 70,500, workload power 71.694 mW against 73.04, leakage 2.737 mW, setup +83.5 ps and +502.6 ps at
-the slow corner), and nothing pending. Every own check passes, and the line-rate power is 149.965 mW
-against 152.18. The SRAM leads keep about 7 ps to either edge of their window, and the proof of the final netlist by
-the equivalence tool gave no answer on rel-1.4, as on rel-1.3, so it stays out of `make signoff` (record rel-1.4,
-section 9).
+the slow corner, estimates), and nothing pending. Every own check passes, and the line-rate power is 149.965 mW
+against 152.18. The SRAM leads keep about 7 ps (estimate) to either edge of their window, and the proof of the final
+netlist by the equivalence tool gave no answer on rel-1.4, as on rel-1.3, so it stays out of `make signoff` (record
+rel-1.4, section 9).
 
 CI ran 7 of 7 steps at the release 1.4 sources in about 31 minutes on an idle machine (ci15a), bound by the sign-off's
 builds of the testbench, which release 1.5 brought to about a minute each.
