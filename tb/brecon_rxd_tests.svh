@@ -1031,7 +1031,122 @@
     stats_loose_div2 = loose;
   endtask
 
+  // Model state after power-on, whose pass also clears the tenant table and meters
+  function automatic void model_power_on(int tick_from, int tick_to);
+    model.drop_in_flight();
+    model.init_pass();
+    model.clear_core_stats();
+    model.clear_div2_stats();
+    model.core_config_reset();
+    model.st.learn.delete();
+    foreach (model.st.tenant_mem[w, i]) model.st.tenant_mem[w][i] = 64'h0;
+    foreach (model.st.meter_mem[m]) begin
+      model.st.meter_mem[m] = 64'h0;
+      model.meter_alt_valid[m] = 0;
+      model.meter_stamped[m] = 0;
+    end
+    model.set_tick_window(tick_from, tick_to);
+    stats_loose_div2 = 0;
+    stats_loose_l4 = 0;
+  endfunction
+
+  // WAYS read cut by power-on. The three inputs fall one clk_reg cycle into the
+  // read and rise after lengths of their own, and an IRQ_MASK read starts in
+  // the first clk_reg cycle after the first release. clk_reg stops while all
+  // three are low, so the releases count clk_core cycles.
+  task automatic power_on_cut(int core_length, int div2_length, int div4_length);
+    int    fall;
+    int    first;
+    int    last;
+    string what;
+    what = $sformatf("power-on of %0d, %0d and %0d cycles (rst_core_n, rst_div2_n, rst_div4_n) in a WAYS read",
+                     core_length, div2_length, div4_length);
+    first = core_length;
+    if (div2_length < first) first = div2_length;
+    if (div4_length < first) first = div4_length;
+    last = core_length;
+    if (div2_length > last) last = div2_length;
+    if (div4_length > last) last = div4_length;
+
+    // WAYS read, dropped at the fall
+    while (reg_lock) @(div4_point);
+    reg_lock = 1;
+    @(div4_point);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = A_WAYS;
+    reg_wdata = 32'h0;
+    @(div4_point);
+    fall = cyc;
+    reg_req = 1'b0;
+    reg_addr = 16'h0;
+    rst_core_n = 1'b0;
+    rst_div2_n = 1'b0;
+    rst_div4_n = 1'b0;
+    // Inside an if, so that the split of the run into functions keeps the fork whole
+    if (checks_on) fork
+      begin
+        for (int i = 1; i <= last; i++) begin
+          @(negedge clk_core);
+          if (i == core_length) rst_core_n = 1'b1;
+          if (i == div2_length) rst_div2_n = 1'b1;
+          if (i == div4_length) rst_div4_n = 1'b1;
+        end
+      end
+      begin
+        bit raised;
+        int waited;
+        raised = 0;
+        waited = 0;
+        forever begin
+          @(div4_point);
+          if (!raised) begin
+            if (reg_ack === 1'b1) begin
+              fail($sformatf("%s: reg_ack at E%0d, %0d cycles after the fall and %0d after the first release, with data %h, before the next access",
+                             what, cyc, cyc - fall, cyc - fall - first, reg_rdata));
+            end
+            if (cyc >= fall + first) begin
+              reg_req = 1'b1;
+              reg_addr = A_IRQ_MASK;
+              raised = 1;
+            end
+          end else begin
+            waited++;
+            if (reg_ack === 1'b1) begin
+              if (cyc <= fall + first + 32 || cyc <= fall + div4_length) begin
+                fail($sformatf("%s: IRQ_MASK read acknowledged at E%0d, %0d cycles after the first release, while the clk_div4 domain is in reset",
+                               what, cyc, cyc - fall - first));
+              end
+              if (reg_rdata !== 32'h7) begin
+                fail($sformatf("%s: IRQ_MASK read from the first clk_reg cycle after the first release returned %h, expected 00000007",
+                               what, reg_rdata));
+              end
+              break;
+            end
+            if (waited >= 40) begin
+              fail($sformatf("%s: IRQ_MASK read not acknowledged within %0d clk_reg cycles", what, waited));
+              break;
+            end
+          end
+        end
+        @(div4_point);
+        reg_req = 1'b0;
+        reg_addr = 16'h0;
+      end
+    join
+    reg_lock = 0;
+
+    // Pass, then the tenants again
+    wait_pass(what);
+    model_power_on(fall + first, fall + last + 80);
+    reg_expect(A_STATUS, 32'h7, 32'h7, what);
+    reg_write(A_STATUS, 32'h7);
+    foreach (tenants[i]) load_tenant(tenants[i]);
+  endtask
+
   task automatic run_reset_core();
+    int       power_on_lengths[8][3] = '{'{8, 8, 8}, '{20, 20, 20}, '{8, 14, 20}, '{9, 20, 13}, '{16, 8, 12},
+                                         '{20, 11, 17}, '{12, 20, 8}, '{19, 15, 10}};
     int       start_count;
     rxd_flow  list[$];
     bit [7:0] sets[$];
@@ -1151,6 +1266,13 @@
       counter_write_in_pass(8'hA5, 64'hFEDC_BA98_7654_3210, "counter write after power-on");
       reg_write(A_STATUS, 32'h7);
     end
+
+    // Power-on in a register read, with the releases in every order. It comes
+    // last because power-on clears the tables and the statistics.
+    foreach (power_on_lengths[i]) begin
+      power_on_cut(power_on_lengths[i][0], power_on_lengths[i][1], power_on_lengths[i][2]);
+    end
+    check_stats("after power-on");
   endtask
 
   task automatic run_reset_div2();
@@ -1233,6 +1355,205 @@
       model.parser.vxlan_port = 16'd4789;
       model.parser.geneve_port = 16'd6081;
       reg_write(A_STATUS, 32'h7);
+    end
+  endtask
+
+  // CONFIG read cut by rst_div4_n. The fall comes offset clk_core cycles after
+  // the clk_reg edge that first samples the read, and an EXC_QUEUE read starts
+  // in the first clk_reg cycle after the rise. cut is 0 when the CONFIG read
+  // was acknowledged before the fall.
+  task automatic cut_config_read(input int offset, input int length, output bit cut);
+    int    fall;
+    string what;
+    what = $sformatf("CONFIG read cut by rst_div4_n %0d cycles in, reset of %0d cycles", offset, length);
+    cut = 1;
+    while (reg_lock) @(div4_point);
+    reg_lock = 1;
+    @(div4_point);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = A_CONFIG;
+    reg_wdata = 32'h0;
+    @(div4_point);
+    fall = cyc + offset;
+    // Inside an if, so that the split of the run into functions keeps the fork whole
+    if (checks_on) fork
+      begin
+        int a;
+        int r;
+        repeat (offset / 4) @(div4_point);
+        cycles(offset % 4);
+        reg_req = 1'b0;
+        reg_addr = 16'h0;
+        pulse_reset(2, length, a, r);
+      end
+      begin
+        bit raised;
+        bit done;
+        int waited;
+        raised = 0;
+        done = 0;
+        waited = 0;
+        forever begin
+          @(div4_point);
+          if (cyc <= fall) begin
+            // An ack in the cycle of the fall was launched before it
+            if (done) begin
+              reg_req = 1'b0;
+              reg_addr = 16'h0;
+            end else if (reg_ack === 1'b1) begin
+              if (debug_on) $display("DBG %s: acknowledged before the fall with %h", what, reg_rdata);
+              cut = 0;
+              done = 1;
+              if (reg_rdata !== 32'h1111_2222) begin
+                fail($sformatf("%s: read acknowledged before the fall with %h, expected 11112222", what, reg_rdata));
+              end
+            end
+          end else if (!raised) begin
+            if (reg_ack === 1'b1) begin
+              fail($sformatf("%s: reg_ack at E%0d, %0d cycles after the fall, with data %h, before the next access",
+                             what, cyc, cyc - fall, reg_rdata));
+            end
+            if (cyc >= fall + length) begin
+              reg_req = 1'b1;
+              reg_addr = A_EXC_QUEUE;
+              raised = 1;
+            end
+          end else begin
+            waited++;
+            if (reg_ack === 1'b1) begin
+              if (reg_rdata !== 32'h33) begin
+                fail($sformatf("%s: EXC_QUEUE read from the first clk_reg cycle after the rise returned %h, expected 33",
+                               what, reg_rdata));
+              end
+              break;
+            end
+            if (waited >= 40) begin
+              fail($sformatf("%s: EXC_QUEUE read not acknowledged within %0d clk_reg cycles", what, waited));
+              break;
+            end
+          end
+        end
+        @(div4_point);
+        reg_req = 1'b0;
+        reg_addr = 16'h0;
+      end
+    join
+    reg_lock = 0;
+  endtask
+
+  // LEARN_0 read cut by an 8-cycle rst_div4_n, offset clk_core cycles after the
+  // clk_reg edge that first samples it, with one released record at the head.
+  // Only a read acknowledged before the fall may pop the record.
+  task automatic cut_learn_read(input int offset, input rxd_tenant tenant);
+    rxd_flow   flow;
+    int        fall;
+    int        polls;
+    bit        early;
+    bit        have;
+    bit [31:0] first;
+    bit [31:0] word;
+    bit [31:0] fold_lo;
+    bit [31:0] fold_hi;
+    learn_t    record;
+    string     what;
+    what = $sformatf("LEARN_0 read cut by rst_div4_n %0d cycles in", offset);
+
+    // One released record at the head
+    flow = make_flow(tenant, 2);
+    send(flow_frame(flow, 0), 0, "new flow for a cut LEARN_0 read");
+    drain();
+    if (model.st.learn.size() != 1 || model.st.learn[0].state != 1) begin
+      fail($sformatf("%s: the model holds %0d learn records, expected one released record", what,
+                     model.st.learn.size()));
+    end
+    polls = 0;
+    do begin
+      reg_read(A_STATUS, word);
+      polls++;
+    end while (!word[4] && polls < 50);
+    if (!word[4]) fail($sformatf("%s: STATUS[4] still clear after %0d reads", what, polls));
+
+    // Read dropped at the fall
+    early = 0;
+    first = 32'h0;
+    while (reg_lock) @(div4_point);
+    reg_lock = 1;
+    @(div4_point);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = A_LEARN_0;
+    reg_wdata = 32'h0;
+    @(div4_point);
+    fall = cyc + offset;
+    // Inside an if, so that the split of the run into functions keeps the fork whole
+    if (checks_on) fork
+      begin
+        int a;
+        int r;
+        repeat (offset / 4) @(div4_point);
+        cycles(offset % 4);
+        reg_req = 1'b0;
+        reg_addr = 16'h0;
+        pulse_reset(2, 8, a, r);
+      end
+      begin
+        while (cyc < fall + 8 + 100) begin
+          @(div4_point);
+          if (cyc <= fall) begin
+            if (early) begin
+              reg_req = 1'b0;
+              reg_addr = 16'h0;
+            end else if (reg_ack === 1'b1) begin
+              early = 1;
+              first = reg_rdata;
+            end
+          end else if (reg_ack === 1'b1) begin
+            fail($sformatf("%s: reg_ack at E%0d, %0d cycles after the fall, with data %h", what, cyc, cyc - fall,
+                           reg_rdata));
+          end
+        end
+      end
+    join
+    reg_lock = 0;
+
+    // A read acknowledged before the fall took the record
+    if (early) begin
+      if (debug_on) $display("DBG %s: acknowledged before the fall with %h", what, first);
+      have = model.learn_pop(record);
+      if (first[31] !== 1'b1) begin
+        fail($sformatf("%s: read acknowledged before the fall returned %h with a released record waiting", what,
+                       first));
+      end else if (first[26:24] !== 3'(record.way) || first[23:16] !== record.set ||
+                   first[11:0] !== record.tenant) begin
+        fail($sformatf("%s: read acknowledged before the fall returned way %0d set %h tenant %h, expected way %0d set %h tenant %h",
+                       what, first[26:24], first[23:16], first[11:0], record.way, record.set, record.tenant));
+      end
+      compared_valid_bits++;
+      if (have) compared_records++;
+    end
+
+    // Read 100 cycles after the rise
+    reg_read(A_LEARN_0, word);
+    have = model.learn_pop(record);
+    compared_valid_bits++;
+    if (word[31] !== have) begin
+      if (have) begin
+        fail($sformatf("%s: next LEARN_0 read returned %h, expected the record of way %0d set %h tenant %h with bit 31 set",
+                       what, word, record.way, record.set, record.tenant));
+      end else begin
+        fail($sformatf("%s: next LEARN_0 read returned %h after the record was popped, expected 0", what, word));
+      end
+    end else if (have) begin
+      reg_read(A_LEARN_1, fold_lo);
+      reg_read(A_LEARN_2, fold_hi);
+      if (word[26:24] !== 3'(record.way) || word[23:16] !== record.set || word[11:0] !== record.tenant ||
+          {fold_hi, fold_lo} !== record.fold || record.set !== flow.set) begin
+        fail($sformatf("%s: next LEARN_0 read returned way %0d set %h tenant %h fold %h, expected way %0d set %h tenant %h fold %h",
+                       what, word[26:24], word[23:16], word[11:0], {fold_hi, fold_lo}, record.way, record.set,
+                       record.tenant, record.fold));
+      end
+      compared_records++;
     end
   endtask
 
@@ -1325,6 +1646,35 @@
       reg_expect(offset[0] ? A_HITS : A_EXC_QUEUE, offset[0] ? 32'(model.st.stats[ST_HITS]) : 32'h3C,
                  32'hFFFF_FFFF, $sformatf("access after the read held through rst_div4_n %0d cycles in", offset));
     end
+    reg_write(A_STATUS, 32'h7);
+
+    // Reads cut by a short rst_div4_n. The requester drops each read when
+    // rst_div4_n falls and starts the next access in the first clk_reg cycle
+    // after the rise.
+    reg_write(A_CONFIG, 32'h1111_2222);
+    model.parser.vxlan_port = 16'h2222;
+    model.parser.geneve_port = 16'h1111;
+    reg_write(A_EXC_QUEUE, 32'h33);
+    model.exc_queue = 8'h33;
+    begin
+      int cut_count;
+      cut_count = 0;
+      for (int length = 8; length <= 24; length += 16) begin
+        for (int offset = 4; offset <= 8; offset++) begin
+          bit cut;
+          cut_config_read(offset, length, cut);
+          if (cut) cut_count++;
+        end
+      end
+      if (cut_count == 0) fail("every CONFIG read was acknowledged before rst_div4_n fell");
+    end
+    reg_write(A_CONFIG, {16'd6081, 16'd4789});
+    model.parser.vxlan_port = 16'd4789;
+    model.parser.geneve_port = 16'd6081;
+    reg_write(A_EXC_QUEUE, 32'h3C);
+    model.exc_queue = 8'h3C;
+    for (int offset = 0; offset < 28; offset++) cut_learn_read(offset, tenants[offset % 6]);
+    drain_learn("after the cut LEARN_0 reads", 0);
     reg_write(A_STATUS, 32'h7);
   endtask
 
