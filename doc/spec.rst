@@ -232,7 +232,7 @@ verdict     clk_core, E(T+12)          valid, seq[5:0], bad
 ==========  =========================  ===============================================================================
 
 bytes is the outer L3 offset plus the outer IPv4 total length (or 40 plus the IPv6 payload length) plus 4, the frame length
-that the outer IP length implies. Counters and meters use it. lookup is 1 while the inner headers are supported, and a
+that the outer IP length implies, kept to its low 14 bits. Counters and meters use it. lookup is 1 while the inner headers are supported, and a
 frame with lookup = 0 makes no updates and takes its exception class. Every valid is held for exactly two clk_core
 cycles, so each message is sampled by exactly one edge of the other clock.
 
@@ -243,7 +243,8 @@ The verdict of every frame is registered in clk_core at exactly E(T+12), where T
 that sent a request also sends its verdict to commit (valid held two cycles, seq, bad). The verdict is bad when the FCS
 is wrong or mac_err is set. For classes 0 and 1 it is also bad on a wrong inner IPv4 header checksum, a wrong TCP or UDP
 checksum (a UDP checksum of 0 is not checked) or a length error. A length error is a frame length that differs from the
-request's byte count, or an inner IP end beyond the frame's last byte before the FCS. dec_err on the last output beat is
+implied length, or an inner IP end beyond the frame's last byte before the FCS. No frame exceeds 9,600 bytes, so an
+implied length above 16,383 bytes is always a length error, whatever its low 14 bits. dec_err on the last output beat is
 the verdict for the frame's final class.
 
 5.5 Suppression bound
