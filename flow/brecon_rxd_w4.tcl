@@ -34,3 +34,15 @@ set sram_lead_drift {
 # counts its own feed and cannot be hung on it again (run w4-01, where the
 # second meter bank went to the early net, 76 ps ahead).
 set sram_feeds_per_net 11
+
+# The clk_div2 macros can hang only on clk_div2_trunk_buf (pins about 70 ps
+# ahead) or on clkbuf_0_clk_div2_trunk (about 25 to 50 ps), so a small fall
+# of the flops' mean arrival takes the far ones under the window (second
+# meter bank at 24.5 ps in run cand-1.7, 24.1 ps in w4-03). On a net whose
+# pins land ahead of their target, these slower feeds are tried in turn.
+set sram_feed_slow_buffers {
+    BUFx6f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL
+    BUFx3_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_SL
+}

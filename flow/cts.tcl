@@ -740,20 +740,54 @@ proc hang_gates {pairs root delay {tries 0}} {
         lappend ranked [list $driver [expr {abs($arrival + $delay + $::sram_wire_delay * $distance - $target) + 0.2 * $distance}]]
     }
     if {[llength $ranked] == 0} { error "cts: no tree net of $root for the gates at $px $py" }
+    set macro [[[lindex $pairs 1] getInst] getName]
     set best ""
+    set best_master $::sram_feed_buffer
     set best_error 1e12
     foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]] {
         set driver [lindex $entry 0]
         connect_gates $pairs $driver
+        set_feed_master $macro $::sram_feed_buffer
         estimate_parasitics -placement
-        set error 0.0
-        foreach {gate pin} $pairs {
-            set error [expr {max($error, abs([pin_arrival $pin] - $target))}]
+        lassign [pin_errors $pairs $target] error early
+        if {$error < $best_error} { set best $driver; set best_master $::sram_feed_buffer; set best_error $error }
+        if {!$early || ![info exists ::sram_feed_slow_buffers]} continue
+        foreach master $::sram_feed_slow_buffers {
+            set_feed_master $macro $master
+            estimate_parasitics -placement
+            lassign [pin_errors $pairs $target] error early
+            if {$error < $best_error} { set best $driver; set best_master $master; set best_error $error }
+            if {!$early} break
         }
-        if {$error < $best_error} { set best $driver; set best_error $error }
+        set_feed_master $macro $::sram_feed_buffer
     }
     connect_gates $pairs $best
+    set_feed_master $macro $best_master
     return $best_error
+}
+
+# Worst distance of a macro's pins from their target, and whether they all
+# land ahead of it.
+proc pin_errors {pairs target} {
+    set error 0.0
+    set early 1
+    foreach {gate pin} $pairs {
+        set arrival [pin_arrival $pin]
+        set error [expr {max($error, abs($arrival - $target))}]
+        if {$arrival >= $target} { set early 0 }
+    }
+    list $error $early
+}
+
+# A derivative may give slower feed buffers (sram_feed_slow_buffers), tried
+# on a net whose pins land ahead of their target: where a clock has only an
+# early and a late net for its macros, a slower feed on the early one keeps
+# a far macro's lead inside the window.
+proc set_feed_master {macro master} {
+    set feed [dict get $::feeds $macro]
+    if {[[$feed getMaster] getName] ne $master} {
+        $feed swapMaster [[ord::get_db] findMaster $master]
+    }
 }
 
 proc pin_arrival {pin} {
