@@ -54,12 +54,28 @@ module rxd_clocks (
 
   // Both divider registers rise on the same clk_core edge every fourth cycle.
   // They are cleared only at power-on, so a lone reset never stops a clock.
-  logic div2_q;
-  logic div4_q;
-  logic phase_q;
+  // The clear waits until both divided domains hold their own reset flop
+  // set, so that the first divided edge after power-on is a reset edge. If
+  // those flops are unknown, as at the start of a simulation, the clear
+  // comes eight cycles into power-on regardless.
+  logic       div2_q;
+  logic       div4_q;
+  logic       phase_q;
+  logic       divided_reset_q;
+  logic [7:0] por_age_q;
+  logic       stop;
+  logic       rst_div2_q;
+  logic       rst_div4_q;
 
   always_ff @(posedge clk_core_t) begin
-    if (por) begin
+    divided_reset_q <= rst_div2_q && rst_div4_q;
+    por_age_q       <= {por_age_q[6:0], por};
+  end
+
+  assign stop = por && (divided_reset_q || por_age_q[7]);
+
+  always_ff @(posedge clk_core_t) begin
+    if (stop) begin
       div2_q <= 1'b0;
       div4_q <= 1'b0;
     end else begin
@@ -72,7 +88,7 @@ module rxd_clocks (
 
   // Copy of the clk_div2 phase for data use, kept off the clock net
   always_ff @(posedge clk_core_t) begin
-    if (por) begin
+    if (stop) begin
       phase_q <= 1'b0;
     end else begin
       phase_q <= ~phase_q;
@@ -106,9 +122,6 @@ module rxd_clocks (
 
   // Keeps the divided domains in reset for 32 clk_core cycles after the
   // dividers start, so that their synchronous resets see enough edges.
-  // The divided clocks stop during power-on, so hold_q also reaches their
-  // domain resets directly: the first divided edge after power-on is then a
-  // reset edge, whatever the domain's own reset flop kept.
   logic [4:0] stretch_q;
   logic       hold_q;
 
@@ -153,7 +166,6 @@ module rxd_clocks (
 
   logic       div2_n;
   logic [1:0] div2_count_q;
-  logic       rst_div2_q;
 
   rxd_sync u_sync_div2 (
     .clk (clk_div2),
@@ -173,7 +185,7 @@ module rxd_clocks (
     rst_div2_q <= !div2_n || hold_q || (div2_count_q != 2'd0);
   end
 
-  assign rst_div2 = rst_div2_q || hold_q;
+  assign rst_div2 = rst_div2_q;
 
   // ==========================================================================
   // clk_div4 domain reset
@@ -181,7 +193,6 @@ module rxd_clocks (
 
   logic div4_n;
   logic div4_count_q;
-  logic rst_div4_q;
 
   rxd_sync u_sync_div4 (
     .clk (clk_div4),
@@ -205,6 +216,6 @@ module rxd_clocks (
     rst_div4_q <= rst_div4_next;
   end
 
-  assign rst_div4 = rst_div4_q || hold_q;
+  assign rst_div4 = rst_div4_q;
 
 endmodule
