@@ -166,9 +166,9 @@ fast     fall     252.6 to 290.7 ps    252.5 to 291.1 ps    rel-1.4
 rst_core_n, rst_div2_n and rst_div4_n are asynchronous and active low. Each is synchronized into clk_core by two flops,
 for the power-on detection and the clk_core reset, so clk_core must run while any reset is asserted and released.
 rst_div2_n and rst_div4_n are also synchronized by two flops of their own clock (clk_div2, clk_div4) and registered once
-more there. Power-on holds every domain in reset from the third clk_core edge after the inputs fall, without waiting for
-a divided clock edge. The dividers stop while power-on lasts, and every divided domain is held in reset at its first
-edge after they restart. Each input must be held low for at least 8 clk_core cycles. The inputs are timed to their
+more there. Power-on holds every domain in reset from the third clk_core edge after the inputs fall, through each
+domain's own reset flop. The dividers stop during power-on once both divided domains are in reset, and restart when it
+ends, so the first divided edge after power-on is a reset edge. Each input must be held low for at least 8 clk_core cycles. The inputs are timed to their
 synchronizers at one clk_core period and need no alignment to each other.
 
 A domain enters reset at the third edge of its own clock after its input falls (clk_reg for clk_div4). It leaves reset 10

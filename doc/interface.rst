@@ -172,9 +172,9 @@ reg_addr[1:0] must be 0.
 
 When rst_div4_n falls, alone or at power-on, the requester drops the access in flight, ignores reg_ack and starts no
 access until rst_div4_n rises (section 6.3). An access whose reg_ack was high before rst_div4_n fell is complete. An
-access cut by rst_div4_n before its ack gets no reg_ack. clk_reg stops while power-on lasts, so at power-up reg_ack,
-reg_rdata and reg_irq keep the state in which their flops came up until the first clk_reg edge after power-on, which
-resets them.
+access cut by rst_div4_n before its ack gets no reg_ack. clk_reg stops during power-on, so at power-up reg_ack,
+reg_rdata and reg_irq can keep the state in which their flops came up until the first clk_reg edge after power-on,
+which resets them.
 
 4.2 Epoch
 ---------

@@ -488,12 +488,13 @@ inserts.
 
 Each raw reset is synchronized into clk_core by two flops, for the power-on detection and the clk_core reset.
 rst_div2_n and rst_div4_n are also synchronized by two flops of their own clock (clk_div2, clk_div4) and registered once
-more there. Power-on (por) is the state in which all three synchronized resets are asserted in clk_core. It holds every
-domain in reset from the third clk_core edge after the inputs fall, without waiting for a divided clock edge, and a
-stretch counter holds every domain in reset for 32 clk_core cycles after por ends. The dividers stop while por lasts and
-run otherwise, so a lone reset never stops a clock, and every divided domain is also held in reset at its first edge
-after they restart. The domain resets are rst_core (clk_core), rst_div2 and rst_div4 (their own clocks). They are
-synchronous and active high, and each lasts at least 8 clk_core cycles.
+more there. Power-on (por) is the state in which all three synchronized resets are asserted in clk_core. A stretch
+signal holds every domain in reset from the third clk_core edge after the inputs fall until 32 clk_core cycles after
+por ends, and reaches each divided domain through its own reset flop. The dividers stop during por once both divided
+reset flops are set (eight clk_core cycles into por where they are unknown, as at the start of a simulation), so the
+first divided edge after por is a reset edge, and they run otherwise, so a lone reset never stops a clock. While the
+stretch signal is set, the register port completes no access. The domain resets are rst_core (clk_core), rst_div2 and
+rst_div4 (their own clocks). They are synchronous and active high, and each lasts at least 8 clk_core cycles.
 
 A domain enters reset at the third edge of its own clock after its input falls (clk_reg for clk_div4). It leaves reset 10
 clk_core cycles after rst_core_n rises, at the sixth clk_div2 edge after rst_div2_n rises and at the fourth clk_reg edge
