@@ -46,3 +46,15 @@ set sram_feed_slow_buffers {
     BUFx3_ASAP7_75t_SL
     BUFx2_ASAP7_75t_SL
 }
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+# The derivative meets setup on ideal clocks before placement repair (+18 ps
+# in run cand-1.7b), so the repairs at placement and after the tree change
+# the cells of failing paths alone. Repairing every path for slack and area
+# took 4,995 setup repair cells (cand-1.7b), 4,769 with placement alone held
+# back (trial w4f, whose tree step then inserted 2,654 buffers), and 263
+# with both (trial w4g), against at most 3,000.
+set setup_repair_failing_only 1

@@ -935,7 +935,11 @@ puts [format "cts: scan_en tree slew at most %.1f ps (%s), limit %g" $worst $wor
 if {$worst > $scan_tree_max_slew} { error "cts: scan_en tree slew over $scan_tree_max_slew ps" }
 
 # Hold is repaired afterwards, one corner a session.
-repair_timing -setup -setup_margin $tree_setup_margin
+if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
+    repair_setup_failing_only $tree_setup_margin
+} else {
+    repair_timing -setup -setup_margin $tree_setup_margin
+}
 detailed_placement
 check_placement -verbose
 

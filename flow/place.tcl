@@ -316,7 +316,11 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+if {[info exists setup_repair_failing_only] && $setup_repair_failing_only} {
+    repair_setup_failing_only
+} else {
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
