@@ -39,7 +39,7 @@ check-srams-case: $(SRAM_NETLIST)
 # ------------------------------------------------------------------------------
 
 # The block's synthesized netlist and globally placed DEF must equal
-# release 1.5's (signoff/CONFIG.ci.sha256, paths under the build folder).
+# release 1.7's (signoff/CONFIG.ci.sha256, paths under the build folder).
 # Placement repeats exactly only at one thread count, that of CI.
 SUMS_TABLE   := signoff/$(CONFIG).ci.sha256
 SUMS_THREADS := 6
@@ -65,7 +65,7 @@ check-sums-case:
 	$(call expect_failure,$(MAKE) --no-print-directory check-sums SUMS_TABLE=$(CASES)/sums_altered.sha256,sums_altered,sums  synth/synth.v: FAILED$$)
 
 # The block's placed, tree, routed, ECO and final DEFs must equal release
-# 1.5's at four threads (signoff/CONFIG.stages.sha256).
+# 1.7's at four threads (signoff/CONFIG.stages.sha256).
 check-stages:
 	$(call check_table,$(STAGE_TABLE),4,stages)
 

@@ -48,7 +48,7 @@ signoff:
 # command's verdict is kept in its report; the own checks run even when it
 # fails, and make fails if any part does. SIGNOFF_FLAGS=--record renews the
 # configuration's rows of runs/signoff.csv from the run. The block's stages
-# must equal release 1.5's (check-stages).
+# must equal release 1.7's (check-stages).
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-srams check-floorplan check-abstract check-layout lead-drift check-layout-cases check-macro-gates check-macro-gates-case \
               gate-timing power-table check-scan check-xprop cell-classes cell-classes-case setup-repair-cells setup-repair-cells-case \
