@@ -135,9 +135,10 @@ released. What changed:
   that fails stands as open where `tb/pending` lists it. `tb/pending` is now the one list of open items, since the
   lock holds it.
 
-Both configurations are SIGNOFF PASS (29 checks each). The derivative meets every goal and own check but one: its
-setup repair cells are 3,005 against 3,000, which four trials from separate causes did not bring under (record
-`runs/pd-18-derivative.rst`), so it stands in `tb/pending`. Its mutant 107 survives, which the locked testbench cannot
+The block is signed off: SIGNOFF PASS (29 checks) and every own check passed. The derivative of release 1.6 is not
+signed off. The sign-off command passed it (29 checks), but it misses one target of its own checks: its setup repair
+cells are 3,005 against 3,000, which four trials from separate causes did not bring under (record
+`runs/pd-18-derivative.rst`), so the miss stands in `tb/pending`. Its mutant 107 survives, which the locked testbench cannot
 answer in this release. The cycle-count difference between the two simulators was traced to the locked testbench:
 several random draws within one expression, which the two simulators evaluate in different orders (`tb/pending`,
 `make bench-order`). CI runs both configurations in full: the testbench in both simulators, the sign-off's function, coverage and mutants checks, the flow to global placement with its proof and early sign-off, the floorplan, abstract and SRAM-count checks with their cases, the four-state check, and the block's checksums, 17 steps in 7.0 minutes on an idle machine at commit 7522bfe (ci16b).
