@@ -8,7 +8,8 @@ read_libraries
 read_db $::env(CASE_DB)
 
 # Eight buffers behind the first clk_core tap delay its whole leaf tree by
-# well over the skew limit.
+# well over the skew limit. An SRAM feed on the tap net is held against
+# changes, and is moved with the rest.
 set block [ord::get_db_block]
 set tap [$block findNet clk_core_tap_0_0]
 set driver [$block findInst clk_core_tap_0_0_buf]
@@ -21,8 +22,12 @@ for {set stage 0} {$stage < 8} {incr stage} {
     set next [odb::dbNet_create $block case_delay_$stage]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $next
+        $load setDoNotTouch $held
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next
