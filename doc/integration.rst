@@ -181,8 +181,8 @@ after rst_div4_n rises.
 The following order must be used at power-on:
 
 1. Start clk_core.
-2. Assert all three reset inputs together for at least 8 clk_core cycles. The dividers are cleared only while all three
-   are asserted.
+2. Assert all three reset inputs together for at least 8 clk_core cycles. The dividers stop only while all three are
+   asserted, once both divided domains are in reset.
 3. Release the reset inputs in any order. Every domain stays in reset for 32 clk_core cycles after the first release.
 4. Wait for STATUS[3] to read 0. The initialisation pass takes 256 clk_div2 cycles (about 482 ns) once all three domains
    are out of reset, and clears the flow cache, the undo records and the counters.
@@ -708,3 +708,20 @@ brecon_rxd_fast.spef    123,265,458  bae3a9a3b091dddb  122,488,491  f5722df94989
 The port constraints are equal in both sets, since the ports and their timing are the block's. Every other view
 differs, the abstract and the timing model above all, so a chip that changes from one set to the other takes all of
 its views anew.
+
+17 Release 1.7
+==============
+
+Release 1.7 mends nine faults at the register port, the resets, the tables and the parser. The ports, the registers,
+the port constraints and the abstract are release 1.6's (section 9.1). For the chip:
+
+- reg_ack is raised only while reg_req is held, and never in the edge at which the clk_div4 domain enters reset. An
+  access whose reg_ack came before rst_div4_n fell is complete, and one cut before its ack gets none. A LEARN_0 read
+  pops its record only with its ack (Brecon-RXD interface, sections 4.1 and 5.3).
+- CONFIG, EXC_QUEUE and the clk_core statistics are answered during the initialisation pass. A 64-bit table read
+  leaves TBL_DATA2 and 3, and a meter access with index[7] set is unmapped (interface, sections 5.2 and 6.3).
+- At power-on the dividers stop once both divided domains are in reset, so the first divided edge after power-on
+  resets them (section 4.1). Reset entry and exit edges are given in section 4.1.
+- An outer IP length over 16,383 bytes is a length error, REVERTS counts a frame whose meter tokens alone were
+  reverted, and a tenant-table access never changes the line that a reverted insert writes back.
+- The netlists, the timing models, the parasitics and the GDS are new ({{VIEWS}}).

@@ -354,7 +354,8 @@ for each reset is given in the table.
 reset         first access
 ============  ============================================================================================
 rst_div4_n    Accepted. A clk_div4 register read requested in the first clk_reg cycle after rst_div4_n rises
-              is acknowledged in the fifth cycle of the access, with its reset value where it has one. A
+              is acknowledged in cycle 5 of the access (cycle 0 being its first, as in section 4.1), or in
+              cycle 6 where the rise meets the synchronizer late, with its reset value where it has one. A
               crossing access waits until the target shows that it has finished or discarded any access sent
               before the reset. A table write cut by the reset may or may not have been made, so the
               requester reads the word back to know. STATUS[2] is set.
