@@ -161,9 +161,11 @@ cell-classes-case:
 	@mkdir -p $(CASES)
 	$(call expect_failure,CHECK_DB=$(CHECK_DB) CELL_HOLD_MAX=1000 $(PNR_RUN) checks/cell_classes.tcl,hold_buffer_bound,cell_classes: [0-9]* hold buffers. more than 1000)
 
+# The derivative has 263 setup repair cells (run rel-1.7), under the 1,000
+# of the hold case, so this case bounds them at 0.
 setup-repair-cells-case:
 	@mkdir -p $(CASES)
-	$(call expect_failure,$(MAKE) --no-print-directory setup-repair-cells SETUP_REPAIR_MAX=1000 SETUP_REPAIR_LOG=$(CASES)/setup_repair_bound_report.log,setup_repair_bound,setup_repair_cells: [0-9]* setup repair cells. more than 1000)
+	$(call expect_failure,$(MAKE) --no-print-directory setup-repair-cells SETUP_REPAIR_MAX=0 SETUP_REPAIR_LOG=$(CASES)/setup_repair_bound_report.log,setup_repair_bound,setup_repair_cells: [0-9]* setup repair cells. more than 0)
 
 # ------------------------------------------------------------------------------
 # Buffers by net
