@@ -503,6 +503,9 @@ fill and decap   103,886  99,872   99,588   not counted
 macros           20       20       20       not counted
 ===============  =======  =======  =======  =====================================================================
 
+The block of rel-1.7 places 70,244 cells: logic 40,841, scan 18,588, clock tree 1,817, planned trees 328, hold
+3,802, port buffers 1,112, repair 3,671 (1,832 of them setup repair) and ties 85 (record rel-1.7, section 4).
+
 Release 1.4 meets the goal of 70,500 placed cells that release 1.3 missed by 327. scan_en, which repair had given 981
 cells in rel-1.3, takes 329 in its planned tree, and the gate copies fell by 85 (Brecon-RXD README, release 1.4).
 
@@ -601,24 +604,23 @@ GDS differs only in its date stamps. A chip that holds release 1.4 holds release
 Release 1.6 adds brecon_rxd_w4, the block at WAYS = 4, with a fourth flow-cache way and its counter SRAM, built from
 the same RTL and signed off at the same targets (Brecon-RXD specification, section 20). It has the block's ports,
 protocol, registers, clocks, modes, constraints and latency, and reads 4 from the WAYS register. The outline is larger,
-so every pin, strap and figure of the layout differs from the block's. The block itself is unchanged: its views of
-rel-1.6 equal rel-1.5's, which equal rel-1.4's (section 15).
+so every pin, strap and figure of the layout differs from the block's. The figures below are those of rel-1.7.
 
 The derivative's views carry the cell name brecon_rxd, as the block's do. The two view sets are alternatives: a chip
 takes one of them, and the two are never placed in one chip database, where one cell name would stand for two
 layouts. The checksums of section 16.6 tell the sets apart.
 
 =====================  ===========================================  ===========================================
-item                   block (rel-1.6, equal to rel-1.4)             derivative (rel-1.6)
+item                   block (rel-1.7)                              derivative (rel-1.7)
 =====================  ===========================================  ===========================================
 outline                282.69 um by 143.37 um, 40,529 um2           297.00 um by 150.66 um, 44,746 um2
 core                   278.37 um by 139.05 um, 2.16 um inside       292.68 um by 146.34 um, 2.16 um inside
 SRAM macros            20, 10,627 um2                               22, 12,734 um2
-placed cells           70,370 of 12,511 um2                         72,052 of 12,648 um2
-workload power         71.7 mW                                      74.7 mW
-line-rate power        150.0 mW                                     155.4 mW
-leakage                2.74 mW                                      3.02 mW
-static drop, worst     0.88% (VDD)                                  0.73% (VDD)
+placed cells           70,244 of 12,485 um2                         71,566 of 12,551 um2
+workload power         72.3 mW                                      74.4 mW
+line-rate power        150.5 mW                                     155.3 mW
+leakage                2.75 mW                                      3.03 mW
+static drop, worst     0.75% (VSS)                                  0.73% (VDD)
 =====================  ===========================================  ===========================================
 
 16.2 Pins
@@ -647,9 +649,9 @@ The seven corner pins keep the block's order. The derivative's outline and pins 
 -----------
 
 clk_core enters at the northeast corner, as in the block. The derivative's insertion, with the SRAM clock pins among
-the sinks, is 328.2 ps for clk_core, 384.6 ps for clk_div2 and 330.8 ps for clk_div4 (limits 350, 420 and 420 ps), the
-SRAM clock pins lead their flops by 33.8 to 56.4 ps (window 25 to 75 ps, estimate, section 3.2), and the worst skew at
-crossing flops is 70.7 ps (limit 80 ps), from the own clock check of rel-1.6. The port constraints and the clk_reg
+the sinks, is 327.1 ps for clk_core, 381.7 ps for clk_div2 and 328.1 ps for clk_div4 (limits 350, 420 and 420 ps), the
+SRAM clock pins lead their flops by 40.4 to 68.0 ps (window 25 to 75 ps, estimate, section 3.2), and the worst skew at
+crossing flops is 65.0 ps (limit 80 ps), from the own clock check of rel-1.7. The port constraints and the clk_reg
 forwarding are the block's.
 
 16.4 Supply and power
@@ -668,10 +670,10 @@ VSS    M8     horizontal  1.6 um   10.8 um   y 4.06 um     14      x 2.16 to 294
 VDD    M8     horizontal  1.6 um   10.8 um   y 7.26 um     14      x 2.16 to 294.84 um
 =====  =====  ==========  =======  ========  ============  ======  ======================
 
-The static drop of rel-1.6 is 5.1 mV (0.73%) on VDD and 4.9 mV (0.70%) on VSS, worst at the supply pins of the
+The static drop of rel-1.7 is 5.1 mV (0.73%) on VDD and 5.0 mV (0.71%) on VSS, worst on VDD at the supply pins of the
 latency-buffer macro u_datapath.g_buffer[5] at (172.1, 134.4) um, against the block's share of 3%. The workload power
-is 74.7 mW, with 55.4 mW in the SRAM macros and 3.02 mW of leakage, and the line-rate power over the two bursts of
-section 7.3 is 155.4 mW (rel-1.6). The derivative's workload run lasts 20,275 clk_core cycles against the block's
+is 74.4 mW, with 55.4 mW in the SRAM macros and 3.03 mW of leakage, and the line-rate power over the two bursts of
+section 7.3 is 155.267 mW (rel-1.7). The derivative's workload run lasts 20,275 clk_core cycles against the block's
 16,915, since its end-of-run comparisons read a fourth way over the register port, and the low activity of that tail
 lowers its whole-run average; the line-rate figure compares the two at the same bursts.
 
@@ -679,30 +681,30 @@ lowers its whole-run average; the line-rate figure compares the two at the same 
 -------------------
 
 ``make handoff CONFIG=brecon_rxd_w4`` builds the derivative's views, and ``make check-handoff CONFIG=brecon_rxd_w4``
-reads them back, as sections 9.1 and 9.2 give for the block. The read-back of rel-1.6 passed on every view, with the
-model within 1.7 ps of flat timing on every arc at the slow corner and 0.5 ps at the fast one (tolerance 5 ps).
+reads them back, as sections 9.1 and 9.2 give for the block. The read-back of rel-1.7 passed on every view, with the
+model within 0.8 ps of flat timing on every arc at the slow corner and 0.4 ps at the fast one (tolerance 5 ps).
 
 16.6 Checksums
 --------------
 
 The table gives the size and the first 16 digits of the SHA-256 checksum of each view of both sets, from the views
-that ``make signoff`` wrote on the release build (rel-1.6). The GDS of each set differs from one build to the next in
+that ``make signoff`` wrote on the release build (rel-1.7). The GDS of each set differs from one build to the next in
 its date stamps alone.
 
 ======================  ===========  ================  ===========  ================
 file                    block bytes  block SHA-256     derivative   derivative
                                      first 16          bytes        SHA-256 first 16
 ======================  ===========  ================  ===========  ================
-brecon_rxd.gds          119,497,960  0c666684618da981  119,452,522  82bc3fb87e4e3938
+brecon_rxd.gds          117,789,896  692e9b75a41857eb  121,354,418  a40573d38067a996
 brecon_rxd.lef              191,440  211aebafab78777c      190,138  742380326a28d1ba
-brecon_rxd.v             10,562,891  616b586cc8db797b   10,779,766  2fd96f1612598570
-brecon_rxd_lvs.v         19,656,730  f6094d840c337c0c   20,334,478  e4382be59e98febb
+brecon_rxd.v             10,572,471  8bd480b3bac3f24e   10,721,731  15c5fd9d1a4c1036
+brecon_rxd_lvs.v         19,698,949  2d87b0a487d93fc2   20,296,626  2e83492fbdf22381
 brecon_rxd_func.sdc         350,872  be90ceaf08024975      350,872  be90ceaf08024975
 brecon_rxd_shift.sdc        357,833  5178f406f229a890      357,833  5178f406f229a890
-brecon_rxd_slow.lib       3,258,500  07129606a5c407ef    3,212,464  aed21a2a1ce02b7b
-brecon_rxd_fast.lib       3,151,182  0815736449620db9    3,161,827  7f0bf62da1f50e43
-brecon_rxd_slow.spef    123,265,170  257c17b51d1f4590  122,488,049  1d0859d518b59a12
-brecon_rxd_fast.spef    123,265,458  bae3a9a3b091dddb  122,488,491  f5722df949894f54
+brecon_rxd_slow.lib       3,243,383  6cf6b2d93ca60e89    3,084,408  510a7346e630596c
+brecon_rxd_fast.lib       3,127,840  0541f8f875159190    3,002,560  642be85a4da12a04
+brecon_rxd_slow.spef    121,366,289  ed999763a72f7056  125,246,220  7cc9e1dd33a24d87
+brecon_rxd_fast.spef    121,366,601  49d475731ccc2889  125,246,396  a8cc1766b4a3edaa
 ======================  ===========  ================  ===========  ================
 
 The port constraints are equal in both sets, since the ports and their timing are the block's. Every other view
@@ -724,4 +726,5 @@ the port constraints and the abstract are release 1.6's (section 9.1). For the c
   resets them (section 4.1). Reset entry and exit edges are given in section 4.1.
 - An outer IP length over 16,383 bytes is a length error, REVERTS counts a frame whose meter tokens alone were
   reverted, and a tenant-table access never changes the line that a reverted insert writes back.
-- The netlists, the timing models, the parasitics and the GDS are new ({{VIEWS}}).
+- The abstract LEF and both port constraint files equal release 1.6's byte for byte. The netlists, the timing
+  models, the parasitics and the GDS are new (section 16.6 gives their checksums).

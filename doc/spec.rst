@@ -571,8 +571,8 @@ the final layout, about the macros' 50 ps hold requirement, so that it needs no 
 43 ps on its placement estimate, since a pin's lead moved by -8 to +23 ps from that estimate to the final layout
 (trials of release 1.4) and every ps of lead is taken from the setup of the macro inputs. A macro whose pins land more
 than 10 ps off the aim is hung again on another net, with more nets tried in each round, for up to six rounds, and a
-pin outside the window stops the step. Each feed is a BUFx12f. The SRAM pins
-count in the insertion of their clock and are left out of the skew. Their input paths come from flops and have setup to
+pin outside the window stops the step. Each feed is a BUFx12f (the derivative may take a slower one, section 20.4).
+The SRAM pins count in the insertion of their clock and are left out of the skew. Their input paths come from flops and have setup to
 spare. The taps are balanced by their mean arrival, so registers at the two ends of a crossing can still lie further
 apart: on the routed layout, the clock net of each register at the early end of a crossing pair more than 75 ps apart
 gets a delay buffer at its driver, before hold is repaired.
@@ -1011,6 +1011,14 @@ derivative hangs its ten clk_div2 macros on these two nets and allows eleven fee
 macro already on the fuller net counted its own feed and could not be hung on it again, and the step stopped on a
 meter pin 76.3 ps ahead (run w4-01).
 
+A fall of a few ps in the clk_div2 flops' mean takes a far macro on the later net under the window (the second meter
+bank at 24.5 ps in run cand-1.7a, 24.1 ps in w4-03). The derivative's tree step therefore tries slower feed buffers
+(BUFx6f, BUFx4f, BUFx3, BUFx2) for a macro whose pins land ahead of their target on a net, and in rel-1.7 every
+clk_div2 macro stands on clk_div2_trunk_buf through one. The slower feeds drive their long wires less well than the
+step's estimate, so these pins gained 11 to 21 ps of lead from the estimate to the final layout (meters +17.5 ps,
+undo records +20.5 ps, tenant table +11.3 ps on average, ``make lead-drift``), and their final leads are 55.1 to
+68.0 ps, within 2 ps of the check's 70 ps.
+
 20.5 Scan
 ---------
 
@@ -1059,8 +1067,11 @@ ties                                              85          90          85
 total                                             70,370      71,770      72,052
 ================================================  ==========  ==========  ==========
 
-Of the 4,869 repair cells of rel-1.6, 3,005 are setup repair, five over the bound, which tb/pending lists with its
-trials (record pd-18).
+Of the 4,869 repair cells of rel-1.6, 3,005 are setup repair, five over the bound (record pd-18). The derivative meets
+setup on ideal clocks before placement repair, so its repair at placement and after the tree changes the cells of
+failing paths alone. Repairing every path took 4,995 setup repair cells and 74,388 placed cells with the release 1.7
+RTL (run cand-1.7b). rel-1.7 places 71,566 cells: logic 42,894, scan 18,588, clock tree 1,814, planned tree 340, hold
+buffers 4,265, port buffers 1,156, setup and slew repair 2,424 (263 of them setup repair) and ties 85.
 
 20.8 Targets
 ------------

@@ -95,3 +95,11 @@ w4-05,2026-12-24,final,,,,,,71948,,,"derivative trial, final SRAM lead aim 45 ps
 w4-06,2026-12-24,final,,,,,,71719,,,"derivative trial, lead drift by kind measured on w4-02: leads 33.1 to 55.7 ps, setup repair cells 3,214"
 rel-1.6,2026-12-24,final,90.9,0.0,2.1,0,0,72052,,,"make signoff from a fresh clone of 119faab: both configurations SIGNOFF PASS (29 checks each); block equal to rel-1.5 at every stage and in every view but the GDS date stamps; derivative equal to w4-02, setup repair cells 3,005 open in tb/pending; 72 minutes"
 ci16b,2026-12-24,ci,,,,,,,,,"CI with both configurations at 7522bfe (release 1.6 records) on an idle machine: 17 of 17 steps in 419 s"
+tr-1.7a,2026-12-25,final,,,,,,71691,,,"block, release 1.6 RTL with the first reset repair (stretch signal in the divided domain resets): sign-off goals 8 of 9, placed cells 71,691 against 70,500, hold buffers 4,753"
+cand-1.7a,2026-12-25,final,,,,,,72061,,,"block, release 1.7 RTL with the stretch signal in the divided domain resets: placed cells 72,061, hold buffers 5,096; derivative stopped in the tree step (second meter bank 24.5 ps ahead)"
+w4b,2026-12-25,cts,,,,,,,,,"derivative of cand-1.7a with slower SRAM feeds tried on early tree nets: leads 40.7 to 53.5 ps; block stages unchanged by the tree-step edit"
+cand-1.7b,2026-12-25,final,,,,,,70244,,,"release 1.7 RTL, dividers stop once the divided reset flops are set: block placed cells 70,244, hold buffers 3,802, setup repair cells 2,187, sign-off goals 9 of 9; derivative 74,388 placed cells, setup repair cells 4,995"
+w4f,2026-12-25,final,,,,,,74336,,,"derivative, placement setup repair of failing paths alone: setup repair cells 4,769, the tree step inserted 2,654 buffers"
+w4g,2026-12-25,final,75.2,,2.9,,,71566,,,"derivative, setup repair of failing paths alone at placement and after the tree: setup repair cells 263, leads 44.3 to 53.7 ps on the estimate; sign-off slack, electrical and corners passed"
+ci17a,2026-12-25,ci,,,,,,,,,"CI with both configurations from a fresh clone of 1f7093d beside the release run: 17 of 17 steps in 1,075 s"
+rel-1.7,2026-12-25,final,96.0,0.0,2.6,0,0,70244,,,"make signoff from a fresh clone of 1f7093d: both configurations SIGNOFF PASS (29 checks each, goals 9 of 9); block equal to cand-1.7b at every stage; derivative equal to w4g, 71,566 placed cells, setup +75.2 ps; make exit 2 on the derivative's setup repair case alone (bound above its 263 cells); 138 minutes"

@@ -7,8 +7,8 @@ cache at one lookup every two cycles, applies its counters and token-bucket mete
 the inner frame east with its queue and flow metadata, 22 clk_core cycles after the first outer beat. A frame whose
 tail turns out bad leaves with its error flag set, and every table update that it made is reverted. The block is
 closed flat in ASAP7 at 1.0625 GHz with three related clocks, two modes (func and shift), 20 SRAMs at `WAYS` = 3
-and about 70,400 placed cells. Its derivative `brecon_rxd_w4` is the same RTL at the planned `WAYS` = 4, with 22
-SRAMs, a die of 297.00 um by 150.66 um and about 72,000 placed cells, signed off at the same targets in a
+and about 70,200 placed cells. Its derivative `brecon_rxd_w4` is the same RTL at the planned `WAYS` = 4, with 22
+SRAMs, a die of 297.00 um by 150.66 um and about 71,600 placed cells, signed off at the same targets in a
 configuration of its own. The two are alternatives for the chip: their views carry the same cell name.
 
 ![Layout of brecon_rxd](runs/img/layout.png)
@@ -18,77 +18,76 @@ configuration of its own. The two are alternatives for the chip: their views car
 ## Targets and results
 
 The first table gives each target of the block against the figure measured by the named run. Runs are recorded in
-`runs/`. rel-1.6 is the release build of release 1.6, made by `make signoff` from a fresh clone of commit 119faab
-with an empty build folder, which built and signed off both configurations (record `runs/rel-1.6.rst`). Its block
-equals rel-1.5's stage for stage, with equal sign-off figures and views, so the block's figures below are named by
-rel-1.5, whose record `runs/rel-1.5.rst` gives them, and rel-1.5's layout equals rel-1.4's. Release 1.3 figures come
-from rel-1.3 (record `runs/rel-1.3.rst`). The second table gives the derivative's targets.
+`runs/`. rel-1.7 is the release build of release 1.7, made by `make signoff` from a fresh clone of commit 1f7093d
+with an empty build folder, which built and signed off both configurations (record `runs/rel-1.7.rst`). Figures of
+earlier releases come from their runs (rel-1.3 to rel-1.6, records in `runs/`). The second table gives the
+derivative's targets.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per microsecond | at least 531 | 531 | bench workload, rel-1.5 |
-| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.5 |
-| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.5 |
-| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +83.5 ps and +502.6 ps, estimate | sign-off slack and goals, rel-1.5 |
-| setup slack, all modes and corners | at least 0 | +83.5 ps (func, slow corner), estimate | sign-off slack, rel-1.5 |
-| hold slack, all modes and corners | at least 0 | +3.2 ps (shift, fast corner), estimate | sign-off slack, rel-1.5 |
-| line and branch coverage | at least 90 % | 99.66 % and 99.26 % | sign-off coverage, rel-1.5 |
-| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.5 |
-| planted revert faults, each failing its named run (release 1.5) | 5 of 5 | 5 of 5 | sign-off faults, rel-1.5 |
+| lookups per microsecond | at least 531 | 531 | bench workload, rel-1.7 |
+| latency, first beat in to first beat out | at most 26 cycles | 22 | bench workload, rel-1.7 |
+| register access, worst reg_ack wait | at most 40 clk_reg cycles | 17 (new flows), 6 (bad frames) | bench review2, rel-1.7 |
+| setup slack, slow corner, func and shift | at least +25 ps (release 1.3) | +96.0 ps and +506.7 ps, estimate | sign-off slack and goals, rel-1.7 |
+| setup slack, all modes and corners | at least 0 | +96.0 ps (func, slow corner), estimate | sign-off slack, rel-1.7 |
+| hold slack, all modes and corners | at least 0 | +2.6 ps (func and shift, fast corner), estimate | sign-off slack, rel-1.7 |
+| line and branch coverage | at least 90 % | 99.55 % and 99.27 % | sign-off coverage, rel-1.7 |
+| mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.7 |
+| planted revert faults, each failing its named run (release 1.5) | 5 of 5 | 5 of 5 | sign-off faults, rel-1.7 |
 | CI on an idle machine, both configurations | at most 20 minutes | 7.0 minutes, 17 of 17 steps | `.ci/run`, ci16b |
-| router violations | 0 | 0 | sign-off routing, rel-1.5 |
-| DRC | 0 | 0 | sign-off drc, rel-1.5 |
-| IR drop | at most 3 % | 0.88 % | sign-off ir, rel-1.5 |
-| clock-pin slew, typical corner | at most 60 ps | 38.7 ps | sign-off clocks, rel-1.5 |
-| die area | 39,500 to 40,700 um2 | 40,529 um2 | sign-off goals, rel-1.5 |
-| die, core and pins equal to rel-1.3's (release 1.4) | equal | equal; abstract LEF equal byte for byte | own abstract check, rel-1.5 |
-| power, sustained workload | at most 73.04 mW (release 1.4) | 71.694 mW (release 1.3: 72.319) | sign-off power and goals, rel-1.5 |
-| leakage | at most 2.80 mW (release 1.3) | 2.737 mW (release 1.3: 2.752) | sign-off power and goals, rel-1.5 |
-| power at line rate, both bursts | at most 152.18 mW (release 1.4) | 149.965 mW (release 1.3: 150.674) | `make power-bursts`, rel-1.5 |
-| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 337.6 ps | own clock check, rel-1.5 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 395.6 ps and 335.8 ps | own clock check, rel-1.5 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside (release 1.6) | 35.7 to 52.5 ps (clk_core), 32.5 to 68.9 ps (clk_div2), estimate | own clock check, rel-1.5 |
-| skew at flops that exchange data, within and between clocks | at most 80 ps | 72.4 ps worst | own clock check, rel-1.5 |
-| clock pairs, setup and hold, both modes and corners | at least 0 | all met, estimate | own clock-pair check, rel-1.5 |
-| every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.5 |
-| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners, estimate | own gate timing, rel-1.5 |
-| SLVT share | at most 35 % | 5.0 % | own check, rel-1.5 |
-| placed cells | at most 70,500 (release 1.3) | 70,370 | sign-off placement and goals, rel-1.5 |
-| setup repair cells | at most 3,000 (release 1.3) | 2,398 | `make cell-classes`, rel-1.5 |
-| hold buffers | at most 6,500 (release 1.1) | 4,128 | `make cell-classes`, rel-1.5 |
-| hand-off model against flat timing | every arc within 5 ps | 1.3 ps worst | own hand-off read-back, rel-1.5 |
-| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9); rel-1.5's final netlist equals rel-1.4's | `make equivalence-final`, rel-1.4 layout |
+| router violations | 0 | 0 | sign-off routing, rel-1.7 |
+| DRC | 0 | 0 | sign-off drc, rel-1.7 |
+| IR drop | at most 3 % | 0.75 % | sign-off ir, rel-1.7 |
+| clock-pin slew, typical corner | at most 60 ps | 33.5 ps | sign-off clocks, rel-1.7 |
+| die area | 39,500 to 40,700 um2 | 40,529 um2 | sign-off goals, rel-1.7 |
+| die, core and pins equal to rel-1.3's (release 1.4) | equal | equal; abstract LEF equal byte for byte | own abstract check, rel-1.7 |
+| power, sustained workload | at most 73.04 mW (release 1.4) | 72.323 mW (release 1.6: 71.694) | sign-off power and goals, rel-1.7 |
+| leakage | at most 2.80 mW (release 1.3) | 2.752 mW (release 1.6: 2.737) | sign-off power and goals, rel-1.7 |
+| power at line rate, both bursts | at most 152.18 mW (release 1.4) | 150.516 mW (release 1.6: 149.965) | `make power-bursts`, rel-1.7 |
+| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 322.1 ps | own clock check, rel-1.7 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 368.4 ps and 323.6 ps | own clock check, rel-1.7 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside (release 1.6) | 36.6 to 51.8 ps (clk_core), 33.5 to 65.7 ps (clk_div2), estimate | own clock check, rel-1.7 |
+| skew at flops that exchange data, within and between clocks | at most 80 ps | 73.9 ps worst | own clock check, rel-1.7 |
+| clock pairs, setup and hold, both modes and corners | at least 0 | all met, estimate | own clock-pair check, rel-1.7 |
+| every SRAM clock pin on its own gate with the macro's enable | 32 pins | 32, 0 failed | own macro gate check, rel-1.7 |
+| gate enables, macro read data, meter read-modify-write | at least 0 | all met, both modes and corners, estimate | own gate timing, rel-1.7 |
+| SLVT share | at most 35 % | 6.1 % | own check, rel-1.7 |
+| placed cells | at most 70,500 (release 1.3) | 70,244 | sign-off placement and goals, rel-1.7 |
+| setup repair cells | at most 3,000 (release 1.3) | 1,832 | `make setup-repair-cells`, rel-1.7 |
+| hold buffers | at most 6,500 (release 1.1) | 3,802 | `make cell-classes`, rel-1.7 |
+| hand-off model against flat timing | every arc within 5 ps | 1.6 ps worst | own hand-off read-back, rel-1.7 |
+| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9); not run on rel-1.7 | `make equivalence-final`, rel-1.4 layout |
 
 The table gives the targets of the derivative `brecon_rxd_w4` (Brecon-RXD specification, section 20) against the
-figures of rel-1.6, whose derivative layout equals run w4-02 stage for stage (records `runs/rel-1.6.rst` and
-`runs/pd-18-derivative.rst`). The function targets are the block's, met by the same runs at four ways.
+figures of rel-1.7, whose derivative layout equals trial w4g stage for stage (record `runs/rel-1.7.rst`). The function
+targets are the block's, met by the same runs at four ways.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 9 of 9 | sign-off, rel-1.6 |
-| lookups per microsecond, latency | at least 531, at most 26 cycles | 531, 22 cycles | bench workload, rel-1.6 |
-| die area | 44,100 to 45,500 um2 | 44,746 um2 (297.00 x 150.66 um) | sign-off goals, rel-1.6 |
-| setup slack, slow corner, func and shift | at least +25 ps | +90.9 ps and +512.9 ps, estimate | sign-off slack and goals, rel-1.6 |
-| hold slack, all modes and corners | at least 0 | +2.1 ps (shift, fast corner), estimate | sign-off slack, rel-1.6 |
-| placed cells | at most 72,560 | 72,052 | sign-off placement and goals, rel-1.6 |
-| setup repair cells | at most 3,000 | **3,005, missed** (listed in `tb/pending`, four trials in pd-18) | `make cell-classes`, rel-1.6 |
-| hold buffers | at most 6,500 | 4,049 | `make cell-classes`, rel-1.6 |
-| power, sustained workload | at most 76.9 mW | 74.704 mW | sign-off power and goals, rel-1.6 |
-| leakage | at most 3.05 mW | 3.022 mW | sign-off power and goals, rel-1.6 |
-| power at line rate, both bursts | at most 160.5 mW | 155.354 mW | `make power-bursts`, rel-1.6 |
-| IR drop | at most 3 % | 0.73 % | sign-off ir, rel-1.6 |
-| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 328.2 ps | own clock check, rel-1.6 |
-| clk_div2 and clk_div4 insertion | at most 420 ps | 384.6 ps and 330.8 ps | own clock check, rel-1.6 |
-| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside | 37.1 to 56.4 ps (clk_core), 33.8 to 54.4 ps (clk_div2), estimate | own clock check, rel-1.6 |
-| skew at flops that exchange data | at most 80 ps | 70.7 ps worst | own clock check, rel-1.6 |
-| SLVT share | at most 35 % | 7.0 % | own check, rel-1.6 |
-| every SRAM clock pin on its own gate | 34 pins | 34, 0 failed | own macro gate check, rel-1.6 |
-| scan shift through every chain, four-state outputs, gate timing, clock pairs, floorplan, abstract, hand-off read-back | pass | all pass, estimate for gate timing and clock pairs | own checks, rel-1.6 |
-| line and branch coverage, mutants all and control | at least 90 %, 85 % and 70 % | 99.66 % and 99.26 %, 93.3 % and 90 % (mutant 107 survives at four ways alone) | sign-off coverage and mutants, rel-1.6 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 9 of 9 | sign-off, rel-1.7 |
+| lookups per microsecond, latency | at least 531, at most 26 cycles | 531, 22 cycles | bench workload, rel-1.7 |
+| die area | 44,100 to 45,500 um2 | 44,746 um2 (297.00 x 150.66 um) | sign-off goals, rel-1.7 |
+| setup slack, slow corner, func and shift | at least +25 ps | +75.2 ps and +544.0 ps, estimate | sign-off slack and goals, rel-1.7 |
+| hold slack, all modes and corners | at least 0 | +2.9 ps (func and shift, fast corner), estimate | sign-off slack, rel-1.7 |
+| placed cells | at most 72,560 | 71,566 | sign-off placement and goals, rel-1.7 |
+| setup repair cells | at most 3,000 | 263 | `make setup-repair-cells`, rel-1.7 |
+| hold buffers | at most 6,500 | 4,265 | `make cell-classes`, rel-1.7 |
+| power, sustained workload | at most 76.9 mW | 74.423 mW | sign-off power and goals, rel-1.7 |
+| leakage | at most 3.05 mW | 3.026 mW | sign-off power and goals, rel-1.7 |
+| power at line rate, both bursts | at most 160.5 mW | 155.267 mW | `make power-bursts`, rel-1.7 |
+| IR drop | at most 3 % | 0.73 % | sign-off ir, rel-1.7 |
+| clk_core insertion, SRAM pins among the sinks | at most 350 ps | 327.1 ps | own clock check, rel-1.7 |
+| clk_div2 and clk_div4 insertion | at most 420 ps | 381.7 ps and 328.1 ps | own clock check, rel-1.7 |
+| SRAM clock pins ahead of their flops | 25 to 75 ps, each 5 ps inside | 41.9 to 52.3 ps (clk_core), 40.4 to 68.0 ps (clk_div2), estimate | own clock check, rel-1.7 |
+| skew at flops that exchange data | at most 80 ps | 65.0 ps worst | own clock check, rel-1.7 |
+| SLVT share | at most 35 % | 8.8 % | own check, rel-1.7 |
+| every SRAM clock pin on its own gate | 34 pins | 34, 0 failed | own macro gate check, rel-1.7 |
+| scan shift through every chain, four-state outputs, gate timing, clock pairs, floorplan, abstract, hand-off read-back | pass | all pass, estimate for gate timing and clock pairs | own checks, rel-1.7 |
+| line and branch coverage, mutants all and control | at least 90 %, 85 % and 70 % | 99.55 % and 99.27 %, 93.3 % and 90 % (mutant 108 survives at four ways alone) | sign-off coverage and mutants, rel-1.7 |
 
 Figures marked estimate rest on the SRAM views (fakeram_256x128, fakeram_256x64, fakeregfile_128x64 and
 fakeregfile_64x64), which are characterised at the typical corner alone (tt_1.0_25.0). Synthesis and the layout flow read the same view at
-the slow and at the fast corner, and the constraints derate it by 10% each way. The block's worst setup path (+83.5 ps)
+the slow and at the fast corner, and the constraints derate it by 10% each way. The block's worst setup path (+96.0 ps in rel-1.7)
 runs from the read pin of one counter macro to the write pin of another, and the SRAM lead window is set about the
 typical view's hold requirement, so these slacks and leads are estimates.
 
@@ -102,16 +101,47 @@ clock pin, by unit and by gate are `runs/power-rel-1.4.rst` and, for the earlier
 The testbench runs of the release sign-off confirm the latency bound and the revert behavior. Each run compares every
 frame out with the reference model, and at its end compares the flow lines, counters, statistics and learn records of
 the sets in use, and the meter tokens where it uses meters. It prints how many comparisons of each kind it made, and a
-comparison call that compares nothing fails the run. The table gives the runs that confirm the revert, with rel-1.5's
-counts (record rel-1.5, section 4).
+comparison call that compares nothing fails the run. The table gives the runs that confirm the revert, with rel-1.7's
+counts.
 
-| behavior | run | figure in rel-1.5 |
+| behavior | run | figure in rel-1.7 |
 |---|---|---|
 | latency at most 26 cycles without contention | workload | 22 cycles, 636 of 636 frames checked |
-| revert of counters, tokens, the insert and the learn record | errors | 234 of 234 frames, then 45 flow lines, 45 counters, 1 meter word, 13 statistics and 19 learn records compared |
+| revert of counters, tokens, the insert and the learn record | errors | 238 of 238 frames, then 45 flow lines, 45 counters, 1 meter word, 13 statistics and 19 learn records compared |
 | revert of an insert into a full set | review1, case 1 (a bad 24-beat insert displaces a flow with a large count) | 220 of 220 frames, 159 flow lines and counters, 8 meter words |
 | reverts under a stream of bad frames, register wait | review2 | 870 of 870 frames, 321 flow lines and counters, reg_ack wait at most 17 clk_reg cycles (6 under the bad stream) |
 | each revert fault planted in the RTL is caught | errors, meters | 5 of 5 faults fail their named run (sign-off faults) |
+
+## Release 1.7
+
+Release 1.7 is commit 1f7093d, whose `make signoff` from a fresh clone with an empty build folder made the figures of
+rel-1.7 (record `runs/rel-1.7.rst`); the commits after it add records and documents. It mends nine faults of the
+register port, the resets, the tables and the parser in the RTL, each with a case in the testbench that fails on the
+release 1.6 RTL (record, section 2), and lays both configurations out anew. What changed:
+
+- The register port raises reg_ack only while reg_req is held and never at the edge at which the clk_div4 domain
+  enters reset, a LEARN_0 read frees its record only with its ack, and the dividers stop during power-on only once
+  both divided domains are in reset. A 64-bit table read leaves TBL_DATA2 and 3, a meter access with index[7] set is
+  unmapped, and CONFIG, EXC_QUEUE and the clk_core statistics do not wait for the initialisation pass. An outer IP
+  length over 16,383 bytes is a length error, REVERTS counts a frame whose meter tokens alone were reverted, and a
+  tenant-table access no longer steers the line that a reverted insert writes back.
+- The reference model is the lock's, and `tb/brecon_rxd_tests.svh` holds the new cases in the existing runs. The
+  reference logs of the seven runs that changed are renewed (`tb/reference/README.rst`).
+- The block keeps its flow. Its checksum tables are release 1.7's (`make check-sums` in CI, `make check-stages` in
+  `make signoff`), and its abstract LEF and port constraints equal release 1.6's byte for byte.
+- The derivative's tree step tries slower SRAM feeds on an early net, and its setup repair at placement and after the
+  tree changes the cells of failing paths alone (`flow/brecon_rxd_w4.tcl`). Without them its first layout stopped on an
+  SRAM lead of 24.5 ps and then placed 74,388 cells with 4,995 setup repair cells (record, section 3).
+- The setup repair bound is an own check of its own (`make setup-repair-cells`), so an open row for it leaves every
+  other bound of `make cell-classes` judged.
+
+In rel-1.7 both configurations are SIGNOFF PASS (29 checks each, goals 9 of 9) and every own check of both passed
+but one case: `make setup-repair-cells-case` did not fail on the derivative, since its bound of 1,000 lay above the
+derivative's 263 setup repair cells, and `make signoff` ended with status 2. The case now bounds the count at 0
+(commit 3a5cdcc), and run on rel-1.7's databases it failed as expected on both. Nothing is open in `tb/pending` for
+either configuration; its rows are the testbench's evaluation order and the register port's outputs at a true
+power-up. Mutant 108 of the derivative survives, as its mutant 107 did in release 1.6. No script or patch of an earlier ECO or metal change stands outside the build: every flow script runs in
+`make`. CI ran 17 of 17 steps in 18 minutes from a fresh clone of 1f7093d beside the release run (ci17a).
 
 ## Release 1.6
 
@@ -234,11 +264,12 @@ testbench run named in the commit, in release 1.2 by the Geneve O and C rule, an
 register clock gates (commit d0fe969), which change no cycle at the ports. Release 1.5 changed the testbench alone, and every
 run's log equals release 1.4's but for the new line of comparison counts. Release 1.6 made the top's WAYS parameter
 default to the design description's define, which leaves the block's netlist as it was, and added the four-way
-derivative. Coverage and the mutation check meet the
+derivative. Release 1.7 changed the RTL to mend nine faults at the register port, the resets, the tables and the
+parser, each with a case that fails on the release 1.6 RTL (record `runs/rel-1.7.rst`, section 2). Coverage and the mutation check meet the
 sign-off's bars, and each planted revert fault fails its named run. Three mutants of the mutation check survive; each is shown to change nothing at the ports or
 registers in the design review, section 2. Where the sign-off command checks nothing (scan chains, clock insertion,
 SRAM lead and skew, clock-pair slack, the macro gates and their timing, four-state outputs, floorplan, the kept
-abstract, setup repair cells, line-rate power, hand-off views), the project's own checks in `checks/` and `make power-bursts` stand in, run by
+abstract, cell classes and setup repair cells, line-rate power, hand-off views), the project's own checks in `checks/` and `make power-bursts` stand in, run by
 `make signoff`. The block is closed flat, so the sign-off command's own timing is its flat timing.
 
 ## Use
@@ -248,8 +279,8 @@ The test command is
     make test
 
 which builds the RTL with the testbench, runs all twelve testbench runs in Verilator and in the four-state simulator,
-compares each run's log with the configuration's reference logs (`make check-bench-logs`: the release 1.4
-testbench's for the block, the first four-way runs for the derivative, in `tb/reference/`) and runs the bench's
+compares each run's log with the configuration's reference logs (`make check-bench-logs`, in `tb/reference/`, whose
+README gives the source of each) and runs the bench's
 failing cases (`make check-bench-cases`). A probe bound into the block checks in every run that the build elaborated
 the WAYS of the configuration's design description. Every target takes `CONFIG=brecon_rxd_w4` for the derivative
 (default `CONFIG=brecon_rxd`, the block), and builds in `build/CONFIG`; WAYS comes from the design description that
@@ -262,8 +293,8 @@ picture), `make signoff` (every stage from the sources, then the sign-off comman
 hand-off views and the line-rate power; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make handoff` (GDS,
 netlists, SDC, LEF, Liberty and SPEF of the final layout) and `make check-handoff`, `make check-macro-gates` and
 `make check-macro-gates-case`, `make check-abstract` and `make check-abstract-case`, `make gate-timing`, `make
-power-table`, `make power-bursts` and `make power-bursts-case`, `make cell-classes` and `make cell-classes-case`, `make
-buffer-table` (slew and load buffers by the net they serve), `make hold-count`, `make hold-terms` (the terms
+power-table`, `make power-bursts` and `make power-bursts-case`, `make cell-classes` and `make cell-classes-case`, `make setup-repair-cells` and
+`make setup-repair-cells-case`, `make buffer-table` (slew and load buffers by the net they serve), `make hold-count`, `make hold-terms` (the terms
 of the hold checks that the hold buffers serve), `make equivalence` (the CI flow's netlist against the RTL), `make
 equivalence-final` (the final netlist, outside `make signoff`), `make model` (the Murphi models, outside CI; needs the
 Debian package rumur), `make flow-ci` (the CI subset of the flow). Stages rerun when the content of their inputs
@@ -284,7 +315,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`, and bc (which CI installs when miss
 | `flow/` | one Tcl script per layout stage (OpenROAD commands) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `checks/` | the project's own checks: floorplan, clock tree and SRAM lead, lead drift, clock pairs, SLVT share, macro gates, gate timing, power tables, scan shift, four-state, hand-off read-back, cell classes |
-| `signoff/` | sign-off configurations of the block and the derivative, their burst windows and locked limits, and the block's checksum tables of release 1.5 |
+| `signoff/` | sign-off configurations of the block and the derivative, their burst windows and locked limits, and the block's checksum tables of release 1.7 |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each decisive run |
 | `tests/` | the planted revert faults (`cases/*.patch`) and their script, and inputs and generators for the checks' failing cases |
