@@ -103,3 +103,4 @@ w4f,2026-12-25,final,,,,,,74336,,,"derivative, placement setup repair of failing
 w4g,2026-12-25,final,75.2,,2.9,,,71566,,,"derivative, setup repair of failing paths alone at placement and after the tree: setup repair cells 263, leads 44.3 to 53.7 ps on the estimate; sign-off slack, electrical and corners passed"
 ci17a,2026-12-25,ci,,,,,,,,,"CI with both configurations from a fresh clone of 1f7093d beside the release run: 17 of 17 steps in 1,075 s"
 rel-1.7,2026-12-25,final,96.0,0.0,2.6,0,0,70244,,,"make signoff from a fresh clone of 1f7093d: both configurations SIGNOFF PASS (29 checks each, goals 9 of 9); block equal to cand-1.7b at every stage; derivative equal to w4g, 71,566 placed cells, setup +75.2 ps; make exit 2 on the derivative's setup repair case alone (bound above its 263 cells); 138 minutes"
+ci17b,2026-12-25,ci,,,,,,,,,"CI with both configurations from a fresh clone of 06c02cd (release 1.7 records), nothing else running: 17 of 17 steps in 770 s"

@@ -34,7 +34,7 @@ derivative's targets.
 | line and branch coverage | at least 90 % | 99.55 % and 99.27 % | sign-off coverage, rel-1.7 |
 | mutants caught, all and control | at least 85 % and 70 % | 93.3 % and 95 % | sign-off mutants, rel-1.7 |
 | planted revert faults, each failing its named run (release 1.5) | 5 of 5 | 5 of 5 | sign-off faults, rel-1.7 |
-| CI on an idle machine, both configurations | at most 20 minutes | 7.0 minutes, 17 of 17 steps | `.ci/run`, ci16b |
+| CI on an idle machine, both configurations | at most 20 minutes | 12.8 minutes, 17 of 17 steps | `.ci/run`, ci17b |
 | router violations | 0 | 0 | sign-off routing, rel-1.7 |
 | DRC | 0 | 0 | sign-off drc, rel-1.7 |
 | IR drop | at most 3 % | 0.75 % | sign-off ir, rel-1.7 |
@@ -141,7 +141,8 @@ derivative's 263 setup repair cells, and `make signoff` ended with status 2. The
 (commit 3a5cdcc), and run on rel-1.7's databases it failed as expected on both. Nothing is open in `tb/pending` for
 either configuration; its rows are the testbench's evaluation order and the register port's outputs at a true
 power-up. Mutant 108 of the derivative survives, as its mutant 107 did in release 1.6. No script or patch of an earlier ECO or metal change stands outside the build: every flow script runs in
-`make`. CI ran 17 of 17 steps in 18 minutes from a fresh clone of 1f7093d beside the release run (ci17a).
+`make`. CI ran 17 of 17 steps in 18 minutes from a fresh clone of 1f7093d beside the release run (ci17a), and in
+12.8 minutes from a fresh clone of 06c02cd with nothing else running (ci17b).
 
 ## Release 1.6
 
