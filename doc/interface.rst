@@ -341,6 +341,10 @@ EXC_QUEUE write while exception frames leave   A frame uses the value at its sop
                                                Which one is free.
 STATUS write of 1 at the edge of a domain      The bit stays set.
 reset, or while it lasts
+Miss at a full learn queue while a LEARN_0     The read frees its record's place at the first clk_div2 edge after
+read pops                                      the clk_reg edge that raises its reg_ack, and each discarded record
+                                               behind it one clk_div2 edge later. A miss whose hit stage is
+                                               registered at or before that edge drops its insert.
 =============================================  ===================================================================
 
 6.3 First access after a reset

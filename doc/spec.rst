@@ -1017,7 +1017,7 @@ bank at 24.5 ps in run cand-1.7a, 24.1 ps in w4-03). The derivative's tree step 
 clk_div2 macro stands on clk_div2_trunk_buf through one. The slower feeds drive their long wires less well than the
 step's estimate, so these pins gained 11 to 21 ps of lead from the estimate to the final layout (meters +17.5 ps,
 undo records +20.5 ps, tenant table +11.3 ps on average, ``make lead-drift``), and their final leads are 55.1 to
-68.0 ps, within 2 ps of the check's 70 ps.
+68.0 ps (estimates, on the typical-only SRAM views), within 2 ps of the check's 70 ps.
 
 20.5 Scan
 ---------

@@ -91,10 +91,11 @@ the slow and at the fast corner, and the constraints derate it by 10% each way. 
 runs from the read pin of one counter macro to the write pin of another, and the SRAM lead window is set about the
 typical view's hold requirement, so these slacks and leads are estimates.
 
-The clock-pair report, with the worst setup and hold slack of each clock pair and direction in both modes at both
-corners, is `runs/clock-pairs-rel-1.4.rst`, and its slacks are estimates in the same way. The power tables by macro and
-clock pin, by unit and by gate are `runs/power-rel-1.4.rst` and, for the earlier releases, `runs/power-rel-1.3.rst` and
-`runs/power-rel-1.2.rst`. The placed cells by class are in the integration notes, section 10.
+The clock-pair reports, with the worst setup and hold slack of each clock pair and direction in both modes at both
+corners, are `runs/clock-pairs-rel-1.7.rst` for the block and `runs/clock-pairs-w4-rel-1.7.rst` for the derivative, and
+their slacks are estimates in the same way. The power tables by macro and clock pin, by unit and by gate are
+`runs/power-rel-1.7.rst` for the block and `runs/power-w4-rel-1.7.rst` for the derivative. The placed cells by class are
+in the integration notes, section 10.
 
 ## Testbench confirmation
 
