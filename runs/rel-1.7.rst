@@ -232,8 +232,14 @@ The run took 138 minutes, since the release build shared the machine with CI (ci
 - The derivative's clk_div2 SRAM leads end 2.0 ps under the clock check's 70 ps, after 11 to 21 ps of drift from the
   tree step's estimate that the slower feeds bring (section 5); the tree step does not aim for that drift.
 - Mutant 108 survives in the derivative (section 5), as mutant 107 did in release 1.6.
-- The final-netlist proof of the equivalence tool was not run on release 1.7; it gave no answer on the block in
-  releases 1.3 and 1.4.
+- The final-netlist proof of the equivalence tool was not part of run rel-1.7 (it gave no answer on the block in
+  releases 1.3 and 1.4). Run afterwards on the rel-1.7 databases (run eqf-1.7, make equivalence-final, registers
+  paired one to one), it gave no answer on either configuration: 22,665 registers of the block and 35,477 of the
+  derivative had no partner, and 6,722 and 2,615 compare points rested on them. On the block with registers free to
+  merge or move (the job changed by hand outside the repository), it gave no answer when the search had spent its
+  budget at 1,306 s, with the layout's 256 clock-gate copies among 1,277 registers without a partner. The cause is not
+  traced. The sign-off's equiv check proves the final netlist equal to the synthesized one, and its rtl check matches
+  it to the RTL.
 - At a true power-up the register port's outputs can keep their power-up state until the first clk_reg edge after
   power-on (tb/pending, found by reasoning); no run starts from undefined flops.
 - The reset latencies that the documents give were read from the RTL; only the first access after rst_div4_n was

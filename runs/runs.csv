@@ -104,3 +104,5 @@ w4g,2026-12-25,final,75.2,,2.9,,,71566,,,"derivative, setup repair of failing pa
 ci17a,2026-12-25,ci,,,,,,,,,"CI with both configurations from a fresh clone of 1f7093d beside the release run: 17 of 17 steps in 1,075 s"
 rel-1.7,2026-12-25,final,96.0,0.0,2.6,0,0,70244,,,"make signoff from a fresh clone of 1f7093d: both configurations SIGNOFF PASS (29 checks each, goals 9 of 9); block equal to cand-1.7b at every stage; derivative equal to w4g, 71,566 placed cells, setup +75.2 ps; make exit 2 on the derivative's setup repair case alone (bound above its 263 cells); 138 minutes"
 ci17b,2026-12-25,ci,,,,,,,,,"CI with both configurations from a fresh clone of 06c02cd (release 1.7 records), nothing else running: 17 of 17 steps in 770 s"
+ci18,2026-12-25,ci,,,,,,,,,"CI with both configurations from a fresh clone of b087682 (issue 37 documents), nothing else running: 17 of 17 steps in 736 s"
+eqf-1.7,2026-12-25,equivalence,,,,,,,,,"make equivalence-final on the rel-1.7 databases, registers paired: no answer on both configurations (block 22,665 and derivative 35,477 registers without a partner); block with registers free, job changed by hand: no answer, search budget spent at 1,306 s"

@@ -56,7 +56,7 @@ derivative's targets.
 | setup repair cells | at most 3,000 (release 1.3) | 1,832 | `make setup-repair-cells`, rel-1.7 |
 | hold buffers | at most 6,500 (release 1.1) | 3,802 | `make cell-classes`, rel-1.7 |
 | hand-off model against flat timing | every arc within 5 ps | 1.6 ps worst | own hand-off read-back, rel-1.7 |
-| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3 and on rel-1.4 (record rel-1.4, section 9); not run on rel-1.7 | `make equivalence-final`, rel-1.4 layout |
+| final netlist proved against the RTL by the equivalence tool | recorded (release 1.3) | no answer, on rel-1.3, rel-1.4 and on both rel-1.7 layouts (record rel-1.7, section 8) | `make equivalence-final`, run eqf-1.7 |
 
 The table gives the targets of the derivative `brecon_rxd_w4` (Brecon-RXD specification, section 20) against the
 figures of rel-1.7, whose derivative layout equals trial w4g stage for stage (record `runs/rel-1.7.rst`). The function
